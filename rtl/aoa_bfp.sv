@@ -1,0 +1,153 @@
+// Block floating point load of the covariance into the Jacobi matrix.
+module aoa_bfp (
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                start,
+  input  logic [3:0][43:0]    trace,
+  output logic [3:0]          lane_rd,
+  output logic [5:0]          lane_addr,
+  input  logic [3:0][39:0]    lane_sum,
+
+  output logic                load_valid,
+  output logic [4:0]          load_row,
+  output logic [4:0]          load_col,
+  output logic signed [23:0]  load_data,
+  output logic [4:0]          load_exp,
+  output logic                load_last,
+
+  output logic                busy
+);
+
+  localparam int ENTRIES = 171;
+
+  // READ SEQUENCE
+  // Entry n of the row-major upper triangle is read from lane n % 4 at address n / 4.
+  logic       reading;
+  logic [7:0] entry;
+  logic [4:0] row;
+  logic [4:0] col;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+      entry   <= '0;
+      row     <= '0;
+      col     <= '0;
+    end else if (start) begin
+      reading <= 1'b1;
+      entry   <= '0;
+      row     <= '0;
+      col     <= '0;
+    end else if (reading) begin
+      entry <= entry + 8'd1;
+      if (entry == 8'(ENTRIES - 1)) begin
+        reading <= 1'b0;
+      end
+      if (col == 5'd17) begin
+        row <= row + 5'd1;
+        col <= row + 5'd1;
+      end else begin
+        col <= col + 5'd1;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rd
+    assign lane_rd[lane] = reading && (entry[1:0] == 2'(lane));
+  end
+
+  assign lane_addr = entry[7:2];
+
+  // EXPONENT
+  // The trace is complete when the read sequence starts, and the exponent is needed two
+  // cycles later, at the rounding stage of entry 0.
+  logic [43:0] trace_sum;
+  logic [4:0]  shift;
+  logic [39:0] half_step;
+
+  function automatic logic [4:0] exponent(input logic [43:0] total);
+    logic [5:0] length;
+    length = '0;
+    for (int bit_index = 0; bit_index < 44; bit_index++) begin
+      if (total[bit_index]) begin
+        length = 6'(bit_index + 1);
+      end
+    end
+    return (length > 6'd22) ? 5'(length - 6'd22) : 5'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      trace_sum <= '0;
+    end else if (reading && (entry == 8'd0)) begin
+      trace_sum <= trace[0] + trace[1] + trace[2] + trace[3];
+    end
+    if (reading && (entry == 8'd1)) begin
+      shift     <= exponent(trace_sum);
+    end
+  end
+
+  always_comb begin
+    half_step = '0;
+    if (shift != 5'd0) begin
+      half_step[6'(shift) - 6'd1] = 1'b1;
+    end
+  end
+
+  // ROUNDING PIPELINE
+  // Stage 2 takes the read data, stage 3 adds half a step and stage 4 shifts and saturates.
+  logic [4:2]         valid;
+  logic [4:0]         row_q [2:4];
+  logic [4:0]         col_q [2:4];
+  logic [4:2]         last_q;
+  logic [1:0]         lane_q;
+  logic signed [39:0] raw;
+  logic signed [40:0] biased;
+  logic signed [40:0] shifted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid      <= '0;
+      load_valid <= 1'b0;
+    end else begin
+      valid      <= {valid[3:2], reading};
+      load_valid <= valid[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_q    <= entry[1:0];
+    row_q[2]  <= row;
+    col_q[2]  <= col;
+    last_q[2] <= (entry == 8'(ENTRIES - 1));
+    for (int stage = 3; stage <= 4; stage++) begin
+      row_q[stage]  <= row_q[stage - 1];
+      col_q[stage]  <= col_q[stage - 1];
+      last_q[stage] <= last_q[stage - 1];
+    end
+    raw    <= lane_sum[lane_q];
+    biased <= 41'(raw) + 41'(half_step);
+  end
+
+  assign shifted = biased >>> shift;
+
+  always_ff @(posedge clk) begin
+    if (valid[4]) begin
+      load_row  <= row_q[4];
+      load_col  <= col_q[4];
+      load_last <= last_q[4];
+      load_exp  <= shift;
+      if (shifted > 41'sd8388607) begin
+        load_data <= 24'sh7f_ffff;
+      end else if (shifted < -41'sd8388608) begin
+        load_data <= -24'sh80_0000;
+      end else begin
+        load_data <= shifted[23:0];
+      end
+    end
+  end
+
+  assign busy = reading || (valid != '0) || load_valid;
+
+endmodule

@@ -1,0 +1,116 @@
+// Real multiply-accumulate lane of the covariance with its accumulator macro.
+module aoa_covar_lane (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              mac_valid,
+  input  logic [5:0]        mac_addr,
+  input  logic [4:0]        mac_row,
+  input  logic [4:0]        mac_col,
+  input  logic              mac_first,   // first column of the job writes instead of adding
+  input  logic              mac_last,    // last column of the job feeds the trace
+  input  logic [17:0][15:0] y,
+
+  input  logic              load_rd,
+  input  logic [5:0]        load_addr,
+  output logic [39:0]       load_sum,
+
+  input  logic              trace_clear,
+  output logic [43:0]       trace
+);
+
+  // OPERANDS
+  logic signed [15:0] y_row;
+  logic signed [15:0] y_col;
+  logic [5:2]         valid;
+  logic [4:2]         first;
+  logic [5:2]         last;
+  logic [5:2]         diag;
+  logic [5:0]         addr [2:5];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[4:2], mac_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    y_row   <= y[mac_row];
+    y_col   <= y[mac_col];
+    first   <= {first[3:2], mac_first};
+    last    <= {last[4:2], mac_last};
+    diag    <= {diag[4:2], mac_row == mac_col};
+    addr[2] <= mac_addr;
+    addr[3] <= addr[2];
+    addr[4] <= addr[3];
+    addr[5] <= addr[4];
+  end
+
+  // ACCUMULATOR MACRO
+  // A read at stage 1 and the write of the same step at stage 5 are four steps apart, and a
+  // column has 43 steps, so a read never meets a write of its own address.
+  logic        rf_ren;
+  logic [5:0]  rf_raddr;
+  logic [63:0] rf_rdata;
+  logic [39:0] sum;
+
+  assign rf_ren   = mac_valid || load_rd;
+  assign rf_raddr = load_rd ? load_addr : mac_addr;
+  assign load_sum = rf_rdata[39:0];
+
+  aoa_rf_64x64 u_acc (
+    .clk   (clk),
+    .wen   (valid[5]),
+    .waddr (addr[5]),
+    .wdata ({24'd0, sum}),
+    .wmask ({64{1'b1}}),
+    .ren   (rf_ren),
+    .raddr (rf_raddr),
+    .rdata (rf_rdata)
+  );
+
+  // PRODUCT
+  // The 16x16 product is split on the column operand's high and low bytes to fit two stages.
+  logic signed [23:0] prod_hi;
+  logic signed [24:0] prod_lo;
+  logic signed [31:0] prod;
+  logic signed [39:0] old_sum [3:4];
+
+  always_ff @(posedge clk) begin
+    prod_hi    <= y_row * $signed(y_col[15:8]);
+    prod_lo    <= y_row * $signed({1'b0, y_col[7:0]});
+    old_sum[3] <= rf_rdata[39:0];
+    prod       <= (32'(prod_hi) <<< 8) + 32'(prod_lo);
+    old_sum[4] <= old_sum[3];
+  end
+
+  // SATURATING SUM
+  logic signed [40:0] wide;
+
+  assign wide = 41'(old_sum[4]) + 41'(prod);
+
+  always_ff @(posedge clk) begin
+    if (first[4]) begin
+      sum <= 40'(prod);
+    end else if (wide > 41'sh7f_ffff_ffff) begin
+      sum <= 40'h7f_ffff_ffff;
+    end else if (wide < -41'sh80_0000_0000) begin
+      sum <= 40'h80_0000_0000;
+    end else begin
+      sum <= wide[39:0];
+    end
+  end
+
+  // TRACE
+  // Diagonal sums are never negative, so the trace adds them unsigned.
+  always_ff @(posedge clk) begin
+    if (trace_clear) begin
+      trace <= '0;
+    end else if (valid[5] && last[5] && diag[5]) begin
+      trace <= trace + 44'(sum);
+    end
+  end
+
+endmodule
