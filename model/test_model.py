@@ -3,7 +3,9 @@ import argparse
 import itertools
 import math
 import os
+import subprocess
 import sys
+import tempfile
 import time
 
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -490,6 +492,71 @@ def test_instance(checks):
                  and node.results[-1] == model.process_job(changed, samples, 19, 6, 1, 1))
 
 
+# VECTOR FILES
+def read_hex(folder, name, digits=None):
+    with open(os.path.join(folder, name)) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+    if digits is not None and any(len(line) != digits for line in lines):
+        return None
+    return [int(line, 16) for line in lines]
+
+
+def field(word, low, bits, signed=True):
+    value = word >> low & ((1 << bits) - 1)
+    return model.to_signed(value, bits) if signed else value
+
+
+def test_vector_files(checks):
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "dump_vectors.py")
+    with tempfile.TemporaryDirectory() as folder:
+        run = subprocess.run([sys.executable, script, folder, "--case", "random", "--paths", "2", "--seed", "9",
+                              "--matrix", "random", "--cordic", "60", "--rounds", "3"], capture_output=True, text=True)
+        checks.check("dump runs", run.returncode == 0, run.stderr)
+        if run.returncode:
+            return
+        samples = model.samples_from_beats(read_hex(folder, "raw.hex", 32))
+        matrix = model.matrix_from_words(read_hex(folder, "matrix.hex", 16))
+        rounds = {}
+        trace = model.run_job(matrix, samples, hook=lambda k, pairs, angles, a, v: rounds.update({k: (a, v)}) if k == 3 else None)
+        job = read_hex(folder, "job.hex", 35)
+        checks.check("dump job", job[0] >> 128 == 0x010 and job[-1] >> 128 == 0x100 and job[0] & ((1 << 16) - 1) == 0x1234)
+        v = read_hex(folder, "v.hex", 8)
+        checks.check("dump v", [(field(w, 0, 16), field(w, 16, 16)) for w in v[32:64]] == [tuple(x) for x in trace.v[1].tolist()])
+        y = read_hex(folder, "y.hex", 4)
+        checks.check("dump y", [field(w, 0, 16) for w in y[18 * 13:18 * 14]] == list(trace.y[1][1]))
+        checks.check("dump r", [field(w, 0, 40) for w in read_hex(folder, "r.hex", 10)] == trace.r)
+        checks.check("dump a", [field(w, 0, 24) for w in read_hex(folder, "a.hex", 6)] == trace.a)
+        checks.check("dump bfp", read_hex(folder, "bfp.hex", 12) == [trace.trace, trace.s])
+        angles = read_hex(folder, "angles.hex", 18)
+        k, slot = 57, 4
+        word = angles[k * 9 + slot]
+        r, dirs, bypass = trace.angles[k][slot]
+        checks.check("dump angles", (field(word, 64, 8, False), field(word, 56, 8, False), field(word, 52, 4, False),
+                                     field(word, 24, 28, False), field(word, 0, 24, False))
+                     == model.jacobi_round_pairs(k)[slot] + (int(bypass), r, dirs))
+        checks.check("dump round v", [field(w, 0, 24) for w in read_hex(folder, "round_003_v.hex", 6)] == rounds[3][1].flatten().tolist())
+        checks.check("dump round a", [field(w, 0, 24) for w in read_hex(folder, "round_003_a.hex", 6)] == model.upper(rounds[3][0]))
+        checks.check("dump diag", [field(w, 0, 24) for w in read_hex(folder, "diag_rounds.hex", 6)][-18:] == trace.diag)
+        seq = read_hex(folder, "seq.hex", 16)
+        path = trace.sequencer["paths"][1]
+        checks.check("dump seq", [field(w, 0, 64) for w in seq[16:32]] == [path[name] for name in (
+            "column", "suu_y", "suw_y", "shift_y", "uy", "suu_x", "suw_x", "shift_x", "ux", "rem", "z", "m",
+            "az_angle", "el_angle", "az", "el")])
+        checks.check("dump paths", read_hex(folder, "paths.hex", 16) == trace.paths)
+        result = read_hex(folder, "result.hex", 19)
+        checks.check("dump result", [(w >> 64 & 0xFF, w >> 72, w & model.MASK64) for w in result]
+                     == model.result_packet(0x1234, 0x0123456789ABCDEF, 2, 0, trace.paths))
+        good = True
+        for word in read_hex(folder, "cordic_vector.hex", 33):
+            x, y = field(word, 104, 28), field(word, 76, 28)
+            good &= model.cordic_vector(x, y) == (field(word, 48, 28), field(word, 24, 24), field(word, 0, 24, False))
+        checks.check("dump cordic vector", good)
+        good = True
+        for word in read_hex(folder, "cordic_rotate.hex", 30):
+            good &= model.cordic_rotate(field(word, 96, 24), field(word, 72, 24), field(word, 48, 24, False)) == (field(word, 24, 24), field(word, 0, 24))
+        checks.check("dump cordic rotate", good)
+
+
 # ACCURACY
 RELATIVE_AMPLITUDE = (1.0, 0.75, 0.55, 0.4)
 
@@ -653,7 +720,7 @@ def main():
     checks = Checks()
     start = time.time()
     for test in (test_primitives, test_cordic, test_round_order, test_round_against_scalar, test_pivots,
-                 test_jacobi_cases, test_transform, test_interpolation, test_jobs, test_instance):
+                 test_jacobi_cases, test_transform, test_interpolation, test_jobs, test_instance, test_vector_files):
         test(checks)
     print(f"unit and case checks done in {time.time() - start:.1f} s")
     if not options.no_accuracy:
