@@ -128,8 +128,8 @@ Runs
      - 30,100
    * - ``+test=reset``
      - 0
-     - resets at a forwarded result beat, at a matrix write (the word keeps its old value), at a
-       read (no response), in a local job at beat 60, and in a forwarded job at beat 40 while an
+     - resets at a forwarded result beat, at a matrix write (the word keeps its old value while a
+       word written before stays), at a read (no response), in a local job at beat 60, and in a forwarded job at beat 40 while an
        admitted job waits for its result (lost); SCRATCH and the counters clear; a full job
        afterwards
      - 29,100
@@ -140,10 +140,11 @@ Runs
      - 63,500
    * - ``+test=malformed``
      - 1
-     - two good jobs, then from 400 cycles before the first reserved cycle: 128 and 130 beats, path
-       counts 0, 5 and 7, a job cut by an abort, a job cut by a configuration write, a header alone
-       and a two-beat job; the drop counter read between and after
-     - 45,800
+     - a good job, then from 400 cycles before its reserved cycle: 128 and 130 beats, path counts
+       0, 5 and 7, a job cut by an abort, a job cut by a configuration write, a header alone and a
+       two-beat job, with the drop counter read between; then a good job to show that nothing was
+       left behind
+     - 55,400
    * - ``+test=levels``
      - 0
      - identity matrix; every sample at -32768 (both parts), every sample 23,170 (-3 dBFS

@@ -436,8 +436,10 @@ def run_reset():
     case.read(model.ADDR_SCRATCH, tight=True)
     case.drain()
 
-    # a matrix write taken at the reset edge has no effect
-    case.write(9, 0x0BADF00D0BADF00D, tight=True)
+    # a matrix write taken at the reset edge has no effect, one completed before it stays
+    case.write(9, 0x0BADF00D0BADF00D)
+    case.read(9)
+    case.drain()
     case.job_beats(model.config_write_packet(8, 0x123456789ABCDEF0, case.instance), reset_at=0)
     case.read(8, tight=True)
     case.read(9)
@@ -510,11 +512,10 @@ def run_malformed():
     case.traffic(JOB_STREAM, 1)
     case.load_matrix(matrix)
     case.drain()
-    for index, npaths in enumerate((1, 2)):
-        field = model.plane_wave_field([(15.0 - 30 * index, 20.0, 9000.0)], noise=30.0, seed=701 + index)
-        case.job(physical_samples(field, permutation), npaths)
+    field = model.plane_wave_field([(15.0, 20.0, 9000.0)], noise=30.0, seed=701)
+    case.job(physical_samples(field, permutation), 1)
 
-    # malformed packets around the first reserved header cycle
+    # malformed packets around the reserved header cycle, then a good job
     case.wait_due(0, -400)
     samples = case.rng.integers(-20000, 20000, size=(model.SNAPSHOTS, model.ELEMENTS, 2))
     packet = model.job_packet(0x7001, 1, 2, samples, case.instance)
@@ -532,6 +533,8 @@ def run_malformed():
     header_only = [(packet[0][0], 1, packet[0][2])]
     case.job_beats(header_only, tight=True)
     case.job_beats(packet[:1] + [(packet[1][0], 1, packet[1][2])], tight=True)
+    field = model.plane_wave_field([(-15.0, 20.0, 9000.0), (30.0, -10.0, 5000.0)], noise=30.0, seed=702)
+    case.job(physical_samples(field, permutation), 3)
     case.drain()
     read_registers(case)
     case.drain()
