@@ -72,6 +72,10 @@ def rotate_exact(x, y, angle_units):
     return GAIN * (x * math.cos(theta) - y * math.sin(theta)), GAIN * (x * math.sin(theta) + y * math.cos(theta))
 
 
+# The ATAN entries are rounded, so an accumulated angle can stray from the exact one by a few units.
+ANGLE_TOLERANCE = 3
+
+
 def units(radians):
     return radians / (2 * math.pi) * 2 ** 24
 
@@ -237,7 +241,8 @@ def test_pivots(checks):
     for sign in (1, -1):
         r, dirs, bypass, new_pp, new_qq = model.pivot(1_000_000, 1_000_000, sign * 300_000)
         angle = sum(model.ATAN[i] if dirs >> i & 1 else -model.ATAN[i] for i in range(24))
-        checks.check(f"equal diagonal angle {sign}", abs(angle - units(math.atan2(sign * 600_000, r_exact))) <= 2, str(angle))
+        checks.check(f"equal diagonal angle {sign}", abs(angle - units(math.atan2(sign * 600_000, r))) <= ANGLE_TOLERANCE
+                     and abs(r - r_exact) <= 1, f"{angle} {r}")
         checks.check(f"equal diagonal values {sign}", abs(new_pp - (2_000_000 - r_exact) / 2) <= 1
                      and abs(new_qq - (2_000_000 + r_exact) / 2) <= 1, f"{new_pp} {new_qq}")
 
