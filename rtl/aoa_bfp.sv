@@ -3,8 +3,10 @@ module aoa_bfp (
   input  logic                clk,
   input  logic                rst,
 
+  input  logic                job_start,
   input  logic                start,
-  input  logic [3:0][43:0]    trace,
+  input  logic [3:0]          diag_valid,
+  input  logic [3:0][39:0]    diag_sum,
   output logic [3:0]          lane_rd,
   output logic [5:0]          lane_addr,
   input  logic [3:0][39:0]    lane_sum,
@@ -59,10 +61,28 @@ module aoa_bfp (
 
   assign lane_addr = entry[7:2];
 
+  // TRACE
+  // The diagonal sums of the last column pass here as they are written. Only step 42 carries
+  // two of them (entries 168 and 170, lanes 0 and 2), so one from lanes 0 and 1 and one from
+  // lanes 2 and 3 are added a cycle. Diagonal sums are never negative.
+  logic [43:0] trace;
+  logic [39:0] diag_low;
+  logic [39:0] diag_high;
+
+  assign diag_low  = diag_valid[0] ? diag_sum[0] : (diag_valid[1] ? diag_sum[1] : '0);
+  assign diag_high = diag_valid[2] ? diag_sum[2] : (diag_valid[3] ? diag_sum[3] : '0);
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      trace <= '0;
+    end else if (diag_valid != 4'd0) begin
+      trace <= trace + 44'(diag_low) + 44'(diag_high);
+    end
+  end
+
   // EXPONENT
   // The trace is complete when the read sequence starts, and the exponent is needed two
   // cycles later, at the rounding stage of entry 0.
-  logic [43:0] trace_sum;
   logic [4:0]  shift;
   logic [39:0] half_step;
 
@@ -78,13 +98,8 @@ module aoa_bfp (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      trace_sum <= '0;
-    end else if (reading && (entry == 8'd0)) begin
-      trace_sum <= trace[0] + trace[1] + trace[2] + trace[3];
-    end
-    if (reading && (entry == 8'd1)) begin
-      shift     <= exponent(trace_sum);
+    if (reading && (entry == 8'd0)) begin
+      shift <= exponent(trace);
     end
   end
 

@@ -159,7 +159,8 @@ module aoa_covar (
   end
 
   // LANES
-  logic [3:0][43:0] trace;
+  logic [3:0]       diag_valid;
+  logic [3:0][39:0] diag_sum;
   logic [3:0]       load_rd;
   logic [5:0]       load_addr;
   logic [3:0][39:0] load_sum;
@@ -178,8 +179,8 @@ module aoa_covar (
       .load_rd     (load_rd[lane]),
       .load_addr   (load_addr),
       .load_sum    (load_sum[lane]),
-      .trace_clear (job_start),
-      .trace       (trace[lane])
+      .diag_valid  (diag_valid[lane]),
+      .diag_sum    (diag_sum[lane])
     );
   end
 
@@ -189,8 +190,10 @@ module aoa_covar (
   aoa_bfp u_bfp (
     .clk        (clk),
     .rst        (rst),
+    .job_start  (job_start),
     .start      (mac_tail[5]),
-    .trace      (trace),
+    .diag_valid (diag_valid),
+    .diag_sum   (diag_sum),
     .lane_rd    (load_rd),
     .lane_addr  (load_addr),
     .lane_sum   (load_sum),

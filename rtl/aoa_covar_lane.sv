@@ -15,8 +15,8 @@ module aoa_covar_lane (
   input  logic [5:0]        load_addr,
   output logic [39:0]       load_sum,
 
-  input  logic              trace_clear,
-  output logic [43:0]       trace
+  output logic              diag_valid,  // final diagonal sum on diag_sum
+  output logic [39:0]       diag_sum
 );
 
   // OPERANDS
@@ -49,15 +49,15 @@ module aoa_covar_lane (
   end
 
   // ACCUMULATOR MACRO
-  // A read at stage 1 and the write of the same step at stage 5 are four steps apart, and a
-  // column has 43 steps, so a read never meets a write of its own address.
+  // The read at stage 2 and the write at stage 5 are three steps apart, and a column has 43
+  // steps, so a read never meets a write of its own address.
   logic        rf_ren;
   logic [5:0]  rf_raddr;
   logic [63:0] rf_rdata;
   logic [39:0] sum;
 
-  assign rf_ren   = mac_valid || load_rd;
-  assign rf_raddr = load_rd ? load_addr : mac_addr;
+  assign rf_ren   = valid[2] || load_rd;
+  assign rf_raddr = load_rd ? load_addr : addr[2];
   assign load_sum = rf_rdata[39:0];
 
   aoa_rf_64x64 u_acc (
@@ -76,20 +76,19 @@ module aoa_covar_lane (
   logic signed [23:0] prod_hi;
   logic signed [24:0] prod_lo;
   logic signed [31:0] prod;
-  logic signed [39:0] old_sum [3:4];
+  logic signed [39:0] old_sum;
 
   always_ff @(posedge clk) begin
-    prod_hi    <= y_row * $signed(y_col[15:8]);
-    prod_lo    <= y_row * $signed({1'b0, y_col[7:0]});
-    old_sum[3] <= rf_rdata[39:0];
-    prod       <= (32'(prod_hi) <<< 8) + 32'(prod_lo);
-    old_sum[4] <= old_sum[3];
+    prod_hi <= y_row * $signed(y_col[15:8]);
+    prod_lo <= y_row * $signed({1'b0, y_col[7:0]});
+    prod    <= (32'(prod_hi) <<< 8) + 32'(prod_lo);
+    old_sum <= rf_rdata[39:0];
   end
 
   // SATURATING SUM
   logic signed [40:0] wide;
 
-  assign wide = 41'(old_sum[4]) + 41'(prod);
+  assign wide = 41'(old_sum) + 41'(prod);
 
   always_ff @(posedge clk) begin
     if (first[4]) begin
@@ -103,14 +102,7 @@ module aoa_covar_lane (
     end
   end
 
-  // TRACE
-  // Diagonal sums are never negative, so the trace adds them unsigned.
-  always_ff @(posedge clk) begin
-    if (trace_clear) begin
-      trace <= '0;
-    end else if (valid[5] && last[5] && diag[5]) begin
-      trace <= trace + 44'(sum);
-    end
-  end
+  assign diag_valid = valid[5] && last[5] && diag[5];
+  assign diag_sum   = sum;
 
 endmodule
