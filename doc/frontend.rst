@@ -58,9 +58,11 @@ ones. The two lanes run in lockstep, so one raw read serves both.
    * - 2
      - the raw beat (128 bits) and the matrix word (64 bits a lane) are registered
    * - 3
-     - the sample and the entry of this column are selected
+     - the sample and the entry of this column are selected, with the sums
+       ``g_re + g_im``, ``x_im - x_re`` and ``x_re + x_im``
    * - 4, 5
-     - 16x8 partial products, then the complex product (33 bits)
+     - three real products split on the bytes of their 16-bit factor, then the complex
+       product (33 bits)
    * - 6
      - 38-bit accumulate, column 0 loads instead of adding
    * - 7
@@ -68,7 +70,9 @@ ones. The two lanes run in lockstep, so one raw read serves both.
    * - 8
      - write of the virtual snapshot word
 
-The raw beat and the matrix word are registered whole because neither memory keeps its read
+The complex product takes three real products: ``t1 = x_re (g_re + g_im)``,
+``t2 = g_re (x_im - x_re)`` and ``t3 = g_im (x_re + x_im)`` give ``re = t1 - t3`` and
+``im = t1 + t2`` exactly. The raw beat and the matrix word are registered whole because neither memory keeps its read
 data for us. The ingress writes the raw buffer in the cycles where ``raw_rd`` is low, so it has
 three cycles in four while a job is interpolated. The matrix macros are read in even cycles only.
 A configuration read (``mat_rd``) is queued, issued in the next cycle in which its macro is not read,
@@ -252,7 +256,8 @@ Synthesis
 Each unit was synthesized alone at the SS corner with LVT and SLVT cells and the 1,176 ps clock.
 Synthesis trades slack for area, so both units meet the clock by a few picoseconds in its
 estimate. Built for
-speed instead, the worst stage of both is the 16x8 partial product from the operand registers.
+speed instead, the worst stage of both is the first half of a multiply, from the operand
+registers to the partial products.
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +266,10 @@ speed instead, the worst stage of both is the 16x8 partial product from the oper
      - cells
      - registers
      - worst stage built for speed
-   * - ``aoa_interp`` (two lanes of about 3,400 cells)
-     - 7,690
-     - 1,301
-     - 463 ps
+   * - ``aoa_interp`` (two lanes of about 3,260 cells)
+     - 7,420
+     - 1,285
+     - 460 ps
    * - ``aoa_covar`` (lanes 1,290 each, transform 2,390, load 1,280)
      - 10,010
      - 2,013

@@ -12,12 +12,25 @@ module aoa_interp_lane (
   output logic [31:0] vout         // {im, re}
 );
 
-  // MATRIX ENTRY
+  // OPERANDS
+  // The complex product takes three real products: t1 = x_re (g_re + g_im),
+  // t2 = g_re (x_im - x_re) and t3 = g_im (x_re + x_im) give re = t1 - t3 and im = t1 + t2.
   logic [63:0]        word_q;
   logic signed [15:0] g_re;
   logic signed [15:0] g_im;
   logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
+  logic signed [16:0] g_sum;
+  logic signed [16:0] x_diff;
+  logic signed [16:0] x_sum;
+  logic signed [15:0] entry_re;
+  logic signed [15:0] entry_im;
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
+
+  assign entry_re  = entry_high ? word_q[47:32] : word_q[15:0];
+  assign entry_im  = entry_high ? word_q[63:48] : word_q[31:16];
+  assign sample_re = sample[15:0];
+  assign sample_im = sample[31:16];
 
   always_ff @(posedge clk) begin
     if (word_take) begin
@@ -27,42 +40,41 @@ module aoa_interp_lane (
 
   always_ff @(posedge clk) begin
     if (entry_take) begin
-      g_re <= entry_high ? word_q[47:32] : word_q[15:0];
-      g_im <= entry_high ? word_q[63:48] : word_q[31:16];
-      x_re <= sample[15:0];
-      x_im <= sample[31:16];
+      g_re   <= entry_re;
+      g_im   <= entry_im;
+      x_re   <= sample_re;
+      g_sum  <= 17'(entry_re) + 17'(entry_im);
+      x_diff <= 17'(sample_im) - 17'(sample_re);
+      x_sum  <= 17'(sample_re) + 17'(sample_im);
     end
   end
 
   // PARTIAL PRODUCTS
-  // Each 16x16 product is split on the sample's high and low bytes to fit two stages.
-  logic signed [23:0] rr_hi;
-  logic signed [24:0] rr_lo;
-  logic signed [23:0] ii_hi;
-  logic signed [24:0] ii_lo;
-  logic signed [23:0] ri_hi;
-  logic signed [24:0] ri_lo;
-  logic signed [23:0] ir_hi;
-  logic signed [24:0] ir_lo;
+  // Each product is split on the high and low bytes of its 16-bit factor to fit two stages.
+  logic signed [24:0] t1_hi;
+  logic signed [25:0] t1_lo;
+  logic signed [24:0] t2_hi;
+  logic signed [25:0] t2_lo;
+  logic signed [24:0] t3_hi;
+  logic signed [25:0] t3_lo;
 
   always_ff @(posedge clk) begin
-    rr_hi <= g_re * $signed(x_re[15:8]);
-    rr_lo <= g_re * $signed({1'b0, x_re[7:0]});
-    ii_hi <= g_im * $signed(x_im[15:8]);
-    ii_lo <= g_im * $signed({1'b0, x_im[7:0]});
-    ri_hi <= g_re * $signed(x_im[15:8]);
-    ri_lo <= g_re * $signed({1'b0, x_im[7:0]});
-    ir_hi <= g_im * $signed(x_re[15:8]);
-    ir_lo <= g_im * $signed({1'b0, x_re[7:0]});
+    t1_hi <= g_sum * $signed(x_re[15:8]);
+    t1_lo <= g_sum * $signed({1'b0, x_re[7:0]});
+    t2_hi <= x_diff * $signed(g_re[15:8]);
+    t2_lo <= x_diff * $signed({1'b0, g_re[7:0]});
+    t3_hi <= x_sum * $signed(g_im[15:8]);
+    t3_lo <= x_sum * $signed({1'b0, g_im[7:0]});
   end
 
   // COMPLEX PRODUCT
+  // Both results fit 33 bits, so the sums may wrap on the way.
   logic signed [32:0] prod_re;
   logic signed [32:0] prod_im;
 
   always_ff @(posedge clk) begin
-    prod_re <= ((33'(rr_hi) - 33'(ii_hi)) <<< 8) + 33'(rr_lo) - 33'(ii_lo);
-    prod_im <= ((33'(ri_hi) + 33'(ir_hi)) <<< 8) + 33'(ri_lo) + 33'(ir_lo);
+    prod_re <= ((33'(t1_hi) - 33'(t3_hi)) <<< 8) + 33'(t1_lo) - 33'(t3_lo);
+    prod_im <= ((33'(t1_hi) + 33'(t2_hi)) <<< 8) + 33'(t1_lo) + 33'(t2_lo);
   end
 
   // ACCUMULATE
