@@ -145,7 +145,11 @@ module aoa_bfp (
     biased <= 41'(raw) + 41'(half_step);
   end
 
+  // The trace bounds every entry, so the clamp never acts on a covariance matrix.
+  logic fits;
+
   assign shifted = biased >>> shift;
+  assign fits    = (&shifted[40:23]) || !(|shifted[40:23]);
 
   always_ff @(posedge clk) begin
     if (valid[4]) begin
@@ -153,13 +157,7 @@ module aoa_bfp (
       load_col  <= col_q[4];
       load_last <= last_q[4];
       load_exp  <= shift;
-      if (shifted > 41'sd8388607) begin
-        load_data <= 24'sh7f_ffff;
-      end else if (shifted < -41'sd8388608) begin
-        load_data <= -24'sh80_0000;
-      end else begin
-        load_data <= shifted[23:0];
-      end
+      load_data <= fits ? shifted[23:0] : {shifted[40], {23{!shifted[40]}}};
     end
   end
 

@@ -86,20 +86,15 @@ module aoa_covar_lane (
   end
 
   // SATURATING SUM
-  logic signed [40:0] wide;
+  // Legal input never saturates (192 products of at most 2^30), but the clamp is built.
+  logic [40:0] wide;
+  logic [39:0] clamped;
 
-  assign wide = 41'(old_sum) + 41'(prod);
+  assign wide    = 41'(old_sum) + 41'(prod);
+  assign clamped = (wide[40] == wide[39]) ? wide[39:0] : {wide[40], {39{!wide[40]}}};
 
   always_ff @(posedge clk) begin
-    if (first[4]) begin
-      sum <= 40'(prod);
-    end else if (wide > 41'sh7f_ffff_ffff) begin
-      sum <= 40'h7f_ffff_ffff;
-    end else if (wide < -41'sh80_0000_0000) begin
-      sum <= 40'h80_0000_0000;
-    end else begin
-      sum <= wide[39:0];
-    end
+    sum <= first[4] ? 40'(prod) : clamped;
   end
 
   assign diag_valid = valid[5] && last[5] && diag[5];

@@ -90,15 +90,11 @@ module aoa_interp_lane (
 
   // ROUND AND SATURATE
   function automatic logic [15:0] narrow(input logic signed [37:0] sum);
-    logic signed [22:0] shifted;
+    logic [22:0] shifted;
+    logic        fits;
     shifted = 23'((sum + 38'sd16384) >>> 15);
-    if (shifted > 23'sd32767) begin
-      return 16'h7fff;
-    end
-    if (shifted < -23'sd32768) begin
-      return 16'h8000;
-    end
-    return shifted[15:0];
+    fits    = (&shifted[22:15]) || !(|shifted[22:15]);
+    return fits ? shifted[15:0] : {shifted[22], {15{!shifted[22]}}};
   endfunction
 
   always_ff @(posedge clk) begin

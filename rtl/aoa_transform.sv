@@ -188,25 +188,16 @@ module aoa_transform (
   end
 
   // ROUND AND SATURATE
+  function automatic logic [15:0] saturate(input logic [16:0] value);
+    return (value[16] == value[15]) ? value[15:0] : {value[16], {15{!value[16]}}};
+  endfunction
+
   function automatic logic [15:0] narrow_quad(input logic signed [18:0] sum);
-    logic signed [16:0] shifted;
-    shifted = 17'((sum + 19'sd2) >>> 2);
-    if (shifted > 17'sd32767) begin
-      return 16'h7fff;
-    end
-    return shifted[15:0];
+    return saturate(17'((sum + 19'sd2) >>> 2));
   endfunction
 
   function automatic logic [15:0] narrow_pair(input logic signed [32:0] product);
-    logic signed [16:0] shifted;
-    shifted = 17'((product + 33'sd32768) >>> 16);
-    if (shifted > 17'sd32767) begin
-      return 16'h7fff;
-    end
-    if (shifted < -17'sd32768) begin
-      return 16'h8000;
-    end
-    return shifted[15:0];
+    return saturate(17'((product + 33'sd32768) >>> 16));
   endfunction
 
   always_ff @(posedge clk) begin
