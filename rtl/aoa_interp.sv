@@ -24,8 +24,8 @@ module aoa_interp (
   output logic         busy
 );
 
-  localparam int PERIOD   = 516;
-  localparam int COLUMNS  = 512;
+  localparam int PERIOD    = 516;
+  localparam int COLUMNS   = 512;
   localparam int SNAPSHOTS = 16;
 
   // JOB COUNTER
@@ -125,6 +125,7 @@ module aoa_interp (
   logic        cfg_take;
   logic        cfg_lane;
   logic [1:0]  mat_ce;
+  logic [1:0]  mat_we;
   logic [7:0]  mat_macro_addr;
   logic [63:0] mat_rdata [2];
 
@@ -199,13 +200,13 @@ module aoa_interp (
 
   // LANES
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign mat_ce[lane] = mat_read || (cfg_issue && (cfg_addr[8] == 1'(lane)))
-                          || (mat_wr && (mat_addr[8] == 1'(lane)));
+    assign mat_we[lane] = mat_wr && (mat_addr[8] == 1'(lane)) && !mat_read;
+    assign mat_ce[lane] = mat_read || (cfg_issue && (cfg_addr[8] == 1'(lane))) || mat_we[lane];
 
     aoa_sram_256x64 u_matrix (
       .clk   (clk),
       .ce    (mat_ce[lane]),
-      .we    (mat_wr && !mat_read),
+      .we    (mat_we[lane]),
       .addr  (mat_macro_addr),
       .wdata (mat_wdata),
       .rdata (mat_rdata[lane])
@@ -232,8 +233,8 @@ module aoa_interp (
     if (!rst) begin
       assert (!(job_start && active))
         else $error("aoa_interp: job start while a job is in interpolation");
-      assert (!(mat_wr && active))
-        else $error("aoa_interp: matrix write during interpolation");
+      assert (!(mat_wr && busy))
+        else $error("aoa_interp: matrix write while busy");
       assert (!(mat_rd && (cfg_pending || cfg_take)))
         else $error("aoa_interp: second matrix read outstanding");
     end
