@@ -118,7 +118,8 @@ In integers, with ``h[i][c]`` the 6-point combination of row i before any scalin
   ``sat_16(rhu(S2 * 23170, 16))``, where 23170 / 2^16 approximates 1/(2 sqrt(2)).
 
 The extra factor 1/2 keeps every legal input inside 16 bits: a four-term sum divided by four is
-at most 32,768 in magnitude, and only the all -32768 input saturates (by one LSB). The factor is
+at most 32,768 in magnitude, and only a sum of +131,070 (two samples at +32,767 added and
+two at -32,768 subtracted) rounds to 32,768 and saturates by one LSB. The factor is
 common to all outputs, so the angles are unchanged. Eigenvalues are therefore one quarter of
 those of the unscaled transform.
 
@@ -169,9 +170,10 @@ Round order
 
 Round k (0 to 101) uses ``t = k % 17``. Slot 0 holds the pair ``(p, q) = (t, 17)``; slot j from 1
 to 8 holds ``(p, q) = ((t + j) % 17, (t - j + 17) % 17)``. The first index of a slot is its top
-index p, the second its bottom index q. From one round to the next, every top index moves one slot
-down and every bottom index one slot up (slot 0's top goes to slot 1's bottom, slot 8's bottom to
-slot 8's top, and index 17 stays at the bottom of slot 0). The data follows the same fixed
+index p, the second its bottom index q. From one round to the next, the top index of slot j moves
+to the top of slot j - 1 and the bottom index of slot j to the bottom of slot j + 1 (slot 0's top
+goes to slot 1's bottom, slot 8's bottom to slot 8's top, and index 17 stays at the bottom of
+slot 0). The data follows the same fixed
 permutation every round, which is what the slot storage below relies on.
 
 Angles
@@ -207,7 +209,7 @@ CORDIC
 ~~~~~~
 
 The angle unit and the rotation lanes use 24 CORDIC iterations (i = 0 to 23) with 4 guard bits
-and the gain correction ``KINV = 79595`` (1/K times 2^17, K = 1.646760...).
+and the gain correction ``KINV = 79594`` (2^17 / K rounded, K = 1.646760...).
 
 Vectoring (angle unit), input x >= 0 and y, each below 2^25 in magnitude:
 ``X = x * 16``, ``Y = y * 16``, ``Z = 0``; for each i, ``dir_i = (Y >= 0)``; if ``dir_i``:
@@ -264,8 +266,9 @@ the egress sends the first ``npaths``.
 
    This is the per-eigenvector form of the shift-invariance solve: each signal eigenvector gives
    its own azimuth and elevation, so the two axes are paired by construction. It is exact for a
-   single path and for paths whose smoothed steering vectors are orthogonal; for closer paths the
-   eigenvectors mix the paths and the angles are biased (see Accuracy).
+   single path. With two or more paths each eigenvector mixes the paths, and the angles are biased
+   by several degrees (see Accuracy); a solve over the whole signal subspace does not have this
+   bias.
 3. Angle conversion: ``rem = max(0, 2^44 - ux^2 - uy^2)``, ``z = isqrt(rem)`` (floor). Vectoring
    ``(z, ux)`` gives the azimuth and the magnitude ``m = sqrt(ux^2 + z^2)``, and vectoring
    ``(m, uy)`` gives the elevation. Both are narrowed as ``sat_16(rhu(angle, 8))``.

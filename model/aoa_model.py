@@ -13,7 +13,7 @@ PATHS = 4
 
 CORDIC_ITERATIONS = 24
 CORDIC_GUARD = 4
-KINV = 79595
+KINV = 79594
 ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 24) for i in range(CORDIC_ITERATIONS)]
 VECTOR_LIMIT = 1 << 25
 

@@ -64,7 +64,7 @@ def test_primitives(checks):
     checks.check("w2", [model.w2(x) for x in (0, 1, 1000, -1000, 1 << 22)] == [0, 1, 1414, -1414, 5931520])
     checks.check("signed fields", model.to_signed(0xFFFFFF, 24) == -1 and model.to_unsigned(-1, 24) == 0xFFFFFF)
     checks.check("atan table", model.ATAN == ATAN_TABLE, str(model.ATAN))
-    checks.check("kinv", model.KINV == 79595)
+    checks.check("kinv", model.KINV == 79594)
 
 
 def rotate_exact(x, y, angle_units):

@@ -7,12 +7,12 @@ run (``model/aoa_float.py``) keeps the same transform, the same 102 rounds in th
 with exact inner rotations and the bypass on ``a_pq = 0``, and the same per-eigenvector
 shift-invariance solve. It does no rounding anywhere.
 
-The figures below come from one run of the model's checks at commit ``f5c4c50``, from the
+The figures below come from one run of the model's checks with ``KINV = 79594``, from the
 repository root::
 
     python3 model/test_model.py
 
-It ran in 38 s on one core and ended with ``165 passed, 0 failed``.
+It ran in 43 s on one core and ended with ``165 passed, 0 failed``.
 
 Set-up
 ------
@@ -43,9 +43,9 @@ Fixed point against double precision
      - max (degree)
    * - 1 path
      - 10
-     - 0.53
+     - 0.49
      - 0.31
-     - 0.0029
+     - 0.0027
    * - 1 path, rank one, 0 dBFS
      - 4
      - 0.49
@@ -53,51 +53,48 @@ Fixed point against double precision
      - 0.0027
    * - 1 path, 20 dB
      - 8
-     - 0.52
-     - 0.24
-     - 0.0029
+     - 0.48
+     - 0.23
+     - 0.0027
    * - 2 paths
      - 8
-     - 0.76
-     - 0.32
-     - 0.0042
+     - 0.48
+     - 0.28
+     - 0.0026
    * - 2 paths, 20 dB
      - 8
-     - 0.80
-     - 0.31
-     - 0.0044
+     - 0.39
+     - 0.24
+     - 0.0021
    * - 3 paths
      - 8
-     - 1.17
-     - 0.42
-     - 0.0064
+     - 0.56
+     - 0.29
+     - 0.0031
    * - 3 paths, 20 dB
      - 8
-     - 2.03
-     - 0.53
-     - 0.0111
+     - 0.50
+     - 0.29
+     - 0.0028
    * - 4 paths
      - 8
-     - 1.16
-     - 0.40
-     - 0.0063
+     - 0.57
+     - 0.30
+     - 0.0031
    * - 4 paths, 20 dB
      - 8
-     - 0.86
-     - 0.41
-     - 0.0047
+     - 0.57
+     - 0.33
+     - 0.0031
 
-The fixed-point chain follows double precision to about one output LSB. A single path is
-within the output rounding (half an LSB). Every job sorted its paths into the same
-eigenvector columns in both runs. The checks fail above 2, 4, 6 and 8 LSB for 1 to 4 paths.
+The fixed-point chain follows double precision to within 0.57 output LSB in every case, and a
+single path stays within the output rounding (half an LSB). Every job sorted its paths into the
+same eigenvector columns in both runs. The checks fail above 2, 4, 6 and 8 LSB for 1 to 4 paths.
 
-Most of the remaining error comes from the CORDIC gain correction. ``KINV = 79595`` is 1.14
-above 2^17 / K = 79,593.86, so every magnitude and every rotation comes out 1.44e-5 too
-large. Each rotated pair of the eigensolver is then pushed apart a little, V columns grow by
-about 0.1% over 102 rounds, and the noise eigenvalues of a rank-one matrix end up to 276 LSB
-below zero. With the constant set to 79,594 (one line in ``model/aoa_model.py``) the same
-command gives at most 0.57 LSB in every case above (and the check of the constant itself
-fails, as it should).
+An earlier run of the same command, with the gain correction at 79,595 (1.14 above
+2^17 / K = 79,593.86), gave up to 2.03 LSB: every magnitude and rotation came out 1.44e-5 too
+large, V columns grew by about 0.1% over 102 rounds and the noise eigenvalues of a rank-one
+matrix ended up to 276 LSB below zero. The specification now sets 79,594.
 
 Against the true angles
 -----------------------
@@ -200,7 +197,7 @@ sample cross-correlation of the two paths is zero.
      - 3.34
 
 The errors are in degrees against the true angles, double precision. The fixed-point errors
-against the truth agree to within 0.011 degree, and the fixed point stays within 1.9 LSB of
+against the truth agree to within 0.011 degree, and the fixed point stays within 1.3 LSB of
 double precision.
 
 The bias does not vanish for well-separated paths. It grows with separation up to several

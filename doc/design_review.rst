@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reviewers who had
+no part in it. Each finding below has the case that failed, its severity, the fix that the
+specification now carries, and the test or run that covers it. A second review of the plan
+added the findings R2-1 to R2-3. Bench runs are named by their ``+test`` value; unit benches live
+under ``tb/unit/``; the model's checks are in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Late-sweep pivot with a_pp = 6,000,000, a_qq = 2,000,000, a_pq = 3: vectoring
+       (a_qq - a_pp + r, 2 a_pq) cancels and gives 80 to 100 degrees for a true 90, so a
+       noise-free single path ended with half its eigenvalue.
+     - high
+     - Inner rotation: vector (\|d\| + r, sgn(d) 2 a_pq), new diagonal (a_pp + a_qq -/+ sgn(d) r)/2,
+       identity when a_pq = 0.
+     - model checks of the DR-1 pivots (a_pq = 0 with a_pp > a_qq, a_pp = a_qq, unsorted diagonal,
+       rank one); bench run ``levels`` (noise-free single path, bit-exact)
+   * - DR-2
+     - One bank of direction words a lane: the next round's angles are ready while about 140 V
+       rotations of the current round are still to issue, so the lanes drain every round and a
+       job takes 18,632 cycles.
+     - high
+     - Two banks a lane and a round-parity bit on every 2-vector.
+     - every bench run with a job (bit-exact results); ``workload`` prints
+       ``job_interval_cycles``; jacobi unit bench checks the round length
+   * - DR-3
+     - A configuration read accepted just before a result header put two beats ahead of it and
+       moved the header by two cycles.
+     - high
+     - Header departure cycle reserved at admission; a response starts only if it ends before
+       the next reserved cycle.
+     - bench run ``config`` (reads issued in the cycles before each header, latency printed)
+   * - DR-4
+     - An upstream packet starting the cycle after a tlast slipped in behind a 6-beat local result
+       (8 cycles against 3); a foreign job beat behind a held write or held last beat waited
+       thousands of cycles inside the macro.
+     - high
+     - Ready flops take their next state from the pins, so the ready falls at the edge that
+       accepts the beat that causes the hold.
+     - bench runs ``merge`` and ``config`` (``passthrough_latency_cycles`` printed)
+   * - DR-5
+     - Without the halving, a broadside path at -3 dBFS gave diagonal sums of 8.25e11 and the
+       40-bit sum wrapped negative.
+     - high
+     - Transform outputs halved (and halved again, R2-2), rounded 1/sqrt(2) multiply, narrowing to
+       16 bits, saturating accumulators.
+     - bench run ``levels`` (full scale, -3 dBFS broadside, zero, bit-exact); front-end unit
+       bench
+   * - DR-6
+     - Ready high through the first cycle of reset accepted a beat that the next edge cleared; an
+       instance reset while forwarding left the next one with a cut packet.
+     - high
+     - ``rst_n`` pin in the ready flops' next state, first-beat flag and abort kind in ``tuser``,
+       one abort beat east after reset, receivers close open packets.
+     - bench run ``reset`` (reset mid job, mid configuration and mid forwarded result, access in
+       the first cycle after reset)
+   * - DR-7
+     - FIFO room tested at admission but the result written 26,000 cycles later: with
+       ``e_res_tready`` low the third result found the FIFO full and was lost.
+     - high
+     - One credit count in beats, charged at admission, returned as beats leave.
+     - bench run ``backpressure`` (east held low for over two job intervals)
+   * - DR-8
+     - Back-end region of 6,978 um2 for about 25,000 cells (72% before scan).
+     - medium
+     - Regions sized by each unit's share of the cells.
+     - floorplan script and the placement record in ``runs/``
+   * - DR-9
+     - At 3 lanes each 128x64 macro takes 117 accesses a round, so rounds are 117 cycles or more,
+       not 102.
+     - medium
+     - Port-bound rounds stated at both lane counts.
+     - eigensolver design notes; jacobi unit bench round length
+   * - DR-10
+     - The front end is 512 + 16 x 516 cycles, not 8,400, because one covariance lane holds 43
+       entries; a 16x16 MAC needs two stages.
+     - low
+     - 516-cycle snapshot period, two-stage multipliers.
+     - front-end unit bench (front-end length)
+   * - R2-1
+     - Block floating point scaled by the largest entry saturates a single strong path, whose
+       eigenvalue is 4.5 times that entry.
+     - high
+     - Job exponent chosen from the trace, which bounds every entry before and after rotation.
+     - model check (single strong path, no saturation); bench run ``levels``
+   * - R2-2
+     - Identity matrix, amplitude 30,000, 30 degree step: the halved four-term sum 51,962 clipped
+       to 32,767 and the angle read 42.5 degrees.
+     - high
+     - All 18 transform outputs scaled by a further 1/2.
+     - model check of the headroom case; bench run ``headroom``
+   * - R2-3
+     - A response at the head of a shared result FIFO one cycle before a reserved header cycle
+       either hangs the stream or delays the header.
+     - high
+     - Separate response and result queues; a due result goes first.
+     - bench run ``config`` (responses issued just before each header)
