@@ -243,11 +243,14 @@ saturation, a wrong transform sign, a changed 23170, a wrong rounding step in th
 column that adds, a read and write of one buffer address in one cycle (the register file's
 assertion), and a virtual snapshot written to the wrong half.
 
+A second, small testbench drives one covariance lane alone for 600 columns of full-scale
+products, past 2^39 in both directions, and checks that the sums stop at the 40-bit limits while
+an unsaturated sum stays exact. No legal job reaches these limits (192 products of at most 2^30).
+
 Not covered:
 
-* the 40-bit saturation of the accumulators, which legal inputs cannot reach (192 products of at
-  most 2^30);
-* the trace and exponent beyond 42 bits, for the same reason;
+* the trace and exponent beyond 42 bits, which legal input cannot reach;
+* the clamps of the 1/(2 sqrt 2) outputs and of the load mantissas, which no input can reach;
 * the gate enables of the real top, which the bench copies from the text above.
 
 Synthesis
