@@ -466,6 +466,10 @@ module aoa_tb;
                             w_res_tready, e_job_tvalid, e_res_tvalid));
     end
 
+    if (reset_seen)
+      assert (!$isunknown({w_job_tready, w_res_tready, e_job_tvalid, e_res_tvalid}))
+        else fail("ready or valid unknown after reset");
+
     // valid held and data stable until the transfer
     if (reset_seen && !reset_history[1]) begin
       if (job_held_valid)
