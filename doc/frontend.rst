@@ -258,9 +258,7 @@ Synthesis
 
 Each unit was synthesized alone at the SS corner with LVT and SLVT cells and the 1,176 ps clock.
 Synthesis trades slack for area, so both units meet the clock by a few picoseconds in its
-estimate. Built for
-speed instead, the worst stage of both is the first half of a multiply, from the operand
-registers to the partial products.
+estimate. Built for speed instead, they show how deep the worst stage really is.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +267,11 @@ registers to the partial products.
      - cells
      - registers
      - worst stage built for speed
-   * - ``aoa_interp`` (two lanes of about 3,260 cells)
-     - 7,420
+   * - ``aoa_interp`` (two lanes of 3,260 cells)
+     - 7,440
      - 1,285
-     - 460 ps
-   * - ``aoa_covar`` (lanes 1,290 each, transform 2,390, load 1,280)
-     - 10,010
+     - 453 ps, first half of a lane multiply
+   * - ``aoa_covar`` (lanes 1,280 each, transform 2,430, load 1,310)
+     - 10,060
      - 2,013
-     - 478 ps
+     - 472 ps, the trace adder
