@@ -72,8 +72,9 @@ ones. The two lanes run in lockstep, so one raw read serves both.
 
 The complex product takes three real products: ``t1 = x_re (g_re + g_im)``,
 ``t2 = g_re (x_im - x_re)`` and ``t3 = g_im (x_re + x_im)`` give ``re = t1 - t3`` and
-``im = t1 + t2`` exactly. The raw beat and the matrix word are registered whole because neither memory keeps its read
-data for us. The ingress writes the raw buffer in the cycles where ``raw_rd`` is low, so it has
+``im = t1 + t2`` exactly. The raw beat is registered whole because the ingress holds its read
+data for one cycle only, and the matrix word because configuration reads use the odd cycles of
+its macro. The ingress writes the raw buffer in the cycles where ``raw_rd`` is low, so it has
 three cycles in four while a job is interpolated. The matrix macros are read in even cycles only.
 A configuration read (``mat_rd``) is queued, issued in the next cycle in which its macro is not read,
 and answered with ``mat_rd_done`` 3 or 4 cycles after ``mat_rd``. A matrix write goes straight to
@@ -102,8 +103,8 @@ Unitary transform
 
 The lanes spend 43 cycles on each real column. In steps 0 to 17 of a column the transform reads
 the 18 elements that the next column needs, so that its 18 outputs are ready by step 22. Columns
-come in the order y1, y2 of each subarray. Group g (0 to 2) reads ``x[0][g]``, ``x[0][5-g]``,
-``x[2][g]``, ``x[2][5-g]`` and then ``x[1][g]``, ``x[1][5-g]``. The first four give outputs g, g + 3,
+come in the order y1, y2 of each subarray. Group g (0 to 2) reads A = ``x[0][g]``, B = ``x[0][5-g]``,
+C = ``x[2][g]``, D = ``x[2][5-g]`` and then E = ``x[1][g]``, F = ``x[1][5-g]``. The first four give outputs g, g + 3,
 12 + g and 15 + g as four-term sums, the last two give outputs 6 + g and 9 + g as two-term sums
 that are multiplied by 23170. For y1 the signs are:
 
@@ -194,8 +195,12 @@ The covariance reads the virtual snapshot buffer through ports of its own.
    * - ``busy``
      - interp
      - ingress (``interp_busy``), clock gate
-     - high from the cycle after ``job_start`` to the last read of the buffer, and while a
-       configuration read is open
+     - high from the cycle after ``job_start`` to the end of period 16, which follows the last
+       read of the buffer, and while a configuration read is open
+   * - ``busy``
+     - covar
+     - clock gate
+     - high from the cycle after ``job_start`` to the last load beat
 
 The clock gate of the interpolation must be enabled by ``busy | job_start | mat_wr | mat_rd | rst``,
 because matrix writes and the start of a matrix read need an edge while the unit is idle. That of
