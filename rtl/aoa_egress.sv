@@ -208,6 +208,8 @@ module aoa_egress
   );
 
   // MERGE
+  // A local packet starts only while the west ready is low, so no upstream beat can be taken
+  // in its first cycle and wait behind its second beat.
   logic        abort_pending;   // one abort beat after reset
   logic        abort_sent;      // abort already placed in front of the head beat
   logic        merge_open;      // a forwarded packet has started and not ended
@@ -229,7 +231,8 @@ module aoa_egress
   assign user_result      = {3'b000, 1'b0, RES_KIND_RESULT, inst_id};
   assign user_response    = {3'b000, 1'b0, RES_KIND_RESPONSE, inst_id};
   assign head_abort_first = head_insert_abort && !abort_sent;
-  assign idle_boundary    = !abort_pending && !local_active && !head_valid && !merge_open;
+  assign idle_boundary    = !abort_pending && !local_active && !head_valid && !merge_open
+                            && !w_res_tready;
   assign start_result     = idle_boundary && head_due && path_count >= {1'b0, hdr_npaths}
                             && east_ready;
   assign start_response   = idle_boundary && !head_near && resp_valid && east_ready;

@@ -397,12 +397,21 @@ module aoa_ingress
                           && (!head_cfg_matrix || matrix_free);
   assign cfg_read_head  = head_valid && head_action == ACT_CFG_READ && !head_abort_first;
   assign read_take      = cfg_read_head && (!head_cfg_matrix || mat_rd_done);
-  assign jobs_dropped   = (take && rst_n_pin) ? {1'b0, cut_job} + {1'b0, job_ends_bad} : 2'd0;
 
   assign mat_wr    = matrix_write && matrix_free;
   assign mat_rd    = cfg_read_head && head_cfg_matrix && !read_issued;
   assign mat_addr  = head_cfg_addr[8:0];
   assign mat_wdata = head_data[127:64];
+
+  // Drops are counted one edge after the pins to keep the counter off the input path. A read
+  // reaches the head no earlier than that edge, so it still sees every drop taken before it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      jobs_dropped <= 2'd0;
+    end else begin
+      jobs_dropped <= (take && rst_n_pin) ? {1'b0, cut_job} + {1'b0, job_ends_bad} : 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -47,8 +47,13 @@ module aoa_result_queue
     end
   end
 
+  // The path counts are reset so that an idle queue never compares against an unknown value.
   always_ff @(posedge clk) begin
-    if (admit) begin
+    if (rst) begin
+      for (int i = 0; i < 4; i++) begin
+        job_npaths[i] <= 3'd0;
+      end
+    end else if (admit) begin
       job_npaths[job_write_ptr] <= admit_npaths;
     end
   end

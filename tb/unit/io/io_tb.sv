@@ -411,20 +411,23 @@ module io_tb;
   int  east_job_percent = 100;
   int  east_res_percent = 100;
   logic east_res_stop = 1'b0;
-  bit  job_ready_history [1024];   // e_*_tready at each edge, by cycle modulo 1024
-  bit  res_ready_history [1024];
+  localparam int HISTORY = 1 << 20;
+  bit  job_ready_history [HISTORY];   // e_*_tready at each edge, by cycle
+  bit  res_ready_history [HISTORY];
 
   always @(posedge clk) begin
     e_job_tready <= $urandom_range(0, 99) < east_job_percent;
     e_res_tready <= !east_res_stop && $urandom_range(0, 99) < east_res_percent;
-    job_ready_history[cycle % 1024] = e_job_tready;
-    res_ready_history[cycle % 1024] = e_res_tready;
+    job_ready_history[cycle % HISTORY] = e_job_tready;
+    res_ready_history[cycle % HISTORY] = e_res_tready;
   end
 
   function automatic bit east_ready_around(bit job_stream, int accepted);
-    if (cycle - accepted > 1000) return 1'b0;
+    if (cycle - accepted >= HISTORY) fail("beat older than the ready history");
     for (int c = accepted; c <= accepted + HOLD_LATENCY; c++) begin
-      if (job_stream ? !job_ready_history[c % 1024] : !res_ready_history[c % 1024]) return 1'b0;
+      if (job_stream ? !job_ready_history[c % HISTORY] : !res_ready_history[c % HISTORY]) begin
+        return 1'b0;
+      end
     end
     return 1'b1;
   endfunction
@@ -637,7 +640,8 @@ module io_tb;
   int  results_seen = 0;
   int  responses_seen = 0;
   int  header_latencies [$];
-  bit  exact_latency = 1'b1;        // no upstream traffic and the east always ready
+  bit  exact_latency = 1'b1;        // no upstream packet in progress and the east always ready
+  int  latency_slack = -1;          // otherwise the header may be this much late, if not negative
   bit  e_open;
   bit  e_local;
   bit  e_result;
@@ -758,6 +762,11 @@ module io_tb;
         if (cycle - e_result_now.last_accepted < RESULT_LATENCY) begin
           fail("result header before its reserved cycle");
         end
+        if (latency_slack >= 0 && cycle - e_result_now.last_accepted > RESULT_LATENCY + latency_slack)
+        begin
+          fail($sformatf("result header of job %h after %0d cycles", e_result_now.id,
+                         cycle - e_result_now.last_accepted));
+        end
       end else if (e_beat == 1) begin
         want = e_result_now.ts;
       end else begin
@@ -804,6 +813,18 @@ module io_tb;
     end
   end
 
+  int trace_from = 0;
+
+  always @(posedge clk) begin
+    if (trace_from > 0 && cycle >= trace_from && cycle < trace_from + 30) begin
+      $display("T%0d wv%b wr%b wl%b wu%h | ev%b er%b el%b eu%h ed%h | near%b due%b act%b hv%b mo%b resp%b",
+               cycle, w_res_tvalid, w_res_tready, w_res_tlast, w_res_tuser, e_res_tvalid,
+               e_res_tready, e_res_tlast, e_res_tuser, e_res_tdata[15:0], u_egress.head_near,
+               u_egress.head_due, u_egress.local_active, u_egress.head_valid, u_egress.merge_open,
+               u_egress.resp_valid);
+    end
+  end
+
   // RUN CONTROL
   task automatic reset_for(int cycles);
     @(negedge clk);
@@ -844,6 +865,7 @@ module io_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "passthrough";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("interp_cycles=%d", interp_cycles));
+    void'($value$plusargs("trace=%d", trace_from));
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     run_test(test_name);

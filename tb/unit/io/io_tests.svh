@@ -185,8 +185,11 @@
   endtask
 
   // LOCAL PACKETS MERGED INTO BUSY UPSTREAM TRAFFIC
+  // Upstream packets follow each other without a gap, so a header waits at most for one packet
+  // of seven beats and the pipeline.
   task automatic test_merge();
     exact_latency = 1'b0;
+    latency_slack = 12;
     for (int j = 0; j < 3; j++) begin
       void'(send_job(INST, 4 - j));
       send_cfg_read(CFG_SCRATCH, 0);
@@ -209,6 +212,33 @@
     if (results_seen != 3) fail("results missing");
   endtask
 
+  // RESERVED HEADER CYCLES AGAINST SHORT UPSTREAM PACKETS
+  // One- and two-beat upstream packets at random times and reads before each header. No packet
+  // of that length can be in progress at a reserved cycle, so every header is exactly on time.
+  task automatic test_reserve();
+    int done_reads = 0;
+    fork
+      begin
+        for (int j = 0; j < 3; j++) void'(send_job(INST, j + 2));
+      end
+      begin
+        for (int p = 0; p < 20000; p++) begin
+          send_upstream(2'($urandom_range(0, 1) * 2), $urandom_range(1, 2), $urandom_range(0, 4));
+          while (res_queue.size() > 6) @(posedge clk);
+        end
+      end
+      begin
+        for (int j = 0; j < 3; j++) begin
+          while (admissions <= j) @(posedge clk);
+          while (cycle < last_admission + RESULT_LATENCY - 12) @(posedge clk);
+          for (int r = 0; r < 4; r++) send_cfg_read(CFG_SCRATCH, $urandom_range(0, 2));
+        end
+      end
+    join
+    wait_idle(80000);
+    if (results_seen != 3) fail("results missing");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "passthrough": test_passthrough();
@@ -218,6 +248,7 @@
       "abort":       test_abort();
       "credit":      test_credit();
       "merge":       test_merge();
+      "reserve":     test_reserve();
       default:       fail({"unknown test ", name});
     endcase
   endtask
