@@ -1,0 +1,75 @@
+# TOOLS
+SYNTH_EXE    ?= gatesyn
+LAYOUT_EXE   ?= $(shell command -v laypnr)
+SIM_EXE      ?= poppy
+EQUIV_EXE    ?= eqcheck
+FLOW_HOME    ?= /opt/orfs/flow
+
+# SYNTHESIS
+# $(call run_synthesis,OUT_DIR,TOP,RTL_FILES,SDC,THREADS) runs the team's synthesis script. The
+# cell libraries, barred cells and macro libraries come from SYNTH_CELL_LIBS, SYNTH_DONT_USE and
+# SYNTH_MACRO_LIBS.
+define run_synthesis
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_THREADS=$(5) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+endef
+SYNTH_EFFORT ?= medium
+TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# LAYOUT
+# The stock flow runs on the layout tool with the netlist of synthesis. Its own make targets
+# are called by name (do-floorplan and so on), so that this makefile decides what is redone.
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+define run_layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) \
+	  NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  AOA_ROOT=$(LAYOUT_ROOT) AOA_NETLIST=$(LAYOUT_NETLIST) $(1)
+endef
+
+# EQUIVALENCE
+# $(call write_reference,OUT,TOP,RTL_FILES,REMOVED_PORTS) writes the word-level reference and its
+# list of black boxes (OUT.boxes).
+define write_reference
+	$(SYNTH_EXE) ref --top $(2) $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+	  $(foreach port,$(4),--remove-port $(port)) -o $(1) --findings $(1).findings $(3) \
+	  > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+endef
+
+# $(call run_equivalence,WORK_DIR,JOB) runs one job from its folder, which must be a real path
+# with the inputs one folder below. Only exit status 0 is a pass.
+define run_equivalence
+	cd $(1) && $(EQUIV_EXE) --config $(2) > $(2:.yaml=.log) 2>&1; status=$$?; tail -15 $(2:.yaml=.log); \
+	  echo "equivalence exit status $$status"; exit $$status
+endef
+
+# $(call equivalence_job,REFERENCE,NETLIST,TOP,LIBS,CLOCK,CONSTANTS,HINTS,WALL_S) prints a job file.
+define equivalence_job
+input_paths:
+  - ['$(1)', '$(1).boxes']
+  - ['$(2)', '$(1).boxes']
+verilog_design1_top: '$(3)'
+verilog_design2_top: '$(3)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['$(5)']
+constants: {$(6)}
+hints: ['$(7)']
+budget_wall_s: $(8)
+threads: $(EQUIV_THREADS)
+report_json: 'report.json'
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# SIMULATION
+# $(call run_simulation,FILELIST,TOP,SEED) compiles and runs at once; exit 1 on a failed check.
+define run_simulation
+	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+endef
