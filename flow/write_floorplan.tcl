@@ -1,0 +1,2 @@
+# FLOORPLAN VIEW
+write_def $::env(RESULTS_DIR)/2_floorplan.def

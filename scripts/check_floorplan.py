@@ -1,0 +1,377 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the layout settings to the floorplan and scan targets."""
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 1.0
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+PIN_LAYERS = ["M4", "M5", "M6"]
+CHAINS = 8
+SOUTH_PORTS = ("rst_n", "inst_id", "scan_en", "scan_in", "scan_out")
+WEST_EAST_PREFIXES = ("w_job_", "w_res_")
+
+# Macro, unit and the edge its pins face. Covariance accumulators face each other in pairs.
+PLAN = [
+    ("fakeram_256x128", "u_ingress", 1, "east"),
+    ("fakeram_256x64", "u_interp", 2, "east"),
+    ("fakeregfile_64x64", "u_interp", 1, "west"),
+    ("fakeregfile_64x64", "u_covar", 4, "pair"),
+    ("fakeregfile_128x64", "u_jacobi", 2, "west"),
+]
+# The kit's macros have their pins on the west edge in R0 (DEF N); MY is FN.
+FACING = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+
+failures = []
+
+
+def check(ok, text):
+    print(("PASS " if ok else "FAIL ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units, site))
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        components[words[1]] = {
+            "master": words[2],
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    pins = {}
+    for statement in statements(text, "PINS"):
+        words = statement.split()
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        pins[words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+        }
+    blockages = []
+    match = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if match:
+        for statement in match.group(1).split(";"):
+            if "PLACEMENT" in statement:
+                for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                    box = [int(v) / units for v in rect]
+                    blockages.append((box, "SOFT" in statement or "PARTIAL" in statement))
+    nets = {}
+    routed_layers = set()
+    for statement in statements(text, "NETS"):
+        words = statement.split()
+        nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
+            "blockages": blockages, "nets": nets, "routed_layers": routed_layers}
+
+
+def core_box(rows):
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+
+
+def check_outline(floorplan, sizes):
+    x0, y0, x1, y1 = floorplan["die"]
+    width, height = x1 - x0, y1 - y0
+    check(abs(width - 2 * height) < 0.001, f"die {width:.3f} x {height:.3f} um is twice as wide as tall")
+    cx0, cy0, cx1, cy1 = core_box(floorplan["rows"])
+    area = 0.0
+    missing = set()
+    for component in floorplan["components"].values():
+        if component["master"] not in sizes:
+            missing.add(component["master"])
+            continue
+        w, h = sizes[component["master"]]
+        area += w * h
+    check(not missing, f"every master has a LEF size ({sorted(missing)[:5]} missing)" if missing
+          else "every master has a LEF size")
+    utilization = 100.0 * area / ((cx1 - cx0) * (cy1 - cy0))
+    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization at the floorplan {utilization:.2f}% is within {UTILIZATION_TOLERANCE} of {UTILIZATION}%")
+
+
+def macros_by_plan(placed):
+    found = defaultdict(list)
+    for name, component in placed["components"].items():
+        for master, unit, count, facing in PLAN:
+            if component["master"] == master and unit in name:
+                found[(master, unit)].append(name)
+    return found
+
+
+def check_macros(placed, sizes):
+    components = placed["components"]
+    x0, y0, x1, y1 = placed["die"]
+    cx0, cy0, cx1, cy1 = core_box(placed["rows"]) if placed["rows"] else (x0, y0, x1, y1)
+    found = macros_by_plan(placed)
+    order = []
+    for master, unit, count, facing in PLAN:
+        names = sorted(found[(master, unit)])
+        check(len(names) == count, f"{count} {master} under {unit} (found {len(names)})")
+        for name in names:
+            component = components[name]
+            width, height = sizes[master]
+            flush_south = abs(component["y"] - cy0) < 0.1
+            flush_north = abs(component["y"] + height - cy1) < 0.1
+            check(flush_south or flush_north, f"{name} is flush with the north or south core edge")
+            if facing != "pair":
+                check(FACING.get(component["orient"]) == facing,
+                      f"{name} ({component['orient']}) has its pins facing {facing}")
+            order.append((master, unit, component["x"], name))
+        if facing == "pair" and len(names) == count:
+            for north in (True, False):
+                row = sorted((components[n]["x"], n) for n in names
+                             if (components[n]["y"] > (y1 - y0) / 2) == north)
+                if len(row) == 2:
+                    west, east = row
+                    check(FACING.get(components[west[1]]["orient"]) == "east"
+                          and FACING.get(components[east[1]]["orient"]) == "west",
+                          f"{master} under {unit}, {'north' if north else 'south'} pair, face each other")
+                else:
+                    check(False, f"{master} under {unit}: two on the {'north' if north else 'south'} edge")
+    groups = []
+    for master, unit, count, facing in PLAN:
+        xs = [x for m, u, x, n in order if m == master and u == unit]
+        if xs:
+            groups.append((unit + "/" + master, min(xs), max(xs)))
+    in_order = all(groups[i][2] <= groups[i + 1][1] for i in range(len(groups) - 1))
+    check(in_order, "macros stand west to east in data-flow order: " + ", ".join(g[0] for g in groups))
+    return found
+
+
+def check_keepouts(placed, sizes):
+    blockages = placed["blockages"]
+    soft = [box for box, is_soft in blockages if is_soft]
+    check(len(soft) > 0, f"{len(soft)} soft placement blockages")
+    for name, component in placed["components"].items():
+        master = component["master"]
+        if not master.startswith("fake"):
+            continue
+        width, height = sizes[master]
+        x, y = component["x"], component["y"]
+        pin_x = x + width if FACING.get(component["orient"]) == "east" else x
+        near = any(box[0] - 0.01 <= pin_x <= box[2] + 0.01 and box[1] < y + height and y < box[3]
+                   and (box[2] - box[0]) > 0.5 for box in soft)
+        check(near, f"{name} has a keep-out in front of its pins")
+        halo = 0.5
+        crossing = [r for r in placed["rows"] if r[1] < y + height + halo and r[1] + 0.27 > y - halo
+                    and r[0] < x + width + halo and r[0] + r[2] > x - halo]
+        check(not crossing, f"{name} has a halo free of rows ({len(crossing)} rows inside)")
+
+
+def check_pins(placed):
+    x0, y0, x1, y1 = placed["die"]
+    pins = placed["pins"]
+    for name, pin in sorted(pins.items()):
+        if pin["x"] is None:
+            check(False, f"pin {name} is placed")
+            continue
+        if pin["layer"] not in PIN_LAYERS:
+            check(False, f"pin {name} on {pin['layer']}, outside {PIN_LAYERS}")
+    check(all(p["layer"] in PIN_LAYERS for p in pins.values()), f"every pin is on {'/'.join(PIN_LAYERS)}")
+    sides = {"west": [], "east": [], "north": [], "south": []}
+    for name, pin in pins.items():
+        if pin["x"] is None:
+            continue
+        if abs(pin["x"] - x0) < 0.5:
+            sides["west"].append(name)
+        elif abs(pin["x"] - x1) < 0.5:
+            sides["east"].append(name)
+        elif abs(pin["y"] - y1) < 0.5:
+            sides["north"].append(name)
+        elif abs(pin["y"] - y0) < 0.5:
+            sides["south"].append(name)
+    wrong = [n for n in sides["west"] if not n.startswith(WEST_EAST_PREFIXES)]
+    wrong += [n for n in pins if n.startswith(WEST_EAST_PREFIXES) and n not in sides["west"]]
+    check(not wrong, f"west edge holds exactly the w_ streams ({len(sides['west'])} pins){': ' + ' '.join(wrong[:4]) if wrong else ''}")
+    east_prefixes = tuple("e" + p[1:] for p in WEST_EAST_PREFIXES)
+    wrong = [n for n in sides["east"] if not n.startswith(east_prefixes)]
+    wrong += [n for n in pins if n.startswith(east_prefixes) and n not in sides["east"]]
+    check(not wrong, f"east edge holds exactly the e_ streams ({len(sides['east'])} pins){': ' + ' '.join(wrong[:4]) if wrong else ''}")
+    clock = pins.get("clk")
+    check(sides["north"] == ["clk"] and clock and abs(clock["x"] - (x0 + x1) / 2) < 1.0,
+          f"clk alone on the north edge, within 1 um of the centre")
+    wrong = [n for n in pins if n.startswith(SOUTH_PORTS) != (n in sides["south"])]
+    check(not wrong, f"south edge holds the reset, strap and scan pins ({len(sides['south'])} pins){': ' + ' '.join(wrong[:4]) if wrong else ''}")
+    mismatched = []
+    for name in sides["west"]:
+        east = pins.get("e" + name[1:])
+        west = pins[name]
+        if not east or abs(east["y"] - west["y"]) > 0.0005 or east["layer"] != west["layer"]:
+            mismatched.append(name)
+    check(not mismatched and sides["west"],
+          f"every east pin has the offset and layer of its west pin ({len(sides['west'])} pairs)"
+          + (f": {' '.join(mismatched[:4])} differ" if mismatched else ""))
+    buses = defaultdict(list)
+    for name in sides["west"]:
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        if match:
+            buses[match.group(1)].append((int(match.group(2)), pins[name]["y"]))
+    for bus, bits in sorted(buses.items()):
+        ys = [y for bit, y in sorted(bits)]
+        check(all(a < b for a, b in zip(ys, ys[1:])) or all(a > b for a, b in zip(ys, ys[1:])),
+              f"{bus} and its east twin run in bit order")
+
+
+def check_scan(placed):
+    components = placed["components"]
+    pin_nets = defaultdict(list)
+    for net, connections in placed["nets"].items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)].append(net)
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    plain = [n for n, c in components.items()
+             if re.match(r"(DFF|SDFL|DHL|DLL)", c["master"])]
+    check(not plain, f"every flop is a scan flop ({len(flops)} SDFH, {len(plain)} others)")
+
+    def loads(net):
+        return [(i, p) for i, p in placed["nets"].get(net, []) if i != "PIN"]
+
+    def next_scan_inputs(net, depth=0):
+        found = []
+        for inst, pin in loads(net):
+            master = components.get(inst, {}).get("master", "")
+            if pin == "SI" and inst in flops:
+                found.append(inst)
+            elif depth < 4 and re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                for out in pin_nets.get((inst, "Y"), []):
+                    found += next_scan_inputs(out, depth + 1)
+        return found
+
+    def reaches_port(net, port, depth=0):
+        if ("PIN", port) in placed["nets"].get(net, []):
+            return True
+        for inst, pin in loads(net):
+            master = components.get(inst, {}).get("master", "")
+            if depth < 4 and re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                if any(reaches_port(out, port, depth + 1) for out in pin_nets.get((inst, "Y"), [])):
+                    return True
+        return False
+
+    port_net = {}
+    for net, connections in placed["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[pin] = net
+    seen = set()
+    lengths = []
+    for chain in range(CHAINS):
+        scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        net = port_net.get(scan_in)
+        length = 0
+        ok = net is not None
+        while ok:
+            if reaches_port(net, scan_out):
+                break
+            following = next_scan_inputs(net)
+            if len(following) != 1 or following[0] in seen:
+                ok = False
+                break
+            flop = following[0]
+            seen.add(flop)
+            length += 1
+            outputs = pin_nets.get((flop, "QN"), [])
+            if not outputs:
+                ok = False
+                break
+            net = outputs[0]
+        lengths.append(length)
+        check(ok and length > 0, f"chain {chain} runs from {scan_in} through {length} flops to {scan_out}")
+    check(seen == flops, f"the chains hold every scan flop once ({len(seen)} of {len(flops)})")
+    if lengths and min(lengths) > 0:
+        check(max(lengths) - min(lengths) <= max(2, max(lengths) // 50),
+              f"chains are balanced ({min(lengths)} to {max(lengths)} flops)")
+
+    enable = port_net.get("scan_en")
+    fanout = len(loads(enable)) if enable else 0
+    reached = set()
+    frontier, depth = [enable], 0
+    while frontier and depth < 16:
+        following = []
+        for net in frontier:
+            for inst, pin in loads(net):
+                if pin == "SE":
+                    reached.add(inst)
+                elif re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")) and pin == "A":
+                    following += pin_nets.get((inst, "Y"), [])
+        frontier, depth = following, depth + 1
+    check(flops <= reached, f"scan_en reaches the SE pin of every scan flop ({len(flops & reached)} of {len(flops)})"
+          + (f", not {' '.join(sorted(flops - reached)[:3])}" if flops - reached else ""))
+    check(fanout <= 64, f"scan_en drives a buffer tree (the port drives {fanout} loads)")
+
+
+def check_settings(config_path, placed):
+    settings = {}
+    with open(config_path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    for name in ("MAX_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
+        if name in settings or name == "MAX_ROUTING_LAYER":
+            value = settings.get(name)
+            check(value in SIGNAL_LAYERS, f"{name} = {value} keeps signals on M1 to M6")
+    above = placed["routed_layers"] - set(SIGNAL_LAYERS)
+    check(not above, "no signal wire above M6 in the layout" + (f" ({sorted(above)})" if above else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan before the scan swap")
+    parser.add_argument("--config", required=True, help="layout settings (config.mk)")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    args = parser.parse_args()
+    sizes = lef_sizes(args.lef)
+    floorplan = read_def(args.floorplan_def)
+    placed = read_def(args.def_path)
+    check_outline(floorplan, sizes)
+    check_macros(placed, sizes)
+    check_keepouts(placed, sizes)
+    check_pins(placed)
+    check_scan(placed)
+    check_settings(args.config, placed)
+    print(f"{len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
