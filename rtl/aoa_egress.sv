@@ -209,7 +209,8 @@ module aoa_egress
 
   // MERGE
   // A local packet starts only while the west ready is low, so no upstream beat can be taken
-  // in its first cycle and wait behind its second beat.
+  // in its first cycle and wait behind its second beat. A result that is due but still misses
+  // path beats lets responses pass, so that a late back end never stops configuration reads.
   logic        abort_pending;   // one abort beat after reset
   logic        abort_sent;      // abort already placed in front of the head beat
   logic        merge_open;      // a forwarded packet has started and not ended
@@ -221,6 +222,7 @@ module aoa_egress
   logic        east_room_next;
   logic        east_load;
   logic [74:0] east_beat;       // result beat tag, result end tag, tlast, tuser, tdata
+  logic        paths_ready;     // every path beat of the oldest result is queued
   logic        start_result;
   logic        start_response;
   logic        head_abort_first;
@@ -233,9 +235,10 @@ module aoa_egress
   assign head_abort_first = head_insert_abort && !abort_sent;
   assign idle_boundary    = !abort_pending && !local_active && !head_valid && !merge_open
                             && !w_res_tready;
-  assign start_result     = idle_boundary && head_due && path_count >= {1'b0, hdr_npaths}
+  assign paths_ready      = path_count >= {1'b0, hdr_npaths};
+  assign start_result     = idle_boundary && head_due && paths_ready && east_ready;
+  assign start_response   = idle_boundary && (!head_near || (head_due && !paths_ready)) && resp_valid
                             && east_ready;
-  assign start_response   = idle_boundary && !head_near && resp_valid && east_ready;
 
   always_comb begin
     east_load   = 1'b0;

@@ -239,6 +239,25 @@
     if (results_seen != 3) fail("results missing");
   endtask
 
+  // BACK END LATER THAN THE RESERVED CYCLE
+  // The result waits for its path beats and leaves late, and reads issued meanwhile are answered.
+  task automatic test_late();
+    exact_latency = 1'b0;
+    seq_delay     = RESULT_LATENCY + 400;
+    void'(send_job(INST, 3));
+    while (admissions == 0) @(posedge clk);
+    while (cycle < last_admission + RESULT_LATENCY + 50) @(posedge clk);
+    send_cfg_read(CFG_ID, 0);
+    send_cfg_read(CFG_SCRATCH, 0);
+    send_upstream(2'd2, 3, 0);
+    repeat (100) @(posedge clk);
+    if (responses_seen != 2 || results_seen != 0) begin
+      fail("reads not answered while a late result waits");
+    end
+    wait_idle(5000);
+    if (results_seen != 1) fail("late result missing");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "passthrough": test_passthrough();
@@ -249,6 +268,7 @@
       "credit":      test_credit();
       "merge":       test_merge();
       "reserve":     test_reserve();
+      "late":        test_late();
       default:       fail({"unknown test ", name});
     endcase
   endtask

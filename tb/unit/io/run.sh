@@ -13,7 +13,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   "$root/macros/fakeram_256x128.v" "$root/tb/unit/io/io_tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 status=0
-for test in ${IO_TESTS:-passthrough jobs config reset abort credit merge reserve}; do
+for test in ${IO_TESTS:-passthrough jobs config reset abort credit merge reserve late}; do
   "$build/Vio_tb" +test=$test +seed=${SEED:-1} > "$build/$test.log" 2>&1 || true
   verdict=$(grep -E "^IO (PASS|FAIL)" "$build/$test.log" || echo "IO FAIL $test (no verdict)")
   echo "$verdict"
