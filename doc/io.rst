@@ -150,8 +150,9 @@ Clock gates and the reset register
 enable. A latch written in RTL would open on the clock edge, and a simulator gives a flop behind
 it the latch's new value where the netlist's flops take the old one, so only the cell behaves the
 same in RTL and netlist simulation. The enables also cover the requests that other units make of
-a gated unit: matrix accesses and virtual snapshot reads for the interpolation, and the angle and
-eigenvector requests of the sequencer for the eigensolver.
+a gated unit: matrix accesses and virtual snapshot reads for the interpolation, and the whole
+sequencer program for the eigensolver, whose angle unit and eigenvector reads answer several
+cycles after each request.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +164,7 @@ eigenvector requests of the sequencer for the eigensolver.
    * - covariance
      - ``covar_busy | job_start | rst``
    * - eigensolver
-     - ``jacobi_busy | load_valid | seq_vec_valid | seq_v_rd | rst``
+     - ``jacobi_busy | load_valid | seq_busy | rst``
    * - sequencer
      - ``seq_busy | jacobi_done | rst``
 

@@ -107,7 +107,9 @@ module aoa #(
 
   // CLOCK GATES
   // Each enable also covers the requests that other units make of the gated unit, because those
-  // need an edge while the unit itself may be idle.
+  // need an edge while the unit itself may be idle. The eigensolver runs for the whole sequencer
+  // program, because its angle unit and read pipeline answer the sequencer several cycles after
+  // each request.
   logic interp_clk;
   logic covar_clk;
   logic jacobi_clk;
@@ -129,7 +131,7 @@ module aoa #(
 
   aoa_clock_gate u_jacobi_gate (
     .clk     (clk),
-    .en      (jacobi_busy || load_valid || seq_vec_valid || seq_v_rd || rst),
+    .en      (jacobi_busy || load_valid || seq_busy || rst),
     .test_en (scan_en),
     .gclk    (jacobi_clk)
   );
