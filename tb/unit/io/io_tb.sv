@@ -3,7 +3,7 @@ module io_tb;
   import aoa_pkg::*;
 
   localparam logic [1:0] INST = 2'd1;
-  localparam int HOLD_LATENCY = 2;
+  localparam int PASS_LATENCY = 2;
 
   // CLOCK AND CYCLE COUNT
   logic clk = 1'b0;
@@ -424,7 +424,7 @@ module io_tb;
 
   function automatic bit east_ready_around(bit job_stream, int accepted);
     if (cycle - accepted >= HISTORY) fail("beat older than the ready history");
-    for (int c = accepted; c <= accepted + HOLD_LATENCY; c++) begin
+    for (int c = accepted; c <= accepted + PASS_LATENCY; c++) begin
       if (job_stream ? !job_ready_history[c % HISTORY] : !res_ready_history[c % HISTORY]) begin
         return 1'b0;
       end
@@ -667,7 +667,7 @@ module io_tb;
           job_forwarded++;
           if (east_ready_around(1'b1, e.accepted)) begin
             if (latency > job_latency_max) job_latency_max = latency;
-            if (latency != HOLD_LATENCY) begin
+            if (latency != PASS_LATENCY) begin
               fail($sformatf("job beat accepted at %0d left after %0d cycles", e.accepted,
                              latency));
             end
@@ -723,7 +723,7 @@ module io_tb;
         res_forwarded++;
         if (east_ready_around(1'b0, e.accepted)) begin
           if (latency > res_latency_max) res_latency_max = latency;
-          if (latency != HOLD_LATENCY) begin
+          if (latency != PASS_LATENCY) begin
             fail($sformatf("result beat accepted at %0d left after %0d cycles", e.accepted,
                            latency));
           end
@@ -871,8 +871,8 @@ module io_tb;
     run_test(test_name);
     $display("job beats forwarded %0d (max latency %0d), result beats forwarded %0d (max latency %0d)",
              job_forwarded, job_latency_max, res_forwarded, res_latency_max);
-    $display("results %0d, responses %0d, raw reads checked %0d", results_seen, responses_seen,
-             raw_reads);
+    $display("results %0d, responses %0d, raw reads checked %0d, job beats dropped at the west %0d",
+             results_seen, responses_seen, raw_reads, job_beats_dropped);
     if (errors == 0) $display("IO PASS %s", test_name);
     else $display("IO FAIL %s (%0d errors)", test_name, errors);
     $finish;

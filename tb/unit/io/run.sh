@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the ingress and egress bench and runs every test; exits 1 on any failure.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${IO_BUILD:-$root/build/io/unit}
