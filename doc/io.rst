@@ -217,11 +217,18 @@ ready at its edge and the two after must leave in exactly two cycles.
    * - late
      - a back end 400 cycles late; reads are answered while the result waits
 
+``tb/unit/io/run_chain.sh`` builds two abutted instances of the whole macro (about 25 seconds
+with the build). The western one is reset while it forwards an upstream result packet and again
+while it forwards a job for the eastern one. Every packet that leaves the eastern instance must
+be framed, the cut result packet must be closed by an abort, the cut job must be counted in the
+eastern instance's ``JOBS_DROPPED``, and both whole jobs must give results exactly
+``RESULT_LATENCY`` after their last beats.
+
 Each test was seen to fail on a deliberately broken copy of the RTL: reserved cycle one short,
 gap test one short, no matrix write hold, the ready rule at the merge taken from the registered
 packet state, the west result ready blocked one cycle too late, no read hold, path count zero
 accepted, credit three too high, the east stage term missing from the ready, and responses held
-behind a late result.
+behind a late result. The chain test fails when the egress drops an upstream abort.
 
 Synthesis of each unit alone at the slow corner, with 410 ps on the pin ports and 250 ps on the
 ports between units, gives:
@@ -245,6 +252,5 @@ ports between units, gives:
      - 62
      - east stage load
 
-Not covered here: two abutted instances, the real compute units at the port level (the top-level
-testbench does that), gate-level simulation, and routed timing of the path from ``e_*_tready`` to
-``w_*_tready``.
+Not covered here: back-pressure and gaps between two abutted instances, gate-level simulation,
+and routed timing of the path from ``e_*_tready`` to ``w_*_tready``.
