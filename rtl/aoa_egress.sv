@@ -42,8 +42,10 @@ module aoa_egress
 
   localparam int CREDIT_BEATS = 2 * (2 + PATHS_MAX);
 
-  // The header is offered to the output stage two cycles before its reserved edge at the pins,
-  // and the west ready falls three cycles before that, so the input buffer is empty in time.
+  // A reserved time counts from the admission pulse, the cycle after the edge that took the last
+  // beat. The header is offered to the east stage two cycles before the edge where it must leave,
+  // and the west ready is blocked from three cycles before the offer, so the input buffer is
+  // empty in time.
   localparam int LAUNCH_LEAD = 3;
   localparam int BLOCK_LEAD  = 3;
 
