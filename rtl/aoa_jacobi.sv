@@ -353,24 +353,35 @@ module aoa_jacobi
   logic signed [23:0] out_x [2];
   logic signed [23:0] out_y [2];
   logic signed [23:0] entry [4];
+  logic [23:0]        stage_dirs;
+  logic [12:0]        stage_bypass;
+
+  // Both lanes always turn vectors of one slot and round, so they share one direction pipeline.
+  aoa_rot_dirs u_dirs (
+    .clk          (clk),
+    .in_slot      (lane_slot),
+    .in_parity    (lane_parity),
+    .bank_we      (bc_we),
+    .bank_parity  (bc_parity),
+    .bank_slot    (bc_slot),
+    .bank_dirs    (bc_dirs),
+    .bank_bypass  (bc_bypass),
+    .stage_dirs   (stage_dirs),
+    .stage_bypass (stage_bypass)
+  );
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     aoa_rot_lane u_lane (
-      .clk         (clk),
-      .rst         (rst),
-      .in_valid    (lane_valid[l]),
-      .in_x        (lane_x[l]),
-      .in_y        (lane_y[l]),
-      .in_slot     (lane_slot),
-      .in_parity   (lane_parity),
-      .bank_we     (bc_we),
-      .bank_parity (bc_parity),
-      .bank_slot   (bc_slot),
-      .bank_dirs   (bc_dirs),
-      .bank_bypass (bc_bypass),
-      .out_valid   (out_valid[l]),
-      .out_x       (out_x[l]),
-      .out_y       (out_y[l])
+      .clk          (clk),
+      .rst          (rst),
+      .in_valid     (lane_valid[l]),
+      .in_x         (lane_x[l]),
+      .in_y         (lane_y[l]),
+      .stage_dirs   (stage_dirs),
+      .stage_bypass (stage_bypass),
+      .out_valid    (out_valid[l]),
+      .out_x        (out_x[l]),
+      .out_y        (out_y[l])
     );
   end
 

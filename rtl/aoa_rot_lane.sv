@@ -1,4 +1,4 @@
-// Pipelined CORDIC rotation lane that replays stored direction words on one 2-vector a cycle.
+// Pipelined CORDIC rotation lane that turns one 2-vector a cycle by stored direction bits.
 module aoa_rot_lane (
   input  logic               clk,
   input  logic               rst,
@@ -6,14 +6,8 @@ module aoa_rot_lane (
   input  logic               in_valid,
   input  logic signed [23:0] in_x,
   input  logic signed [23:0] in_y,
-  input  logic [3:0]         in_slot,
-  input  logic               in_parity,
-
-  input  logic               bank_we,
-  input  logic               bank_parity,
-  input  logic [3:0]         bank_slot,
-  input  logic [23:0]        bank_dirs,
-  input  logic               bank_bypass,
+  input  logic [23:0]        stage_dirs,     // bits 2k+1:2k for stage k, from aoa_rot_dirs
+  input  logic [12:0]        stage_bypass,
 
   output logic               out_valid,
   output logic signed [23:0] out_x,
@@ -23,30 +17,14 @@ module aoa_rot_lane (
   localparam int STAGES = 12;
   localparam int W      = 30;
 
-  // DIRECTION BANKS
-  logic [23:0] dirs_bank [2][9];
-  logic        bypass_bank [2][9];
-
-  always_ff @(posedge clk) begin
-    if (bank_we) begin
-      dirs_bank[bank_parity][bank_slot]   <= bank_dirs;
-      bypass_bank[bank_parity][bank_slot] <= bank_bypass;
-    end
-  end
-
   // INPUT REGISTER
   logic signed [W-1:0] x_q [STAGES+1];
   logic signed [W-1:0] y_q [STAGES+1];
-  logic [3:0]         slot_q [STAGES];
-  logic               parity_q [STAGES];
-  logic               valid_q [STAGES+4];
-  logic               bypass_q [STAGES+1];
+  logic                valid_q [STAGES+4];
 
   always_ff @(posedge clk) begin
-    x_q[0]      <= W'(in_x) <<< 4;
-    y_q[0]      <= W'(in_y) <<< 4;
-    slot_q[0]   <= in_slot;
-    parity_q[0] <= in_parity;
+    x_q[0] <= W'(in_x) <<< 4;
+    y_q[0] <= W'(in_y) <<< 4;
   end
 
   // CORDIC STAGES
@@ -71,7 +49,6 @@ module aoa_rot_lane (
     return {x + ys, y - xs};
   endfunction
 
-
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
     logic [1:0]          dir;
     logic                bypass;
@@ -80,58 +57,54 @@ module aoa_rot_lane (
     logic signed [W-1:0] x_next;
     logic signed [W-1:0] y_next;
 
-    assign dir = dirs_bank[parity_q[k]][slot_q[k]][2*k +: 2];
-
-    if (k == 0) begin : g_first
-      assign bypass = bypass_bank[parity_q[0]][slot_q[0]];
-    end else begin : g_rest
-      assign bypass = bypass_q[k];
-    end
+    assign dir    = stage_dirs[2*k +: 2];
+    assign bypass = stage_bypass[k];
 
     assign {x_mid, y_mid}   = rotate_step(x_q[k], y_q[k], bypass, dir[0], 2*k);
     assign {x_next, y_next} = rotate_step(x_mid, y_mid, bypass, dir[1], 2*k+1);
 
     always_ff @(posedge clk) begin
-      x_q[k+1]         <= x_next;
-      y_q[k+1]         <= y_next;
-      bypass_q[k+1]    <= bypass;
-      if (k + 1 < STAGES) begin
-        slot_q[k+1]   <= slot_q[k];
-        parity_q[k+1] <= parity_q[k];
-      end
+      x_q[k+1] <= x_next;
+      y_q[k+1] <= y_next;
     end
   end
 
   // GAIN CORRECTION
-  // A bypassed vector takes the multiplier by 2^17 instead of KINV, which returns it exactly.
-  logic signed [47:0] xa_q;
-  logic signed [47:0] xb_q;
-  logic signed [47:0] ya_q;
-  logic signed [47:0] yb_q;
-  logic signed [47:0] xp_q;
-  logic signed [47:0] yp_q;
-
-  function automatic logic signed [47:0] gain_high(logic signed [W-1:0] v, logic bypass);
-    logic signed [47:0] w;
-    w = 48'(v);
-    if (bypass) begin
-      return (w <<< 17) + 48'sd1048576;
-    end
-    return (w <<< 16) + (w <<< 14) - (w <<< 11) + 48'sd1048576;
+  // The product by KINV = 2^16 + 2^14 - 2^11 - 2^8 - 2^4 - 2^2 - 2 and the rounding constant are
+  // reduced to two words in the first stage and added in the second. A bypassed vector takes
+  // the multiplier 2^17 instead, which returns it exactly.
+  function automatic logic [95:0] csa(logic [47:0] a, logic [47:0] b, logic [47:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
-  function automatic logic signed [47:0] gain_low(logic signed [W-1:0] v, logic bypass);
-    logic signed [47:0] w;
+  function automatic logic [95:0] gain_terms(logic signed [W-1:0] v, logic bypass);
+    logic [47:0] w;
+    logic [47:0] t [8];
+    logic [47:0] s1;
+    logic [47:0] c1;
+    logic [47:0] s2;
+    logic [47:0] c2;
+    logic [47:0] s3;
+    logic [47:0] c3;
+    logic [47:0] s4;
+    logic [47:0] c4;
+    logic [47:0] s5;
+    logic [47:0] c5;
     w = 48'(v);
     if (bypass) begin
-      return '0;
+      t = '{w << 17, '0, '0, '0, '0, '0, '0, 48'd1048576};
+    end else begin
+      t = '{w << 16, w << 14, ~(w << 11), ~(w << 8), ~(w << 4), ~(w << 2), ~(w << 1), 48'd1048581};
     end
-    return (w <<< 8) + (w <<< 4) + (w <<< 2) + (w <<< 1);
+    {s1, c1} = csa(t[0], t[1], t[2]);
+    {s2, c2} = csa(t[3], t[4], t[5]);
+    {s3, c3} = csa(s1, c1, s2);
+    {s4, c4} = csa(c2, t[6], t[7]);
+    {s5, c5} = csa(s3, c3, s4);
+    return csa(s5, c5, c4);
   endfunction
 
-  function automatic logic signed [23:0] narrow(logic signed [47:0] p);
-    logic signed [26:0] q;
-    q = 27'(p >>> 21);
+  function automatic logic signed [23:0] narrow(logic signed [26:0] q);
     if (q > 27'sd8388607) begin
       return 24'sd8388607;
     end
@@ -141,15 +114,25 @@ module aoa_rot_lane (
     return q[23:0];
   endfunction
 
+  logic [47:0]        xs_q;
+  logic [47:0]        xc_q;
+  logic [47:0]        ys_q;
+  logic [47:0]        yc_q;
+  logic [47:0]        xp;
+  logic [47:0]        yp;
+  logic signed [26:0] xq_q;
+  logic signed [26:0] yq_q;
+
+  assign xp = xs_q + xc_q;
+  assign yp = ys_q + yc_q;
+
   always_ff @(posedge clk) begin
-    xa_q  <= gain_high(x_q[STAGES], bypass_q[STAGES]);
-    xb_q  <= gain_low(x_q[STAGES], bypass_q[STAGES]);
-    ya_q  <= gain_high(y_q[STAGES], bypass_q[STAGES]);
-    yb_q  <= gain_low(y_q[STAGES], bypass_q[STAGES]);
-    xp_q  <= xa_q - xb_q;
-    yp_q  <= ya_q - yb_q;
-    out_x <= narrow(xp_q);
-    out_y <= narrow(yp_q);
+    {xs_q, xc_q} <= gain_terms(x_q[STAGES], stage_bypass[STAGES]);
+    {ys_q, yc_q} <= gain_terms(y_q[STAGES], stage_bypass[STAGES]);
+    xq_q         <= xp[47:21];
+    yq_q         <= yp[47:21];
+    out_x        <= narrow(xq_q);
+    out_y        <= narrow(yq_q);
   end
 
   // VALID PIPELINE

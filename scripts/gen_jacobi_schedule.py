@@ -21,7 +21,7 @@ FEEDBACK = 17          # left pass issue to right pass issue (through the row re
 ANG_SEL = 1            # angle start to select of slot 0
 ANG_BANK = 33          # select of slot j to bank write of slot j
 ANG_PASS2_SEL = 15     # select of slot j to its second select
-LANE_STAGES = 12       # stages that read the direction banks, at issue + 1 .. issue + 12
+LANE_STAGES = 12       # direction lookups, at issue + 0 .. issue + 11
 A_BASE = 81            # A blocks follow the 81 V words
 
 BLOCKS = [(s, u) for s in range(SLOTS) for u in range(s + 1, SLOTS)]
@@ -407,7 +407,9 @@ def simulate(sched, rounds=ROUNDS):
                 for lane in (0, 1):
                     toks = rotate(kind, iss['slot'], r, *ins[lane])
                     lanes.setdefault(T + LANE_OUT, {})[lane] = toks
-                    for st in range(1, LANE_STAGES + 1):
+                    expect(bank[r & 1][iss['slot']] == r, 'cycle %d: issue reads bank %d slot %d of round %s in round %d'
+                           % (T, r & 1, iss['slot'], bank[r & 1][iss['slot']], r))
+                    for st in range(1, LANE_STAGES):
                         stage_reads.setdefault(T + st, []).append((r & 1, iss['slot'], r))
 
         new_rows = [(entries[0], entries[2]), (entries[1], entries[3])]

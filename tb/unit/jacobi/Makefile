@@ -8,6 +8,7 @@ SOURCES := \
 	$(ROOT)/rtl/aoa_rf_128x64.sv \
 	$(ROOT)/rtl/aoa_jacobi_sched_pkg.sv \
 	$(ROOT)/rtl/aoa_angle_unit.sv \
+	$(ROOT)/rtl/aoa_rot_dirs.sv \
 	$(ROOT)/rtl/aoa_rot_lane.sv \
 	$(ROOT)/rtl/aoa_jacobi.sv \
 	jacobi_tb.sv

@@ -387,22 +387,33 @@ module jacobi_tb;
   logic signed [23:0] ln_out_x;
   logic signed [23:0] ln_out_y;
 
+  logic [23:0]        ln_stage_dirs;
+  logic [12:0]        ln_stage_bypass;
+
+  aoa_rot_dirs u_dirs (
+    .clk          (clk),
+    .in_slot      (ln_slot),
+    .in_parity    (ln_parity),
+    .bank_we      (ln_we),
+    .bank_parity  (ln_parity),
+    .bank_slot    (ln_slot),
+    .bank_dirs    (ln_dirs),
+    .bank_bypass  (1'b0),
+    .stage_dirs   (ln_stage_dirs),
+    .stage_bypass (ln_stage_bypass)
+  );
+
   aoa_rot_lane u_lane (
-    .clk         (clk),
-    .rst         (rst),
-    .in_valid    (ln_valid),
-    .in_x        (ln_x),
-    .in_y        (ln_y),
-    .in_slot     (ln_slot),
-    .in_parity   (ln_parity),
-    .bank_we     (ln_we),
-    .bank_parity (ln_parity),
-    .bank_slot   (ln_slot),
-    .bank_dirs   (ln_dirs),
-    .bank_bypass (1'b0),
-    .out_valid   (ln_out_valid),
-    .out_x       (ln_out_x),
-    .out_y       (ln_out_y)
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (ln_valid),
+    .in_x         (ln_x),
+    .in_y         (ln_y),
+    .stage_dirs   (ln_stage_dirs),
+    .stage_bypass (ln_stage_bypass),
+    .out_valid    (ln_out_valid),
+    .out_x        (ln_out_x),
+    .out_y        (ln_out_y)
   );
 
   task automatic run_rotation(string folder);
