@@ -14,7 +14,8 @@ module aoa_angle_unit #(
   output logic [TAG_W-1:0]   out_tag,
   output logic [25:0]        out_mag,
   output logic signed [23:0] out_angle,
-  output logic [23:0]        out_dirs
+  output logic [23:0]        out_dirs,
+  output logic               busy
 );
 
   localparam int STAGES = 12;
@@ -178,5 +179,12 @@ module aoa_angle_unit #(
   end
 
   assign out_valid = valid_q[STAGES+2];
+
+  always_comb begin
+    busy = 1'b0;
+    for (int i = 0; i < STAGES + 3; i++) begin
+      busy = busy || valid_q[i];
+    end
+  end
 
 endmodule

@@ -271,6 +271,7 @@ module aoa_jacobi
   logic signed [23:0] au_out_angle;
   logic [23:0]        au_out_dirs;
   logic [1:0]         au_out_kind;
+  logic               au_busy;
 
   always_comb begin
     au_in_valid = 1'b0;
@@ -300,7 +301,8 @@ module aoa_jacobi
     .out_tag   (au_out_tag),
     .out_mag   (au_out_mag),
     .out_angle (au_out_angle),
-    .out_dirs  (au_out_dirs)
+    .out_dirs  (au_out_dirs),
+    .busy      (au_busy)
   );
 
   assign au_out_kind   = au_out_tag[6:5];
@@ -673,7 +675,7 @@ module aoa_jacobi
   end
 
   assign busy = (state != S_IDLE) || asq_active || ld_valid_q || sel_valid_q || cmp_valid_q ||
-                au_out_valid || bc_we || sv1_valid || sv2_valid || sv3_valid || done;
+                au_busy || bc_we || sv1_valid || sv2_valid || sv3_valid || done;
 
   // CHECKS
   always_ff @(posedge clk) begin

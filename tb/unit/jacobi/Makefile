@@ -5,6 +5,8 @@ SIM     := $(BUILD)/sim/Vjacobi_tb
 
 SOURCES := \
 	$(ROOT)/macros/fakeregfile_128x64.v \
+	$(ROOT)/tb/models/ICGx1_ASAP7_75t_L.v \
+	$(ROOT)/rtl/aoa_clock_gate.sv \
 	$(ROOT)/rtl/aoa_rf_128x64.sv \
 	$(ROOT)/rtl/aoa_jacobi_sched_pkg.sv \
 	$(ROOT)/rtl/aoa_angle_unit.sv \

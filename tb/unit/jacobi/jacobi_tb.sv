@@ -36,7 +36,41 @@ module jacobi_tb;
   logic signed [47:0] seq_v_data;
   logic               busy;
 
-  aoa_jacobi #(.ROT_LANES(2)) dut (.*);
+  // The unit runs on a gated clock, as in the top, so that a missing busy stops it.
+  logic gclk;
+
+  aoa_clock_gate u_gate (
+    .clk     (clk),
+    .en      (busy || load_valid || seq_vec_valid || seq_v_rd || rst),
+    .test_en (1'b0),
+    .gclk    (gclk)
+  );
+
+  aoa_jacobi #(.ROT_LANES(2)) dut (
+    .clk           (gclk),
+    .rst           (rst),
+    .load_valid    (load_valid),
+    .load_row      (load_row),
+    .load_col      (load_col),
+    .load_data     (load_data),
+    .load_exp      (load_exp),
+    .load_last     (load_last),
+    .done          (done),
+    .diag          (diag),
+    .job_exp       (job_exp),
+    .seq_vec_valid (seq_vec_valid),
+    .seq_vec_x     (seq_vec_x),
+    .seq_vec_y     (seq_vec_y),
+    .seq_vec_done  (seq_vec_done),
+    .seq_vec_mag   (seq_vec_mag),
+    .seq_vec_angle (seq_vec_angle),
+    .seq_v_rd      (seq_v_rd),
+    .seq_v_col     (seq_v_col),
+    .seq_v_rowpair (seq_v_rowpair),
+    .seq_v_valid   (seq_v_valid),
+    .seq_v_data    (seq_v_data),
+    .busy          (busy)
+  );
 
   // REFERENCE DATA
   logic [23:0] a_mem [171];
@@ -188,8 +222,13 @@ module jacobi_tb;
   longint pass_start = 0;
   int round_errors = 0;
 
+  longint idle_cycles = 0;
+
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
+    if (!busy) begin
+      idle_cycles <= idle_cycles + 1;
+    end
     if (dut.state == dut.S_RUN && dut.pass_end) begin
       if (dut.pass != 0 && cycle_count + 1 - pass_start != PERIOD) begin
         round_errors++;
@@ -490,6 +529,9 @@ module jacobi_tb;
     end
     if (busy) begin
       fail("busy after the last request");
+    end
+    if (idle_cycles == 0) begin
+      fail("the clock never stopped");
     end
     $display("round %0d cycles, %0d schedule reads, %0d and %0d macro writes, %0d checks", PERIOD, reads_seen,
              writes_seen[0], writes_seen[1], checks);
