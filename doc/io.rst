@@ -245,11 +245,11 @@ ports between units, gives:
      - 4,887
      - 1,311
      - 8
-     - drop counter increment
+     - ``rst`` through the head decode to the input buffer load (fan-out not yet buffered)
    * - ``aoa_egress``
-     - 4,515
+     - 4,520
      - 1,168
-     - 62
+     - 75
      - east stage load
 
 Not covered here: back-pressure and gaps between two abutted instances, gate-level simulation,
