@@ -11,6 +11,7 @@ beat that entered at the west edge.
 A run is chosen with ``+test=NAME`` and takes ``+seed=N`` (default 1) for its gaps, back-pressure
 and reset lengths, and ``+period_ns=P`` (default 1.17647) for the clock. Its last line is
 ``BENCH PASS`` or ``BENCH FAIL``, and every error line gives the time, the cycle and what differed.
+``+verbose`` adds a line for every admission and every result header with its latency.
 
 Testbench
 ---------
@@ -50,6 +51,10 @@ Checks
      - every job-stream beat for another instance, every abort and every upstream result-stream
        beat leaves east unchanged and in order; after a reset, beats in flight are dropped and the
        west side is expected to drop beats up to the next first beat
+   * - cut forwarded packets
+     - when a first beat other than an abort arrives while a forwarded packet is open at the west
+       edge, an abort beat (zero data, any instance field) leaves east ahead of it, also when the
+       new packet is local
    * - local outputs
      - result and response packets on ``e_res`` (source ``inst_id``) match the model beat for
        beat, each kind in order, with none missing at the end of the run
@@ -87,7 +92,8 @@ and fails if it measured none. A run with at least one unobstructed result heade
 ``FIGURE result_latency_cycles`` (the largest latency of those headers) and
 ``FIGURE result_latency_spread_cycles`` (largest minus smallest). A run in which the job stream
 waited on admission prints ``FIGURE job_interval_cycles``, the largest such interval. The
-workload run gives the interval and the activity for power.
+workload run gives the interval and the activity for power. The ten runs take about 443,000
+cycles, about 5 seconds in Verilator on the RTL.
 
 Runs
 ----
@@ -104,58 +110,59 @@ Runs
      - four jobs with 1 to 4 paths back to back through a coupled matrix, foreign packets on the
        job stream between them, upstream results only in windows that hold no reserved cycle,
        counters read at the end
-     - 80,600
+     - 81,100
    * - ``+test=passthrough +seed=1``, ``+seed=2``
      - 2
      - random gaps on both streams and random back-pressure on both east streams; foreign jobs and
        configuration packets, aborts, upstream results and responses, upstream packets cut by an
-       abort, local reads of registers, unused addresses and written matrix words, writes to
-       read-only and unused addresses
-     - 1,000
+       abort or by the next first beat, foreign jobs cut by a foreign or a local first beat, local
+       reads of registers, unused addresses and written matrix words, writes to read-only and
+       unused addresses
+     - 2,000
    * - ``+test=config``
      - 3
      - every register, unused addresses, writes to read-only addresses, the matrix written and read
        back; matrix reads during interpolation; a matrix write held behind the job in
        interpolation with a foreign beat right behind it; a foreign beat right behind a held last
        beat; 28 reads back to back from 40 and 31 cycles before each reserved header cycle
-     - 46,000
+     - 46,500
    * - ``+test=merge``
      - 2
      - an upstream result that stalls from 40 cycles before the reserved cycle to 1 cycle after it,
        with the next upstream packets right behind its ``tlast`` and a read accepted 2 cycles
        before the reserved cycle; later a response that becomes ready during an upstream packet
        with the next packet right behind it
-     - 30,100
+     - 30,500
    * - ``+test=reset``
      - 0
      - resets at a forwarded result beat, at a matrix write (the word keeps its old value while a
        word written before stays), at a read (no response), in a local job at beat 60, and in a forwarded job at beat 40 while an
-       admitted job waits for its result (lost); SCRATCH and the counters clear; a full job
-       afterwards
-     - 29,100
+       admitted job waits for its result (lost); an abort from the west in the first cycle after a
+       reset follows the instance's own; SCRATCH and the counters clear; a full job afterwards
+     - 29,500
    * - ``+test=backpressure``
      - 2
      - ``e_res_tready`` low for 40,000 cycles from the first job on, while two reads, foreign
        packets and two more jobs arrive; the third job waits for result credit
-     - 63,500
+     - 68,300
    * - ``+test=malformed``
      - 1
      - a good job, then from 400 cycles before its reserved cycle: 128 and 130 beats, path counts
        0, 5 and 7, a job cut by an abort, a job cut by a configuration write, a header alone and a
        two-beat job, with the drop counter read between; then a good job to show that nothing was
        left behind
-     - 55,400
+     - 55,800
    * - ``+test=levels``
      - 0
      - identity matrix; every sample at -32768 (both parts), every sample 23,170 (-3 dBFS
        broadside) and all zero, with 1, 2 and 3 paths
-     - 63,900
+     - 64,300
    * - ``+test=headroom``
      - 3
      - identity matrix; a noiseless broadside path at amplitude 32,000 with 4 paths reported; amplitude
        30,000 with a 30 degree phase step along the three-element axis; a noise-free single path at
        azimuth 27 and elevation -14 degrees
-     - 63,500
+     - 63,900
 
 Design-review coverage
 ----------------------
@@ -197,10 +204,12 @@ DR-8 concerns the floorplan and has no bench case.
 Limits
 ------
 
-* The bench holds one instance. A row of two, in which one instance is reset while it forwards
-  to the other, is not simulated; the bench plays the upstream neighbour that is not reset.
-* A forwarded packet is cut only by an abort from the west. A forwarded packet cut by an
-  unexpected first beat is not sent, because the interface does not say what leaves east then.
+* The bench holds one instance and plays the upstream neighbour that is not reset. A row of two,
+  in which one instance is reset while it forwards to the other, is the subject of the unit bench
+  of the ingress and egress.
+* The interface does not say in so many words what leaves east when an unexpected first beat cuts
+  a forwarded packet. We take "closed by forwarding the abort" to mean that an abort beat is placed
+  ahead of the new first beat, because only then does every instance downstream stay framed.
 * The order between a due result and a response that wait at the same upstream boundary is not
   checked beyond the result header's own timing.
 * Counter wrap at 2^32 is not reached. Scan is not exercised (``scan_en`` is 0).

@@ -112,6 +112,7 @@ module aoa_tb;
   int unsigned seed = 1;
   int unsigned random_state;
   int          errors = 0;
+  logic        verbose = 1'b0;
   longint      cycle = 0;  // rising edges so far; a transfer is stamped with the edge that takes it
 
   logic [159:0] program_memory [0:PROGRAM_DEPTH-1];
@@ -276,6 +277,7 @@ module aoa_tb;
     logic [7:0]   user;
     logic         last;
     int           span;
+    logic         inserted;  // abort that closes a packet cut by an unexpected first beat
   } forward_t;
 
   typedef struct {
@@ -300,6 +302,8 @@ module aoa_tb;
   logic   reset_seen = 1'b0;
   logic   job_drop = 1'b0;
   logic   res_drop = 1'b0;
+  logic   job_west_open = 1'b0;  // forwarded packet open at the west edge
+  logic   res_west_open = 1'b0;
   logic   job_abort_due = 1'b0;
   logic   res_abort_due = 1'b0;
   logic [2:0] reset_history = 3'b000;  // reset sampled at this edge and the two before
@@ -380,10 +384,15 @@ module aoa_tb;
       fail($sformatf("%s beat %h/%h/%b that was never accepted at the west", stream, data, user, last));
       beat.span = -1;
       beat.accepted = cycle;
+      beat.inserted = 1'b0;
       return;
     end
     beat = queue.pop_front();
-    if (beat.data !== data || beat.user !== user || beat.last !== last)
+    if (beat.inserted) begin
+      if (data !== '0 || user[7:2] !== 6'b000111 || last !== 1'b1)
+        fail($sformatf("%s beat %h/%h/%b where an abort must close the packet cut at cycle %0d", stream, data,
+                       user, last, beat.accepted));
+    end else if (beat.data !== data || beat.user !== user || beat.last !== last)
       fail($sformatf("%s forwarded beat %h/%h/%b, expected %h/%h/%b (accepted at cycle %0d)", stream,
                      data, user, last, beat.data, beat.user, beat.last, beat.accepted));
   endtask
@@ -414,6 +423,9 @@ module aoa_tb;
     admission = pending.pop_front();
     due = admission.admitted + RESULT_LATENCY;
     latency = cycle - admission.admitted;
+    if (verbose)
+      $display("cycle %0d: result header, latency %0d, %s", cycle, latency,
+               admission.obstructed ? "obstructed" : "unobstructed");
     if (latency < RESULT_LATENCY) begin
       fail($sformatf("result header after %0d cycles, before its reserved cycle %0d", latency, due));
     end else if (!admission.obstructed) begin
@@ -496,7 +508,8 @@ module aoa_tb;
         job_abort_due = 1'b0;
       end else begin
         compare_forward("e_job", job_forward, e_job_tdata, e_job_tuser, e_job_tlast, beat);
-        measure_passthrough("e_job", beat, job_ready_history, job_last_departure);
+        if (!beat.inserted)
+          measure_passthrough("e_job", beat, job_ready_history, job_last_departure);
         job_last_departure = cycle;
       end
     end
@@ -523,7 +536,8 @@ module aoa_tb;
         case (res_open_class)
           1: begin
             compare_forward("e_res", res_forward, {64'd0, e_res_tdata}, e_res_tuser, e_res_tlast, beat);
-            measure_passthrough("e_res", beat, res_ready_history, res_last_departure);
+            if (!beat.inserted)
+              measure_passthrough("e_res", beat, res_ready_history, res_last_departure);
             res_last_departure = cycle;
             if (beat.span >= 0) begin
               if (spans[beat.span].first_east == NEVER) begin
@@ -575,6 +589,8 @@ module aoa_tb;
         end
       job_drop = 1'b1;
       res_drop = 1'b1;
+      job_west_open = 1'b0;
+      res_west_open = 1'b0;
       job_abort_due = 1'b1;
       res_abort_due = 1'b1;
       job_open = 1'b0;
@@ -587,8 +603,13 @@ module aoa_tb;
         if (job_drop && w_job_tuser[4])
           job_drop = 1'b0;
         if (!job_drop) begin
+          if (w_job_tuser[4] && w_job_tuser[3:2] != 2'd3 && job_west_open)
+            job_forward.push_back('{cycle, '0, '0, 1'b1, -1, 1'b1});
+          if (w_job_tuser[4] || w_job_tuser[3:2] == 2'd3)
+            job_west_open = 1'b0;
           if (w_job_tuser[3:2] == 2'd3 || w_job_tuser[1:0] != inst_id) begin
-            job_forward.push_back('{cycle, w_job_tdata, w_job_tuser, w_job_tlast, -1});
+            job_forward.push_back('{cycle, w_job_tdata, w_job_tuser, w_job_tlast, -1, 1'b0});
+            job_west_open = w_job_tuser[3:2] != 2'd3 && !w_job_tlast;
           end else if (job_current.line[144 + FLAG_ADMIT]) begin
             if (last_admission >= 0) begin
               interval = cycle - last_admission;
@@ -602,6 +623,9 @@ module aoa_tb;
                   interval_max = interval;
               end
             end
+            if (verbose)
+              $display("cycle %0d: admission %0d, last beat offered at cycle %0d", cycle, admissions.size(),
+                       job_offered_at);
             last_admission = cycle;
             admissions.push_back(cycle);
             pending.push_back('{cycle, 1'b0, 1'b0});
@@ -614,9 +638,12 @@ module aoa_tb;
           res_drop = 1'b0;
         if (!res_drop) begin
           if (w_res_tuser[4]) begin
+            if (w_res_tuser[3:2] != 2'd3 && res_west_open)
+              res_forward.push_back('{cycle, '0, '0, 1'b1, spans.size() - 1, 1'b1});
             spans.push_back('{cycle, NEVER, NEVER, 1'b1});
           end
-          res_forward.push_back('{cycle, {64'd0, w_res_tdata}, w_res_tuser, w_res_tlast, spans.size() - 1});
+          res_forward.push_back('{cycle, {64'd0, w_res_tdata}, w_res_tuser, w_res_tlast, spans.size() - 1, 1'b0});
+          res_west_open = w_res_tuser[3:2] != 2'd3 && !w_res_tlast;
         end
       end
     end
@@ -696,6 +723,7 @@ module aoa_tb;
       $finish;
     end
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     random_state = seed * 32'h9e3779b9 + 32'h6a09e667;
     if (random_state == 0)
       random_state = 1;

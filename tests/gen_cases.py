@@ -190,11 +190,13 @@ class Case:
         timestamp = int(self.rng.integers(0, 1 << 63)) << 1 | int(self.rng.integers(0, 2))
         self.job_beats(model.job_packet(job_id, timestamp, npaths, samples, target), tight, reset_at)
 
-    def upstream_result(self, source, npaths=None, tight=False, cut=None, reset_at=None, pause=None):
+    def upstream_result(self, source, npaths=None, tight=False, cut=None, reset_at=None, pause=None,
+                        truncate=None):
         """A result packet of another instance.
 
-        cut ends it early with an abort beat. pause = (beat, admission, offset) holds the packet
-        before that beat until the given offset from a reserved header cycle.
+        cut ends it early with an abort beat, and truncate without one, so that the next first
+        beat cuts it. pause = (beat, admission, offset) holds the packet before that beat until the
+        given offset from a reserved header cycle.
         """
         if npaths is None:
             npaths = int(self.rng.integers(1, 5))
@@ -203,6 +205,8 @@ class Case:
                                     npaths, source, paths)
         if cut is not None:
             beats = beats[:cut] + [model.abort_beat(int(self.rng.integers(0, 4)))]
+        if truncate is not None:
+            beats = beats[:truncate]
         if pause is None:
             self.result_beats(beats, tight, reset_at)
             return
@@ -224,9 +228,14 @@ class Case:
         else:
             self.read(int(self.rng.integers(0, 0x205)), tight, destination)
 
-    def foreign_job(self, destination, tight=False):
+    def foreign_job(self, destination, tight=False, truncate=None):
         samples = self.rng.integers(-32768, 32768, size=(model.SNAPSHOTS, model.ELEMENTS, 2))
-        self.job(samples, int(self.rng.integers(1, 5)), destination, tight, job_id=int(self.rng.integers(0, 1 << 16)))
+        npaths = int(self.rng.integers(1, 5))
+        job_id = int(self.rng.integers(0, 1 << 16))
+        if truncate is None:
+            self.job(samples, npaths, destination, tight, job_id=job_id)
+        else:
+            self.job_beats(model.job_packet(job_id, 0, npaths, samples, destination)[:truncate], tight)
 
     def other(self):
         return int(self.rng.choice([i for i in range(4) if i != self.instance]))
@@ -314,7 +323,7 @@ def run_passthrough():
     for address in (3, 130, 300, 511):
         case.write(address, int(case.rng.integers(0, 1 << 63)))
     case.write(model.ADDR_SCRATCH, 0x0123456789ABCDEF)
-    for step in range(40):
+    for step in range(120):
         choice = int(case.rng.integers(0, 10))
         if choice < 4:
             case.foreign_config(case.other())
@@ -327,16 +336,26 @@ def run_passthrough():
                        int(case.rng.integers(0, 1 << 63)))
         else:
             case.write(model.ADDR_SCRATCH, int(case.rng.integers(0, 1 << 63)))
-        if step in (10, 30):
+        if step in (10, 50, 90):
             case.foreign_job(case.other())
-    for step in range(60):
-        choice = int(case.rng.integers(0, 10))
-        if choice < 6:
+
+    # forwarded packets cut by an unexpected first beat, foreign and local
+    case.foreign_job(case.other(), truncate=30)
+    case.foreign_config(case.other(), tight=True)
+    case.foreign_job(case.other(), truncate=20)
+    case.write(model.ADDR_SCRATCH, 0x0F0F0F0F0F0F0F0F, tight=True)
+    case.foreign_job(case.other(), truncate=9)
+    case.foreign_job(case.other(), tight=True)
+    for step in range(160):
+        choice = int(case.rng.integers(0, 20))
+        if choice < 12:
             case.upstream_result(case.other())
-        elif choice < 8:
+        elif choice < 15:
             case.upstream_response(case.other())
-        elif choice < 9:
+        elif choice < 17:
             case.upstream_result(case.other(), npaths=4, cut=int(case.rng.integers(1, 5)))
+        elif choice < 19:
+            case.upstream_result(case.other(), npaths=4, truncate=int(case.rng.integers(1, 5)))
         else:
             case.result_beats([model.abort_beat(int(case.rng.integers(0, 4)))])
     read_registers(case)
@@ -446,8 +465,11 @@ def run_reset():
     case.upstream_result(case.other(), tight=True)
     case.drain()
 
-    # a read taken at the reset edge gets no response
+    # a read taken at the reset edge gets no response; an abort from the west in the first cycle
+    # after the reset follows the instance's own abort
     case.job_beats(model.config_read_packet(model.ADDR_ID, case.instance), reset_at=0)
+    case.job_beats([model.abort_beat(case.other())], tight=True)
+    case.result_beats([model.abort_beat(case.other())], tight=True)
     case.read(model.ADDR_JOBS_DROPPED, tight=True)
     case.drain()
 

@@ -1,0 +1,3 @@
+# Drops the VDD pins of all instances from the VDD net.
+/^ *- VDD .*\( \* VDD \)/ { sub(/\( \* VDD \) /, "") }
+{ print }
