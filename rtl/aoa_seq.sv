@@ -30,38 +30,26 @@ module aoa_seq (
   output logic                  busy
 );
 
-  typedef enum logic [3:0] {
+  localparam logic [4:0] AXIS_GAP = 5'd2;  // idle read cycles between the two axes of a path
+
+  typedef enum logic [2:0] {
     IDLE,
     SORT,
-    READ,
     ROWS,
-    ANGLE_WAIT,
+    COSINE_WAIT,
     SQUARE,
     ROOT_WAIT,
-    AZIMUTH_WAIT,
-    ELEVATION,
-    ELEVATION_WAIT,
-    EMIT
+    ANGLE_WAIT
   } state_t;
 
   state_t     state;
   logic [4:0] step;
   logic [1:0] path;
-  logic [3:0] column_count;  // eigenvector words returned for this path
-  logic [4:0] angle_count;   // angle unit results returned for this job
+  logic [1:0] results;  // angle results of this path so far: uy, ux, azimuth, elevation
 
-  // operand step counters
-  logic       row_axis;      // 0: 3-point axis, 1: 6-point axis
-  logic [2:0] row_line;      // column c or row r of the element grid
-  logic [2:0] row_index;     // selection row within the line
-  logic       row_half;      // 0: u (square), 1: w (cross product)
-
-  // REGISTER FILE
-  logic signed [23:0] element [18];    // eigenvector of the current path
-  logic signed [23:0] cosine [8];      // uy0, ux0, uy1, ux1, ...
-  logic [25:0]        magnitude [4];   // sqrt(ux^2 + z^2)
-  logic [15:0]        azimuth [4];
-  logic [15:0]        elevation [4];
+  logic signed [23:0] cosine_x;
+  logic signed [23:0] cosine_y;
+  logic [15:0]        azimuth;
   logic [4:0]         exponent;
 
   // SORT
@@ -122,8 +110,55 @@ module aoa_seq (
     end
   end
 
+  // ROW WALK
+  // Every value of u or w takes two eigenvector reads, one for each operand. The read side and
+  // the return side step through the same walk, so no tag travels with a read.
+  typedef struct packed {
+    logic       axis;    // 0: 3-point axis, 1: 6-point axis
+    logic [2:0] line;    // column c or row r of the element grid
+    logic [2:0] index;   // selection row within the line
+    logic       half;    // 0: u, 1: w
+    logic       second;  // 0: x operand, 1: y operand
+  } walk_t;
+
+  function automatic logic [2:0] index_last(input logic axis);
+    return axis ? 3'd4 : 3'd1;
+  endfunction
+
+  function automatic logic [2:0] line_last(input logic axis);
+    return axis ? 3'd2 : 3'd5;
+  endfunction
+
+  function automatic walk_t walk_next(input walk_t walk);
+    walk_t next;
+    next        = walk;
+    next.second = !walk.second;
+    if (walk.second) begin
+      next.half = !walk.half;
+      if (walk.half) begin
+        if (walk.index == index_last(walk.axis)) begin
+          next.index = '0;
+          if (walk.line == line_last(walk.axis)) begin
+            next.line = '0;
+            next.axis = !walk.axis;
+          end else begin
+            next.line = walk.line + 3'd1;
+          end
+        end else begin
+          next.index = walk.index + 3'd1;
+        end
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic logic walk_axis_end(input walk_t walk);
+    return walk.second && walk.half && walk.index == index_last(walk.axis)
+           && walk.line == line_last(walk.axis);
+  endfunction
+
   // OPERAND CODE
-  // Offsets count from element[c] on the 3-point axis and from element[6 r] on the 6-point axis.
+  // Offsets count from element c on the 3-point axis and from element 6 r on the 6-point axis.
   typedef struct packed {
     logic       x_zero;
     logic       x_neg;
@@ -134,47 +169,70 @@ module aoa_seq (
     logic [3:0] y_offset;
   } operand_code_t;
 
-  operand_code_t code;
-  logic [4:0]    row_base;
-  logic [4:0]    x_address;
-  logic [4:0]    y_address;
-  logic [2:0]    row_index_last;
-  logic [2:0]    row_line_last;
-  logic          row_first;
-  logic          row_last;
+  function automatic operand_code_t operand_code(input walk_t walk);
+    unique case ({walk.axis, walk.index, walk.half})
+      // u = (e0 + w2(e1), e2), w = (-e2, e0 - w2(e1))
+      {1'b0, 3'd0, 1'b0}: return '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 0, y_w2: 1, y_offset: 6};
+      {1'b0, 3'd0, 1'b1}: return '{x_zero: 0, x_neg: 1, x_offset: 12, y_zero: 1, y_neg: 0, y_w2: 0, y_offset: 0};
+      {1'b0, 3'd1, 1'b0}: return '{x_zero: 0, x_neg: 0, x_offset: 12, y_zero: 1, y_neg: 0, y_w2: 0, y_offset: 0};
+      {1'b0, 3'd1, 1'b1}: return '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 1, y_w2: 1, y_offset: 6};
+      // u = (f0+f1, f1+f2, w2(f2), f3+f4, f4+f5), w = (f4-f3, f5-f4, -w2(f5), f0-f1, f1-f2)
+      {1'b1, 3'd0, 1'b0}: return '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 1};
+      {1'b1, 3'd0, 1'b1}: return '{x_zero: 0, x_neg: 1, x_offset: 3,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 4};
+      {1'b1, 3'd1, 1'b0}: return '{x_zero: 0, x_neg: 0, x_offset: 1,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 2};
+      {1'b1, 3'd1, 1'b1}: return '{x_zero: 0, x_neg: 1, x_offset: 4,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 5};
+      {1'b1, 3'd2, 1'b0}: return '{x_zero: 1, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 0, y_w2: 1, y_offset: 2};
+      {1'b1, 3'd2, 1'b1}: return '{x_zero: 1, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 1, y_w2: 1, y_offset: 5};
+      {1'b1, 3'd3, 1'b0}: return '{x_zero: 0, x_neg: 0, x_offset: 3,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 4};
+      {1'b1, 3'd3, 1'b1}: return '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 1, y_w2: 0, y_offset: 1};
+      {1'b1, 3'd4, 1'b0}: return '{x_zero: 0, x_neg: 0, x_offset: 4,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 5};
+      {1'b1, 3'd4, 1'b1}: return '{x_zero: 0, x_neg: 0, x_offset: 1,  y_zero: 0, y_neg: 1, y_w2: 0, y_offset: 2};
+      default:            return '0;
+    endcase
+  endfunction
+
+  // Element of the operand that this step of the walk reads.
+  function automatic logic [4:0] element_address(input walk_t walk);
+    operand_code_t code;
+    logic [4:0]    base;
+    code = operand_code(walk);
+    base = walk.axis ? 5'(walk.line) * 5'd6 : 5'(walk.line);
+    return base + 5'(walk.second ? code.y_offset : code.x_offset);
+  endfunction
+
+  // EIGENVECTOR READS
+  walk_t      read_walk;
+  logic [4:0] read_address;
 
   always_comb begin
-    code = '0;
-    unique case ({row_axis, row_index, row_half})
-      // u = (e0 + w2(e1), e2), w = (-e2, e0 - w2(e1))
-      {1'b0, 3'd0, 1'b0}: code = '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 0, y_w2: 1, y_offset: 6};
-      {1'b0, 3'd0, 1'b1}: code = '{x_zero: 0, x_neg: 1, x_offset: 12, y_zero: 1, y_neg: 0, y_w2: 0, y_offset: 0};
-      {1'b0, 3'd1, 1'b0}: code = '{x_zero: 0, x_neg: 0, x_offset: 12, y_zero: 1, y_neg: 0, y_w2: 0, y_offset: 0};
-      {1'b0, 3'd1, 1'b1}: code = '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 1, y_w2: 1, y_offset: 6};
-      // u = (f0+f1, f1+f2, w2(f2), f3+f4, f4+f5), w = (f4-f3, f5-f4, -w2(f5), f0-f1, f1-f2)
-      {1'b1, 3'd0, 1'b0}: code = '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 1};
-      {1'b1, 3'd0, 1'b1}: code = '{x_zero: 0, x_neg: 1, x_offset: 3,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 4};
-      {1'b1, 3'd1, 1'b0}: code = '{x_zero: 0, x_neg: 0, x_offset: 1,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 2};
-      {1'b1, 3'd1, 1'b1}: code = '{x_zero: 0, x_neg: 1, x_offset: 4,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 5};
-      {1'b1, 3'd2, 1'b0}: code = '{x_zero: 1, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 0, y_w2: 1, y_offset: 2};
-      {1'b1, 3'd2, 1'b1}: code = '{x_zero: 1, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 1, y_w2: 1, y_offset: 5};
-      {1'b1, 3'd3, 1'b0}: code = '{x_zero: 0, x_neg: 0, x_offset: 3,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 4};
-      {1'b1, 3'd3, 1'b1}: code = '{x_zero: 0, x_neg: 0, x_offset: 0,  y_zero: 0, y_neg: 1, y_w2: 0, y_offset: 1};
-      {1'b1, 3'd4, 1'b0}: code = '{x_zero: 0, x_neg: 0, x_offset: 4,  y_zero: 0, y_neg: 0, y_w2: 0, y_offset: 5};
-      {1'b1, 3'd4, 1'b1}: code = '{x_zero: 0, x_neg: 0, x_offset: 1,  y_zero: 0, y_neg: 1, y_w2: 0, y_offset: 2};
-      default: code = '0;
-    endcase
-
-    row_base       = row_axis ? 5'(row_line) * 5'd6 : 5'(row_line);
-    x_address      = row_base + 5'(code.x_offset);
-    y_address      = row_base + 5'(code.y_offset);
-    row_index_last = row_axis ? 3'd4 : 3'd1;
-    row_line_last  = row_axis ? 3'd2 : 3'd5;
-    row_first      = row_line == 3'd0 && row_index == 3'd0;
-    row_last       = row_half && row_line == row_line_last && row_index == row_index_last;
+    read_address = element_address(read_walk);
   end
 
-  // OPERAND ISSUE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_v_rd <= 1'b0;
+    end else begin
+      seq_v_rd <= state == ROWS && step == 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_v_col     <= top_index[path];
+    seq_v_rowpair <= read_address[4:1];
+  end
+
+  // OPERAND STEPS
+  walk_t              return_walk;
+  operand_code_t      return_code;
+  logic [4:0]         return_address;
+  logic signed [23:0] return_element;
+
+  always_comb begin
+    return_code    = operand_code(return_walk);
+    return_address = element_address(return_walk);
+    return_element = return_address[0] ? seq_v_data[47:24] : seq_v_data[23:0];
+  end
+
   logic               op_valid;
   logic               op_square;
   logic               op_first;
@@ -190,7 +248,7 @@ module aoa_seq (
     if (rst) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= state == ROWS || state == SQUARE;
+      op_valid <= (seq_v_valid && return_walk.second) || (state == SQUARE && !step[0]);
     end
   end
 
@@ -198,29 +256,31 @@ module aoa_seq (
     if (state == SQUARE) begin
       op_square <= 1'b1;
       op_first  <= step == 5'd0;
-      op_last   <= step == 5'd1;
+      op_last   <= step == 5'd2;
       op_dest   <= 1'b1;
-      op_x      <= cosine[{path, step == 5'd0}];
+      op_x      <= step == 5'd0 ? cosine_x : cosine_y;
       op_x_neg  <= 1'b0;
       op_y      <= '0;
       op_y_neg  <= 1'b0;
       op_y_w2   <= 1'b0;
-    end else begin
-      op_square <= !row_half;
-      op_first  <= row_first;
-      op_last   <= row_last;
+    end else if (seq_v_valid && !return_walk.second) begin
+      op_x     <= return_code.x_zero ? 24'sd0 : return_element;
+      op_x_neg <= return_code.x_neg;
+    end else if (seq_v_valid) begin
+      op_square <= !return_walk.half;
+      op_first  <= return_walk.line == 3'd0 && return_walk.index == 3'd0;
+      op_last   <= walk_axis_end(return_walk);
       op_dest   <= 1'b0;
-      op_x      <= code.x_zero ? 24'sd0 : element[x_address];
-      op_x_neg  <= code.x_neg;
-      op_y      <= code.y_zero ? 24'sd0 : element[y_address];
-      op_y_neg  <= code.y_neg;
-      op_y_w2   <= code.y_w2;
+      op_y      <= return_code.y_zero ? 24'sd0 : return_element;
+      op_y_neg  <= return_code.y_neg;
+      op_y_w2   <= return_code.y_w2;
     end
   end
 
   // MULTIPLY-ACCUMULATE
   logic               sums_valid;
   logic               sums_dest;
+  logic               accumulate;
   logic signed [53:0] sum_uu;
   logic signed [53:0] sum_uw;
 
@@ -239,11 +299,13 @@ module aoa_seq (
     .op_y_w2    (op_y_w2),
     .sums_valid (sums_valid),
     .sums_dest  (sums_dest),
+    .accumulate (accumulate),
     .sum_uu     (sum_uu),
     .sum_uw     (sum_uw)
   );
 
   // NORMALIZE
+  logic               norm_holding;
   logic               norm_valid;
   logic [25:0]        norm_x;
   logic signed [25:0] norm_y;
@@ -254,16 +316,17 @@ module aoa_seq (
     .in_valid  (sums_valid && !sums_dest),
     .in_uu     (sum_uu),
     .in_uw     (sum_uw),
+    .holding   (norm_holding),
     .out_valid (norm_valid),
     .out_x     (norm_x),
     .out_y     (norm_y)
   );
 
   // SQUARE ROOT
-  logic        root_done;
-  logic [22:0] root;
+  logic               root_done;
+  logic [22:0]        root;
   logic signed [54:0] remainder;
-  logic [44:0] radicand;
+  logic [44:0]        radicand;
 
   always_comb begin
     remainder = 55'sd17592186044416 - 55'(sum_uu);
@@ -280,11 +343,18 @@ module aoa_seq (
   );
 
   // ANGLE REQUESTS
+  // (Suu, Suw) of each axis, then (z, ux) and, as soon as m returns with the azimuth, (m, uy).
+  logic elevation_request;
+
+  always_comb begin
+    elevation_request = seq_vec_done && results == 2'd2;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_vec_valid <= 1'b0;
     end else begin
-      seq_vec_valid <= norm_valid || root_done || state == ELEVATION;
+      seq_vec_valid <= norm_valid || root_done || elevation_request;
     end
   end
 
@@ -294,10 +364,10 @@ module aoa_seq (
       seq_vec_y <= norm_y;
     end else if (root_done) begin
       seq_vec_x <= 26'(root);
-      seq_vec_y <= 26'(cosine[{path, 1'b1}]);
-    end else begin
-      seq_vec_x <= magnitude[step[1:0]];
-      seq_vec_y <= 26'(cosine[{step[1:0], 1'b0}]);
+      seq_vec_y <= 26'(cosine_x);
+    end else if (elevation_request) begin
+      seq_vec_x <= seq_vec_mag;
+      seq_vec_y <= 26'(cosine_y);
     end
   end
 
@@ -306,42 +376,22 @@ module aoa_seq (
     logic signed [24:0] rounded;
     rounded = (25'(angle) + 25'sd128) >>> 8;
     if (rounded > 25'sd32767) begin
-      turn_fraction = 16'h7fff;
-    end else if (rounded < -25'sd32768) begin
-      turn_fraction = 16'h8000;
-    end else begin
-      turn_fraction = rounded[15:0];
+      return 16'h7fff;
     end
+    if (rounded < -25'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
   endfunction
 
   always_ff @(posedge clk) begin
     if (seq_vec_done) begin
-      if (angle_count < 5'd8) begin
-        cosine[angle_count[2:0]] <= seq_vec_angle;
-      end else if (angle_count < 5'd12) begin
-        magnitude[angle_count[1:0]] <= seq_vec_mag;
-        azimuth[angle_count[1:0]]   <= turn_fraction(seq_vec_angle);
-      end else begin
-        elevation[angle_count[1:0]] <= turn_fraction(seq_vec_angle);
-      end
-    end
-  end
-
-  // EIGENVECTOR READS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      seq_v_rd <= 1'b0;
-    end else begin
-      seq_v_rd <= state == READ && step < 5'd9;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    seq_v_col     <= top_index[path];
-    seq_v_rowpair <= step[3:0];
-    if (seq_v_valid) begin
-      element[{column_count, 1'b0}] <= seq_v_data[23:0];
-      element[{column_count, 1'b1}] <= seq_v_data[47:24];
+      unique case (results)
+        2'd0:    cosine_y <= seq_vec_angle;
+        2'd1:    cosine_x <= seq_vec_angle;
+        2'd2:    azimuth  <= turn_fraction(seq_vec_angle);
+        default: ;
+      endcase
     end
   end
 
@@ -350,146 +400,100 @@ module aoa_seq (
     if (rst) begin
       path_valid <= 1'b0;
     end else begin
-      path_valid <= state == EMIT;
+      path_valid <= seq_vec_done && results == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    path_data <= {3'b000, exponent, top_value[step[1:0]], elevation[step[1:0]], azimuth[step[1:0]]};
+    if (seq_vec_done && results == 2'd3) begin
+      path_data <= {3'b000, exponent, top_value[path], turn_fraction(seq_vec_angle), azimuth};
+    end
   end
 
   // PROGRAM
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= IDLE;
-      step         <= '0;
-      path         <= '0;
-      column_count <= '0;
-      angle_count  <= '0;
-      row_axis     <= 1'b0;
-      row_line     <= '0;
-      row_index    <= '0;
-      row_half     <= 1'b0;
+      state       <= IDLE;
+      step        <= '0;
+      path        <= '0;
+      results     <= '0;
+      read_walk   <= '0;
+      return_walk <= '0;
     end else begin
-      if (seq_v_valid) begin
-        column_count <= column_count + 4'd1;
-      end
       if (seq_vec_done) begin
-        angle_count <= angle_count + 5'd1;
+        results <= results + 2'd1;
+      end
+      if (seq_v_valid) begin
+        return_walk <= walk_next(return_walk);
       end
 
       unique case (state)
         IDLE: begin
           if (done) begin
-            state       <= SORT;
-            step        <= '0;
-            angle_count <= '0;
-            exponent    <= job_exp;
+            state    <= SORT;
+            step     <= '0;
+            path     <= '0;
+            results  <= '0;
+            exponent <= job_exp;
           end
         end
 
         SORT: begin
           step <= step + 5'd1;
           if (step == 5'd18) begin
-            state        <= READ;
-            step         <= '0;
-            path         <= '0;
-            column_count <= '0;
-          end
-        end
-
-        READ: begin
-          if (step < 5'd9) begin
-            step <= step + 5'd1;
-          end
-          if (column_count == 4'd9) begin
-            state     <= ROWS;
-            row_axis  <= 1'b0;
-            row_line  <= '0;
-            row_index <= '0;
-            row_half  <= 1'b0;
+            state       <= ROWS;
+            step        <= '0;
+            read_walk   <= '0;
+            return_walk <= '0;
           end
         end
 
         ROWS: begin
-          row_half <= !row_half;
-          if (row_half) begin
-            if (row_index == row_index_last) begin
-              row_index <= '0;
-              if (row_line == row_line_last) begin
-                row_line <= '0;
-                row_axis <= !row_axis;
-                if (row_axis) begin
-                  step         <= '0;
-                  column_count <= '0;
-                  if (path == 2'd3) begin
-                    state <= ANGLE_WAIT;
-                  end else begin
-                    state <= READ;
-                    path  <= path + 2'd1;
-                  end
-                end
+          if (step != 5'd0) begin
+            step <= step - 5'd1;
+          end else begin
+            read_walk <= walk_next(read_walk);
+            if (walk_axis_end(read_walk)) begin
+              if (read_walk.axis) begin
+                state <= COSINE_WAIT;
               end else begin
-                row_line <= row_line + 3'd1;
+                step <= AXIS_GAP;
               end
-            end else begin
-              row_index <= row_index + 3'd1;
             end
           end
         end
 
-        ANGLE_WAIT: begin
-          if (angle_count == 5'd8) begin
+        COSINE_WAIT: begin
+          if (results == 2'd2) begin
             state <= SQUARE;
             step  <= '0;
-            path  <= '0;
           end
         end
 
         SQUARE: begin
           step <= step + 5'd1;
-          if (step == 5'd1) begin
+          if (step == 5'd3) begin
             state <= ROOT_WAIT;
           end
         end
 
         ROOT_WAIT: begin
           if (root_done) begin
-            step <= '0;
+            state <= ANGLE_WAIT;
+          end
+        end
+
+        ANGLE_WAIT: begin
+          if (seq_vec_done && results == 2'd3) begin
+            path <= path + 2'd1;
             if (path == 2'd3) begin
-              state <= AZIMUTH_WAIT;
+              state <= IDLE;
             end else begin
-              state <= SQUARE;
-              path  <= path + 2'd1;
+              state       <= ROWS;
+              step        <= '0;
+              read_walk   <= '0;
+              return_walk <= '0;
             end
-          end
-        end
-
-        AZIMUTH_WAIT: begin
-          if (angle_count == 5'd12) begin
-            state <= ELEVATION;
-            step  <= '0;
-          end
-        end
-
-        ELEVATION: begin
-          step <= step + 5'd1;
-          if (step == 5'd3) begin
-            state <= ELEVATION_WAIT;
-          end
-        end
-
-        ELEVATION_WAIT: begin
-          if (angle_count == 5'd16) begin
-            state <= EMIT;
-            step  <= '0;
-          end
-        end
-
-        EMIT: begin
-          step <= step + 5'd1;
-          if (step == 5'd3) begin
-            state <= IDLE;
           end
         end
 
@@ -505,12 +509,14 @@ module aoa_seq (
     if (!rst) begin
       assert (!(done && state != IDLE))
         else $error("aoa_seq: done while the previous program runs");
-      assert (!(norm_valid && root_done))
+      assert (!(norm_holding && accumulate))
+        else $error("aoa_seq: sums change while they are normalized");
+      assert ($onehot0({norm_valid, root_done, elevation_request}))
         else $error("aoa_seq: two angle requests in one cycle");
-      assert (!(seq_v_valid && (state != READ || column_count == 4'd9)))
-        else $error("aoa_seq: eigenvector word outside a read");
-      assert (!(seq_vec_done && angle_count == 5'd16))
-        else $error("aoa_seq: more than sixteen angle results");
+      assert (!(seq_v_valid && state != ROWS && state != COSINE_WAIT))
+        else $error("aoa_seq: eigenvector word outside a path");
+      assert (!(seq_vec_done && (state == IDLE || state == SORT)))
+        else $error("aoa_seq: angle result outside a path");
     end
   end
 

@@ -1,9 +1,9 @@
-// Operand former, multiplier and the two exact accumulators of the sequencer.
+// Operand former, half-width multiplier and the two exact accumulators of the sequencer.
 module aoa_seq_mac (
   input  logic               clk,
   input  logic               rst,
 
-  // operand step
+  // operand step, at most one every second cycle
   input  logic               op_valid,
   input  logic               op_square,  // 1: a = b = v into sum_uu, 0: a = last square operand, b = v into sum_uw
   input  logic               op_first,   // replace the accumulator instead of adding
@@ -15,52 +15,46 @@ module aoa_seq_mac (
   input  logic               op_y_neg,
   input  logic               op_y_w2,
 
-  // finished sums, valid for one cycle
+  // finished sums, held until the next step reaches the accumulators
   output logic               sums_valid,
   output logic               sums_dest,
+  output logic               accumulate,  // the sums change at the next edge
   output logic signed [53:0] sum_uu,
   output logic signed [53:0] sum_uw
 );
 
   localparam logic signed [15:0] W2_SCALE = 16'sd23170;
 
-  typedef struct packed {
-    logic square;
-    logic first;
-    logic last;
-    logic dest;
-  } step_flags_t;
-
   // SCALE STAGE
   logic signed [39:0] y_scaled;
-  logic signed [39:0] y_rounded;
+  logic signed [24:0] y_rounded;
 
   always_comb begin
     y_scaled  = op_y * W2_SCALE;
-    y_rounded = (y_scaled + 40'sd8192) >>> 14;
+    y_rounded = 25'((y_scaled + 40'sd8192) >>> 14);
   end
 
   logic               scale_valid;
-  step_flags_t        scale_flags;
+  logic               scale_square;
+  logic               scale_first;
+  logic               scale_last;
+  logic               scale_dest;
   logic signed [23:0] scale_x;
   logic               scale_x_neg;
   logic signed [24:0] scale_y;
   logic               scale_y_neg;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      scale_valid <= 1'b0;
-    end else begin
-      scale_valid <= op_valid;
+    if (op_valid) begin
+      scale_square <= op_square;
+      scale_first  <= op_first;
+      scale_last   <= op_last;
+      scale_dest   <= op_dest;
+      scale_x      <= op_x;
+      scale_x_neg  <= op_x_neg;
+      scale_y      <= op_y_w2 ? y_rounded : 25'(op_y);
+      scale_y_neg  <= op_y_neg;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    scale_flags <= '{square: op_square, first: op_first, last: op_last, dest: op_dest};
-    scale_x     <= op_x;
-    scale_x_neg <= op_x_neg;
-    scale_y     <= op_y_w2 ? y_rounded[24:0] : 25'(op_y);
-    scale_y_neg <= op_y_neg;
   end
 
   // SUM STAGE
@@ -75,88 +69,98 @@ module aoa_seq_mac (
   end
 
   logic               factor_valid;
-  step_flags_t        factor_flags;
+  logic               factor_square;
+  logic               factor_first;
+  logic               factor_last;
+  logic               factor_dest;
   logic signed [25:0] factor_a;
   logic signed [25:0] factor_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      factor_valid <= 1'b0;
-    end else begin
-      factor_valid <= scale_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    factor_flags <= scale_flags;
-    factor_b     <= operand;
-    if (scale_valid && scale_flags.square) begin
-      factor_a <= operand;
+    if (scale_valid) begin
+      factor_square <= scale_square;
+      factor_first  <= scale_first;
+      factor_last   <= scale_last;
+      factor_dest   <= scale_dest;
+      factor_b      <= operand;
+      if (scale_square) begin
+        factor_a <= operand;
+      end
     end
   end
 
   // PARTIAL PRODUCTS
-  logic signed [12:0] b_high;
-  logic signed [13:0] b_low;
+  // Each product takes two cycles: a times the low 13 bits of b, then a times its high 13 bits,
+  // which the accumulator adds 13 places up.
+  logic               factor_high;
+  logic signed [13:0] b_part;
 
   always_comb begin
-    b_high = factor_b[25:13];
-    b_low  = {1'b0, factor_b[12:0]};
+    b_part = factor_high ? 14'($signed(factor_b[25:13])) : {1'b0, factor_b[12:0]};
   end
 
   logic               partial_valid;
-  step_flags_t        partial_flags;
-  logic signed [38:0] partial_high;
-  logic signed [39:0] partial_low;
+  logic               partial_high;
+  logic               partial_square;
+  logic               partial_first;
+  logic               partial_last;
+  logic               partial_dest;
+  logic signed [39:0] partial;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= factor_valid;
+    if (factor_valid || factor_high) begin
+      partial_high   <= factor_high;
+      partial_square <= factor_square;
+      partial_first  <= factor_first && !factor_high;
+      partial_last   <= factor_last && factor_high;
+      partial_dest   <= factor_dest;
+      partial        <= factor_a * b_part;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    partial_flags <= factor_flags;
-    partial_high  <= factor_a * b_high;
-    partial_low   <= factor_a * b_low;
-  end
-
-  // PRODUCT
-  logic               product_valid;
-  step_flags_t        product_flags;
-  logic signed [51:0] product;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= partial_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_flags <= partial_flags;
-    product       <= $signed({partial_high, 13'b0}) + 52'(partial_low);
   end
 
   // ACCUMULATE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sums_valid <= 1'b0;
-    end else begin
-      sums_valid <= product_valid && product_flags.last;
-    end
+  logic signed [53:0] addend;
+
+  always_comb begin
+    addend = partial_high ? 54'(partial) <<< 13 : 54'(partial);
   end
 
   always_ff @(posedge clk) begin
-    sums_dest <= product_flags.dest;
-    if (product_valid && product_flags.square) begin
-      sum_uu <= (product_flags.first ? 54'sd0 : sum_uu) + 54'(product);
+    if (partial_valid && partial_square) begin
+      sum_uu <= (partial_first ? 54'sd0 : sum_uu) + addend;
     end
-    if (product_valid && !product_flags.square) begin
-      sum_uw <= (product_flags.first ? 54'sd0 : sum_uw) + 54'(product);
+    if (partial_valid && !partial_square) begin
+      sum_uw <= (partial_first ? 54'sd0 : sum_uw) + addend;
+    end
+    if (partial_valid && partial_last) begin
+      sums_dest <= partial_dest;
+    end
+  end
+
+  // VALIDS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_valid   <= 1'b0;
+      factor_valid  <= 1'b0;
+      factor_high   <= 1'b0;
+      partial_valid <= 1'b0;
+      sums_valid    <= 1'b0;
+    end else begin
+      scale_valid   <= op_valid;
+      factor_valid  <= scale_valid;
+      factor_high   <= factor_valid;
+      partial_valid <= factor_valid || factor_high;
+      sums_valid    <= partial_valid && partial_last;
+    end
+  end
+
+  assign accumulate = partial_valid;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(op_valid && scale_valid))
+        else $error("aoa_seq_mac: operand steps in two consecutive cycles");
     end
   end
 

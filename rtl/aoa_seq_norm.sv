@@ -3,9 +3,10 @@ module aoa_seq_norm (
   input  logic               clk,
   input  logic               rst,
   input  logic               in_valid,
-  input  logic signed [53:0] in_uu,
+  input  logic signed [53:0] in_uu,  // held for three cycles from in_valid, read in the first and the last
   input  logic signed [53:0] in_uw,
-  output logic               out_valid,
+  output logic               holding,    // the inputs must not change at the next edge
+  output logic               out_valid,  // out_x and out_y are valid in this cycle only
   output logic [25:0]        out_x,
   output logic signed [25:0] out_y
 );
@@ -20,49 +21,29 @@ module aoa_seq_norm (
   endfunction
 
   // MAGNITUDE
-  logic               span_valid;
-  logic signed [53:0] span_uu;
-  logic signed [53:0] span_uw;
-  logic [53:0]        span_bits;  // OR of Suu and |Suw| has the bit length of the larger
+  logic [53:0] span_bits;  // OR of Suu and |Suw| has the bit length of the larger
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      span_valid <= 1'b0;
-    end else begin
-      span_valid <= in_valid;
+    if (in_valid) begin
+      span_bits <= in_uu | (in_uw < 0 ? -in_uw : in_uw);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    span_uu   <= in_uu;
-    span_uw   <= in_uw;
-    span_bits <= in_uu | (in_uw < 0 ? -in_uw : in_uw);
   end
 
   // SHIFT COUNT
   logic [5:0] length;
+  logic [4:0] shift;
 
   always_comb begin
     length = bit_length(span_bits);
   end
 
-  logic               shift_valid;
-  logic signed [53:0] shift_uu;
-  logic signed [53:0] shift_uw;
-  logic [4:0]         shift;
+  logic span_valid;
+  logic shift_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      shift_valid <= 1'b0;
-    end else begin
-      shift_valid <= span_valid;
+    if (span_valid) begin
+      shift <= length > 6'd24 ? 5'(length - 6'd24) : 5'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    shift_uu <= span_uu;
-    shift_uw <= span_uw;
-    shift    <= length > 6'd24 ? 5'(length - 6'd24) : 5'd0;
   end
 
   // ROUND HALF UP
@@ -71,31 +52,33 @@ module aoa_seq_norm (
   logic signed [54:0] twice_uw;
   logic signed [26:0] half_uu;
   logic signed [26:0] half_uw;
-  logic signed [26:0] round_uu;
-  logic signed [26:0] round_uw;
   logic signed [26:0] round_bit;
+  logic signed [25:0] round_uu;
+  logic signed [25:0] round_uw;
 
   always_comb begin
+    twice_uu  = {in_uu, 1'b0};
+    twice_uw  = {in_uw, 1'b0};
+    half_uu   = 27'(twice_uu >>> shift);
+    half_uw   = 27'(twice_uw >>> shift);
     round_bit = shift != 5'd0 ? 27'sd1 : 27'sd0;
-    twice_uu = {shift_uu, 1'b0};
-    twice_uw = {shift_uw, 1'b0};
-    half_uu  = 27'(twice_uu >>> shift);
-    half_uw  = 27'(twice_uw >>> shift);
-    round_uu = (half_uu + round_bit) >>> 1;
-    round_uw = (half_uw + round_bit) >>> 1;
+    round_uu  = 26'((half_uu + round_bit) >>> 1);
+    round_uw  = 26'((half_uw + round_bit) >>> 1);
   end
+
+  assign holding   = in_valid || span_valid;
+  assign out_valid = shift_valid;
+  assign out_x     = round_uu;
+  assign out_y     = round_uw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      span_valid  <= 1'b0;
+      shift_valid <= 1'b0;
     end else begin
-      out_valid <= shift_valid;
+      span_valid  <= in_valid;
+      shift_valid <= span_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    out_x <= round_uu[25:0];
-    out_y <= round_uw[25:0];
   end
 
 endmodule

@@ -7,9 +7,9 @@ Every file holds the cases one after another, as $readmemh text, one word a line
   diag.hex          18 words a case, a_ii (24-bit two's complement)
   exponent.hex      1 word a case, the job exponent s
   eigenvectors.hex  324 words a case, V[i][j] in row-major order (24-bit)
-  requests.hex      16 words a case, {x[25:0], y[25:0]} of each angle unit request in issue order:
-                    (Suu, Suw) normalized of the 3-point and then the 6-point axis for paths 0 to 3,
-                    then (z, ux) for paths 0 to 3, then (m, uy) for paths 0 to 3
+  requests.hex      16 words a case, {x[25:0], y[25:0]} of each angle unit request in issue order,
+                    four a path for paths 0 to 3: (Suu, Suw) normalized of the 3-point axis, the same
+                    of the 6-point axis, (z, ux) and (m, uy)
   results.hex       16 words a case, {magnitude[25:0], angle[23:0]} that the angle unit returns
   beats.hex         4 words a case, the path beats
   cases.txt         one line a case: its index and how it was made (not read by the testbench)
@@ -93,14 +93,14 @@ def expected(diag, v, s):
         for axis in ("y", "x"):
             shift = path["shift_" + axis]
             requests.append((model.rhu(path["suu_" + axis], shift), model.rhu(path["suw_" + axis], shift)))
-    requests += [(path["z"], path["ux"]) for path in detail["paths"]]
-    requests += [(path["m"], path["uy"]) for path in detail["paths"]]
+        requests += [(path["z"], path["ux"]), (path["m"], path["uy"])]
     results = []
     for x, y in requests:
         magnitude, angle, _ = model.cordic_vector(x, y)
         results.append((magnitude, angle))
-    ux_uy = [(p["uy"], p["ux"]) for p in detail["paths"]]
-    assert [r[1] for r in results[:8]] == [a for pair in ux_uy for a in pair]
+    for n, path in enumerate(detail["paths"]):
+        assert [r[1] for r in results[4 * n:4 * n + 4]] == [path[k] for k in ("uy", "ux", "az_angle", "el_angle")]
+        assert results[4 * n + 2][0] == path["m"]
     return requests, results, beats, detail
 
 
