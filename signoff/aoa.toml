@@ -1,0 +1,41 @@
+include = "signoff/aoa.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/aoa.v"
+def = "build/flow/results/asap7/aoa/base/6_final.def"
+gds = "build/flow/results/asap7/aoa/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aoa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aoa_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
