@@ -20,28 +20,23 @@ module aoa_seq_norm (
     end
   endfunction
 
-  // MAGNITUDE
-  logic [53:0] span_bits;  // OR of Suu and |Suw| has the bit length of the larger
+  // BIT LENGTH
+  // The OR of Suu and |Suw| has the bit length of the larger of the two.
+  logic [5:0] length;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      span_bits <= in_uu | (in_uw < 0 ? -in_uw : in_uw);
+      length <= bit_length(in_uu | (in_uw < 0 ? -in_uw : in_uw));
     end
   end
 
   // SHIFT COUNT
-  logic [5:0] length;
+  logic       length_valid;
+  logic       shift_valid;
   logic [4:0] shift;
 
-  always_comb begin
-    length = bit_length(span_bits);
-  end
-
-  logic span_valid;
-  logic shift_valid;
-
   always_ff @(posedge clk) begin
-    if (span_valid) begin
+    if (length_valid) begin
       shift <= length > 6'd24 ? 5'(length - 6'd24) : 5'd0;
     end
   end
@@ -66,18 +61,18 @@ module aoa_seq_norm (
     round_uw  = 26'((half_uw + round_bit) >>> 1);
   end
 
-  assign holding   = in_valid || span_valid;
+  assign holding   = in_valid || length_valid;
   assign out_valid = shift_valid;
   assign out_x     = round_uu;
   assign out_y     = round_uw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      span_valid  <= 1'b0;
+      length_valid <= 1'b0;
       shift_valid <= 1'b0;
     end else begin
-      span_valid  <= in_valid;
-      shift_valid <= span_valid;
+      length_valid <= in_valid;
+      shift_valid <= length_valid;
     end
   end
 

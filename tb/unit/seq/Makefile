@@ -13,8 +13,11 @@ SOURCES := \
 
 .PHONY: run lint clean
 
+# The eigensolver's latencies first, then two others that the program must not depend on.
 run: $(SIM) $(VECTORS)/cases.txt
 	$(SIM) +vectors=$(VECTORS)
+	$(SIM) +vectors=$(VECTORS) +vec_latency=1 +v_latency=1
+	$(SIM) +vectors=$(VECTORS) +vec_latency=40 +v_latency=12
 
 $(VECTORS)/cases.txt: gen_vectors.py $(ROOT)/model/aoa_model.py $(ROOT)/model/aoa_float.py
 	python3 gen_vectors.py $(VECTORS)
