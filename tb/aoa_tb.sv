@@ -132,7 +132,7 @@ module aoa_tb;
 
   task automatic fail(string message);
     errors++;
-    $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
     if (errors >= ERROR_LIMIT) begin
       $display("error limit reached");
       $display("BENCH FAIL");
