@@ -78,8 +78,8 @@ Checks
        abort, an abort carries ``tlast``, and ``tuser[7:5]`` is 0
    * - reset
      - ``w_*_tready`` and ``e_*_tvalid`` are low after every edge that samples ``rst_n`` low and in
-       the first cycle after the reset, and the first beat on each east stream after a reset is
-       an abort with zero data
+       the first cycle after the reset, none of them is unknown once the first reset has been
+       sampled, and the first beat on each east stream after a reset is an abort with zero data
    * - watchdog
      - a run fails after 300,000 cycles, and a drain step fails after 120,000 cycles without its
        outputs
