@@ -30,7 +30,8 @@ module aoa_seq (
   output logic                  busy
 );
 
-  localparam logic [4:0] AXIS_GAP = 5'd2;  // idle read cycles between the two axes of a path
+  // Two idle read cycles between the axes keep the finished sums still while the normalizer reads them.
+  localparam logic [4:0] AXIS_GAP = 5'd2;
 
   typedef enum logic [2:0] {
     IDLE,
