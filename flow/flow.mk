@@ -57,7 +57,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: synth floorplan place ci-flow early eqcheck flow-checks check-floorplan-cases FORCE
+.PHONY: synth floorplan place ci-flow early eqcheck flow-checks check-floorplan-cases check-flow-cases FORCE
 FORCE:
 
 # SYNTHESIS
@@ -197,4 +197,25 @@ check-floorplan-cases: place
 	  else \
 	    echo "$$name: rejected as expected"; grep "^FAIL" $(FLOW_DIR)/cases/$$name.log | head -3; \
 	  fi; \
+	done
+
+# Each case edits the placed DEF of global placement or the layout constraints, and must make
+# the flow checks fail.
+FLOW_DEF_CASES := $(wildcard $(FLOW_ROOT)/tests/cases/flow_*.awk)
+FLOW_SDC_CASES := $(wildcard $(FLOW_ROOT)/tests/cases/flow_*.sdc)
+
+check-flow-cases: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in $(FLOW_DEF_CASES); do \
+	  name=$$(basename $$case .awk); \
+	  awk -f $$case $(FLOW_DIR)/placed_gp.def > $(FLOW_DIR)/cases/$$name.def; \
+	  if ($(call check_one,$(FLOW_DIR)/cases/$$name.def,constraints/aoa_flow.sdc,match,1,0,0,$(FLOW_DIR)/cases/$$name.log)) > /dev/null; \
+	  then echo "$$name: the flow checks passed a bad layout"; exit 1; \
+	  else echo "$$name: rejected as expected"; grep "FAIL" $(FLOW_DIR)/cases/$$name.log | head -3; fi; \
+	done
+	@for case in $(FLOW_SDC_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  if ($(call check_one,$(FLOW_DIR)/placed_gp.def,$$case,all,0,0,0,$(FLOW_DIR)/cases/$$name.log)) > /dev/null; \
+	  then echo "$$name: the flow checks passed bad constraints"; exit 1; \
+	  else echo "$$name: rejected as expected"; grep "FAIL\|not found" $(FLOW_DIR)/cases/$$name.log | head -3; fi; \
 	done

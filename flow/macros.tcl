@@ -98,10 +98,10 @@ foreach inst [$block getInsts] {
 
 # KEEP-OUTS
 # A soft strip in front of each pin edge keeps global placement clear for the hold buffers
-# of the macro pins. Channels under 12 um between facing macro edges get soft blockages too,
+# of the macro pins. Channels under 8 um between facing macro edges get soft blockages too,
 # so that logic is not packed into them.
 set pin_strip 3.0
-set channel_max 12.0
+set channel_max 8.0
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

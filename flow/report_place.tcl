@@ -29,6 +29,7 @@ close $out
 puts $summary
 
 # PICTURE
+# The supply grid covers everything, so it is left out of the picture.
 if {$mode eq "func"} {
-  save_image -resolution 0.1 $report_dir/placed.png
+  save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/placed.png
 }

@@ -271,7 +271,7 @@ def check_scan(placed):
             master = components.get(inst, {}).get("master", "")
             if pin == "SI" and inst in flops:
                 found.append(inst)
-            elif depth < 4 and re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            elif depth < 4 and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
                 for out in pin_nets.get((inst, "Y"), []):
                     found += next_scan_inputs(out, depth + 1)
         return found
@@ -281,7 +281,7 @@ def check_scan(placed):
             return True
         for inst, pin in loads(net):
             master = components.get(inst, {}).get("master", "")
-            if depth < 4 and re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            if depth < 4 and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
                 if any(reaches_port(out, port, depth + 1) for out in pin_nets.get((inst, "Y"), [])):
                     return True
         return False
@@ -330,7 +330,7 @@ def check_scan(placed):
             for inst, pin in loads(net):
                 if pin == "SE":
                     reached.add(inst)
-                elif re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")) and pin == "A":
+                elif re.match(r"(CK)?(BUF|INV|HB)", components.get(inst, {}).get("master", "")) and pin == "A":
                     following += pin_nets.get((inst, "Y"), [])
         frontier, depth = following, depth + 1
     check(flops <= reached, f"scan_en reaches the SE pin of every scan flop ({len(flops & reached)} of {len(flops)})"
