@@ -226,6 +226,50 @@ The angle unit and the macros belong to the sequencer from ``done`` to the next 
 angle unit or the V read pipeline, so the clock gate may close whenever no request is pending.
 The gate enable must also contain ``load_valid``, ``seq_vec_valid`` and ``seq_v_rd``.
 
+Three lanes
+-----------
+
+The RTL and the table hold two lanes; ``ROT_LANES = 3`` stops elaboration with an error. The ports
+bound a round at three lanes: each macro is read and written 117 times a round, so a round takes
+at least 117 cycles against 153 at two lanes. At that length the next round's angles are on the
+loop, because the banks must be written some 45 cycles after the last pivot is captured, so the
+nine pivot blocks must go first, and that breaks the row paths that keep the buffer at two entries
+here. A first table of this kind (left passes every third cycle, the third lane taking both rows of
+each block) met its deadlines only at 126 cycles and needed 29 buffer entries, besides a row buffer
+and a third direction pipeline. We keep two lanes.
+
+Synthesis
+---------
+
+The unit was synthesized alone at the SS corner with LVT and SLVT cells, the macros as black
+boxes with their Liberty timing, and the 1,176 ps clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - registers
+   * - ``aoa_rot_lane`` (each of two)
+     - 9,400
+     - 1,047
+   * - ``aoa_rot_dirs``
+     - 1,930
+     - 542
+   * - ``aoa_angle_unit``
+     - 9,500
+     - 1,232
+   * - ``aoa_jacobi`` (control, buffers, registers, table)
+     - 6,740
+     - 1,374
+   * - total
+     - 36,980
+     - 5,242
+
+Built for area, as in the flow, it meets the clock with 16 ps to spare by synthesis's estimate of
+the layout. Built for speed, the worst stage is 589 ps: two CORDIC iterations of a lane, from the
+bypass bit of the stage through both adders. The table itself synthesizes to about 820 cells.
+
 Verification
 ------------
 
@@ -247,9 +291,10 @@ runs the unit bench on the model's vectors (about 25 s with the build, 1.4 s of 
   must find r in all four halves, a write must find that the old value has been read, no address
   may be read and written in one cycle, and the load and the table may never write one macro in
   the same cycle.
-* It checks that every round is 153 cycles, the latencies of both sequencer ports, 2,000 vectoring
-  cases through ``seq_vec`` and 2,000 rotations through a lone lane against the model's CORDIC.
+* It checks that every round is 153 cycles, that ``done`` lasts one cycle, the latencies of both
+  sequencer ports, 2,000 vectoring cases through ``seq_vec`` and 2,000 rotations through a lone
+  lane against the model's CORDIC.
+* It cuts a job by a reset in round 32 and runs the next job, which must match the model.
 
-Not covered by the bench: a reset in the middle of a job (the unit returns to idle, which only
-the top bench exercises), and any matrix whose trace is above the 2^22 that block floating point
-guarantees.
+Not covered by the bench: any matrix whose trace is above the 2^22 that block floating point
+guarantees, and a load that does not deliver all 171 entries.

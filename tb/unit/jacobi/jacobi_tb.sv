@@ -237,6 +237,60 @@ module jacobi_tb;
     end
   end
 
+  // LOAD BEATS IN THE CASE'S ORDER, WITH ITS GAPS
+  task automatic drive_load();
+    for (int b = 0; b < 171; b++) begin
+      int n;
+      int row;
+      int col;
+      int k;
+      repeat (int'(order_mem[b][15:8])) begin
+        load_valid  = 1'b0;
+        @(negedge clk);
+      end
+      n = int'(order_mem[b][7:0]);
+      k = 0;
+      for (int i = 0; i < 18; i++) begin
+        for (int j = i; j < 18; j++) begin
+          if (k == n) begin
+            row = i;
+            col = j;
+          end
+          k++;
+        end
+      end
+      load_valid  = 1'b1;
+      load_row    = 5'(row);
+      load_col    = 5'(col);
+      load_data   = a_mem[n];
+      load_exp    = exp_mem[0][4:0];
+      load_last   = (b == 170);
+      @(negedge clk);
+    end
+    load_valid  = 1'b0;
+    load_last   = 1'b0;
+  endtask
+
+  // A JOB CUT BY A RESET
+  // The next job must not see anything of it: the load rewrites every A word and round 0 takes
+  // V from the table.
+  task automatic run_abort(string folder, string name, int cycles);
+    case_name = {name, " cut by reset"};
+    $readmemh({folder, "/", name, "/a.hex"}, a_mem);
+    $readmemh({folder, "/", name, "/exp.hex"}, exp_mem);
+    $readmemh({folder, "/", name, "/order.hex"}, order_mem);
+    @(negedge clk);
+    drive_load();
+    repeat (cycles) @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    if (busy || done) begin
+      fail("busy or done after the reset");
+    end
+  endtask
+
   // ONE CASE
   task automatic run_case(string folder, string name);
     longint t_last;
@@ -255,39 +309,9 @@ module jacobi_tb;
       last_read[a] = -1;
     end
 
-    // load beats in the case's order, with its gaps
     @(negedge clk);
     t_load = cycle_count;
-    for (int b = 0; b < 171; b++) begin
-      int n;
-      int row;
-      int col;
-      int k;
-      repeat (int'(order_mem[b][15:8])) begin
-        load_valid <= 1'b0;
-        @(negedge clk);
-      end
-      n = int'(order_mem[b][7:0]);
-      k = 0;
-      for (int i = 0; i < 18; i++) begin
-        for (int j = i; j < 18; j++) begin
-          if (k == n) begin
-            row = i;
-            col = j;
-          end
-          k++;
-        end
-      end
-      load_valid <= 1'b1;
-      load_row   <= 5'(row);
-      load_col   <= 5'(col);
-      load_data  <= a_mem[n];
-      load_exp   <= exp_mem[0][4:0];
-      load_last  <= (b == 170);
-      @(negedge clk);
-    end
-    load_valid <= 1'b0;
-    load_last  <= 1'b0;
+    drive_load();
     t_last = cycle_count;
 
     fork
@@ -302,6 +326,10 @@ module jacobi_tb;
     disable fork;
     @(negedge clk);
     t_done = cycle_count;
+    @(negedge clk);
+    if (done) begin
+      fail("done longer than one cycle");
+    end
     $display("%s: load %0d cycles, last beat to done %0d cycles", name, t_last - t_load, t_done - t_last);
 
     // final diagonal
@@ -320,13 +348,13 @@ module jacobi_tb;
       begin
         for (int col = 0; col < 18; col++) begin
           for (int rp = 0; rp < 9; rp++) begin
-            seq_v_rd      <= 1'b1;
-            seq_v_col     <= 5'(col);
-            seq_v_rowpair <= 4'(rp);
+            seq_v_rd       = 1'b1;
+            seq_v_col      = 5'(col);
+            seq_v_rowpair  = 4'(rp);
             @(negedge clk);
           end
         end
-        seq_v_rd <= 1'b0;
+        seq_v_rd  = 1'b0;
       end
       begin
         int got_count;
@@ -356,16 +384,16 @@ module jacobi_tb;
     fork
       begin
         for (int n = 0; n < NCORDIC; n++) begin
-          seq_vec_valid <= 1'b1;
-          seq_vec_x     <= 26'(cv_mem[n][131:104]);
-          seq_vec_y     <= 26'(cv_mem[n][103:76]);
+          seq_vec_valid  = 1'b1;
+          seq_vec_x      = 26'(cv_mem[n][131:104]);
+          seq_vec_y      = 26'(cv_mem[n][103:76]);
           @(negedge clk);
           if (n % 7 == 3) begin
-            seq_vec_valid <= 1'b0;
+            seq_vec_valid  = 1'b0;
             @(negedge clk);
           end
         end
-        seq_vec_valid <= 1'b0;
+        seq_vec_valid  = 1'b0;
       end
       begin
         for (int n = 0; n < NCORDIC; n++) begin
@@ -391,13 +419,13 @@ module jacobi_tb;
     int seen;
     case_name = "latency";
     @(negedge clk);
-    seq_vec_valid <= 1'b1;
-    seq_vec_x     <= 26'd1000;
-    seq_vec_y     <= 26'd0;
-    seq_v_rd      <= 1'b1;
+    seq_vec_valid  = 1'b1;
+    seq_vec_x      = 26'd1000;
+    seq_vec_y      = 26'd0;
+    seq_v_rd       = 1'b1;
     @(negedge clk);
-    seq_vec_valid <= 1'b0;
-    seq_v_rd      <= 1'b0;
+    seq_vec_valid  = 1'b0;
+    seq_v_rd       = 1'b0;
     seen = 0;
     for (int c = 1; c <= 20; c++) begin
       if (seq_v_valid && c != V_LAT) begin
@@ -461,18 +489,18 @@ module jacobi_tb;
     fork
       begin
         for (int n = 0; n < NCORDIC; n++) begin
-          ln_we     <= 1'b1;
-          ln_dirs   <= cr_mem[n][71:48];
+          ln_we      = 1'b1;
+          ln_dirs    = cr_mem[n][71:48];
           // each bank entry is reused only after the lane has drained it
-          ln_parity <= 1'((n / 9) % 2);
-          ln_slot   <= 4'(n % 9);
+          ln_parity  = 1'((n / 9) % 2);
+          ln_slot    = 4'(n % 9);
           @(negedge clk);
-          ln_we    <= 1'b0;
-          ln_valid <= 1'b1;
-          ln_x     <= cr_mem[n][119:96];
-          ln_y     <= cr_mem[n][95:72];
+          ln_we     = 1'b0;
+          ln_valid  = 1'b1;
+          ln_x      = cr_mem[n][119:96];
+          ln_y      = cr_mem[n][95:72];
           @(negedge clk);
-          ln_valid <= 1'b0;
+          ln_valid  = 1'b0;
           @(negedge clk);
         end
       end
@@ -511,12 +539,17 @@ module jacobi_tb;
     end
     $fclose(fd);
 
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    repeat (4) @(negedge clk);
     monitor_on = 1'b1;
     foreach (names[i]) begin
       run_case(folder, names[i]);
+      if (i == 1) begin
+        monitor_on = 1'b0;
+        run_abort(folder, names[0], 5000);
+        monitor_on = 1'b1;
+      end
     end
     monitor_on = 1'b0;
     run_latency();
@@ -536,7 +569,7 @@ module jacobi_tb;
     $display("round %0d cycles, %0d schedule reads, %0d and %0d macro writes, %0d checks", PERIOD, reads_seen,
              writes_seen[0], writes_seen[1], checks);
     if (errors == 0) begin
-      $display("jacobi_tb: %0d passed, 0 failed", names.size() + 4);
+      $display("jacobi_tb: %0d passed, 0 failed", names.size() + 5);
     end else begin
       $display("jacobi_tb: %0d errors", errors);
       $fatal(1, "jacobi_tb failed");
