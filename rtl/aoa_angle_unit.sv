@@ -59,7 +59,7 @@ module aoa_angle_unit #(
     logic signed [WX:0] ye;
     logic               dir;
     xe  = $signed({1'b0, x});
-    ye  = WX'(y);
+    ye  = (WX+1)'(y);
     dir = !y[WY-1];
     if (dir) begin
       return {WX'(xe + (ye >>> shift)), WY'(ye - (xe >>> shift)), dir};
@@ -68,18 +68,22 @@ module aoa_angle_unit #(
   endfunction
 
   // INPUT REGISTER
+  logic [25:0]          x_in_q;
+  logic signed [25:0]   y_in_q;
   logic [WX-1:0]        x_q [STAGES+1];
   logic signed [WY-1:0] y_q [STAGES+1];
-  logic [23:0]          dirs_q [STAGES+1];
   logic [TAG_W-1:0]     tag_q [STAGES+3];
   logic                 valid_q [STAGES+3];
+  logic [23:0]          dirs_end;
 
   always_ff @(posedge clk) begin
-    x_q[0]    <= WX'(in_x) << 4;
-    y_q[0]    <= WY'(in_y) <<< 4;
-    dirs_q[0] <= '0;
-    tag_q[0]  <= in_tag;
+    x_in_q   <= in_x;
+    y_in_q   <= in_y;
+    tag_q[0] <= in_tag;
   end
+
+  assign x_q[0] = WX'(x_in_q) << 4;
+  assign y_q[0] = WY'(y_in_q) <<< 4;
 
   // CORDIC STAGES
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
@@ -89,17 +93,29 @@ module aoa_angle_unit #(
     logic [WX-1:0]        x_next;
     logic signed [WY-1:0] y_next;
     logic                 dir_next;
+    logic [2*k+1:0]       dirs_q;
 
     assign {x_mid, y_mid, dir_mid}    = vector_step(x_q[k], y_q[k], 2*k);
     assign {x_next, y_next, dir_next} = vector_step(x_mid, y_mid, 2*k+1);
 
     always_ff @(posedge clk) begin
-      x_q[k+1]    <= x_next;
-      y_q[k+1]    <= y_next;
-      dirs_q[k+1] <= dirs_q[k] | (24'(dir_mid) << (2*k)) | (24'(dir_next) << (2*k+1));
-      tag_q[k+1]  <= tag_q[k];
+      x_q[k+1]   <= x_next;
+      y_q[k+1]   <= y_next;
+      tag_q[k+1] <= tag_q[k];
+    end
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        dirs_q <= {dir_next, dir_mid};
+      end
+    end else begin : g_more
+      always_ff @(posedge clk) begin
+        dirs_q <= {dir_next, dir_mid, g_stage[k-1].dirs_q};
+      end
     end
   end
+
+  assign dirs_end = g_stage[STAGES-1].dirs_q;
 
   // MAGNITUDE AND ANGLE
   // The magnitude X * KINV + 2^20 is reduced to two words, and the angle, the sum of +-ATAN_i,
@@ -148,8 +164,8 @@ module aoa_angle_unit #(
 
   always_ff @(posedge clk) begin
     {mag_s_q, mag_c_q} <= magnitude_terms(x_q[STAGES]);
-    atan_q             <= atan_total(dirs_q[STAGES]);
-    dirs_out_q         <= dirs_q[STAGES];
+    atan_q             <= atan_total(dirs_end);
+    dirs_out_q         <= dirs_end;
     tag_q[STAGES+1]    <= tag_q[STAGES];
   end
 

@@ -235,13 +235,17 @@ module aoa_jacobi
   logic signed [23:0] dbot [9];
   logic signed [23:0] piv  [9];
 
+  logic [3:0] sel_index;
+
+  assign sel_index = (asq_sel_slot > 4'd8) ? 4'd8 : asq_sel_slot;
+
   always_ff @(posedge clk) begin
     sel_valid_q <= asq_sel;
     sel_pass2_q <= asq_sel_pass2;
     sel_slot_q  <= asq_sel_slot;
-    sel_top_q   <= dtop[asq_sel_slot];
-    sel_bot_q   <= dbot[asq_sel_slot];
-    sel_piv_q   <= piv[asq_sel_slot];
+    sel_top_q   <= dtop[sel_index];
+    sel_bot_q   <= dbot[sel_index];
+    sel_piv_q   <= piv[sel_index];
   end
 
   always_ff @(posedge clk) begin

@@ -29,6 +29,13 @@ module aoa_rot_dirs (
   end
 
   // LOOKUP
+  // Slots 9 to 15 never occur; they read slot 8, so that every index has a defined value.
+  function automatic logic [24:0] bank_word(logic parity, logic [3:0] slot);
+    logic [3:0] index;
+    index = (slot > 4'd8) ? 4'd8 : slot;
+    return {bypass_bank[parity][index], dirs_bank[parity][index]};
+  endfunction
+
   // The bits of stage k are looked up one cycle ahead of it, from the slot that the vector has
   // in the stage before, so that no bank multiplexer sits in front of the adders.
   logic [3:0] slot_q [STAGES-1];
@@ -44,10 +51,9 @@ module aoa_rot_dirs (
   end
 
   always_ff @(posedge clk) begin
-    stage_dirs[1:0] <= dirs_bank[in_parity][in_slot][1:0];
-    stage_bypass[0] <= bypass_bank[in_parity][in_slot];
+    {stage_bypass[0], stage_dirs[1:0]} <= {bank_word(in_parity, in_slot)[24], bank_word(in_parity, in_slot)[1:0]};
     for (int k = 1; k < STAGES; k++) begin
-      stage_dirs[2*k +: 2] <= dirs_bank[parity_q[k-1]][slot_q[k-1]][2*k +: 2];
+      stage_dirs[2*k +: 2] <= bank_word(parity_q[k-1], slot_q[k-1])[2*k +: 2];
     end
     for (int k = 1; k <= STAGES; k++) begin
       stage_bypass[k] <= stage_bypass[k-1];

@@ -18,14 +18,19 @@ module aoa_rot_lane (
   localparam int W      = 30;
 
   // INPUT REGISTER
+  logic signed [23:0]  x_in_q;
+  logic signed [23:0]  y_in_q;
   logic signed [W-1:0] x_q [STAGES+1];
   logic signed [W-1:0] y_q [STAGES+1];
   logic                valid_q [STAGES+4];
 
   always_ff @(posedge clk) begin
-    x_q[0] <= W'(in_x) <<< 4;
-    y_q[0] <= W'(in_y) <<< 4;
+    x_in_q <= in_x;
+    y_in_q <= in_y;
   end
+
+  assign x_q[0] = W'(x_in_q) <<< 4;
+  assign y_q[0] = W'(y_in_q) <<< 4;
 
   // CORDIC STAGES
   function automatic logic [2*W-1:0] rotate_step(
