@@ -55,17 +55,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
-      "+test=passthrough +seed=3",
+      "+test=passthrough +seed=1",
+      "+test=passthrough +seed=2",
       "+test=config",
-      "+test=reset +seed=2",
+      "+test=merge",
+      "+test=reset",
       "+test=backpressure",
       "+test=malformed",
       "+test=levels",
-      "+test=headroom",
-      "+test=merge +seed=5"
+      "+test=headroom"
     ]
   },
   "spec": "doc/spec.rst",
