@@ -685,7 +685,7 @@ def main():
     if args.search:
         search(args.search, 1)
         return
-    # row order and directions from --search: buffer 2
+    # row order and directions found by --search 7000, the first with two buffer entries
     t = Template(rows=[4, 3, 5, 7, 2, 1, 6, 0], reverse=[0, 0, 0, 0, 0, 0, 1, 1],
                  group_order=range(9), slot_order=[1, 2, 3, 4, 5, 6, 7, 8, 0])
     s = Schedule(t)

@@ -106,7 +106,7 @@ module jacobi_tb;
 
   task automatic fail(string what);
     errors++;
-    if (errors <= 4000) begin
+    if (errors <= 50) begin
       $display("ERROR %s: %s", case_name, what);
     end
   endtask
