@@ -41,11 +41,12 @@ moves to the address of its new slot position when it is written back, so the da
 be sorted.
 
 A row of A (or a column of V) at slot s, position p, is kept in macro ``p XOR (s mod 2)``. With
-this alternation each rotation writes one word to each macro: the top index of slot s moves to
-the top of slot s - 1 and the bottom index to the bottom of slot s + 1, both of the other
-parity, so a pair of rows that leaves one slot lands in both macros. The plain layout, top rows
-in macro 0, sends the rows of slot 0 and slot 8 to one macro and needed seven buffer entries in
-the same search.
+this alternation the two rows (or columns) that leave one slot always land in different macros:
+the top index of slot s moves to the top of slot s - 1 and the bottom index to the bottom of slot
+s + 1, both of the other parity, and the moves at slots 0 and 8 keep the two apart as well. The
+plain layout, top rows and columns in macro 0, sends both rows that leave slot 0, and both
+columns that leave slot 0 or slot 8, to one macro; with the same issue pattern it needed seven
+buffer entries.
 
 .. list-table::
    :header-rows: 1
