@@ -230,7 +230,6 @@ class Schedule:
         # angle start: every pivot must be in its register the cycle before its select
         self.ang_start = max(a - j - ANG_SEL + 1 for a, j, _ in self.captures)
         self.rows = [dict() for _ in range(P)]
-        self.events = []
         self._fill()
 
     def _put(self, t, field, value):
@@ -242,7 +241,6 @@ class Schedule:
         row[field] = (tag, value)
 
     def _fill(self):
-        P = self.period
         for c, kind, item in self.template.ops:
             if kind == 'L':
                 s, u = item
