@@ -274,7 +274,7 @@ class Schedule:
         self._put(self.ang_start, 'ang', True)
         self.done_cycle = max(c for c, row in enumerate(self.rows)
                               for f, (tag, v) in row.items() if tag == 1 and f.startswith('wr')) + 2
-        assert self.done_cycle < P
+        assert self.done_cycle < self.period
 
 
 # TOKEN SIMULATION
