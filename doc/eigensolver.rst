@@ -252,24 +252,24 @@ boxes with their Liberty timing, and the 1,176 ps clock.
      - cells
      - registers
    * - ``aoa_rot_lane`` (each of two)
-     - 9,400
+     - 9,160 and 9,220
      - 1,047
    * - ``aoa_rot_dirs``
-     - 1,930
+     - 1,990
      - 542
    * - ``aoa_angle_unit``
-     - 9,500
+     - 9,360
      - 1,232
    * - ``aoa_jacobi`` (control, buffers, registers, table)
-     - 6,740
+     - 6,770
      - 1,374
    * - total
-     - 36,980
+     - 36,490
      - 5,242
 
-Built for area, as in the flow, it meets the clock with 16 ps to spare by synthesis's estimate of
-the layout. Built for speed, the worst stage is 589 ps: two CORDIC iterations of a lane, from the
-bypass bit of the stage through both adders. The table itself synthesizes to about 820 cells.
+Built for area, as in the flow, it meets the clock by synthesis's estimate of the layout, which
+spends the spare time on smaller adders. Built for speed, the worst stage is 598 ps: two CORDIC
+iterations of a lane, from the bypass bit of the stage through both adders. The table itself synthesizes to about 820 cells.
 
 Verification
 ------------
