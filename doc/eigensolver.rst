@@ -269,7 +269,8 @@ boxes with their Liberty timing, and the 1,176 ps clock.
 
 Built for area, as in the flow, it meets the clock by synthesis's estimate of the layout, which
 spends the spare time on smaller adders. Built for speed, the worst stage is 598 ps: two CORDIC
-iterations of a lane, from the bypass bit of the stage through both adders. The table itself synthesizes to about 820 cells.
+iterations of a lane, from the bypass bit of the stage through both adders. The table itself
+synthesizes to about 820 cells.
 
 Verification
 ------------
