@@ -35,10 +35,10 @@ in two stages that overlap across jobs.
      - cycles per job (2 rotation lanes)
    * - front end
      - interpolation, covariance
-     - 8,785
+     - 8,778
    * - back end
      - load, eigensolver, sequencer
-     - 17,700 (``JOB_INTERVAL``)
+     - 16,684 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
 
 A job is admitted when its last beat is accepted. The front end starts at admission. Admission
 waits until ``JOB_INTERVAL`` cycles have passed since the previous admission, so the back end of
@@ -141,7 +141,7 @@ of a job writes the product instead of adding it, so no clearing pass is needed.
 
 The front end runs on a snapshot period of 516 cycles. The interpolation of snapshot s runs in
 period s (512 busy cycles) and its covariance in period s + 1, through the virtual snapshot macro,
-so the front end takes 17 x 516 = 8,772 cycles plus at most 13 cycles of pipeline, 8,785 in all.
+so the front end takes 17 x 516 = 8,772 cycles plus 6 cycles of pipeline, 8,778 in all.
 
 Block floating point
 --------------------
@@ -226,10 +226,11 @@ angle that the vectoring pass measured, in the opposite sense, which is the Jaco
 Schedule and storage
 ~~~~~~~~~~~~~~~~~~~~
 
-A round takes 153 cycles on two lanes (306 rotations), plus the bubbles of the schedule, which
-the eigensolver section of the design notes states with the lane depth. The nine blocks that hold
-the next round's pivot entries go first, their outputs are captured into pivot registers, and the
-angle unit computes the next round's angles while the lanes rotate the other 27 blocks and V.
+A round takes 153 cycles on two lanes (306 rotations) with no bubble; the eigensolver design
+notes (``doc/eigensolver.rst``) give the lane depth and the issue table. The nine entries that
+pivot in the next round are captured into pivot registers as they leave the lanes, early enough
+that the angle unit finishes the next round's angles while the lanes rotate the rest of the
+round.
 Each lane keeps two banks of direction words (current and next round) and every 2-vector carries
 a round-parity bit, so the lanes never drain between rounds.
 
@@ -293,28 +294,42 @@ figures are recorded in ``runs/model_accuracy.rst`` with the command that made t
 Latency and interval
 --------------------
 
+The figures are cycles from the start of a job's front end (its admission, which follows the
+acceptance of its last beat at the west pins by the input register stage), at two lanes, as the
+RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the acceptance at the pins.
+
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles at 2 lanes
+     - ends at cycle
+     - length
    * - front end (interpolation and covariance)
-     - 8,785
-   * - load (block floating point into the Jacobi matrix)
-     - 200 at most
-   * - 102 rounds
-     - 102 x 158 = 16,116
-   * - sequencer
-     - 1,284 at most
-   * - job interval ``JOB_INTERVAL``
+     - 8,778
+     - 17 x 516 + 6
+   * - load (block floating point into the Jacobi matrix, 171 entries)
+     - 8,952
+     - 174
+   * - 102 rounds, from the last load beat to ``done``
+     - 24,626
+     - 15,674 (round-0 angles, then 102 x 153)
+   * - sequencer, ``done`` to the fourth path beat
+     - 25,462
+     - 836
+   * - reserved result header at the east pins (``RESULT_LATENCY``)
+     - 26,600
+     -
+   * - next admission at the earliest (``JOB_INTERVAL``)
      - 17,700
-   * - result latency, last beat to result header at the east pins
-     - ``RESULT_LATENCY`` = 26,600
+     -
 
-``JOB_INTERVAL`` and ``RESULT_LATENCY`` are constants of the RTL. The back end of a job must end
-within ``JOB_INTERVAL`` cycles of its start and its result must be in the result queue before its
-reserved header cycle; the bench checks both. At three lanes a round is bound by the ports of the
-128x64 macros (117 accesses a round on each) and takes about 120 cycles, about 13,840 a job.
+``JOB_INTERVAL`` and ``RESULT_LATENCY`` are constants of the RTL. The back end of a job is busy
+from cycle 8,778 to 25,462, 16,684 cycles, so it is free before the next job's front end ends
+(17,700 + 8,778), with 1,016 cycles of margin. The last path beat is in the result queue 1,138
+cycles before the reserved header cycle. The bench checks the interval and the latency on every
+job. At three lanes a round is bound by the ports of the 128x64 macros (117 accesses a round on
+each) and the next round's angles, about 126 cycles, about 13,700 a job; that variant is not
+built (see the eigensolver design notes).
 
 Clocking and reset
 ------------------
