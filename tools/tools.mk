@@ -46,7 +46,8 @@ define run_equivalence
 	  echo "equivalence exit status $$status"; exit $$status
 endef
 
-# $(call equivalence_job,REFERENCE,NETLIST,TOP,LIBS,CLOCK,CONSTANTS,HINTS,WALL_S) prints a job file.
+# $(call equivalence_job,REFERENCE,NETLIST,TOP,LIBS,CLOCK,CONSTANTS,HINTS,WALL_S,RESET) prints a job
+# file. Both designs are compared after the reset has been held for EQUIV_RESET_CYCLES clocks.
 define equivalence_job
 input_paths:
   - ['$(1)', '$(1).boxes']
@@ -59,11 +60,14 @@ golden_x: free
 coarse_cells: true
 clock: ['$(5)']
 constants: {$(6)}
+reset: {$(9)}
+reset_cycles: $(EQUIV_RESET_CYCLES)
 hints: ['$(7)']
 budget_wall_s: $(8)
 threads: $(EQUIV_THREADS)
 report_json: 'report.json'
 endef
+EQUIV_RESET_CYCLES ?= 4
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -73,3 +77,11 @@ comma := ,
 define run_simulation
 	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# $(call run_four_state,FILELIST,TOP,LOG) runs a bench from unknown values with the cells' timing
+# off. The exit status is written to LOG.status for the check that reads the log.
+define run_four_state
+	$(SIM_EXE) sim -f $(1) --top $(2) -nospecify --seed 1 --threads $(SIM_THREADS) > $(3) 2>&1; \
+	  echo $$? > $(3).status
+endef
+SIM_THREADS  ?= 4
