@@ -46,8 +46,7 @@ define run_equivalence
 	  echo "equivalence exit status $$status"; exit $$status
 endef
 
-# $(call equivalence_job,REFERENCE,NETLIST,TOP,LIBS,CLOCK,CONSTANTS,HINTS,WALL_S,RESET) prints a job
-# file. Both designs are compared after the reset has been held for EQUIV_RESET_CYCLES clocks.
+# $(call equivalence_job,REFERENCE,NETLIST,TOP,LIBS,CLOCK,CONSTANTS,HINTS,WALL_S) prints a job file.
 define equivalence_job
 input_paths:
   - ['$(1)', '$(1).boxes']
@@ -60,14 +59,11 @@ golden_x: free
 coarse_cells: true
 clock: ['$(5)']
 constants: {$(6)}
-reset: {$(9)}
-reset_cycles: $(EQUIV_RESET_CYCLES)
 hints: ['$(7)']
 budget_wall_s: $(8)
 threads: $(EQUIV_THREADS)
 report_json: 'report.json'
 endef
-EQUIV_RESET_CYCLES ?= 4
 empty :=
 space := $(empty) $(empty)
 comma := ,
