@@ -309,6 +309,7 @@ module aoa_tb;
   logic [2:0] reset_history = 3'b000;  // reset sampled at this edge and the two before
   longint job_last_departure = -1;
   longint res_last_departure = -1;
+  longint job_any_departure = -1;  // aborts included
   longint last_admission = -1;
   longint res_ready_low_at = -1;
   logic [63:0] job_ready_history = '0;
@@ -498,8 +499,17 @@ module aoa_tb;
     res_held_data = e_res_tdata;
     res_held_user = {e_res_tlast, e_res_tuser};
 
+    // a forwarded beat is offered two cycles after acceptance whether e_job_tready is high or not,
+    // because a valid never waits for its ready
+    if (reset_seen && reset_history == 3'b000 && !job_abort_due && job_forward.size() > 0
+        && !job_forward[0].inserted && cycle >= job_forward[0].accepted + PASSTHROUGH_LATENCY
+        && job_any_departure <= job_forward[0].accepted + 1 && !e_job_tvalid)
+      fail($sformatf("e_job_tvalid low %0d cycles after the acceptance of a forwarded beat at cycle %0d",
+                     cycle - job_forward[0].accepted, job_forward[0].accepted));
+
     // east job stream
     if (reset_seen && e_job_tvalid && e_job_tready) begin
+      job_any_departure = cycle;
       check_framing("e_job", job_open, job_open_user, e_job_tuser, e_job_tlast);
       if (job_abort_due) begin
         assert (e_job_tuser[4:2] == 3'b111 && e_job_tuser[7:5] == 3'b000 && e_job_tlast && e_job_tdata == '0)
@@ -685,14 +695,16 @@ module aoa_tb;
       @(edge_done);
   endtask
 
-  task automatic set_east(logic [7:0] streams, int mode);
+  task automatic set_east(logic [7:0] streams, int mode, longint stall);
+    if (stall == 0)
+      stall = STALL_CYCLES;
     if (streams[0]) begin
       job_east_mode = mode;
-      job_stall_end = cycle + STALL_CYCLES;
+      job_stall_end = cycle + stall;
     end
     if (streams[1]) begin
       res_east_mode = mode;
-      res_stall_end = cycle + STALL_CYCLES;
+      res_stall_end = cycle + stall;
     end
   endtask
 
@@ -781,7 +793,7 @@ module aoa_tb;
             @(edge_done);
         end
         OP_EAST:
-          set_east(line[7:0], int'(line[15:8]));
+          set_east(line[7:0], int'(line[15:8]), longint'(line[47:16]));
         OP_TRAFFIC: begin
           if (line[0])
             job_traffic = int'(line[15:8]);

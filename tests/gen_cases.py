@@ -21,7 +21,8 @@ program.hex, 40 digits (160 bits) a line, read in order by the bench:
       20 RESET    assert rst_n so that the edge that first samples it low also accepts the beat
                   queued last on the stream in flag 2; the bench chooses the reset length
       21 EAST     [1:0] streams (bit 0 job, bit 1 result), [15:8] mode of e_*_tready:
-                  0 always ready, 1 random, 2 low for a fixed stall and then ready
+                  0 always ready, 1 random, 2 low for a stall and then ready; [47:16] stall
+                  length in cycles, 0 for the bench's default of 40,000
       22 TRAFFIC  [1:0] streams, [15:8] west gaps: 0 none, 1 random
       00 END
     flags: bit 0 the acceptance of this job beat admits a job (its result header is timed from
@@ -71,6 +72,12 @@ BOTH = 3
 EAST_READY = 0
 EAST_RANDOM = 1
 EAST_STALL = 2
+HEADER_STALL = 60000  # past the fourth admission of back-to-back jobs (three intervals and a job)
+
+# Single paths near endfire leave the sums of one axis between 2^31 and 2^42, where the
+# normalizer shifts by 8 to 18.
+ENDFIRE = [(0.0, 89.0), (89.0, 0.0), (-60.0, -89.0), (90.0, 0.0)]
+LAST_ENTRY_SCENE = [(-45.0, -69.0, 5200.0), (50.0, -42.0, 8900.0), (49.0, -37.0, 3000.0), (-33.0, -11.0, 4100.0)]
 
 UNUSED_ADDRESSES = [0x205, 0x3FF, 0x1000, 0xFFFF]
 REGISTERS = [model.ADDR_ID, model.ADDR_JOBS_ACCEPTED, model.ADDR_JOBS_DROPPED, model.ADDR_RESULTS_SENT,
@@ -165,8 +172,8 @@ class Case:
         flags = FLAG_RESULT_STREAM if stream else 0
         self.lines.append(program_line(OP_WAIT_DUE, flags, data=admission | (offset & 0xFFFFFFFF) << 32))
 
-    def east(self, streams, mode):
-        self.lines.append(program_line(OP_EAST, data=streams | mode << 8))
+    def east(self, streams, mode, stall=0):
+        self.lines.append(program_line(OP_EAST, data=streams | mode << 8 | stall << 16))
 
     def traffic(self, streams, mode):
         self.lines.append(program_line(OP_TRAFFIC, data=streams | mode << 8))
@@ -286,6 +293,12 @@ def physical_samples(field, permutation):
 
 def scene(paths, noise, seed):
     return model.quantize(model.plane_wave_field(paths, noise=noise, seed=seed))
+
+
+def check_scene(matrix, samples, purpose, condition):
+    """Stop if a scene chosen for a property of the model's intermediate values has lost it."""
+    if not condition(model.run_job(matrix, samples)):
+        sys.exit(f"the scene chosen for the {purpose} no longer has that property")
 
 
 def read_registers(case, addresses=REGISTERS):
@@ -529,6 +542,30 @@ def run_backpressure():
         case.foreign_job(case.other())
     case.read(model.ADDR_JOBS_ACCEPTED)
     case.read(model.ADDR_ID)
+    case.drain()
+    read_registers(case)
+    case.drain()
+
+    # four one-path jobs take all result credit and every header entry while the east side
+    # stalls past the fourth admission. An upstream result fills the east stage first, so that
+    # no result can start, and the fifth header must wait until the first result has left.
+    matrix = model.identity_matrix()
+    case.load_matrix(matrix)
+    case.drain()
+    case.east(RESULT_STREAM, EAST_STALL, stall=HEADER_STALL)
+    case.upstream_result(case.other(), npaths=4)
+    for index, (azimuth, elevation) in enumerate(ENDFIRE):
+        samples = scene([(azimuth, elevation, 9000.0)], 30.0, 1101 + index)
+        check_scene(matrix, samples, "normalizer range", lambda trace: any(
+            32 <= model.bitlen(max(trace.sequencer["paths"][0]["suu_" + axis],
+                                   abs(trace.sequencer["paths"][0]["suw_" + axis]))) <= 42 for axis in "yx"))
+        case.job(samples, 1)
+
+    # the strongest path is the last diagonal entry, which the sort takes in its last step
+    samples = scene(LAST_ENTRY_SCENE, 30.0, 2)
+    check_scene(matrix, samples, "last diagonal entry", lambda trace: trace.sequencer["order"][0] == 17)
+    case.job(samples, 4)
+    case.foreign_config(case.other())
     case.drain()
     read_registers(case)
     case.drain()
