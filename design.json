@@ -3,6 +3,7 @@
   "files": [
     "rtl/aoa_jacobi_sched_pkg.sv",
     "rtl/aoa_pkg.sv",
+    "rtl/aoa_seq_program_pkg.sv",
     "rtl/aoa.sv",
     "rtl/aoa_angle_unit.sv",
     "rtl/aoa_bfp.sv",
@@ -15,7 +16,6 @@
     "rtl/aoa_ingress.sv",
     "rtl/aoa_interp.sv",
     "rtl/aoa_interp_lane.sv",
-    "rtl/aoa_isqrt.sv",
     "rtl/aoa_jacobi.sv",
     "rtl/aoa_output_stage.sv",
     "rtl/aoa_reset_reg.sv",
@@ -26,8 +26,8 @@
     "rtl/aoa_rot_dirs.sv",
     "rtl/aoa_rot_lane.sv",
     "rtl/aoa_seq.sv",
-    "rtl/aoa_seq_mac.sv",
-    "rtl/aoa_seq_norm.sv",
+    "rtl/aoa_seq_fpu.sv",
+    "rtl/aoa_seq_gram.sv",
     "rtl/aoa_skid_buffer.sv",
     "rtl/aoa_sram_256x128.sv",
     "rtl/aoa_sram_256x64.sv",

@@ -1,16 +1,20 @@
 Sequencer design notes
 ======================
 
-``aoa_seq`` turns the eigensolver's final diagonal and V into the four path beats of a job. It
-sorts the diagonal, then takes one eigenvector at a time through the shift-invariance sums, the
-normalization, two vectorings, the square root and two more vectorings, and sends the path beat
-before it starts the next eigenvector. The vectorings run on the eigensolver's angle unit and the
-eigenvector entries come from the eigensolver's V macros, so the sequencer itself holds a
-multiply-accumulate datapath, a bit-serial square root, a normalizer and about 800 flops.
+``aoa_seq`` turns the eigensolver's final diagonal and V into the four path beats of a job by a
+shift-invariance solve over the whole signal subspace. It sorts the diagonal, forms the exact
+Gram sums ``U^T U`` and ``U^T W`` of both axes over the ``npaths`` strongest eigenvectors, solves
+each axis for ``Y = (U^T U)^-1 U^T W`` in a small floating-point format, and pairs the
+eigenvalues of the two axes through one real Schur form of ``Psi = Y_y + 0.61 Y_x``. The
+diagonals of ``Q^T Y_y Q`` and ``Q^T Y_x Q`` are the paired tangents of half the spatial
+frequencies, which the eigensolver's angle unit turns into direction cosines, azimuth and
+elevation as before.
 
-The program is a state machine with one walk counter. It has no branch on data, so its length is
-the same for every job and every path count: 836 cycles from ``done`` to the fourth path beat,
-against a budget of 1,284.
+The float work is a straight-line program of 1,221 operations. ``model/aoa_subspace.py`` builds
+it, schedules it onto one issue a cycle, gives it registers and runs it, and
+``scripts/gen_seq_program.py`` writes the same schedule as the ROM that the RTL runs, so the
+model and the RTL execute the same micro-instructions. The program has no branch, so every job
+takes 1,523 cycles from ``done`` to the fourth path beat, against a budget of 1,800.
 
 Units
 -----
@@ -21,168 +25,241 @@ Units
    * - module
      - work
    * - ``aoa_seq``
-     - program, sort, row walk and operand code, eigenvector reads, angle requests and results,
-       path beats
-   * - ``aoa_seq_mac``
-     - operand former (the ``w2`` product and the two-term sum), 26x14 multiplier, exact
-       accumulators for Suu and Suw
-   * - ``aoa_seq_norm``
-     - bit length of the larger sum, shift count, shift with ``rhu``
-   * - ``aoa_isqrt``
-     - integer square root of a 45-bit value, one root bit a cycle
+     - program counter, sort, eigenvector reads, micro-instruction ROM, register file, operand
+       read, angle requests and results, path beats
+   * - ``aoa_seq_gram``
+     - eigenvector buffer, selection rows, four multiply lanes, accumulator rings
+   * - ``aoa_seq_fpu``
+     - float pipeline: two products or a seed or an import, alignment, sum, normalization,
+       rounding
+   * - ``aoa_seq_program_pkg``
+     - generated: the ROM, seed tables, selection-row and product tables, constants
+
+Slots
+-----
+
+The four columns of the problem are slots. With ``d = npaths``, slot ``4 - d + n`` holds the
+eigenvector of the n-th largest diagonal entry (n from 0 to d - 1), and the slots below hold a
+zero vector. A zero slot has zero Gram sums, and its ``U^T U`` diagonal is taken as one when it
+is imported, so ``Y`` is block diagonal with a zero block for the dummy slots. The rotations
+keep that block apart exactly (a rotation whose second entry is zero has ``s = 0``), so the
+dummy slots end with zero tangents and the real ones are those of the d x d problem.
+
+Putting the dummies at the top keeps the real block where the shrinking QR window works longest.
+Beat n takes the angles of slot ``3 - n`` and the n-th largest eigenvalue, so the first
+``npaths`` beats hold the paths and the rest carry azimuth and elevation 0. The order of the
+paths within the first ``npaths`` beats is the order of the Schur diagonal from the bottom, not
+the order of the eigenvalues.
+
+Float format
+------------
+
+A value is ``M * 2^E`` with a 25-bit two's complement mantissa M and a 10-bit exponent E. A
+nonzero M is normalized: ``2^23 <= M < 2^24`` or ``-2^24 <= M < -2^23``. Zero is M = 0, E = 0.
+Every result is formed exactly as ``S * 2^X`` with an integer S of at most 58 bits and then
+normalized once:
+
+* ``n`` is the number of magnitude bits of S (``bitlen(S)``, or ``bitlen(-S - 1)`` for S < 0),
+  ``k = n - 24``, ``M = rhu(S, k)`` (a left shift for k <= 0) and ``E = X + k``;
+* ``M = 2^24`` becomes ``2^23`` with ``E + 1``, and ``M = -2^23`` becomes ``-2^24`` with
+  ``E - 1``;
+* ``E > 511`` saturates to the largest magnitude of the sign, ``E < -512`` gives zero.
+
+The 24 magnitude bits keep the double-precision error of the multipath angles below 1.5 output
+LSB, and the exponent range covers Gram sums up to 2^55 and determinants up to 2^230 with room.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - result
+   * - ``dot``
+     - ``(-1)^n1 a b + (-1)^n2 c d``: both products exact, a product with a zero operand left
+       out, the other shifted right (floor) to the larger product exponent, one normalization
+   * - ``csign``
+     - ``a b``, negated when c is negative
+   * - ``rseed``
+     - about ``1 / sqrt(a)`` to 16 bits, 0 for ``a <= 0``
+   * - ``qseed``
+     - about ``1 / a`` to 14 bits, 0 for ``a = 0``
+   * - ``iszero``
+     - 1 if ``a = 0``, else 0
+   * - ``import``
+     - a Gram sum or an angle result, normalized from the integer
+   * - ``vec``
+     - an angle request (no register result)
+
+Both seeds interpolate a table of 64 entries: with ``m = a / 2^q`` in [1, 2) (for ``rseed``,
+[1, 4) with an even q), entry ``i`` is selected by the 6 bits below the leading one and
+``y = base[i] - (slope[i] * f >> 12)`` with the next 12 bits ``f``, in units of 2^-24. The
+tables are fixed by the model (the chord of each interval lowered by half its largest deviation).
+One Newton step in ``dot`` operations follows each seed: ``1 / sqrt(x) = y (3/2 - (x/2) y^2)``
+and ``1 / x = y (2 - x y)``, which leaves about 30 correct bits before rounding.
+
+The constants 0, 1, 1/2, 3/2, 2, 0.61 and 2^44 are operand codes above the register file.
 
 Program
 -------
-
-Cycle 0 is the cycle in which ``done`` is high. The figures below take the eigensolver's port
-latencies, 15 cycles for the angle unit and 3 for a V read.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - cycles
-   * - sort: the 18 diagonal entries, one a cycle, into a list of four
-     - 20, up to the first read
-   * - reads of the 54 values of u and w, two reads a value, with a gap of 2 between the axes
-     - 110
-   * - last read to the final 6-point sums
-     - 9
-   * - normalization and request of ``ux``
-     - 3
-   * - ``ux`` back (``uy`` came back during the reads)
-     - 17
-   * - squares of ``ux`` and ``uy`` into ``2^44 - ux^2 - uy^2``
-     - 8
-   * - square root
-     - 24
-   * - request and result of the azimuth vectoring ``(z, ux)``
-     - 16
-   * - request and result of the elevation vectoring ``(m, uy)``
-     - 16
-   * - path beat
-     - 1
-   * - one path
-     - 204
-   * - whole program, 20 + 4 x 204
-     - 836
+     - operations
+   * - solve of each axis
+     - 2x2 minors of rows 0, 1 and rows 2, 3 of G, the adjugate (three terms an entry), the
+       determinant (six terms), its reciprocal, then ``Y = adj(G) H * (1 / det G)``
+   * - pencil
+     - ``Psi = Y_y + 0.61 Y_x``, Q = I
+   * - Hessenberg form
+     - rotations of rows and columns (2, 3), (1, 2), (2, 3) that clear ``Psi[3][0]``,
+       ``Psi[2][0]`` and ``Psi[3][1]``
+   * - QR sweeps
+     - 3 sweeps on the window of rows 0 to 3, 3 on rows 0 to 2 and 1 on rows 0 and 1
+   * - tangents
+     - ``t_y[s] = q_s^T Y_y q_s`` and ``t_x[s] = q_s^T Y_x q_s`` for each slot s
+   * - angles
+     - per slot: requests of ``t_y`` and ``t_x``, ``rem = 2^44 - ux^2 - uy^2``,
+       ``z = rem / sqrt(rem)``, the requests ``(z, ux)`` and ``(m, uy)``
 
-In general the length is ``644 + 12 La + 4 Lv`` for an angle-unit latency ``La`` and a V read
-latency ``Lv``, because every path waits three times for the angle unit and once for a read.
-The budget holds up to ``La = 52``. The program ends about 1,000 cycles before the next job's
-load can start, which is when the eigensolver takes its angle unit and macros back.
+A rotation ``(c, s)`` turns rows k, k + 1 to ``(c x + s y, -s x + c y)`` and the columns the same
+way, and Q takes the column turn. ``c`` and ``s`` come from ``x y0 step`` and ``y y0 step`` with
+the ``rseed`` of ``x^2 + y^2`` and one Newton step, and ``c`` gets the ``iszero`` flag of
+``x^2 + y^2`` added, so a rotation of (0, 0) is the identity.
 
-Paths are done one after the other. Overlapping the reads of one path with the square root and
-vectorings of the one before would save about 60 cycles a path, but then angle results of two
-paths could arrive in an order that depends on the latencies, and the budget does not need it.
+A sweep on a window of n rows subtracts the Wilkinson shift of the trailing 2x2 block
+``[[p, q], [r, t]]`` from the window's diagonal: with ``h = (p - t) / 2``,
+``mu = (p + t) / 2 - sgn(h) sqrt(h^2 + q r)``, where the square root is ``(h^2 + q r)`` times
+its ``rseed`` and Newton step (0 for a negative argument, which gives the mean for a complex pair).
+The matrix is kept minus the sum of the shifts, because only Q is needed at the end. The rows of
+the sweep are formed without a root on the chain from one rotation to the next: with the unscaled
+row ``w_0`` = row 0, ``rho_0 = 1``,
 
-Sort
-~~~~
+* ``rho_k+1 = w_k[k]^2 + rho_k A[k+1][k]^2`` and
+  ``w_k+1 = w_k[k] A[k+1] - A[k+1][k] w_k``,
+* ``c_k = w_k[k] / sqrt(rho_k+1)``, ``s_k = A[k+1][k] sqrt(rho_k) / sqrt(rho_k+1)``,
+* row k of R is ``(w_k[k] w_k + rho_k A[k+1][k] A[k+1]) / sqrt(rho_k rho_k+1)`` and the last row
+  ``w_n-1 / sqrt(rho_n-1)``,
 
-The entries come in index order, one a cycle, and each goes in ahead of the first slot of the
-list that is empty or holds a strictly smaller value. Equal values therefore keep the lower index
-in front. The comparison is signed. The list gives the columns ``c_0`` to ``c_3`` and the
-eigenvalue mantissas of the beats. ``diag`` must stay unchanged for 19 cycles after ``done``,
-and the eigensolver keeps it until the next load.
+after which the columns of R and of Q take the n - 1 rotations. This is the QR factorization of
+the shifted window in exact arithmetic and saves two operation latencies a rotation, about a
+quarter of the program. We checked the sweep schedule on the Psi of 100 jobs with 3 and 4 paths
+in double precision: 3, 3 and 1 sweeps leave eigenvalue errors below 1.3e-4, where Rayleigh
+shifts with 6, 4 and 2 sweeps left errors up to 0.5.
 
-Row walk
-~~~~~~~~
+Every operation and its operands are fixed by ``build_program`` in the model, which the
+specification refers to. Operations whose result is never read are dropped before scheduling.
 
-The 27 rows of one eigenvector (12 of the 3-point axis, 15 of the 6-point axis) each give a value
-of u and one of w, and each value is ``x + y`` or ``x - y`` of two operands, of which ``y`` may
-pass through ``w2``. A value therefore needs two eigenvector reads, one for each operand, and
-reads go out one a cycle, so a value is ready every second cycle. That is the rate at which the
-half-width multiplier takes products, so the column is never stored.
+Schedule
+--------
 
-The read side and the return side step through the same walk counter (axis, line, row, u or w,
-operand), the read side at each read and the return side at each ``seq_v_valid``. The operand
-code of a step, a small table on (axis, row, u or w), gives the element offsets, the signs, the
-``w2`` flag and the zero operands. The return side takes the element out of the returned pair by
-the parity of its index. Because both sides decode the same walk, no tag travels with a read and
-the V latency does not enter the logic.
-
-Datapath
-~~~~~~~~
-
-* The operand former scales ``y`` by ``w2`` (23,170 and ``rhu`` by 14 bits, 25-bit result) and
-  forms ``x + y`` in 26 bits. Every value is at most 20,251,648 in magnitude for any 24-bit V.
-* The multiplier takes ``a`` (the last value of u) times the low 13 bits of ``b`` in one cycle
-  and times the high 13 bits in the next. The accumulator adds the second partial 13 places up.
-  A value of u goes in as ``a = b = u`` into Suu and a value of w as ``b = w`` into Suw.
-* Suu and Suw are 54-bit signed and exact. The first value of an axis replaces the sum, so no
-  clearing step is needed.
-* The normalizer reads the held sums twice: in its first cycle for the bit length of
-  ``Suu | |Suw|`` and in its third for the shift. The shift is ``rhu(s, k) = ((2 s) >>> k + (k != 0)) >>> 1``,
-  which is one barrel shift and one 27-bit add. The sums must not change in the two cycles
-  after they are final, which is why the reads pause for 2 cycles between the axes.
-* The same multiplier and the Suu accumulator form ``ux^2 + uy^2``. The square root starts from
-  ``max(0, 2^44 - Suu)`` and gives ``z`` 23 cycles later.
-
-Angle requests
-~~~~~~~~~~~~~~
-
-Every path sends four vectoring requests, in this order: the 3-point sums (``uy``), the 6-point
-sums (``ux``), ``(z, ux)`` and ``(m, uy)``. The last one goes out the cycle after the azimuth
-result, with ``m`` taken straight from ``seq_vec_mag``. A 2-bit count of results routes each
-result: ``uy``, ``ux``, the azimuth (narrowed to 16 bits at once) and the elevation, which sends
-the beat. At most one request is ready in a cycle, and an assertion checks it.
-
-Registers
----------
+The list scheduler issues one operation a cycle, the one with the longest path to the end
+first. A result can be read by an operation issued ``LATENCY = 7`` cycles later, an angle
+result by an import issued 18 cycles after its request. Registers are given by interval: a
+result is written at the end of ``issue + 6`` and its register is free after its last read, so
+the 1,221 operations fit in 88 registers (83 are live at the peak). The assembler stops on a
+program that needs more.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - flops
-   * - program state, step, path, result count, two walks
-     - 30
-   * - sort pipeline and list of four (value, index, valid)
-     - 150
-   * - operand step, operand former and multiplier pipeline
-     - 218
-   * - Suu and Suw
-     - 108
-   * - normalizer (bit length, shift)
-     - 13
-   * - square root
-     - 101
-   * - ``ux``, ``uy``, azimuth, exponent
-     - 69
-   * - V read, angle request and path beat outputs
-     - 128
+   * - cycle after ``done``
+     - step
+   * - 1 to 19
+     - sort of the 18 diagonal entries
+   * - 21 to 56
+     - 36 eigenvector reads, four slots of nine row pairs
+   * - 63 to 146
+     - 12 rows of the 3-point axis, 7 cycles a row
+   * - 146 to 171
+     - imports of its 26 sums, during a gap of 26 cycles
+   * - 173 to 277
+     - 15 rows of the 6-point axis
+   * - 215, 334
+     - reciprocal of each determinant
+   * - about 400 to 536
+     - pencil and Hessenberg form
+   * - 536, 664, 792
+     - shifts of the sweeps on four rows (128 cycles a sweep)
+   * - 920, 1040, 1160
+     - shifts of the sweeps on three rows
+   * - 1280
+     - shift of the sweep on two rows
+   * - 1059, 1305, 1414
+     - tangents of slot 3, slot 2, slots 1 and 0 go to the angle unit
+   * - 1505
+     - last elevation request
+   * - 1523
+     - fourth path beat
+
+The program uses 81% of its issue cycles. The sweeps are bound by latency: a rotation needs
+the product of its pivot, one ``rseed``, two Newton operations and the coefficient, and a sweep
+ends with the two column turns and the six operations of the next shift.
+
+Gram sums
+---------
+
+The 36 reads bring the four slot columns into an 18-entry buffer each (a dummy slot is read and
+zeroed). A selection row forms u and w of all four slots in three stages (pick the elements,
+scale by ``w2`` and sign, add) and holds them for the 7 cycles of the row. Lane l multiplies the
+operands of products ``7 l`` to ``7 l + 6`` (G pairs with ``i <= j`` first, then H row-major), one
+a cycle, in a 26x26 multiplier of two stages split in three slices of b.
+
+Each lane keeps its seven sums in a ring of 56-bit registers that turns once a product slot, so
+the sum of the current product is always at the head and the accumulator needs no multiplexer.
+After a whole row every sum is back in its place. The first row of an axis writes the product
+instead of adding it. The sums of the 3-point axis stay in place only until the first row of the
+6-point axis turns the rings, so the program imports them in the gap of 26 cycles between the
+axes, and the assembler checks that every import falls in its window.
+
+Angle requests
+--------------
+
+Every slot sends four requests: ``t_y`` and ``t_x`` as ``(x, y)`` with ``y / x`` the tangent,
+``(Z, ux)`` and ``(m, uy)``. A tangent ``M 2^E`` with ``s = E + 24`` is sent as
+``(2^24, rhu(M, -s))`` for ``s <= 0`` and as ``(rhu(2^24, s), M)`` otherwise, and zero as
+``(2^24, 0)``, so both stay below 2^25 and the larger one near 2^24. ``Z`` is the float z
+rounded half up to an integer and clamped to [0, 2^25 - 1]. A 5-bit tag (kind and index)
+travels 16 cycles beside the request and routes the answer: ``uy`` or ``ux`` into one of eight
+capture registers, the azimuth (narrowed at once) and ``m`` into the slot's registers, and the
+elevation into the beat. An assertion checks that every answer comes 15 cycles after its
+request.
 
 Ports
 -----
 
-The port names and widths are those of the unit list. Every output but ``busy`` is a flop.
+The port list is that of the unit list with one input added.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - use
+   * - ``npaths``
+     - path count of the job, taken in the cycle of ``done``; the top keeps the counts of the
+       admitted jobs in a queue of two and moves to the next at ``done``
    * - ``done``, ``diag``, ``job_exp``
-     - start of the program; ``diag`` is read in cycles 1 to 18, ``job_exp`` in cycle 0
+     - start; ``diag`` is read in cycles 1 to 18 and ``job_exp`` in cycle 0
    * - ``seq_v_rd``, ``seq_v_col``, ``seq_v_rowpair``
-     - 108 reads a path, one a cycle in bursts of 48 and 60
-   * - ``seq_v_valid``, ``seq_v_data``
-     - results in read order
+     - 36 reads in cycles 21 to 56; the data must come back within 3 cycles
    * - ``seq_vec_valid``, ``seq_vec_x``, ``seq_vec_y``
-     - four requests a path, x below 2^25
+     - 16 requests, x and y below 2^25 in magnitude
    * - ``seq_vec_done``, ``seq_vec_mag``, ``seq_vec_angle``
-     - results in request order
+     - answers exactly 15 cycles after their requests
    * - ``path_valid``, ``path_data``
-     - one beat a path, about 204 cycles apart; the egress takes a beat in any cycle
+     - four beats, the first at cycle 1,232 and the last at 1,523
    * - ``busy``
-     - high from the cycle after ``done`` until the cycle with the fourth beat, so the clock gate
-       gives the edge that clears ``path_valid``
+     - high from the cycle after ``done`` until the program counter stops at cycle 1,524, and
+       while a request or a beat is pending
 
 Timing and size
 ---------------
 
-Synthesis of the unit alone at the SS corner, with the team's cell set, 400 ps of input and
-output delay and the flow's uncertainty and derates:
+Synthesis of the unit alone at the SS corner, with the team's cell set and script, 300 ps of
+input and output delay:
 
 .. list-table::
    :header-rows: 1
@@ -190,56 +267,63 @@ output delay and the flow's uncertainty and derates:
    * - figure
      - value
    * - cells
-     - 5,678
+     - 64,052
    * - flops
-     - 817
+     - 10,052
    * - area
-     - 753 um2
-   * - worst stage
-     - partial product into the 54-bit accumulator, met by the estimate of the layout; built for
-       speed it would have about 360 ps to spare
-   * - next stage
-     - shift count through the barrel shifter and the rounding add into ``seq_vec_x``/``seq_vec_y``
+     - 8,786 um2
+   * - worst stage by the estimate of the layout
+     - +9.7 ps, the slice products into the 52-bit product of a Gram lane
+   * - worst stage before repair
+     - -64 ps, the same stage
 
-The first version kept the eigenvector in flops and had a full 26x26 multiplier and a copy of
-the sums in the normalizer. It ran in 488 cycles but took 9,565 cells and 2,018 flops.
+The flops are the register file (3,080), the row former and lanes (1,943), the eigenvector
+buffer (1,728), the Gram rings (1,568), the float pipeline (922) and the rest (845). The
+unit is about twelve times the size of the per-eigenvector sequencer it replaces (5,678 cells),
+and close to the size of the rest of the block, so the die and the regions must be sized again.
+
+The float pipeline was not the limit: the 25x13 slice products, the alignment shift, the 58-bit
+sum and the normalization each fit in a stage. With ``LATENCY = 8`` the program would take
+1,674 cycles.
 
 Verification
 ------------
 
-The unit testbench (``make -C tb/unit/seq run``, about 15 s with the build) runs the sequencer
-on a gated clock whose enable is ``busy | done | rst``, against a behavioural stand-in of the
-angle unit and the V port with the eigensolver's latencies (``+vec_latency``, ``+v_latency``
-change them). ``gen_vectors.py`` writes the cases from the reference model: the inputs, the 16
-angle requests, the 16 results and the 4 beats of each. The testbench checks every request and
-every beat bit for bit, the stand-in's results against the model's CORDIC, the cycle count
-against the budget, that ``busy`` falls after the fourth beat, and that nothing comes out while no
-program runs. It also checks the square root alone on 408 values (edges, ``k^2 - 1``, ``k^2``,
-``k^2 + 1`` and random 45-bit values), and a reset in the middle of a program.
+``make -C tb/unit/seq run`` (about 30 s with the build) first rebuilds the program from the model
+and fails if the committed ``rtl/aoa_seq_program_pkg.sv`` differs, then runs two testbenches.
 
-The 38 cases:
+* ``fpu_tb`` drives the float pipeline with 20,000 random operations (every opcode, exponents
+  over the whole range for saturation and underflow, cancellations, ``-2^24`` mantissas) and
+  compares every result with the model.
+* ``seq_tb`` runs the sequencer on a gated clock whose enable is ``busy | done | rst`` against a
+  behavioural stand-in of the angle unit and the V port, and checks the 16 angle requests and the
+  4 beats of each case bit for bit against the model, the stand-in's answers against the model's
+  CORDIC, the cycle count against the budget, that ``busy`` falls after the fourth beat, and a
+  reset in the middle of a program. Right after ``done`` it changes ``npaths``, after the sort
+  the diagonal and the exponent, and after the last read all of V, so a sequencer that reads an
+  input late fails.
 
-* eight channel jobs through the whole model: one path with no noise, one at broadside, two,
-  three and four paths with noise, four paths at the edge of the field of view, noise only and
-  zero input;
-* the sort: equal eigenvalues, all zero, ties at the top and at the fourth place, an ascending
-  diagonal, the most negative values and full-range values;
-* eigenvectors: a zero column on path 0 (vectoring of (0, 0)), all columns zero, ``z`` clamped to
-  0 on every path (``ux^2 + uy^2 > 1``), plane-wave columns up to ``|u| = 0.99``, every entry
-  ``-2^23``, alternating full-scale entries, tiny entries with no shift, single-element columns,
-  ``w2`` rounding ties (odd multiples of 2^12), small entries with shifts of 1 to 6;
-* twelve random cases with unit-norm or full-range 24-bit columns and random diagonals.
+The 53 cases:
 
-Each of these faults, put in by hand, made the testbench fail: ties to the higher index, the
-``w2`` rounding constant off by one, rounding dropped in the normalizer, the shift count off by
-one, the wrong root digit, a gap of one cycle between the axes (the hold assertion), the
-narrowing to 16 bits off by one, the high partial shifted by 12, and one sign of the operand
-table flipped. The run repeats with latencies of 1 and 1 and of 40 and 12 cycles (660 and 1,172
-cycles from ``done`` to the fourth beat), so nothing but the length depends on them. The
-top-level testbench's job runs pass with the real eigensolver.
+* 19 channel jobs through the whole model: one path with and without noise and at broadside, two,
+  three and four paths with and without noise, four paths with heavy noise (complex pairs in
+  the trailing block), four paths at the edge of the field of view, two paths asked for four and
+  four asked for one, noise only with 1 to 4 paths, zero input with 4 and 1 paths;
+* the sort: equal eigenvalues with 1 to 4 paths, all zero, ties at the top and at the fourth
+  place, an ascending diagonal, the most negative and full-range values;
+* degenerate subspaces: a zero eigenvector with one and three paths, all eigenvectors zero, four
+  equal eigenvectors (singular ``U^T U``), two nearly equal ones (near-singular), plane-wave
+  columns up to ``|u| = 0.99`` with one and four paths and ``z`` clamped on every path, every
+  entry ``-2^23``, alternating full-scale entries, tiny entries, single-element columns and
+  ``w2`` rounding ties;
+* 12 random eigenvector sets, unit columns and full-range entries, with 1 to 4 paths.
 
-Not verified here:
+A singular ``U^T U`` has a zero determinant, whose ``qseed`` is 0, so ``Y`` and every tangent
+of that axis are 0. Under heavy noise the trailing block can have a complex pair; its shift is
+then the mean, the sweeps end without a 1x1 block and the tangents are the diagonals of
+``Q^T Y Q`` as they stand. Both are what the model gives, bit for bit.
 
-* the unit's behaviour when ``done`` comes while a program runs (an assertion reports it; the
-  budgets rule it out);
-* timing after layout.
+The top-level testbench passes its ten runs with the new sequencer and the regenerated cases.
+
+Not covered by the unit bench: other port latencies than 15 and 3 (the program assumes 15 and
+the assertion fails otherwise), and a reset in the cycle of ``done``.

@@ -91,29 +91,84 @@ def selection_rows(e):
     return (np.array(u3), np.array(w3)), (np.array(u6), np.array(w6))
 
 
-def direction_cosine(u, w):
-    """Half the spatial frequency in turns, times four: the direction cosine."""
-    return math.atan2(float(u @ w), float(u @ u)) / (2 * math.pi) * 4
+def rotation(x, y):
+    r = math.hypot(x, y)
+    return (1.0, 0.0) if r == 0 else (x / r, y / r)
 
 
-def sequencer(diag, v):
-    """-> per path: column, eigenvalue, ux, uy, az and el in turns."""
+def turn(a, k, c, s, left=True, right=True):
+    g = np.eye(4)
+    g[k, k], g[k, k + 1], g[k + 1, k], g[k + 1, k + 1] = c, s, -s, c
+    if left:
+        a = g @ a
+    if right:
+        a = a @ g.T
+    return a
+
+
+def schur_tangents(y_axis, x_axis):
+    """The fixed-point program's steps in double precision: Hessenberg form, shifted QR sweeps on
+    a window that shrinks from the bottom, and the diagonals of Q^T Y Q."""
+    a = y_axis + fixed.subspace.GAMMA * x_axis
+    q = np.eye(4)
+    for column, k in ((0, 2), (0, 1), (1, 2)):
+        c, s = rotation(a[k, column], a[k + 1, column])
+        a = turn(a, k, c, s)
+        a[k + 1, column] = 0.0
+        q = turn(q, k, c, s, left=False)
+    for sweeps, n in zip(fixed.subspace.SWEEPS, (4, 3, 2)):
+        a[n:, :n] = 0.0
+        for _ in range(sweeps):
+            p, b, r, t = a[n - 2, n - 2], a[n - 2, n - 1], a[n - 1, n - 2], a[n - 1, n - 1]
+            half_gap = (p - t) / 2
+            discriminant = half_gap * half_gap + b * r
+            root = math.sqrt(discriminant) if discriminant > 0 else 0.0
+            shift = (p + t) / 2 - (root if half_gap >= 0 else -root)
+            a[:n, :n] -= shift * np.eye(n)
+            turns = []
+            for k in range(n - 1):
+                c, s = rotation(a[k, k], a[k + 1, k])
+                turns.append((c, s))
+                a = turn(a, k, c, s, right=False)
+                a[k + 1, k] = 0.0
+            for k, (c, s) in enumerate(turns):
+                g = np.eye(4)
+                g[k, k], g[k, k + 1], g[k + 1, k], g[k + 1, k + 1] = c, s, -s, c
+                a[:n, :] = (a @ g.T)[:n, :]
+                q = q @ g.T
+    return [q[:, i] @ y_axis @ q[:, i] for i in range(4)], [q[:, i] @ x_axis @ q[:, i] for i in range(4)]
+
+
+def sequencer(diag, v, npaths=fixed.PATHS):
+    """-> per path (slot 3 first): column, eigenvalue, ux, uy, az and el in turns."""
     order = sorted(range(fixed.SIZE), key=lambda i: (-diag[i], i))[:fixed.PATHS]
+    dummies = fixed.PATHS - npaths
+    solved = []
+    for axis in range(2):
+        g = np.eye(4)
+        h = np.zeros((4, 4))
+        rows = [selection_rows(v[:, order[n]])[axis] for n in range(npaths)]
+        u = np.array([r[0] for r in rows]).T
+        w = np.array([r[1] for r in rows]).T
+        g[dummies:, dummies:] = u.T @ u
+        h[dummies:, dummies:] = u.T @ w
+        solved.append(np.linalg.solve(g, h))
+    tan_y, tan_x = schur_tangents(*solved)
     paths = []
-    for column in order:
-        (u3, w3), (u6, w6) = selection_rows(v[:, column])
-        uy = direction_cosine(u3, w3)
-        ux = direction_cosine(u6, w6)
+    for n in range(fixed.PATHS):
+        slot = fixed.PATHS - 1 - n
+        uy = math.atan(tan_y[slot]) / math.pi * 2
+        ux = math.atan(tan_x[slot]) / math.pi * 2
         z = math.sqrt(max(0.0, 1 - ux * ux - uy * uy))
         az = math.atan2(ux, z) / (2 * math.pi)
         el = math.atan2(uy, math.hypot(ux, z)) / (2 * math.pi)
-        paths.append({"column": column, "eigenvalue": diag[column], "ux": ux, "uy": uy, "az": az, "el": el})
+        paths.append({"column": order[n], "eigenvalue": diag[order[n]], "ux": ux, "uy": uy, "az": az, "el": el})
     return paths
 
 
 # JOB
-def run_job(matrix, samples, rounds=fixed.ROUNDS):
-    """G[32][32][re, im] and samples [16][32][I, Q] or complex [16][32] -> dict of the float chain."""
+def run_job(matrix, samples, rounds=fixed.ROUNDS, npaths=fixed.PATHS):
+    """G[32][32][re, im], samples [16][32][I, Q] or complex [16][32], path count -> dict of the float chain."""
     matrix = np.asarray(matrix)
     g = (matrix[..., 0] + 1j * matrix[..., 1]) / 32768.0
     samples = np.asarray(samples)
@@ -121,4 +176,4 @@ def run_job(matrix, samples, rounds=fixed.ROUNDS):
     columns = np.concatenate([transform(g @ x[n]) for n in range(fixed.SNAPSHOTS)], axis=0)
     r = columns.T @ columns
     diag, v = jacobi(r, rounds)
-    return {"r": r, "diag": diag, "v": v, "paths": sequencer(diag, v)}
+    return {"r": r, "diag": diag, "v": v, "paths": sequencer(diag, v, npaths)}

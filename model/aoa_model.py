@@ -2,6 +2,8 @@ import math
 
 import numpy as np
 
+import aoa_subspace as subspace
+
 # CONSTANTS
 ELEMENTS = 32
 SNAPSHOTS = 16
@@ -362,46 +364,49 @@ def selection_rows(e):
     return (u3, w3), (u6, w6)
 
 
-def shift_solve(u, w):
-    """Suu, Suw, shift and the vectored angle (direction cosine in 2^-22 units)."""
-    suu = sum(x * x for x in u)
-    suw = sum(x * y for x, y in zip(u, w))
-    shift = max(0, bitlen(max(suu, abs(suw))) - 24)
-    _, angle, _ = cordic_vector(rhu(suu, shift), rhu(suw, shift))
-    return {"suu": suu, "suw": suw, "shift": shift, "angle": angle}
-
-
 def path_beat(az, el, mantissa, s):
     return to_unsigned(az, 16) | to_unsigned(el, 16) << 16 | to_unsigned(mantissa, 24) << 32 | (s & 0x1F) << 56
 
 
-def sequencer(diag, v, s, detail=False):
-    """Final diagonal, V and job exponent -> four path beats (and per-path intermediates)."""
+def angle_unit(x, y):
+    magnitude, angle, _ = cordic_vector(x, y)
+    return magnitude, angle
+
+
+def sequencer(diag, v, s, npaths=PATHS, detail=False):
+    """Final diagonal, V, job exponent and path count -> four path beats (and intermediates).
+
+    Eigenvector n of the npaths strongest sits in slot 4 - npaths + n; the slots below hold a zero
+    eigenvector. Beat n carries the angles of slot 3 - n and the n-th largest eigenvalue. In the
+    detail, column, eigenvalue and the diagonal Gram sums belong to eigenvector n, the rest to
+    beat n.
+    """
+    if not 1 <= npaths <= PATHS:
+        raise ValueError("path count outside 1 to 4")
     order = sort_paths(diag)
+    dummies = PATHS - npaths
+    columns = [None] * dummies + [[int(v[i][order[n]]) for i in range(SIZE)] for n in range(npaths)]
+    sums = subspace.gram_sums(columns)
+    machine = subspace.Machine(sums, npaths, angle_unit)
+    subspace.run_rom(machine)
     beats = []
     paths = []
-    for column in order:
-        e = [int(v[i][column]) for i in range(SIZE)]
-        (u3, w3), (u6, w6) = selection_rows(e)
-        axis_y = shift_solve(u3, w3)
-        axis_x = shift_solve(u6, w6)
-        ux = axis_x["angle"]
-        uy = axis_y["angle"]
-        rem = max(0, (1 << 44) - ux * ux - uy * uy)
-        z = isqrt(rem)
-        m, az_angle, _ = cordic_vector(z, ux)
-        _, el_angle, _ = cordic_vector(m, uy)
-        az = narrow(az_angle, 8, 16)
-        el = narrow(el_angle, 8, 16)
-        beats.append(path_beat(az, el, diag[column], s))
+    for n in range(PATHS):
+        slot = PATHS - 1 - n
+        own = dummies + n if n < npaths else None
+        diagonal = {axis: (0, 0) if own is None else (sums[axis][subspace.PRODUCTS.index(("g", own, own))],
+                                                      sums[axis][subspace.PRODUCTS.index(("h", own, own))])
+                    for axis in "yx"}
+        az, el = machine.azimuth[slot], machine.elevation[slot]
+        beats.append(path_beat(az, el, diag[order[n]], s))
         paths.append({
-            "column": column, "eigenvalue": diag[column],
-            "suu_y": axis_y["suu"], "suw_y": axis_y["suw"], "shift_y": axis_y["shift"], "uy": uy,
-            "suu_x": axis_x["suu"], "suw_x": axis_x["suw"], "shift_x": axis_x["shift"], "ux": ux,
-            "rem": rem, "z": z, "m": m, "az_angle": az_angle, "el_angle": el_angle, "az": az, "el": el,
+            "column": order[n], "eigenvalue": diag[order[n]], "slot": slot,
+            "suu_y": diagonal["y"][0], "suw_y": diagonal["y"][1], "uy": machine.captures[2 * slot],
+            "suu_x": diagonal["x"][0], "suw_x": diagonal["x"][1], "ux": machine.captures[2 * slot + 1],
+            "z": machine.roots[slot], "m": machine.magnitude[slot], "az": az, "el": el,
         })
     if detail:
-        return beats, {"order": order, "paths": paths}
+        return beats, {"order": order, "sums": sums, "requests": machine.requests, "paths": paths}
     return beats
 
 
@@ -423,8 +428,8 @@ class JobTrace:
         self.paths = None
 
 
-def run_job(matrix, samples, hook=None):
-    """G[32][32][re, im] and samples[16][32][I, Q] -> JobTrace."""
+def run_job(matrix, samples, hook=None, npaths=PATHS):
+    """G[32][32][re, im], samples[16][32][I, Q] and the path count -> JobTrace."""
     trace = JobTrace()
     matrix = np.asarray(matrix, dtype=np.int64)
     samples = np.asarray(samples, dtype=np.int64)
@@ -442,7 +447,7 @@ def run_job(matrix, samples, hook=None):
             hook(k, pairs, angles, a, v)
 
     trace.diag, trace.eigenvectors = jacobi(trace.a, hook=record)
-    trace.paths, trace.sequencer = sequencer(trace.diag, trace.eigenvectors, trace.s, detail=True)
+    trace.paths, trace.sequencer = sequencer(trace.diag, trace.eigenvectors, trace.s, npaths, detail=True)
     return trace
 
 
@@ -464,7 +469,7 @@ def process_job(matrix, samples, job_id, timestamp, npaths, instance):
     """One legal job -> its result packet as (tuser, tlast, tdata) beats."""
     if not 1 <= npaths <= PATHS:
         raise ValueError("path count outside 1 to 4")
-    trace = run_job(matrix, samples)
+    trace = run_job(matrix, samples, npaths=npaths)
     return result_packet(job_id, timestamp, npaths, instance, trace.paths)
 
 

@@ -31,11 +31,10 @@ round_KKK_a.hex    171 lines, 6 digits: A after round KKK, row-major upper trian
 round_KKK_v.hex    324 lines, 6 digits: V after round KKK, line = i * 18 + j for v[i][j]
 eig_diag.hex       18 lines, 6 digits: final diagonal (after round 101)
 eig_v.hex          324 lines, 6 digits: final V, line = i * 18 + j
-seq.hex            64 lines, 16 digits: 16 values for each of the four paths, line =
-                   path * 16 + field, fields in order: column, Suu and Suw of the 3-point
-                   axis, its shift, uy, Suu and Suw of the 6-point axis, its shift, ux,
-                   rem, z, m, azimuth and elevation angles (2^-24 turn), azimuth and
-                   elevation (2^-16 turn)
+seq.hex            48 lines, 16 digits: 12 values for each of the four paths, line =
+                   path * 12 + field, fields in order: column, slot, the diagonal Gram sums
+                   U^T U and U^T W of its slot on the 3-point axis, uy, the same on the
+                   6-point axis, ux, z, m, azimuth and elevation (2^-16 turn)
 paths.hex          4 lines, 16 digits: the four path beats, path 0 first
 result.hex         2 + npaths lines, 19 digits: {tlast, tuser[7:0], tdata[63:0]} of the result
 cordic_vector.hex  N lines, 33 digits: {x[27:0], y[27:0], magnitude[27:0], angle[23:0], dirs[23:0]}
@@ -160,7 +159,7 @@ def main():
         if k in rounds:
             snapshots[k] = (model.upper(a), v.flatten().tolist())
 
-    trace = model.run_job(matrix, samples, hook=hook)
+    trace = model.run_job(matrix, samples, hook=hook, npaths=npaths)
     packet = model.job_packet(options.job_id, options.timestamp, npaths, samples, options.instance)
     result = model.result_packet(options.job_id, options.timestamp, npaths, options.instance, trace.paths)
 
@@ -188,8 +187,7 @@ def main():
     writer.write("eig_v.hex", trace.eigenvectors.flatten().tolist(), 6)
 
     # sequencer and result
-    fields = ("column", "suu_y", "suw_y", "shift_y", "uy", "suu_x", "suw_x", "shift_x", "ux",
-              "rem", "z", "m", "az_angle", "el_angle", "az", "el")
+    fields = ("column", "slot", "suu_y", "suw_y", "uy", "suu_x", "suw_x", "ux", "z", "m", "az", "el")
     writer.write("seq.hex", [path[name] for path in trace.sequencer["paths"] for name in fields], 16)
     writer.write("paths.hex", trace.paths, 16)
     writer.write("result.hex", [pack([(last, 4), (user, 8), (data, 64)]) for user, last, data in result], 19)

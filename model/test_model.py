@@ -363,7 +363,7 @@ def test_jobs(checks):
 
     # noise-free single path (DR-1)
     for az, el in ((20, 10), (-35, 25), (55, -40), (-5, -15)):
-        trace = model.run_job(identity, single_path(az, el))
+        trace = model.run_job(identity, single_path(az, el), npaths=1)
         path = trace.sequencer["paths"][0]
         error = max(abs(output_degrees(path["az"]) - az), abs(output_degrees(path["el"]) - el)) / LSB_DEG
         share = path["eigenvalue"] / sum(trace.diag)
@@ -371,7 +371,7 @@ def test_jobs(checks):
         checks.check(f"single path {az} {el} eigenvalue", share > 0.9995, f"{share}")
 
     # full scale, all -32768
-    trace = model.run_job(identity, model.constant_samples(-32768, -32768))
+    trace = model.run_job(identity, model.constant_samples(-32768, -32768), npaths=1)
     checks.check("full scale v", (np.array(trace.v) == -32767).all())
     checks.check("full scale trace", trace.trace == 927_635_817_600 and trace.s == 18, f"{trace.trace} {trace.s}")
     checks.check("full scale mantissas", trace.a[0] == 786_384 and trace.a[model.UPPER.index((6, 6))] == 393_166)
@@ -383,7 +383,7 @@ def test_jobs(checks):
 
     # -3 dBFS broadside
     for i, q in ((23170, 23170), (23170, 0)):
-        trace = model.run_job(identity, model.constant_samples(i, q))
+        trace = model.run_job(identity, model.constant_samples(i, q), npaths=1)
         path = trace.sequencer["paths"][0]
         checks.check(f"broadside {q} no saturation", max(abs(x) for x in trace.r) < (1 << 39) - 1
                      and max(abs(x) for x in trace.a) < (1 << 23) - 1 and np.max(np.abs(trace.y)) < 32767)
@@ -401,7 +401,7 @@ def test_jobs(checks):
     # transform headroom: amplitude 30,000, 30 degree step along the 3-element axis
     el = math.degrees(math.asin(1 / 6))
     samples = model.quantize(model.plane_wave_field([(0, el, 30000)], seed=2))
-    trace = model.run_job(identity, samples)
+    trace = model.run_job(identity, samples, npaths=1)
     clipped = 0
     for v in trace.v:
         for r0, c0 in model.SUBARRAYS:
@@ -522,7 +522,8 @@ def test_vector_files(checks):
         samples = model.samples_from_beats(read_hex(folder, "raw.hex", 32))
         matrix = model.matrix_from_words(read_hex(folder, "matrix.hex", 16))
         rounds = {}
-        trace = model.run_job(matrix, samples, hook=lambda k, pairs, angles, a, v: rounds.update({k: (a, v)}) if k == 3 else None)
+        trace = model.run_job(matrix, samples, hook=lambda k, pairs, angles, a, v: rounds.update({k: (a, v)}) if k == 3 else None,
+                              npaths=2)
         job = read_hex(folder, "job.hex", 35)
         checks.check("dump job", job[0] >> 128 == 0x010 and job[-1] >> 128 == 0x100 and job[0] & ((1 << 16) - 1) == 0x1234)
         v = read_hex(folder, "v.hex", 8)
@@ -544,9 +545,8 @@ def test_vector_files(checks):
         checks.check("dump diag", [field(w, 0, 24) for w in read_hex(folder, "diag_rounds.hex", 6)][-18:] == trace.diag)
         seq = read_hex(folder, "seq.hex", 16)
         path = trace.sequencer["paths"][1]
-        checks.check("dump seq", [field(w, 0, 64) for w in seq[16:32]] == [path[name] for name in (
-            "column", "suu_y", "suw_y", "shift_y", "uy", "suu_x", "suw_x", "shift_x", "ux", "rem", "z", "m",
-            "az_angle", "el_angle", "az", "el")])
+        checks.check("dump seq", [field(w, 0, 64) for w in seq[12:24]] == [path[name] for name in (
+            "column", "slot", "suu_y", "suw_y", "uy", "suu_x", "suw_x", "ux", "z", "m", "az", "el")])
         checks.check("dump paths", read_hex(folder, "paths.hex", 16) == trace.paths)
         result = read_hex(folder, "result.hex", 19)
         checks.check("dump result", [(w >> 64 & 0xFF, w >> 72, w & model.MASK64) for w in result]
@@ -599,8 +599,8 @@ class Errors:
 
 
 def run_case(matrix, samples, truth):
-    trace = model.run_job(matrix, samples)
-    double = reference.run_job(matrix, samples)
+    trace = model.run_job(matrix, samples, npaths=len(truth))
+    double = reference.run_job(matrix, samples, npaths=len(truth))
     count = len(truth)
     fixed_paths = trace.sequencer["paths"][:count]
     double_paths = double["paths"][:count]
@@ -621,16 +621,18 @@ SCENARIOS = [
     ("1 path", 1, None, False, 10),
     ("1 path, rank one, 0 dBFS", 1, None, True, 4),
     ("1 path, 20 dB", 1, 20, False, 8),
-    ("2 paths", 2, None, False, 8),
+    ("2 paths", 2, None, False, 24),
     ("2 paths, 20 dB", 2, 20, False, 8),
-    ("3 paths", 3, None, False, 8),
+    ("3 paths", 3, None, False, 24),
     ("3 paths, 20 dB", 3, 20, False, 8),
-    ("4 paths", 4, None, False, 8),
+    ("4 paths", 4, None, False, 24),
     ("4 paths, 20 dB", 4, 20, False, 8),
 ]
 
 # largest fixed-point minus double-precision error allowed, in output LSBs
 LIMIT_LSB = {1: 2.0, 2: 4.0, 3: 6.0, 4: 8.0}
+# largest error against the true angles of noise-free paths at least 0.3 apart in (ux, uy)
+MULTIPATH_LIMIT_DEG = 0.05
 
 
 def scenario_samples(rng, count, snr, coherent, seed):
@@ -664,6 +666,8 @@ def accuracy(checks):
         checks.check(f"accuracy {name} fixed against double", lsb.max() <= LIMIT_LSB[count], f"{lsb.max():.2f} LSB")
         if snr is None and count == 1:
             checks.check(f"accuracy {name} against truth", fixed_truth.max() <= 1.5 * LSB_DEG, f"{fixed_truth.max():.5f} deg")
+        elif snr is None:
+            checks.check(f"accuracy {name} against truth", fixed_truth.max() <= MULTIPATH_LIMIT_DEG, f"{fixed_truth.max():.5f} deg")
 
     print()
     print("Fixed point against the double-precision run of the same algorithm, and both against the true angles")
@@ -674,7 +678,7 @@ def accuracy(checks):
         print(f"{name:26} {jobs:4} {lsb.max():8.2f} LSB {lsb.rms():6.2f} {lsb.max() * LSB_DEG:8.4f} "
               f"{fixed_truth.max():12.4f} {fixed_truth.rms():8.4f} {double_truth.max():12.4f} {double_truth.rms():8.4f}")
 
-    # bias of the per-eigenvector solve
+    # two close paths
     print()
     print("Two noise-free paths at (0, 10) and (d, 10) degrees, amplitudes 1 and 0.75, 6 jobs each,")
     print("error against the true angles in degrees. Uncorrelated: the second path's phase turns by")
@@ -694,7 +698,7 @@ def accuracy(checks):
             double_truth.add(*result["double_truth"])
             field = (scale * np.exp(1j * trial) * model.steering(0, 10)[None, :]
                      + 0.75 * scale * np.exp(2j * math.pi * snapshot / 16)[:, None] * model.steering(separation, 10)[None, :])
-            paths = reference.run_job(identity, field)["paths"][:2]
+            paths = reference.run_job(identity, field, npaths=2)["paths"][:2]
             found = best_match([(degrees(p["az"]), degrees(p["el"])) for p in paths], truth)
             uncorrelated.add(*[f - t for pair, true in zip(found, truth) for f, t in zip(pair, true)])
         checks.check(f"bias case {separation} fixed against double", lsb.max() <= LIMIT_LSB[2], f"{lsb.max():.2f} LSB")
@@ -711,7 +715,7 @@ def accuracy(checks):
         double_truth = Errors()
         for trial in range(6):
             field = model.plane_wave_field([(0, 10, 26000 / (1 + ratio)), (24, 10, ratio * 26000 / (1 + ratio))], 0.0, 600 + trial)
-            paths = reference.run_job(identity, model.quantize(field))["paths"][:2]
+            paths = reference.run_job(identity, model.quantize(field), npaths=2)["paths"][:2]
             found = best_match([(degrees(p["az"]), degrees(p["el"])) for p in paths], truth)
             double_truth.add(*[f - t for pair, true in zip(found, truth) for f, t in zip(pair, true)])
         print(f"{ratio:5} {double_truth.max():8.4f} {double_truth.rms():7.4f}")

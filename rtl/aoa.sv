@@ -143,6 +143,41 @@ module aoa #(
     .gclk    (seq_clk)
   );
 
+  // PATH COUNTS
+  // The sequencer takes the path count of the job whose rounds have just ended. Admissions are
+  // JOB_INTERVAL apart, so at most two jobs lie between admission and the end of their rounds.
+  logic [2:0] npaths_queue [2];
+  logic [1:0] npaths_count;
+  logic [1:0] npaths_free;
+
+  assign npaths_free = npaths_count - {1'b0, jacobi_done};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      npaths_count <= '0;
+    end else begin
+      npaths_count <= npaths_free + {1'b0, admit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (jacobi_done) begin
+      npaths_queue[0] <= npaths_queue[1];
+    end
+    if (admit) begin
+      npaths_queue[npaths_free[0]] <= admit_npaths;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(admit && npaths_free == 2'd2))
+        else $error("aoa: a third job between admission and the end of its rounds");
+      assert (!(jacobi_done && npaths_count == '0))
+        else $error("aoa: rounds ended with no admitted job");
+    end
+  end
+
   // UNITS
   aoa_ingress #(
     .ROT_LANES (ROT_LANES)
@@ -257,6 +292,7 @@ module aoa #(
     .done          (jacobi_done),
     .diag          (diag),
     .job_exp       (job_exp),
+    .npaths        (npaths_queue[0]),
     .seq_vec_valid (seq_vec_valid),
     .seq_vec_x     (seq_vec_x),
     .seq_vec_y     (seq_vec_y),

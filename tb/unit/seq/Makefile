@@ -1,33 +1,42 @@
 ROOT    := $(abspath ../../..)
-BUILD   := $(ROOT)/build/seq
+BUILD   ?= $(ROOT)/build/seq
 VECTORS := $(BUILD)/vectors
 SIM     := $(BUILD)/sim/Vseq_tb
+FPU_SIM := $(BUILD)/fpu/Vfpu_tb
 
-SOURCES := \
-	$(ROOT)/rtl/aoa_isqrt.sv \
-	$(ROOT)/rtl/aoa_seq_mac.sv \
-	$(ROOT)/rtl/aoa_seq_norm.sv \
-	$(ROOT)/rtl/aoa_seq.sv \
-	seq_jacobi_standin.sv \
-	seq_tb.sv
+RTL := \
+	$(ROOT)/rtl/aoa_seq_program_pkg.sv \
+	$(ROOT)/rtl/aoa_seq_fpu.sv \
+	$(ROOT)/rtl/aoa_seq_gram.sv \
+	$(ROOT)/rtl/aoa_seq.sv
 
-.PHONY: run lint clean
+MODEL := $(ROOT)/model/aoa_model.py $(ROOT)/model/aoa_subspace.py $(ROOT)/model/aoa_float.py
 
-# The eigensolver's latencies first, then two others that the program must not depend on.
-run: $(SIM) $(VECTORS)/cases.txt
+.PHONY: run program lint clean
+
+run: program $(SIM) $(FPU_SIM) $(VECTORS)/cases.txt
+	$(FPU_SIM) +vectors=$(VECTORS)
 	$(SIM) +vectors=$(VECTORS)
-	$(SIM) +vectors=$(VECTORS) +vec_latency=1 +v_latency=1
-	$(SIM) +vectors=$(VECTORS) +vec_latency=40 +v_latency=12
 
-$(VECTORS)/cases.txt: gen_vectors.py $(ROOT)/model/aoa_model.py $(ROOT)/model/aoa_float.py
+# The committed program must be the one the model builds now.
+program: $(MODEL) $(ROOT)/scripts/gen_seq_program.py
+	mkdir -p $(BUILD)
+	python3 $(ROOT)/scripts/gen_seq_program.py $(BUILD)/aoa_seq_program_pkg.sv
+	cmp $(BUILD)/aoa_seq_program_pkg.sv $(ROOT)/rtl/aoa_seq_program_pkg.sv
+
+$(VECTORS)/cases.txt: gen_vectors.py $(MODEL)
 	python3 gen_vectors.py $(VECTORS)
 
-$(SIM): $(SOURCES)
+$(SIM): $(RTL) seq_jacobi_standin.sv seq_tb.sv
 	verilator --binary --timing --assert -j 4 \
-		--top-module seq_tb --Mdir $(BUILD)/sim -o Vseq_tb $(SOURCES)
+		--top-module seq_tb --Mdir $(BUILD)/sim -o Vseq_tb $(RTL) seq_jacobi_standin.sv seq_tb.sv
+
+$(FPU_SIM): $(ROOT)/rtl/aoa_seq_program_pkg.sv $(ROOT)/rtl/aoa_seq_fpu.sv fpu_tb.sv
+	verilator --binary --timing --assert -j 4 \
+		--top-module fpu_tb --Mdir $(BUILD)/fpu -o Vfpu_tb $^
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module aoa_seq $(filter $(ROOT)/rtl/%,$(SOURCES))
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module aoa_seq $(RTL)
 
 clean:
-	rm -rf $(BUILD)/sim $(VECTORS)
+	rm -rf $(BUILD)/sim $(BUILD)/fpu $(VECTORS)

@@ -5,7 +5,7 @@ module seq_tb;
   parameter int VEC_LATENCY = 15;
   parameter int V_LATENCY   = 3;
 
-  localparam int BUDGET    = 1284;  // done to the fourth path beat
+  localparam int BUDGET    = 1800;  // done to the fourth path beat
   localparam int MAX_CASES = 64;
   localparam int TIMEOUT   = 4000;
 
@@ -32,6 +32,7 @@ module seq_tb;
   // DEVICE UNDER TEST
   logic [18*24-1:0]   diag;
   logic [4:0]         job_exp;
+  logic [2:0]         npaths;
   logic               seq_vec_valid;
   logic [25:0]        seq_vec_x;
   logic signed [25:0] seq_vec_y;
@@ -52,6 +53,7 @@ module seq_tb;
     .done          (done),
     .diag          (diag),
     .job_exp       (job_exp),
+    .npaths        (npaths),
     .seq_vec_valid (seq_vec_valid),
     .seq_vec_x     (seq_vec_x),
     .seq_vec_y     (seq_vec_y),
@@ -90,6 +92,7 @@ module seq_tb;
   logic [15:0] case_total [1];
   logic [23:0] diag_words [MAX_CASES * 18];
   logic [4:0]  exponent_words [MAX_CASES];
+  logic [2:0]  npaths_words [MAX_CASES];
   logic [23:0] v_words [MAX_CASES * 324];
   logic [51:0] request_words [MAX_CASES * 16];
   logic [49:0] result_words [MAX_CASES * 16];
@@ -102,6 +105,7 @@ module seq_tb;
     $readmemh({folder, "/cases.hex"}, case_total);
     $readmemh({folder, "/diag.hex"}, diag_words);
     $readmemh({folder, "/exponent.hex"}, exponent_words);
+    $readmemh({folder, "/npaths.hex"}, npaths_words);
     $readmemh({folder, "/eigenvectors.hex"}, v_words);
     $readmemh({folder, "/requests.hex"}, request_words);
     $readmemh({folder, "/results.hex"}, result_words);
@@ -110,6 +114,17 @@ module seq_tb;
       $fatal(1, "seq_tb: no usable vectors in %s", folder);
     end
   endtask
+
+  // TRACE
+  bit trace_on = 1'b0;
+
+  initial trace_on = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    if (trace_on && current == 0 && dut.wb_valid) begin
+      $display("WB %0d %0d %h", cycle - start, dut.wb_dst, dut.wb_value);
+    end
+  end
 
   // MONITOR
   int  errors     = 0;
@@ -174,75 +189,13 @@ module seq_tb;
     end
   end
 
-  // SQUARE ROOT ALONE
-  logic        root_start = 1'b0;
-  logic [44:0] root_radicand;
-  logic        root_done;
-  logic [22:0] root_value;
-
-  aoa_isqrt u_root (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (root_start),
-    .radicand (root_radicand),
-    .done     (root_done),
-    .root     (root_value)
-  );
-
-  function automatic longint floor_root(input longint value);
-    longint low;
-    longint high;
-    longint middle;
-    low  = 0;
-    high = longint'(1) << 23;
-    while (high - low > 1) begin
-      middle = (low + high) / 2;
-      if (middle * middle <= value) low = middle;
-      else high = middle;
-    end
-    return low;
-  endfunction
-
-  task automatic check_root(input longint value);
-    int waited;
-    @(negedge clk);
-    root_start    = 1'b1;
-    root_radicand = 45'(value);
-    @(negedge clk);
-    root_start = 1'b0;
-    waited = 0;
-    while (!root_done && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (!root_done) begin
-      fail($sformatf("no square root of %0d", value));
-    end else if (longint'(root_value) != floor_root(value)) begin
-      fail($sformatf("square root of %0d is %0d, expected %0d", value, root_value, floor_root(value)));
-    end
-  endtask
-
-  task automatic check_roots();
-    longint root;
-    longint edges [8] = '{0, 1, 2, 3, 4, (longint'(1) << 44) - 1, longint'(1) << 44, (longint'(1) << 45) - 1};
-    foreach (edges[i]) begin
-      check_root(edges[i]);
-    end
-    for (int i = 0; i < 100; i++) begin
-      root = i < 4 ? (longint'(1) << 22) - longint'(i) : longint'($urandom_range(0, (1 << 22) - 1));
-      check_root(root * root - 1);
-      check_root(root * root);
-      check_root(root * root + 1);
-      check_root(longint'({$urandom, $urandom}) & ((longint'(1) << 45) - 1));
-    end
-  endtask
-
   // STIMULUS
   task automatic apply_case(input int index);
     for (int i = 0; i < 18; i++) begin
       diag[24*i +: 24] = diag_words[index * 18 + i];
     end
     job_exp = exponent_words[index];
+    npaths  = npaths_words[index];
     for (int i = 0; i < 18; i++) begin
       for (int j = 0; j < 18; j++) begin
         u_jacobi.v_matrix[i][j] = v_words[index * 324 + i * 18 + j];
@@ -258,6 +211,7 @@ module seq_tb;
       end
     end
     job_exp = 5'($urandom);
+    npaths  = 3'($urandom);
   endtask
 
   // Inputs change at the falling edge to stay clear of the sampling edge.
@@ -282,10 +236,26 @@ module seq_tb;
     results  = 0;
     beats    = 0;
     pulse_done();
+    // The top moves on to the next job's path count at done, and the sequencer must keep what it
+    // needs: the path count at once, the diagonal after the sort, V after its last read.
+    npaths = 3'($urandom);
     waited = 0;
     while (beats < 4 && waited < TIMEOUT) begin
       @(posedge clk);
       waited++;
+      if (waited == 24) begin
+        for (int i = 0; i < 18; i++) begin
+          diag[24*i +: 24] = 24'($urandom);
+        end
+        job_exp = 5'($urandom);
+      end
+      if (waited == 64) begin
+        for (int i = 0; i < 18; i++) begin
+          for (int j = 0; j < 18; j++) begin
+            u_jacobi.v_matrix[i][j] = 24'($urandom);
+          end
+        end
+      end
     end
     if (beats < 4) begin
       fail($sformatf("only %0d path beats after %0d cycles", beats, TIMEOUT));
@@ -315,8 +285,6 @@ module seq_tb;
     repeat (5) @(posedge clk);
     set_reset(1'b0);
     repeat (5) @(posedge clk);
-
-    check_roots();
 
     for (int index = 0; index < total; index++) begin
       run_case(index);
