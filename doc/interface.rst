@@ -168,9 +168,10 @@ Result stream packets
      - beat 0: address [15:0]; beat 1: data [63:0]
 
 A path beat holds the azimuth in [15:0] and the elevation in [31:16] (signed fractions of a
-turn, 2^16 a turn) and the eigenvalue in [63:32] (mantissa [55:32], signed 24-bit; job exponent
-[60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). Paths are sent in descending order of
-eigenvalue. Unused bits of every beat are 0.
+turn, 2^16 a turn) and an eigenvalue in [63:32] (mantissa [55:32], signed 24-bit; job exponent
+[60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). The eigenvalue of path beat n is the
+n-th largest eigenvalue of the job's covariance; the subspace solve does not tie it to the angles
+in the same beat. Unused bits of every beat are 0.
 
 Configuration space
 -------------------

@@ -38,7 +38,7 @@ in two stages that overlap across jobs.
      - 8,778
    * - back end
      - load, eigensolver, sequencer
-     - 16,684 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
+     - 17,371 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
 
 A job is admitted when its last beat is accepted. The front end starts at admission. Admission
 waits until ``JOB_INTERVAL`` cycles have passed since the previous admission, so the back end of
@@ -245,36 +245,60 @@ writes in one cycle.
 Sequencer
 ---------
 
-The sequencer runs a fixed microprogram on the angle unit and a multiply-accumulate unit after
-the last round. Its length is the same for every path count: it always computes four paths and
-the egress sends the first ``npaths``.
+The sequencer solves the shift invariance of both axes over the whole signal subspace (2D
+unitary ESPRIT) and pairs the two axes through one real Schur form. It runs a fixed program of
+float operations and angle requests whose length is the same for every job. Its design notes are
+in ``doc/sequencer.rst``.
 
-1. Sort: the four largest diagonal entries, in descending order, ties to the lower index, give
-   the eigenvector columns c_0 to c_3.
-2. Shift invariance, for each path n with ``e = V[:, c_n]`` and ``e[r][c] = e[r * 6 + c]``:
+1. Sort: the four largest diagonal entries, in descending order, ties to the lower index, give the
+   columns c_0 to c_3. With ``d = npaths``, slot ``4 - d + n`` (n from 0 to d - 1) holds
+   ``e = V[:, c_n]`` and the slots below hold a zero vector.
+2. Selection rows, for each slot with ``e[r][c] = e[r * 6 + c]``:
 
-   * along the 3-point axis, for each c from 0 to 5, the two rows
+   * along the 3-point axis, for each c from 0 to 5, the rows
      ``u = (e[0][c] + w2(e[1][c]), e[2][c])`` and ``w = (-e[2][c], e[0][c] - w2(e[1][c]))``;
-   * along the 6-point axis, for each r from 0 to 2, with ``f = e[r]``, the five rows
+   * along the 6-point axis, for each r from 0 to 2, with ``f = e[r]``, the rows
      ``u = (f0+f1, f1+f2, w2(f2), f3+f4, f4+f5)`` and ``w = (f4-f3, f5-f4, -w2(f5), f0-f1, f1-f2)``;
 
-   where ``w2(z) = rhu(z * 23170, 14)`` approximates sqrt(2) z. These are the unitary ESPRIT
-   selection matrices K1 and K2 of each axis, scaled by two. The sums ``Suu = sum of u^2`` and
-   ``Suw = sum of u * w`` are exact (54 bits). Both are shifted right by
-   ``max(0, bitlen(max(Suu, |Suw|)) - 24)`` with ``rhu`` and vectored; the angle is half the
-   spatial frequency in turns, and as an integer it equals the direction cosine in 2^-22 units:
-   ``uy`` from the 3-point axis, ``ux`` from the 6-point axis.
+   with ``w2(z) = rhu(z * 23170, 14)``, which approximates sqrt(2) z. These are the unitary ESPRIT
+   selection matrices K1 and K2 of each axis, scaled by two. The exact Gram sums of each axis are
+   ``G[i][j] = sum of u_i u_j`` and ``H[i][j] = sum of u_i w_j`` over slots i, j (at most 55 bits).
+3. Float format: a value is ``M * 2^E``, M a 25-bit two's complement mantissa, normalized
+   (``2^23 <= M < 2^24`` or ``-2^24 <= M < -2^23``) or zero (M = 0, E = 0), E a 10-bit signed
+   exponent. An exact result ``S * 2^X`` is rounded once: with n the magnitude bits of S
+   (``bitlen(S)``, or ``bitlen(-S-1)`` for negative S) and ``k = n - 24``, ``M = rhu(S, k)`` (a left
+   shift for k <= 0) and ``E = X + k``; ``M = 2^24`` becomes ``(2^23, E + 1)`` and ``M = -2^23``
+   becomes ``(-2^24, E - 1)``; ``E > 511`` saturates to the largest magnitude of the sign and
+   ``E < -512`` gives zero.
+4. Operations: ``dot = (-1)^n1 a b + (-1)^n2 c d`` (exact products, a product with a zero operand
+   left out, the other shifted right with floor to the larger product exponent, one rounding);
+   ``csign = a b``, negated when c < 0; ``iszero = 1`` if ``a = 0``, else 0; ``import`` normalizes a
+   Gram sum or an angle (X = 0), with ``G[i][i]`` of a zero slot imported as 1; ``rseed`` and
+   ``qseed`` approximate ``1/sqrt(a)`` (0 for a <= 0) and ``1/a`` (0 for a = 0) by
+   ``base[i] - (slope[i] * f >> 12)`` in units of 2^-24, with i the 6 bits below the leading one of
+   \|M\| and f the next 12, and the tables and exponent rule of ``model/aoa_subspace.py``. The
+   constants are 0, 1, 1/2, 3/2, 2, 0.61 and 2^44 in this format.
+5. Program: ``build_program`` in ``model/aoa_subspace.py`` fixes the order and the operands of
+   every operation, and ``scripts/gen_seq_program.py`` writes the same program as the RTL's ROM.
+   For each axis ``Y = adj(G) H (1/det G)`` (one Newton step on the reciprocal seed); then
+   ``Psi = Y_y + 0.61 Y_x``; Hessenberg form by rotations of (2, 3), (1, 2), (2, 3); 3, 3 and 1 QR
+   sweeps on the windows of rows 0-3, 0-2 and 0-1, each shifted by the eigenvalue of the trailing
+   2x2 block nearest its last diagonal entry (the mean for a complex pair); rotations from
+   ``rseed`` and one Newton step, the identity for (0, 0); and the paired tangents
+   ``t_y[s] = q_s^T Y_y q_s`` and ``t_x[s] = q_s^T Y_x q_s``.
+6. Angles, for each slot: a tangent ``M 2^E`` (``s = E + 24``) is vectored as
+   ``(2^24, rhu(M, -s))`` for s <= 0, ``(rhu(2^24, s), M)`` for s > 0 and ``(2^24, 0)`` for zero;
+   the angles are ``uy`` and ``ux`` in 2^-22 units. Then ``rem = 2^44 - ux^2 - uy^2`` and
+   ``z = rem * rsqrt(rem)`` in floats (0 for rem <= 0), ``Z`` is z rounded half up and clamped to
+   [0, 2^25 - 1]; vectoring ``(Z, ux)`` gives the azimuth and ``m``, and vectoring ``(m, uy)`` the
+   elevation, both narrowed as ``sat_16(rhu(angle, 8))``.
+7. Beat n carries the angles of slot ``3 - n`` and the eigenvalue field ``{s[4:0], a_cc[23:0]}``
+   of ``c_n``: the n-th largest eigenvalue of the covariance, which is not necessarily the power of
+   the path in the same beat. Beats n >= npaths come from zero slots and carry azimuth and
+   elevation 0.
 
-   This is the per-eigenvector form of the shift-invariance solve: each signal eigenvector gives
-   its own azimuth and elevation, so the two axes are paired by construction. It is exact for a
-   single path. With two or more paths each eigenvector mixes the paths, and the angles are biased
-   by several degrees (see Accuracy); a solve over the whole signal subspace does not have this
-   bias.
-3. Angle conversion: ``rem = max(0, 2^44 - ux^2 - uy^2)``, ``z = isqrt(rem)`` (floor). Vectoring
-   ``(z, ux)`` gives the azimuth and the magnitude ``m = sqrt(ux^2 + z^2)``, and vectoring
-   ``(m, uy)`` gives the elevation. Both are narrowed as ``sat_16(rhu(angle, 8))``.
-4. The eigenvalue field of a path is ``{s[4:0], a_cc[23:0]}`` with the job exponent s: the value is
-   ``a_cc * 2^s`` in units of the squared transform output.
+The pencil ``Y_y + 0.61 Y_x`` separates two paths only where their values of
+``tan(mu/2) + 0.61 tan(nu/2)`` differ; paths close to such a line lose accuracy (see Accuracy).
 
 Array geometry
 ~~~~~~~~~~~~~~
@@ -314,8 +338,8 @@ RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the accept
      - 24,626
      - 15,674 (round-0 angles, then 102 x 153)
    * - sequencer, ``done`` to the fourth path beat
-     - 25,462
-     - 836
+     - 26,149
+     - 1,523
    * - reserved result header at the east pins (``RESULT_LATENCY``)
      - 26,600
      -
@@ -324,8 +348,8 @@ RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the accept
      -
 
 ``JOB_INTERVAL`` and ``RESULT_LATENCY`` are constants of the RTL. The back end of a job is busy
-from cycle 8,778 to 25,462, 16,684 cycles, so it is free before the next job's front end ends
-(17,700 + 8,778), with 1,016 cycles of margin. The last path beat is in the result queue 1,138
+from cycle 8,778 to 26,149, 17,371 cycles, so it is free before the next job's front end ends
+(17,700 + 8,778), with 329 cycles of margin. The last path beat is in the result queue 451
 cycles before the reserved header cycle. The bench checks the interval and the latency on every
 job. At three lanes a round is bound by the ports of the 128x64 macros (117 accesses a round on
 each) and the next round's angles, about 126 cycles, about 13,700 a job; that variant is not
