@@ -30,7 +30,7 @@ transfer is stamped with the edge that takes it.
   follows the previous transfer after a gap of 1 to 8 cycles with probability 1/4, and a beat
   marked tight is offered at once.
 * ``e_*_tready`` is always high, random (runs of 1 to 13 cycles, high two times in three), or held
-  low for 40,000 cycles and then high.
+  low for a stall and then high. A stall lasts 40,000 cycles unless the program gives its length.
 * A reset step waits until a chosen beat is offered with ``w_*_tready`` high and pulls ``rst_n``
   low before that edge, so the edge that first samples the reset also takes the beat. The reset
   lasts 2 to 9 edges. The following beats are queued during the reset, so both streams offer a
@@ -69,6 +69,9 @@ Checks
    * - pass-through latency
      - a forwarded beat leaves exactly 2 cycles after acceptance when ``e_*_tready`` was high from
        4 cycles before acceptance to departure and the previous forwarded beat had left
+   * - valid ahead of ready on ``e_job``
+     - a forwarded beat is offered (``e_job_tvalid`` high) from 2 cycles after acceptance when every
+       earlier beat had left by the cycle after acceptance, whatever ``e_job_tready`` does
    * - admission
      - consecutive admissions since the last reset are at least ``JOB_INTERVAL`` (17,700) cycles
        apart; where the last beat was waiting and ``e_res_tready`` stayed high, at most 18,000
@@ -92,8 +95,8 @@ and fails if it measured none. A run with at least one unobstructed result heade
 ``FIGURE result_latency_cycles`` (the largest latency of those headers) and
 ``FIGURE result_latency_spread_cycles`` (largest minus smallest). A run in which the job stream
 waited on admission prints ``FIGURE job_interval_cycles``, the largest such interval. The
-workload run gives the interval and the activity for power. The ten runs take about 443,000
-cycles, about 5 seconds in Verilator on the RTL.
+workload run gives the interval and the activity for power. The ten runs take about 543,000
+cycles, about 7 seconds in Verilator on the RTL.
 
 Runs
 ----
@@ -143,8 +146,12 @@ Runs
    * - ``+test=backpressure``
      - 2
      - ``e_res_tready`` low for 40,000 cycles from the first job on, while two reads, foreign
-       packets and two more jobs arrive; the third job waits for result credit
-     - 68,300
+       packets and two more jobs arrive; the third job waits for result credit. Then, with the
+       identity matrix, ``e_res_tready`` low for 60,000 cycles behind an upstream result that
+       fills the east stage, four one-path jobs near endfire (all result credit and every header
+       entry) and a fifth header that must wait for the first result; the fifth job's strongest
+       path is the last diagonal entry
+     - 167,500
    * - ``+test=malformed``
      - 1
      - a good job, then from 400 cycles before its reserved cycle: 128 and 130 beats, path counts
@@ -201,6 +208,164 @@ Design-review coverage
 
 DR-8 concerns the floorplan and has no bench case.
 
+Gate-level runs
+---------------
+
+Sign-off repeats every run on the synthesized netlist and on the routed one, from three random
+starts and from all ones, with the cells taken from Liberty and no delays. On the synthesized
+netlist all ten runs pass from all four starts, and the 40 runs and the netlist build took
+251 seconds at six threads. The routed netlist does not exist yet, so that half of the check
+is still open.
+
+Reset from unknown values
+-------------------------
+
+``scripts/reset_x_check`` (make targets ``reset-x-check`` and ``reset-x-check-fails`` in
+``tests/checks.mk``) runs a small bench of its own in four states. The top starts from unknown
+values, ``rst_n`` is low for four edges with both ``e_*_tready`` low, as an east neighbour in
+reset would hold them, and ``e_*_tready`` rises two cycles after the release. The west inputs
+stay idle. In each of the 600 cycles after the release, sampled just before the rising edge,
+every control output must be known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - rule
+   * - ``w_*_tready``, ``e_*_tvalid``, ``e_*_tlast``, ``e_*_tuser``, ``scan_out``
+     - no unknown bit in any of the 600 cycles
+   * - the same, before the first edge
+     - at least one unknown bit, or the run did not start from unknown values
+   * - abort beats on ``e_job`` and on ``e_res``
+     - exactly one each, so the design is seen to run
+
+The check runs on the RTL with the macro models and on the synthesized netlist, both with the
+kit's cell models (the clock gate in the RTL, every cell in the netlist). The kit ships them for
+its RVT cells only, so the check writes copies renamed to the L and SL suffixes into its build
+folder. Both pass, in about a second each. ``reset-x-check-fails`` applies
+``tests/cases/reset_x_unreset_valid.sed`` to a copy of ``aoa_output_stage.sv``, in which
+``out_valid`` then keeps its value through reset. The check reports unknown outputs in all 600
+cycles there, and the target passes only if it does.
+
+Surviving mutants
+-----------------
+
+The mutant check of sign-off was run on the first draw and on a second one (``--seed 2``). The
+table gives every mutant that survived the bench as it stood before the second phase of
+``backpressure`` and the valid check on ``e_job`` were added. Three are caught now. The other
+eight change no port in any cycle that the interface defines, for the reasons below, and the
+design is not changed to remove them. With the present bench the first draw catches 28 of 30
+and 18 of 20 in control logic, the second 27 of 30 and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - place and change
+     - verdict
+   * - 1
+     - ``aoa_header_queue.sv``: the reset condition of ``count`` stuck at 1, so the queue is never
+       full
+     - caught by ``backpressure``: the fifth header overwrites the oldest waiting one
+   * - 1
+     - ``aoa_covar.sv``: ``period != 5'd0`` stuck at 1 in ``transform_valid``
+     - no output changes (transform in period 0)
+   * - 1
+     - ``aoa.sv``: ``interp_busy || job_start || mat_wr`` stuck at 1 in the interpolation clock
+       gate enable
+     - no output changes (clock gate always open)
+   * - 1
+     - ``aoa_jacobi.sv``: ``ld_valid_q`` stuck at 0 in ``busy``
+     - no output changes (redundant term)
+   * - 1
+     - ``aoa_seq.sv``: ``elevation_request`` stuck at 1 as the condition that loads ``seq_vec_x``
+     - no output changes (operand loaded while no request is made)
+   * - 2
+     - ``aoa_seq.sv``: bit 1 of the constant 0 that ``step`` takes at the end of SORT inverted
+     - no output changes (the first path starts two cycles later)
+   * - 2
+     - ``aoa_seq_norm.sv``: bit 5 of the bit length after the test of bit 41 stuck at 0
+     - caught by ``backpressure``: paths near endfire give sums of 32 to 42 bits
+   * - 2
+     - ``aoa_output_stage.sv`` (``u_ingress.u_east``): ``!out_valid`` stuck at 0 in ``out_load``,
+       so a beat waits for ``e_job_tready`` before it is offered
+     - caught by the valid check on ``e_job`` in both ``passthrough`` runs
+   * - 2
+     - ``aoa.sv``: ``seq_busy`` stuck at 1 in the eigensolver clock gate enable
+     - no output changes (clock gate always open)
+   * - 2
+     - ``aoa_clock_gate.sv``: ``test_en`` inverted at ``SE`` of the sequencer clock gate
+     - no output changes (clock gate always open)
+   * - 2
+     - ``aoa_egress.sv``: ``!head_last`` stuck at 0 where ``merge_open`` is loaded
+     - only ``e_res_tdata``, ``e_res_tuser`` and ``e_res_tlast`` differ, in one reset cycle with
+       ``e_res_tvalid`` low
+
+Transform in period 0
+  The transform then also runs in period 0 for columns 1 to 11. With ``period`` 0 it reads words
+  16 to 31 of the virtual snapshot buffer (``snap_buf`` is ``!period[0]``), while the interpolation
+  writes snapshot 0 into words 0 to 15 through the other port, so no stored word changes. The
+  results only reach ``y_next``. The lanes use ``y_cur`` only under ``mac_valid``, which is low
+  through period 0, and in the last column of period 0 the transform of column 0 writes all 18
+  entries of ``y_next`` before period 1 takes it at step 0.
+
+Clock gates always open
+  Three survivors leave a unit's gated clock running in every cycle: the interpolation, the
+  eigensolver and the sequencer. In each unit, while the original enable is low, every valid
+  flag is already 0 and takes 0 again at an extra edge, every register with a load condition
+  holds, and the macros see no read or write enable. The registers that do change at extra edges
+  (operand copies, stage fields and arithmetic pipelines) are read only under one of those flags.
+  The flags by unit:
+
+  * interpolation (enable ``interp_busy || job_start || mat_wr || mat_rd || vsnap_rd || rst``):
+    ``active`` is low, so the counters hold, and ``raw_rd``, ``mat_read``, ``raw_take``,
+    ``word_take``, ``st_valid`` and ``vsnap_wr`` are 0, because ``active`` falls only after the
+    516 cycles of period 16 in which ``col_valid`` is low; ``cfg_pending``, ``cfg_take`` and
+    ``mat_rd_done`` are in ``busy``
+  * eigensolver (enable ``jacobi_busy || load_valid || seq_busy || rst``): ``busy`` covers the
+    state, ``asq_active``, ``ld_valid_q``, ``sel_valid_q``, ``cmp_valid_q``, the angle unit's
+    valid pipeline, ``bc_we``, the three V read valids and ``done``; ``ctl`` is 0 in S_IDLE, and
+    ``wq_en`` is 1 only after an edge with ``sched_wr`` (S_RUN) or ``load_wr`` (``ld_valid_q``),
+    after which ``busy`` is still high
+  * sequencer (enable ``seq_busy || jacobi_done || rst``): the program is in IDLE with
+    ``path_valid`` low, and the last path reaches IDLE only after its elevation result, which
+    follows every request of that path, so ``sort_valid``, ``seq_v_rd``, ``op_valid``,
+    ``seq_vec_valid``, the MAC and normalizer valids and the root's ``running`` and ``done`` are 0
+
+First path two cycles later
+  ``step`` enters ROWS at 2 instead of 0 and counts down to 0 before the first read, so every step
+  of the first path, and every later path, comes two cycles later. No read meets another user of
+  the eigenvector macros then, and the fourth path beat still reaches the result queue long
+  before the reserved header cycle (451 cycles in the schedule of the specification), so the
+  result packet leaves at the same cycle with the same beats.
+
+Redundant term in the eigensolver's busy
+  ``ld_valid_q`` is ``load_valid`` of the previous edge. A load beat in S_IDLE moves the state to
+  S_LOAD at that edge, and S_LOAD leaves for S_RUN only three cycles after the last load beat, so
+  ``ld_valid_q`` high implies a state other than S_IDLE. The exception would be a load beat in
+  S_RUN, which the RTL assertion rules out and the schedule prevents: the rounds end 24,626
+  cycles after a job start, while the next job's loads start 8,778 cycles after its start, at
+  least 26,478 cycles after the previous one.
+
+Operand loaded while no request is made
+  With the mutant, ``seq_vec_x`` takes ``seq_vec_mag`` at every edge without ``norm_valid`` or
+  ``root_done``. At an edge with a request both versions load the same value and
+  ``seq_vec_valid`` rises; at any other edge ``seq_vec_valid`` falls. So the two versions differ
+  only while ``seq_vec_valid`` is low. The eigensolver passes ``seq_vec_x`` to the angle unit then
+  with ``in_valid`` low, and the angle unit is a pipeline without feedback whose results are used
+  only under ``out_valid``.
+
+Merge state in reset
+  With the mutant, ``merge_open`` stays 0 while a forwarded packet is open. It is read only in
+  ``idle_boundary``, which also needs ``!head_valid`` and ``!w_res_tready``. While the input buffer
+  is empty, ``merge_open`` equals the packet state at the pins (``pkt_open``), so ``w_res_tready``
+  stays high unless the east stage is full, and then ``east_ready`` is low and no local packet
+  can start. The one exception is the cycle after the edge that first samples ``rst_n`` low,
+  where ``rst`` hides the buffer and ``w_res_tready`` has been cleared. A waiting response or due
+  result can then start in the mutant and load the east stage's data register while its valid is
+  cleared. The difference lasts one cycle, until the abort beat is loaded, and concerns data with
+  ``e_res_tvalid`` low, which the interface leaves free.
+
 Limits
 ------
 
@@ -212,6 +377,8 @@ Limits
   ahead of the new first beat, because only then does every instance downstream stay framed.
 * The order between a due result and a response that wait at the same upstream boundary is not
   checked beyond the result header's own timing.
+* That a valid does not wait for its ready is checked on ``e_job`` only. On ``e_res`` a forwarded
+  beat may wait behind a local packet, which the bench cannot see from the pins.
 * Counter wrap at 2^32 is not reached. Scan is not exercised (``scan_en`` is 0).
 * RESULTS_SENT is read only after a drain, because the model counts a result when it is made.
 * Checks inside the eigensolver (no read of an address whose write is in flight, one write a
