@@ -117,49 +117,29 @@ module aoa_seq
     end
   end
 
-  // EIGENVECTOR READS
-  // Slot s holds path s - (4 - npaths); a dummy slot is read too and zeroed in the buffer. The
-  // path count is taken at done, because the top moves on to the next job's count then.
-  logic [1:0] read_slot;
-  logic [3:0] read_pair;
-  logic [1:0] read_path;
-
-  always_comb begin
-    read_path = read_slot - first_path_slot;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      seq_v_rd <= 1'b0;
-    end else begin
-      seq_v_rd <= cycle >= 11'(READ_START - 1) && cycle < 11'(READ_START + 35);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cycle < 11'(READ_START - 1)) begin
-      read_slot <= '0;
-      read_pair <= '0;
-    end else begin
-      read_pair <= read_pair == 4'd8 ? 4'd0 : read_pair + 4'd1;
-      if (read_pair == 4'd8) begin
-        read_slot <= read_slot + 2'd1;
-      end
-    end
-    seq_v_col     <= top_index[read_path];
-    seq_v_rowpair <= read_pair;
-  end
-
   // GRAM SUMS
+  // Slot s holds path s - (4 - npaths). The path count is taken at done, because the top moves
+  // on to the next job's count then.
+  logic [4:0]         slot_column [4];
   logic [5:0]         gram_source;
   logic signed [55:0] gram_data;
   logic               gram_busy;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_column[s] = top_index[2'(s) - first_path_slot];
+    end
+  end
 
   aoa_seq_gram u_gram (
     .clk         (clk),
     .rst         (rst),
     .start       (done),
     .dummy       (dummy),
+    .column      (slot_column),
+    .v_rd        (seq_v_rd),
+    .v_col       (seq_v_col),
+    .v_rowpair   (seq_v_rowpair),
     .v_valid     (seq_v_valid),
     .v_data      (seq_v_data),
     .read_source (gram_source),

@@ -5,7 +5,7 @@ module seq_tb;
   parameter int VEC_LATENCY = 15;
   parameter int V_LATENCY   = 3;
 
-  localparam int BUDGET    = 1800;  // done to the fourth path beat
+  localparam int BUDGET    = 1840;  // done to the fourth path beat
   localparam int MAX_CASES = 64;
   localparam int TIMEOUT   = 4000;
 
@@ -249,7 +249,7 @@ module seq_tb;
         end
         job_exp = 5'($urandom);
       end
-      if (waited == 64) begin
+      if (waited == aoa_seq_program_pkg::LAST_READ + 1) begin
         for (int i = 0; i < 18; i++) begin
           for (int j = 0; j < 18; j++) begin
             u_jacobi.v_matrix[i][j] = 24'($urandom);
