@@ -42,9 +42,8 @@ module aoa_seq_gram
   assign first_launch = count == 5'(READ_START - 1);
 
   // ROW COUNTERS
-  // A row picks its elements in phase 0 and its products run LANE_PRODUCTS cycles. After the
-  // last row of a group the counters pause while the next group's words arrive, and longer after
-  // the 3-point axis, so that its sums stand in the rings for their imports.
+  // A row picks its elements in phase 0 and its products run LANE_PRODUCTS cycles. The counters
+  // pause for one turn of the rings after the 3-point axis, so that its sums can be imported.
   logic       form_on;
   logic [4:0] form_row;
   logic [3:0] form_phase;
@@ -77,8 +76,6 @@ module aoa_seq_gram
           form_row <= '0;
         end else if (form_row == 5'(Y_ROWS - 1)) begin
           form_wait <= 5'(AXIS_HOLD);
-        end else if (GROUP_END[form_row]) begin
-          form_wait <= 5'(GROUP_HOLD);
         end
       end
     end
@@ -86,8 +83,9 @@ module aoa_seq_gram
 
   // EIGENVECTOR READS
   // Every group reads three row pairs of each slot, slot-major, into a buffer of six elements a
-  // slot. The reads start after the group's last row has picked, so no element is overwritten
-  // early. A dummy slot is read too and zeroed.
+  // slot. The reads start in the cycle after the group's last row has picked, and a slot's new
+  // words land after the row former has taken the slot's old ones and before the next row
+  // takes them. A dummy slot is read too and zeroed.
   logic [2:0] read_group;
   logic [1:0] read_slot;
   logic [1:0] read_word;
@@ -273,29 +271,26 @@ module aoa_seq_gram
   end
 
   logic               m0_on, m0_first;
-  logic               m0_valid [LANES];
   logic signed [25:0] m0_a [LANES];
   logic signed [25:0] m0_b [LANES];
 
+  // An idle slot multiplies zero, so the ring adds nothing.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      m0_valid[l] <= lane_product[l] < 5'd26;
-      m0_a[l]     <= u[lane_operands[l][3:2]];
-      m0_b[l]     <= lane_operands[l][4] ? w[lane_operands[l][1:0]] : u[lane_operands[l][1:0]];
+      m0_a[l] <= mac_on && lane_product[l] < 5'd26 ? u[lane_operands[l][3:2]] : 26'sd0;
+      m0_b[l] <= lane_operands[l][4] ? w[lane_operands[l][1:0]] : u[lane_operands[l][1:0]];
     end
     m0_on    <= !rst && mac_on;
     m0_first <= mac_first;
   end
 
   logic               m1_on, m1_first;
-  logic               m1_valid [LANES];
   logic signed [33:0] m1_high [LANES];  // a times the signed top 8 bits of b
   logic signed [35:0] m1_middle [LANES];
   logic signed [35:0] m1_low [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      m1_valid[l]  <= m0_valid[l];
       m1_high[l]   <= m0_a[l] * $signed(m0_b[l][25:18]);
       m1_middle[l] <= m0_a[l] * $signed({1'b0, m0_b[l][17:9]});
       m1_low[l]    <= m0_a[l] * $signed({1'b0, m0_b[l][8:0]});
@@ -304,50 +299,44 @@ module aoa_seq_gram
     m1_first <= m0_first;
   end
 
-  logic               m2_on, m2_first;
-  logic               m2_valid [LANES];
+  logic               m2_clear;  // first row of an axis: the ring takes the product alone
   logic signed [51:0] m2_value [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      m2_valid[l] <= m1_valid[l];
       m2_value[l] <= (52'(m1_high[l]) <<< 18) + (52'(m1_middle[l]) <<< 9) + 52'(m1_low[l]);
     end
-    m2_on    <= !rst && m1_on;
-    m2_first <= m1_first;
+    m2_clear <= m1_on && m1_first;
   end
 
   // ACCUMULATORS
-  // Each lane keeps its sums in a ring that turns once for every product slot, so the sum of the
-  // current product is always at the head. After a whole row a sum is back in its place, product
-  // LANE_PRODUCTS l + k at lane l, position k, until the ring turns again.
+  // Each lane keeps its sums in a ring that turns every cycle, adding the product of the current
+  // slot at the tail, so the ring needs no enable. The rows of an axis and the pause between the
+  // axes are whole turns, so a sum always comes back to the head in the phase of its product, and
+  // the program imports each sum in a cycle in which it is at the head.
   logic signed [55:0] ring [LANES][LANE_PRODUCTS];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (m2_on) begin
-        for (int k = 0; k < LANE_PRODUCTS - 1; k++) begin
-          ring[l][k] <= ring[l][k + 1];
-        end
-        ring[l][LANE_PRODUCTS - 1] <= (m2_first ? 56'sd0 : ring[l][0]) + (m2_valid[l] ? 56'(m2_value[l]) : 56'sd0);
+      for (int k = 0; k < LANE_PRODUCTS - 1; k++) begin
+        ring[l][k] <= ring[l][k + 1];
       end
+      ring[l][LANE_PRODUCTS - 1] <= (m2_clear ? 56'sd0 : ring[l][0]) + 56'(m2_value[l]);
     end
+  end
+
+  // The head read below is written for two lanes.
+  if (LANES != 2) begin : g_lanes
+    $error("aoa_seq_gram: the head read expects two lanes");
   end
 
   logic [4:0] read_product;
 
   always_comb begin
     read_product = read_source < 6'd26 ? read_source[4:0] : 5'(read_source - 6'd26);
-    read_data    = '0;
-    for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < LANE_PRODUCTS; k++) begin
-        if (read_product == 5'(LANE_PRODUCTS * l + k)) begin
-          read_data = ring[l][k];
-        end
-      end
-    end
+    read_data    = read_product < 5'(LANE_PRODUCTS) ? ring[0][0] : ring[1][0];
   end
 
-  assign busy = count != '0 || v_rd || form_on || delay_active != '0 || m0_on || m1_on || m2_on;
+  assign busy = count != '0 || v_rd || form_on || delay_active != '0 || m0_on || m1_on;
 
 endmodule

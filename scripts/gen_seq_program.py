@@ -21,44 +21,62 @@ READ_START = sub.READ_START      # first eigenvector read; the sort has settled 
 V_LATENCY = 3                    # read to data at the V port
 LANES = 2
 LANE_PRODUCTS = 13               # products a lane takes per selection row, one a cycle
-GROUP_HOLD = 3                   # pause between groups, for the last reads of the next one
-AXIS_HOLD = 25                   # pause between the axes, for the imports of the 3-point axis
+AXIS_HOLD = LANE_PRODUCTS        # pause between the axes, one more turn of the rings
 FORM_TO_PRODUCT = 6              # row pick to its first product: four slots, terms, sums
+IMPORT_READ = 4                  # issue of an import to the cycle in which it reads a ring head
 
 # Rows that share their eigenvector words: the 3-point axis by pairs of c, the 6-point axis by r.
 GROUPS = [(list(range(4 * k, 4 * k + 4)), [k, 3 + k, 6 + k]) for k in range(3)] + \
          [(list(range(12 + 5 * r, 17 + 5 * r)), [3 * r, 3 * r + 1, 3 * r + 2]) for r in range(3)]
 ROWS = 27
 Y_ROWS = 12
+GROUP_WORDS = 3 * 4
 
 assert LANES * LANE_PRODUCTS >= len(sub.PRODUCTS)
 
 
+def first_pick():
+    """The row former takes slot s in the cycle after the pick, and the words of a group arrive
+    slot-major from the cycle after the group's first read; the first pick is the earliest at
+    which every slot's words are in when the former reaches it. The next group is read from the
+    cycle after its last row's pick, so rows follow each other without a pause."""
+    latest = max(3 * s + 2 + V_LATENCY + 1 - s for s in range(4))
+    assert latest <= LANE_PRODUCTS, "the next group's words would come late"
+    return READ_START + latest
+
+
 def row_picks():
-    """Cycle in which each selection row picks its elements, as the RTL's row counters do."""
-    words = len(GROUPS[0][1]) * 4
+    """Cycle in which each selection row picks, as the RTL's row counters do."""
     picks = []
-    cycle = READ_START + words - 1 + V_LATENCY + 1
-    for g, (rows, _) in enumerate(GROUPS):
-        for r in rows:
-            picks.append(cycle)
-            cycle += LANE_PRODUCTS
-        cycle += AXIS_HOLD if rows[-1] == Y_ROWS - 1 else GROUP_HOLD
+    cycle = first_pick()
+    for r in range(ROWS):
+        picks.append(cycle)
+        cycle += LANE_PRODUCTS + (AXIS_HOLD if r == Y_ROWS - 1 else 0)
     return picks
 
 
 PICKS = row_picks()
 PRODUCT_START = [p + FORM_TO_PRODUCT for p in PICKS]
-LAST_READ = PICKS[GROUPS[-1][0][0]] - 1 - V_LATENCY
+LAST_READ = PICKS[GROUPS[-2][0][-1]] + GROUP_WORDS
 
 
-def gram_window(axis):
-    """First and last issue cycle of an import of a Gram sum. A sum is at its place in the ring from
-    the fourth cycle after the last product of its axis until the ring turns again; an import reads
-    it four cycles after issue."""
-    if axis == "y":
-        return PRODUCT_START[Y_ROWS - 1] + LANE_PRODUCTS - 1, PRODUCT_START[Y_ROWS] - 1
-    return PRODUCT_START[ROWS - 1] + LANE_PRODUCTS - 1, None
+def import_cycles(axis):
+    """Issue cycle of the import of each Gram sum. The rings turn every cycle, and the product in
+    phase j of a row is added at the tail in cycle PRODUCT_START + j + 3, so it is at the head
+    LANE_PRODUCTS cycles later and then once a turn. Lane 0 is read in the first turn after the
+    axis's last row, lane 1 in the second; the 3-point axis's lane 1 sums are read in the cycle
+    in which the 6-point axis's first row replaces them."""
+    last = PRODUCT_START[Y_ROWS - 1 if axis == "y" else ROWS - 1]
+    cycles = []
+    for p in range(len(sub.PRODUCTS)):
+        lane, j = divmod(p, LANE_PRODUCTS)
+        cycles.append(last + j + 3 + LANE_PRODUCTS * (lane + 1) - IMPORT_READ)
+    return cycles
+
+
+IMPORTS = {axis: import_cycles(axis) for axis in ("y", "x")}
+assert max(IMPORTS["y"]) + IMPORT_READ <= PRODUCT_START[Y_ROWS] + 3 + LANE_PRODUCTS - 1
+assert (PRODUCT_START[Y_ROWS] - PRODUCT_START[0]) % LANE_PRODUCTS == 0
 
 
 # SCHEDULE
@@ -66,51 +84,67 @@ def latency_of(kind):
     return VEC_LATENCY if kind == "vec" else LATENCY
 
 
+FREE_BONUS = 10     # priority, in cycles of height, of each operand that an operation reads last
+HEIGHT_SLACK = 40   # how far below the longest path to the end an operation may still be chosen
+
+
 def schedule(ops, after):
-    """One issue a cycle; the ready operation with the longest path to the end goes first, and the
-    imports of the 3-point axis ahead of everything in their window."""
+    """One issue a cycle. The Gram imports are fixed by the turns of the rings. In every other
+    cycle the choice falls among the ready operations within HEIGHT_SLACK of the longest path to
+    the end, on the one whose height plus FREE_BONUS for each value it reads last is largest, so
+    registers are freed early at a small cost in length."""
     index = {op[1]: k for k, op in enumerate(ops)}
     edges = [[] for _ in ops]
-    for k, (kind, n, sources, _, _) in enumerate(ops):
-        for x in sources:
-            if isinstance(x, int):
-                p = index[x]
-                edges[p].append((k, latency_of(ops[p][0])))
+    sources = [sorted({index[x] for x in op[2] if isinstance(x, int)}) for op in ops]
+    readers = [0] * len(ops)
+    for k in range(len(ops)):
+        for p in sources[k]:
+            edges[p].append((k, latency_of(ops[p][0])))
+            readers[p] += 1
     for earlier, later in after:
         edges[index[earlier]].append((index[later], 1))
     height = [0] * len(ops)
     for k in reversed(range(len(ops))):
         height[k] = max((height[m] + lat for m, lat in edges[k]), default=latency_of(ops[k][0]))
+    pinned = {}
     for k, op in enumerate(ops):
-        if op[0] == "gram" and op[4][0] == "y":
-            height[k] += 1 << 20
+        if op[0] == "gram":
+            axis, product = op[4]
+            pinned[IMPORTS[axis][product]] = k
     waiting = [0] * len(ops)
     for k in range(len(ops)):
         for m, _ in edges[k]:
             waiting[m] += 1
     ready = [0] * len(ops)
-    for k, op in enumerate(ops):
-        if op[0] == "gram":
-            ready[k] = gram_window(op[4][0])[0]
-    heap = [(ready[k], -height[k], k) for k in range(len(ops)) if not waiting[k]]
-    heapq.heapify(heap)
+    coming = [(0, k) for k in range(len(ops)) if not waiting[k] and k not in pinned.values()]
+    heapq.heapify(coming)
+    pool = set()
     issue = [None] * len(ops)
     cycle = 0
-    pool = []
     placed = 0
+
+    def priority(k):
+        last_reads = sum(1 for p in sources[k] if readers[p] == 1)
+        return height[k] + FREE_BONUS * last_reads, -k
+
     while placed < len(ops):
-        while heap and heap[0][0] <= cycle:
-            _, h, k = heapq.heappop(heap)
-            heapq.heappush(pool, (h, k))
-        if pool:
-            _, k = heapq.heappop(pool)
+        while coming and coming[0][0] <= cycle:
+            pool.add(heapq.heappop(coming)[1])
+        k = pinned.get(cycle)
+        if k is None and pool:
+            tallest = max(height[m] for m in pool)
+            k = max((m for m in pool if height[m] >= tallest - HEIGHT_SLACK), key=priority)
+            pool.remove(k)
+        if k is not None:
             issue[k] = cycle
             placed += 1
+            for p in sources[k]:
+                readers[p] -= 1
             for m, lat in edges[k]:
                 ready[m] = max(ready[m], cycle + lat)
                 waiting[m] -= 1
                 if not waiting[m]:
-                    heapq.heappush(heap, (ready[m], -height[m], m))
+                    heapq.heappush(coming, (ready[m], m))
         cycle += 1
     return issue
 
@@ -153,10 +187,8 @@ class Program:
         ops = sub.eliminate(b)
         issue = schedule(ops, b.after)
         for k, op in enumerate(ops):
-            if op[0] == "gram":
-                first, last = gram_window(op[4][0])
-                if issue[k] < first or (last is not None and issue[k] > last):
-                    raise ValueError(f"Gram import {op[4]} at cycle {issue[k]} outside its window")
+            if op[0] == "gram" and issue[k] != IMPORTS[op[4][0]][op[4][1]]:
+                raise ValueError(f"Gram import {op[4]} at cycle {issue[k]}, not in its turn")
         register, self.registers = allocate(ops, issue)
         if self.registers + 1 + len(CONSTANT_NAMES) > 128:
             raise ValueError(f"{self.registers} registers leave no operand codes for the constants")
@@ -231,8 +263,16 @@ class Program:
                 registers[destination] = result
 
 
+def request_order(rom):
+    """(kind, index) of every angle request in the order of issue."""
+    return [(w[3], w[4]) for w in rom if w is not None and w[0] == OPCODES["vec"]]
+
+
 def check(program, cases):
-    """The ROM must make the model's angle requests, bit for bit, on random eigenvectors."""
+    """The ROM must make the model's angle requests, bit for bit, on random eigenvectors. The
+    requests may come in another order than in the model's own run."""
+    model_order = request_order(sub.assemble())
+    order = request_order(program.rom)
     rng = random.Random(1)
     for case in range(cases):
         npaths = 1 + case % 4
@@ -243,7 +283,7 @@ def check(program, cases):
         sub.run_rom(reference)
         machine = sub.Machine(sums, npaths, model.angle_unit)
         program.run(machine)
-        if machine.requests != reference.requests:
+        if dict(zip(order, machine.requests)) != dict(zip(model_order, reference.requests)):
             sys.exit(f"case {case}: the ROM's angle requests differ from the model's")
 
 
@@ -333,9 +373,9 @@ def package(program):
         f"  localparam int READ_START     = {READ_START};",
         f"  localparam int LAST_READ      = {LAST_READ};",
         f"  localparam int FIRST_PICK     = {PICKS[0]};",
+        f"  localparam int IMPORT_READ    = {IMPORT_READ};",
         f"  localparam int LANES          = {LANES};",
         f"  localparam int LANE_PRODUCTS  = {LANE_PRODUCTS};",
-        f"  localparam int GROUP_HOLD     = {GROUP_HOLD};",
         f"  localparam int AXIS_HOLD      = {AXIS_HOLD};",
         f"  localparam int FORM_TO_PRODUCT = {FORM_TO_PRODUCT};",
         f"  localparam int PROGRAM_CYCLES = {len(rom)};",
@@ -437,8 +477,8 @@ def main():
     check(program, options.check)
     if options.summary:
         print(f"operations {program.operations}, program cycles {len(program.rom)}, registers {program.registers}")
-        print(f"row picks {PICKS[0]} to {PICKS[-1]}, last read {LAST_READ}, windows y {gram_window('y')}, "
-              f"x {gram_window('x')}")
+        print(f"row picks {PICKS[0]} to {PICKS[-1]}, last read {LAST_READ}, imports y {min(IMPORTS['y'])} to "
+              f"{max(IMPORTS['y'])}, x {min(IMPORTS['x'])} to {max(IMPORTS['x'])}")
     with open(options.output, "w") as handle:
         handle.write(package(program))
 

@@ -24,7 +24,7 @@ program: $(MODEL) $(ROOT)/scripts/gen_seq_program.py
 	python3 $(ROOT)/scripts/gen_seq_program.py $(BUILD)/aoa_seq_program_pkg.sv
 	cmp $(BUILD)/aoa_seq_program_pkg.sv $(ROOT)/rtl/aoa_seq_program_pkg.sv
 
-$(VECTORS)/cases.txt: gen_vectors.py $(MODEL)
+$(VECTORS)/cases.txt: gen_vectors.py $(MODEL) $(ROOT)/scripts/gen_seq_program.py
 	python3 gen_vectors.py $(VECTORS)
 
 $(SIM): $(RTL) seq_jacobi_standin.sv seq_tb.sv
