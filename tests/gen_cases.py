@@ -74,9 +74,9 @@ EAST_RANDOM = 1
 EAST_STALL = 2
 HEADER_STALL = 60000  # past the fourth admission of back-to-back jobs (three intervals and a job)
 
-# Single paths near endfire leave the sums of one axis between 2^31 and 2^42, where the
-# normalizer shifts by 8 to 18.
+# Single paths near endfire, where the sums of one axis fall to between 2^31 and 2^42.
 ENDFIRE = [(0.0, 89.0), (89.0, 0.0), (-60.0, -89.0), (90.0, 0.0)]
+SMALL_ANGLE_SCENES = [(-33.0, -0.35, 10.0, 1200), (-0.55, 40.0, 10.0, 1200), (-0.4, -35.0, 0.0, 1202)]
 LAST_ENTRY_SCENE = [(-45.0, -69.0, 5200.0), (50.0, -42.0, 8900.0), (49.0, -37.0, 3000.0), (-33.0, -11.0, 4100.0)]
 
 UNUSED_ADDRESSES = [0x205, 0x3FF, 0x1000, 0xFFFF]
@@ -556,7 +556,7 @@ def run_backpressure():
     case.upstream_result(case.other(), npaths=4)
     for index, (azimuth, elevation) in enumerate(ENDFIRE):
         samples = scene([(azimuth, elevation, 9000.0)], 30.0, 1101 + index)
-        check_scene(matrix, samples, "normalizer range", lambda trace: any(
+        check_scene(matrix, samples, "small axis sums", lambda trace: any(
             32 <= model.bitlen(max(trace.sequencer["paths"][0]["suu_" + axis],
                                    abs(trace.sequencer["paths"][0]["suw_" + axis]))) <= 42 for axis in "yx"))
         case.job(samples, 1)
@@ -641,6 +641,15 @@ def run_headroom():
 
     # noise-free single path away from broadside
     case.job(scene([(27.0, -14.0, 12000.0)], 0.0, 903), 2)
+
+    # one axis within a degree of broadside, the other far from it: an angle that the float
+    # program imports lies between -32,768 and -16,385, just below the normalizer's 15-bit range
+    matrix = model.identity_matrix()
+    for azimuth, elevation, noise, seed in SMALL_ANGLE_SCENES:
+        samples = scene([(azimuth, elevation, 9000.0)], noise, seed)
+        check_scene(matrix, samples, "small imported angle", lambda trace: any(
+            -32768 <= path[axis] <= -16385 for path in trace.sequencer["paths"] for axis in ("uy", "ux")))
+        case.job(samples, 4)
     case.drain()
     read_registers(case)
     case.drain()
