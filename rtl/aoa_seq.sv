@@ -162,37 +162,45 @@ module aoa_seq
     end
   end
 
-  // REGISTER FILE
-  logic [34:0] registers [REGISTERS];
+  // REGISTER BANKS
+  // Two banks of two read ports each; the pattern of the word routes the ports to the operands.
+  localparam int LEFT_BITS  = $clog2(LEFT);
+  localparam int RIGHT_BITS = $clog2(RIGHT);
+
+  logic [34:0] left [LEFT];
+  logic [34:0] right [RIGHT];
+  logic [34:0] port_l0, port_l1, port_r0, port_r1;
   logic [34:0] value_a, value_b, value_c, value_d;
   logic        wb_valid;
-  logic [6:0]  wb_dst;
+  logic [7:0]  wb_dst;  // wl, wr, index
   logic [34:0] wb_value;
 
-  function automatic logic [34:0] operand(input logic [6:0] code, input logic [34:0] file [REGISTERS]);
-    if (code < 7'(REGISTERS)) begin
-      return file[code];
-    end
-    return constant_value(code);
-  endfunction
-
   always_comb begin
-    value_a = operand(word.a, registers);
-    value_b = operand(word.b, registers);
-    value_c = operand(word.c, registers);
-    value_d = operand(word.d, registers);
+    port_l0 = word.l0 < 6'(LEFT) ? left[LEFT_BITS'(word.l0)] : constant_value(word.l0);
+    port_l1 = word.l1 < 6'(LEFT) ? left[LEFT_BITS'(word.l1)] : constant_value(word.l1);
+    port_r0 = word.r0 < 6'(RIGHT) ? right[RIGHT_BITS'(word.r0)] : constant_value(word.r0);
+    port_r1 = word.r1 < 6'(RIGHT) ? right[RIGHT_BITS'(word.r1)] : constant_value(word.r1);
+    unique case (word.pattern)
+      2'd0:    {value_a, value_b, value_c, value_d} = {port_l0, port_r0, port_l1, port_r1};
+      2'd1:    {value_a, value_b, value_c, value_d} = {port_l0, port_l1, port_r0, port_r1};
+      2'd2:    {value_a, value_b, value_c, value_d} = {port_r0, port_r1, port_l0, port_l1};
+      default: {value_a, value_b, value_c, value_d} = {port_r0, port_l0, port_r1, port_l1};
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (wb_valid) begin
-      registers[wb_dst] <= wb_value;
+    if (wb_valid && wb_dst[7]) begin
+      left[LEFT_BITS'(wb_dst[5:0])] <= wb_value;
+    end
+    if (wb_valid && wb_dst[6]) begin
+      right[RIGHT_BITS'(wb_dst[5:0])] <= wb_value;
     end
   end
 
   // FLOAT PIPELINE
   logic        fpu_valid;
   opcode_t     fpu_op;
-  logic [6:0]  fpu_dst;
+  logic [7:0]  fpu_dst;
   logic [34:0] fpu_a, fpu_b, fpu_c, fpu_d;
   logic        fpu_n1, fpu_n2;
   logic [6:0]  import_source;
@@ -209,8 +217,8 @@ module aoa_seq
   // A sign product is a plain product whose sign follows operand c.
   always_ff @(posedge clk) begin
     fpu_op  <= word.op == OP_CSIGN ? OP_DOT : word.op;
-    fpu_dst <= word.dst;
-    fpu_a   <= word.op == OP_IMPORT ? {28'd0, word.a} : value_a;
+    fpu_dst <= {word.wl, word.wr, word.dst};
+    fpu_a   <= word.op == OP_IMPORT ? {29'd0, word.l0} : value_a;
     fpu_b   <= value_b;
     fpu_c   <= word.op == OP_CSIGN ? '0 : value_c;
     fpu_d   <= word.op == OP_CSIGN ? '0 : value_d;
@@ -285,8 +293,8 @@ module aoa_seq
   end
 
   always_ff @(posedge clk) begin
-    request_kind  <= word.b[1:0];
-    request_index <= word.c[2:0];
+    request_kind  <= word.r1[4:3];
+    request_index <= word.r1[2:0];
     request_value <= value_a;
   end
 

@@ -8,7 +8,7 @@ module aoa_seq_fpu
   // operands, registered in the issue cycle
   input  logic               in_valid,
   input  opcode_t            in_op,
-  input  logic [6:0]         in_dst,
+  input  logic [7:0]         in_dst,
   input  logic [34:0]        in_a,
   input  logic [34:0]        in_b,
   input  logic [34:0]        in_c,
@@ -22,7 +22,7 @@ module aoa_seq_fpu
 
   // result, written into the register file at the end of the rounding stage
   output logic               wb_valid,
-  output logic [6:0]         wb_dst,
+  output logic [7:0]         wb_dst,
   output logic [34:0]        wb_value
 );
 
@@ -43,7 +43,7 @@ module aoa_seq_fpu
 
   logic               s1_valid;
   opcode_t            s1_op;
-  logic [6:0]         s1_dst;
+  logic [7:0]         s1_dst;
   logic               s1_n1, s1_n2;
   logic signed [36:0] s1_high1, s1_high2;  // a times the signed top 12 bits of b
   logic signed [38:0] s1_low1, s1_low2;    // a times the low 13 bits of b
@@ -136,7 +136,7 @@ module aoa_seq_fpu
   // A product is negated here, ahead of the alignment shift, because the shift rounds down.
   logic               s2_valid;
   opcode_t            s2_op;
-  logic [6:0]         s2_dst;
+  logic [7:0]         s2_dst;
   logic signed [49:0] s2_p1, s2_p2;
   logic signed [10:0] s2_x1, s2_x2;
   logic               s2_zero1, s2_zero2;
@@ -204,7 +204,7 @@ module aoa_seq_fpu
 
   logic               s3_valid;
   opcode_t            s3_op;
-  logic [6:0]         s3_dst;
+  logic [7:0]         s3_dst;
   logic signed [49:0] s3_a1, s3_a2;
   logic signed [10:0] s3_x;
   logic [6:0]         s3_source;
@@ -260,7 +260,7 @@ module aoa_seq_fpu
   end
 
   logic               s4_valid;
-  logic [6:0]         s4_dst;
+  logic [7:0]         s4_dst;
   logic signed [57:0] s4_sum;
   logic signed [11:0] s4_exponent;
 
@@ -295,7 +295,7 @@ module aoa_seq_fpu
   end
 
   logic               s5_valid;
-  logic [6:0]         s5_dst;
+  logic [7:0]         s5_dst;
   logic               s5_zero;
   logic signed [24:0] s5_mantissa;
   logic               s5_round;

@@ -149,36 +149,187 @@ def schedule(ops, after):
     return issue
 
 
+# REGISTER BANKS
+# The registers form two banks, L and R, of two read ports each (L0, L1, R0, R1). A pattern routes
+# the ports to the operands a, b, c and d, so an operation can read at most two values of each
+# bank; the product order and the order within a product are free. A port code below BANK_LIMIT
+# reads a register of its bank, ZERO_CODE reads zero and the codes above it the constants.
+PATTERNS = (("L0", "R0", "L1", "R1"), ("L0", "L1", "R0", "R1"), ("R0", "R1", "L0", "L1"), ("R0", "L0", "R1", "L1"))
+PORTS = ("L0", "L1", "R0", "R1")
+BANK_LIMIT = 56
+ZERO_CODE = BANK_LIMIT
+CONSTANT_NAMES = [name for name, _ in sub.CONSTANTS]
+SEARCH_SEED = 3
+SEARCH_STEPS = 20000
+
+
+def register_operands(op):
+    """The positions of an operation that read a value: (value, constant name or None) by position,
+    and which of the four positions must be given."""
+    kind, _, sources, _, argument = op
+    if kind == "dot":
+        second = sources[2] is not None
+        return list(sources), [True, True, True, second]
+    if kind == "csign":
+        return list(sources) + [None], [True, True, True, False]
+    if kind in ("rseed", "qseed", "iszero") or (kind == "vec" and argument[0] != "m"):
+        return [sources[0], None, None, None], [True, False, False, False]
+    return [None] * 4, [False] * 4
+
+
+def variants(op):
+    """Operand orders that compute the same: (operands, needed, n1, n2)."""
+    kind, _, _, negate, _ = op
+    operands, needed = register_operands(op)
+    n1, n2 = negate if kind == "dot" else (False, False)
+    if kind == "csign":
+        a, b, c, _ = operands
+        return [([a, b, c, None], needed, n1, n2), ([b, a, c, None], needed, n1, n2)]
+    if kind != "dot":
+        return [(operands, needed, n1, n2)]
+    a, b, c, d = operands
+    result = []
+    for first in ((a, b), (b, a)):
+        for second in ((c, d), (d, c)):
+            result.append((list(first + second), needed, n1, n2))
+            if needed[3]:
+                result.append((list(second + first), needed, n2, n1))
+    return result
+
+
+def place(op, banks_of):
+    """-> (pattern, {port: operand}, n1, n2) for the first order and pattern in which every value
+    sits on a port of a bank that holds it, or None. banks_of(value) is a string of banks."""
+    for operands, needed, n1, n2 in variants(op):
+        for number, pattern in enumerate(PATTERNS):
+            ports = {}
+            fits = True
+            for position, x in enumerate(operands):
+                if not needed[position]:
+                    continue
+                port = pattern[position]
+                want = ("value", x) if isinstance(x, int) else ("zero", None) if x is None else ("constant", x)
+                if want[0] == "value" and port[0] not in banks_of(x):
+                    fits = False
+                    break
+                if ports.setdefault(port, want) != want:
+                    fits = False
+                    break
+            if fits:
+                return number, ports, n1, n2
+    return None
+
+
+def assign_banks(ops, issue, span):
+    """Bank of every value: greedy in the order of the writes, then a seeded local search on the
+    operations that cannot be placed, then a copy in both banks for a value of each operation
+    that still cannot."""
+    values = [op[1] for op in ops if op[0] != "vec"]
+    reads = [sorted({x for x in register_operands(op)[0] if isinstance(x, int)}) for op in ops]
+    readers = {v: [] for v in values}
+    for k, regs in enumerate(reads):
+        for x in regs:
+            readers[x].append(k)
+    allowed = {}
+    for k, regs in enumerate(reads):
+        combos = set()
+        for combo in range(1 << len(regs)):
+            banks = {x: "LR"[combo >> i & 1] for i, x in enumerate(regs)}
+            if place(ops[k], banks.get) is not None:
+                combos.add(tuple(banks[x] for x in regs))
+        allowed[k] = combos
+    bank = {}
+
+    def broken(k):
+        regs = reads[k]
+        return all(x in bank for x in regs) and tuple(bank[x] for x in regs) not in allowed[k]
+
+    horizon = max(end for _, end in span.values()) + 1
+    live = {"L": [0] * horizon, "R": [0] * horizon}
+    for v in sorted(values, key=lambda v: span[v]):
+        start, end = span[v]
+        choices = []
+        for side in "LR":
+            bank[v] = side
+            choices.append((sum(broken(k) for k in readers[v]), max(live[side][start:end], default=0), side))
+        side = min(choices)[2]
+        bank[v] = side
+        for t in range(start, end):
+            live[side][t] += 1
+
+    rng = __import__("random").Random(SEARCH_SEED)
+    unplaced = {k for k in allowed if broken(k)}
+    for _ in range(SEARCH_STEPS):
+        if not unplaced:
+            break
+        k = rng.choice(sorted(unplaced))
+        if rng.random() < 0.2:
+            x = rng.choice(reads[k])
+        else:
+            moves = []
+            for x in reads[k]:
+                before = sum(broken(j) for j in readers[x])
+                bank[x] = "R" if bank[x] == "L" else "L"
+                after = sum(broken(j) for j in readers[x])
+                bank[x] = "R" if bank[x] == "L" else "L"
+                moves.append((after - before, rng.random(), x))
+            x = min(moves)[2]
+        bank[x] = "R" if bank[x] == "L" else "L"
+        for j in readers[x]:
+            if broken(j):
+                unplaced.add(j)
+            else:
+                unplaced.discard(j)
+
+    banks = {v: bank[v] for v in values}
+    for k in sorted(allowed):
+        while place(ops[k], banks.get) is None:
+            single = [v for v in reads[k] if len(banks[v]) == 1]
+            x = min(single, key=lambda v: (span[v][1] - span[v][0], v))
+            banks[x] = "LR"
+    return banks
+
+
 def allocate(ops, issue):
-    """Registers by interval: a value is written at the end of issue + LATENCY - 1 and held until its
-    last reader issues; a register is reused once its last read is no later than the next write.
-    Taking the lowest free register in order of the writes uses as many registers as are live at
-    the peak."""
+    """Registers by interval in each bank: a value is written at the end of issue + LATENCY - 1 and
+    held until its last reader issues; a register is reused once its last read is no later than
+    the next write. A value in both banks takes the same index in each."""
     last_read = {}
-    for k, (kind, n, sources, _, _) in enumerate(ops):
-        for x in sources:
+    for k, op in enumerate(ops):
+        for x in op[2]:
             if isinstance(x, int):
                 last_read[x] = max(last_read.get(x, -1), issue[k])
-    values = sorted((issue[k] + LATENCY - 1, ops[k][1]) for k in range(len(ops)) if ops[k][0] != "vec")
-    free_after = []
+    span = {}
+    for k, op in enumerate(ops):
+        if op[0] != "vec":
+            if op[1] not in last_read:
+                raise ValueError(f"value {op[1]} is never read")
+            span[op[1]] = (issue[k] + LATENCY - 1, last_read[op[1]])
+    banks = assign_banks(ops, issue, span)
+    free_after = {"L": [], "R": []}
     register = {}
-    for write, n in values:
-        if n not in last_read:
-            raise ValueError(f"value {n} is never read")
-        choice = next((r for r, free in enumerate(free_after) if free <= write), None)
-        if choice is None:
-            choice = len(free_after)
-            free_after.append(-1)
-        register[n] = choice
-        free_after[choice] = last_read[n]
-    return register, len(free_after)
+    for v in sorted(span, key=lambda v: span[v]):
+        write, last = span[v]
+        index = 0
+        while not all(index >= len(free_after[side]) or free_after[side][index] <= write for side in banks[v]):
+            index += 1
+        for side in banks[v]:
+            free = free_after[side]
+            free.extend([-1] * (index + 1 - len(free)))
+            free[index] = last
+        register[v] = index
+    return banks, register, len(free_after["L"]), len(free_after["R"])
 
 
 # MICRO-INSTRUCTIONS
+# A word: op, dst (index), wl and wr (banks written), pattern, the port codes l0, l1, r0 and r1,
+# n1 and n2. An import takes its source in l0, an angle request its kind and index in r1.
 OPCODES = sub.OPCODES
 VEC_KINDS = sub.VEC_KINDS
 CAPTURE_BASE = sub.CAPTURE_BASE
-CONSTANT_NAMES = [name for name, _ in sub.CONSTANTS]
+FIELDS = (("op", 3), ("dst", 6), ("wl", 1), ("wr", 1), ("pattern", 2), ("l0", 6), ("l1", 6), ("r0", 6),
+          ("r1", 6), ("n1", 1), ("n2", 1))
+WORD_BITS = sum(width for _, width in FIELDS)
 
 
 class Program:
@@ -189,83 +340,108 @@ class Program:
         for k, op in enumerate(ops):
             if op[0] == "gram" and issue[k] != IMPORTS[op[4][0]][op[4][1]]:
                 raise ValueError(f"Gram import {op[4]} at cycle {issue[k]}, not in its turn")
-        register, self.registers = allocate(ops, issue)
-        if self.registers + 1 + len(CONSTANT_NAMES) > 128:
-            raise ValueError(f"{self.registers} registers leave no operand codes for the constants")
+        banks, register, self.left, self.right = allocate(ops, issue)
+        if max(self.left, self.right) > BANK_LIMIT:
+            raise ValueError(f"banks of {self.left} and {self.right} registers exceed {BANK_LIMIT}")
+        self.copies = sum(1 for side in banks.values() if len(side) == 2)
         self.operations = len(ops)
         self.rom = [None] * (max(issue) + 1)
-        for k, (kind, n, sources, negate, argument) in enumerate(ops):
-            code = OPCODES[kind]
+        for k, op in enumerate(ops):
+            kind, n, sources, negate, argument = op
+            word = {"op": OPCODES[kind]}
+            if kind != "vec":
+                word.update(dst=register[n], wl=int("L" in banks[n]), wr=int("R" in banks[n]))
             if kind == "gram":
                 axis, product = argument
-                fields = (code, register[n], (0 if axis == "y" else 26) + product, 0, 0, 0, 0, 0)
+                word["l0"] = (0 if axis == "y" else 26) + product
             elif kind == "capture":
-                fields = (code, register[n], CAPTURE_BASE + argument, 0, 0, 0, 0, 0)
-            elif kind == "vec":
-                source = self.operand(register, sources[0]) if argument[0] != "m" else self.registers
-                fields = (code, 0, source, VEC_KINDS[argument[0]], argument[1], 0, 0, 0)
+                word["l0"] = CAPTURE_BASE + argument
             else:
-                operands = [self.operand(register, x) for x in (list(sources) + [None] * 4)[:4]]
-                fields = (code, register[n], *operands, int(negate[0]), int(negate[1]))
+                placed = place(op, banks.get)
+                if placed is None:
+                    raise ValueError(f"operation {n} has no place on the ports")
+                pattern, ports, n1, n2 = placed
+                if ports:
+                    word["pattern"] = pattern
+                for port, (what, x) in ports.items():
+                    code = register[x] if what == "value" else ZERO_CODE if what == "zero" else \
+                        ZERO_CODE + 1 + CONSTANT_NAMES.index(x)
+                    word[port.lower()] = code
+                if kind == "dot":
+                    word["n1"] = int(n1)
+                    if register_operands(op)[1][3]:
+                        word["n2"] = int(n2)
+                if kind == "vec":
+                    word["r1"] = VEC_KINDS[argument[0]] << 3 | argument[1]
             if self.rom[issue[k]] is not None:
                 raise ValueError(f"two operations at cycle {issue[k]}")
-            self.rom[issue[k]] = fields
+            self.rom[issue[k]] = word
         if self.rom[0] is not None:
             raise ValueError("the program must leave the cycle of done empty")
 
-    def operand(self, register, x):
-        if x is None:
-            return self.registers
-        if isinstance(x, str):
-            return self.registers + 1 + CONSTANT_NAMES.index(x)
-        return register[x]
-
-    def constant(self, code):
-        if code == self.registers:
-            return sub.ZERO
-        return sub.CONSTANTS[code - self.registers - 1][1]
+    @staticmethod
+    def constant(code):
+        if ZERO_CODE < code <= ZERO_CODE + len(CONSTANT_NAMES):
+            return sub.CONSTANTS[code - ZERO_CODE - 1][1]
+        return sub.ZERO
 
     def run(self, machine):
         """Cycle-by-cycle run of the ROM words, as the RTL does it."""
-        rom = [w if w[0] != 0 else None for w in filled_words(self)]
-        registers = [sub.ZERO] * self.registers
+        banks = {"L": [sub.ZERO] * self.left, "R": [sub.ZERO] * self.right}
         writes = {}
         requests = {}
         kinds = {v: k for k, v in OPCODES.items() if k != "capture"}
-        for cycle in range(len(rom) + LATENCY + VEC_LATENCY):
-            word = rom[cycle] if cycle < len(rom) else None
-            if word is not None:
-                code, destination, a, b, c, d, n1, n2 = word
+        vec_kinds = {v: k for k, v in VEC_KINDS.items()}
+        words = filled_words(self)
+        for cycle in range(len(words) + LATENCY + VEC_LATENCY):
+            word = words[cycle] if cycle < len(words) else None
+            if word is not None and word["op"] != 0:
+                def port(name):
+                    code = word[name.lower()]
+                    registers = banks[name[0]]
+                    return registers[code] if code < len(registers) else self.constant(code)
 
-                def read(x):
-                    return self.constant(x) if x >= self.registers else registers[x]
-
+                a, b, c, d = (port(name) for name in PATTERNS[word["pattern"]])
+                code = word["op"]
+                result = None
                 if code == OPCODES["vec"]:
-                    kind = {v: k for k, v in VEC_KINDS.items()}[b]
-                    requests.setdefault(cycle + VEC_LATENCY - 1, []).append(((kind, c), read(a) if kind != "m" else None))
+                    kind = vec_kinds[word["r1"] >> 3]
+                    argument = (kind, word["r1"] & 7)
+                    requests.setdefault(cycle + VEC_LATENCY - 1, []).append((argument, a if kind != "m" else None))
                 elif code == OPCODES["gram"]:
-                    if a >= CAPTURE_BASE:
-                        result = sub.normalize(machine.captures[a - CAPTURE_BASE], 0)
+                    source = word["l0"]
+                    if source >= CAPTURE_BASE:
+                        result = sub.normalize(machine.captures[source - CAPTURE_BASE], 0)
                     else:
-                        result = machine.operate("gram", [], None, ("y" if a < 26 else "x", a % 26))
-                    writes.setdefault(cycle + LATENCY - 1, []).append((destination, result))
+                        result = machine.operate("gram", [], None, ("y" if source < 26 else "x", source % 26))
                 else:
-                    values = [read(x) for x in (a, b, c, d)]
+                    values = [a, b, c, d]
                     if code == OPCODES["csign"]:
                         values = values[:3]
                     elif code in (OPCODES["rseed"], OPCODES["qseed"], OPCODES["iszero"]):
                         values = values[:1]
-                    result = machine.operate(kinds[code], values, (bool(n1), bool(n2)), None)
-                    writes.setdefault(cycle + LATENCY - 1, []).append((destination, result))
+                    result = machine.operate(kinds[code], values, (bool(word["n1"]), bool(word["n2"])), None)
+                if result is not None:
+                    writes.setdefault(cycle + LATENCY - 1, []).append((word["dst"], word["wl"], word["wr"], result))
             for argument, operand in requests.pop(cycle, []):
                 machine.request(argument, operand)
-            for destination, result in writes.pop(cycle, []):
-                registers[destination] = result
+            for destination, left, right, result in writes.pop(cycle, []):
+                if left:
+                    banks["L"][destination] = result
+                if right:
+                    banks["R"][destination] = result
 
 
 def request_order(rom):
-    """(kind, index) of every angle request in the order of issue."""
-    return [(w[3], w[4]) for w in rom if w is not None and w[0] == OPCODES["vec"]]
+    """(kind, index) of every angle request in the order of issue, from the model's ROM (tuples) or
+    from this one (words)."""
+    order = []
+    for w in rom:
+        if isinstance(w, tuple) and w[0] == OPCODES["vec"]:
+            order.append((w[3], w[4]))
+        elif isinstance(w, dict) and w["op"] == OPCODES["vec"]:
+            order.append((w["r1"] >> 3, w["r1"] & 7))
+    return order
 
 
 def check(program, cases):
@@ -293,44 +469,24 @@ def float_bits(f):
     return (e & 0x3FF) << 25 | (m & 0x1FFFFFF)
 
 
-def word_bits(word):
-    code, destination, a, b, c, d, n1, n2 = word
-    return code << 37 | destination << 30 | a << 23 | b << 16 | c << 9 | d << 2 | n1 << 1 | n2
-
-
-# Fields that an operation does not read, by opcode: dst, a, b, c, d, n1, n2. A single-product dot
-# has the zero code in c, so its d and n2 are not read either.
-UNREAD = {
-    OPCODES["csign"]: (4, 5, 6),
-    OPCODES["rseed"]: (2, 3, 4, 5, 6),
-    OPCODES["qseed"]: (2, 3, 4, 5, 6),
-    OPCODES["iszero"]: (2, 3, 4, 5, 6),
-    OPCODES["gram"]: (2, 3, 4, 5, 6),
-    OPCODES["vec"]: (0, 4, 5, 6),
-}
-
-
 def filled_words(program):
-    """ROM words with every field that is not read copied from the word before, which leaves the
-    ROM's bit functions long runs of equal values."""
+    """ROM words in which every field that the operation does not read repeats the word before,
+    which leaves the ROM's bit functions long runs of equal values."""
     words = []
-    previous = (0,) * 7
+    previous = {name: 0 for name, _ in FIELDS}
     for word in program.rom:
-        if word is None:
-            fields = list(previous)
-            code = 0
-        else:
-            code, fields = word[0], list(word[1:])
-            unread = set(UNREAD.get(code, ()))
-            if code == OPCODES["dot"] and fields[3] == program.registers:
-                unread |= {4, 6}
-            if code == OPCODES["vec"] and fields[2] == VEC_KINDS["m"]:
-                unread.add(1)
-            for k in unread:
-                fields[k] = previous[k]
-        words.append((code, *fields))
-        previous = tuple(fields)
+        filled = dict(previous)
+        filled.update(word if word is not None else {"op": 0})
+        words.append(filled)
+        previous = filled
     return words
+
+
+def word_bits(word):
+    bits = 0
+    for name, width in FIELDS:
+        bits = bits << width | word[name]
+    return bits
 
 
 def table_function(name, width, values):
@@ -367,7 +523,9 @@ def package(program):
         "// Generated by scripts/gen_seq_program.py from model/aoa_subspace.py; do not edit.",
         "package aoa_seq_program_pkg;",
         "",
-        f"  localparam int REGISTERS      = {program.registers};",
+        f"  localparam int LEFT           = {program.left};",
+        f"  localparam int RIGHT          = {program.right};",
+        f"  localparam int ZERO_CODE      = {ZERO_CODE};",
         f"  localparam int LATENCY        = {LATENCY};",
         f"  localparam int VEC_LATENCY    = {VEC_LATENCY};",
         f"  localparam int READ_START     = {READ_START};",
@@ -397,22 +555,24 @@ def package(program):
         "",
         "  typedef struct packed {",
         "    opcode_t    op;",
-        "    logic [6:0] dst;",
-        "    logic [6:0] a;",
-        "    logic [6:0] b;",
-        "    logic [6:0] c;",
-        "    logic [6:0] d;",
+        "    logic [5:0] dst;",
+        "    logic       wl;       // write bank L",
+        "    logic       wr;       // write bank R",
+        "    logic [1:0] pattern;  // ports to operands",
+        "    logic [5:0] l0;",
+        "    logic [5:0] l1;",
+        "    logic [5:0] r0;",
+        "    logic [5:0] r1;",
         "    logic       n1;",
         "    logic       n2;",
         "  } word_t;",
         "",
-        "  // operand codes from REGISTERS up: zero, then the constants",
-        "  function automatic logic [34:0] constant_value(input logic [6:0] code);",
+        "  // port codes from ZERO_CODE up: zero, then the constants",
+        "  function automatic logic [34:0] constant_value(input logic [5:0] code);",
         "    unique case (code)",
-        f"      7'd{program.registers}: return 35'h0;",
     ]
     for k, (name, f) in enumerate(sub.CONSTANTS):
-        lines.append(f"      7'd{program.registers + 1 + k}: return 35'h{float_bits(f):09x};  // {name}")
+        lines.append(f"      6'd{ZERO_CODE + 1 + k}: return 35'h{float_bits(f):09x};  // {name}")
     lines += ["      default: return 35'h0;", "    endcase", "  endfunction", ""]
     lines += table_function("rsqrt_even_base", 24, sub.RSQRT_EVEN[0])
     lines += table_function("rsqrt_even_slope", 18, sub.RSQRT_EVEN[1])
@@ -457,9 +617,9 @@ def package(program):
     lines += ["      default: return '0;", "    endcase", "  endfunction", ""]
     words = [word_bits(w) for w in filled_words(program)]
     lines += ["  // micro-instruction by cycle after done",
-              f"  localparam logic [39:0] PROGRAM [PROGRAM_CYCLES] = '{{"]
+              f"  localparam logic [{WORD_BITS - 1}:0] PROGRAM [PROGRAM_CYCLES] = '{{"]
     for k in range(0, len(words), 6):
-        chunk = ", ".join(f"40'h{w:010x}" for w in words[k:k + 6])
+        chunk = ", ".join(f"{WORD_BITS}'h{w:010x}" for w in words[k:k + 6])
         lines.append(f"    {chunk}{',' if k + 6 < len(words) else ''}")
     lines += ["  };", "", "endpackage", ""]
     return "\n".join(lines)
@@ -476,7 +636,8 @@ def main():
     program = Program()
     check(program, options.check)
     if options.summary:
-        print(f"operations {program.operations}, program cycles {len(program.rom)}, registers {program.registers}")
+        print(f"operations {program.operations}, program cycles {len(program.rom)}, registers {program.left} in L "
+              f"and {program.right} in R, {program.copies} values in both")
         print(f"row picks {PICKS[0]} to {PICKS[-1]}, last read {LAST_READ}, imports y {min(IMPORTS['y'])} to "
               f"{max(IMPORTS['y'])}, x {min(IMPORTS['x'])} to {max(IMPORTS['x'])}")
     with open(options.output, "w") as handle:

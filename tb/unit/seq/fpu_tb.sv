@@ -14,13 +14,13 @@ module fpu_tb;
   // DEVICE UNDER TEST
   logic               in_valid = 1'b0;
   opcode_t            in_op;
-  logic [6:0]         in_dst;
+  logic [7:0]         in_dst;
   logic [34:0]        in_a, in_b, in_c, in_d;
   logic               in_n1, in_n2;
   logic [6:0]         import_source;
   logic signed [57:0] import_data;
   logic               wb_valid;
-  logic [6:0]         wb_dst;
+  logic [7:0]         wb_dst;
   logic [34:0]        wb_value;
 
   assign import_data = '0;
@@ -60,7 +60,7 @@ module fpu_tb;
       if (checked >= issued) begin
         errors++;
         $display("fpu_tb: result with no operation");
-      end else if (wb_value !== ops[checked][34:0] || wb_dst !== 7'(checked)) begin
+      end else if (wb_value !== ops[checked][34:0] || wb_dst !== 8'(checked)) begin
         errors++;
         if (errors <= 10) begin
           $display("fpu_tb: operation %0d (opcode %0d) gives %h, expected %h", checked, ops[checked][186:183],
@@ -91,7 +91,7 @@ module fpu_tb;
       @(negedge clk);
       in_valid = 1'b1;
       in_op    = ops[i][186:183] == 4'd2 ? OP_DOT : opcode_t'(ops[i][185:183]);
-      in_dst   = 7'(i);
+      in_dst   = 8'(i);
       in_a     = ops[i][182:148];
       in_b     = ops[i][147:113];
       in_c     = ops[i][186:183] == 4'd2 ? '0 : ops[i][112:78];
