@@ -26,242 +26,243 @@ module aoa_seq_gram
   localparam int Y_ROWS = 12;
 
   // START COUNT
-  logic [4:0] count;
-  logic       first_launch;
+  localparam int MAC_START = READ_START + READ_TO_PRODUCT;
+
+  logic [5:0] count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
     end else if (start) begin
-      count <= 5'd1;
+      count <= 6'd1;
     end else if (count != '0) begin
-      count <= count == 5'(READ_START - 1) ? '0 : count + 5'd1;
+      count <= count == 6'(MAC_START - 1) ? '0 : count + 6'd1;
     end
   end
 
-  assign first_launch = count == 5'(READ_START - 1);
-
-  // ROW COUNTERS
-  // A row picks its elements in phase 0 and its products run LANE_PRODUCTS cycles. The counters
-  // pause for one turn of the rings after the 3-point axis, so that its sums can be imported.
-  logic       form_on;
-  logic [4:0] form_row;
-  logic [3:0] form_phase;
-  logic [4:0] form_wait;
-  logic       pick;
-  logic       form_active;
-  logic       launch;
-
-  assign form_active = form_on && form_wait == '0;
-  assign pick        = form_active && form_phase == '0;
-  assign launch      = first_launch || (pick && GROUP_END[form_row] && form_row != 5'(ROWS - 1));
+  // ROW SEQUENCERS
+  // A row takes LANE_PRODUCTS cycles: its reads in the first READS_PER_ROW, and its products
+  // READ_TO_PRODUCT cycles after its first read. Both sequencers pause for one turn of the rings
+  // after the 3-point axis, so that its sums can be imported.
+  logic       read_on;
+  logic [4:0] read_row;
+  logic [3:0] read_step;
+  logic [3:0] read_wait;
+  logic       mac_on;
+  logic [4:0] mac_row;
+  logic [3:0] mac_phase;
+  logic [3:0] mac_wait;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      form_on    <= 1'b0;
-      form_row   <= '0;
-      form_phase <= '0;
-      form_wait  <= '0;
-    end else if (first_launch) begin
-      form_on   <= 1'b1;
-      form_wait <= 5'(FIRST_PICK - READ_START);
-    end else if (form_on && form_wait != '0) begin
-      form_wait <= form_wait - 5'd1;
-    end else if (form_on) begin
-      form_phase <= form_phase == 4'(LANE_PRODUCTS - 1) ? '0 : form_phase + 4'd1;
-      if (form_phase == 4'(LANE_PRODUCTS - 1)) begin
-        form_row <= form_row + 5'd1;
-        if (form_row == 5'(ROWS - 1)) begin
-          form_on  <= 1'b0;
-          form_row <= '0;
-        end else if (form_row == 5'(Y_ROWS - 1)) begin
-          form_wait <= 5'(AXIS_HOLD);
+      read_on   <= 1'b0;
+      read_row  <= '0;
+      read_step <= '0;
+      read_wait <= '0;
+    end else if (count == 6'(READ_START - 2)) begin
+      read_on <= 1'b1;
+    end else if (read_on && read_wait != '0) begin
+      read_wait <= read_wait - 4'd1;
+    end else if (read_on) begin
+      read_step <= read_step == 4'(LANE_PRODUCTS - 1) ? '0 : read_step + 4'd1;
+      if (read_step == 4'(LANE_PRODUCTS - 1)) begin
+        read_row <= read_row + 5'd1;
+        if (read_row == 5'(ROWS - 1)) begin
+          read_on  <= 1'b0;
+          read_row <= '0;
+        end else if (read_row == 5'(Y_ROWS - 1)) begin
+          read_wait <= 4'(AXIS_HOLD);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      mac_on    <= 1'b0;
+      mac_row   <= '0;
+      mac_phase <= '0;
+      mac_wait  <= '0;
+    end else if (count == 6'(MAC_START - 1)) begin
+      mac_on <= 1'b1;
+    end else if (mac_on && mac_wait != '0) begin
+      mac_wait <= mac_wait - 4'd1;
+    end else if (mac_on) begin
+      mac_phase <= mac_phase == 4'(LANE_PRODUCTS - 1) ? '0 : mac_phase + 4'd1;
+      if (mac_phase == 4'(LANE_PRODUCTS - 1)) begin
+        mac_row <= mac_row + 5'd1;
+        if (mac_row == 5'(ROWS - 1)) begin
+          mac_on  <= 1'b0;
+          mac_row <= '0;
+        end else if (mac_row == 5'(Y_ROWS - 1)) begin
+          mac_wait <= 4'(AXIS_HOLD);
         end
       end
     end
   end
 
   // EIGENVECTOR READS
-  // Every group reads three row pairs of each slot, slot-major, into a buffer of six elements a
-  // slot. The reads start in the cycle after the group's last row has picked, and a slot's new
-  // words land after the row former has taken the slot's old ones and before the next row
-  // takes them. A dummy slot is read too and zeroed.
-  logic [2:0] read_group;
+  // Each row reads three row pairs of every slot, slot-major. The sequencer runs one cycle ahead
+  // of the port, whose outputs are registered. A dummy slot is read too and zeroed on arrival.
+  logic       read_issue;
   logic [1:0] read_slot;
   logic [1:0] read_word;
-  logic [2:0] next_group;
-  logic [1:0] next_slot;
-  logic [1:0] next_word;
-  logic       read_more;
 
   always_comb begin
-    read_more  = v_rd && !(read_slot == 2'd3 && read_word == 2'd2);
-    next_group = first_launch ? 3'd0 : launch ? read_group + 3'd1 : read_group;
-    next_slot  = launch ? 2'd0 : read_word == 2'd2 ? read_slot + 2'd1 : read_slot;
-    next_word  = launch || read_word == 2'd2 ? 2'd0 : read_word + 2'd1;
+    read_issue = read_on && read_wait == '0 && read_step < 4'(READS_PER_ROW);
+    read_slot  = read_step >= 4'd9 ? 2'd3 : read_step >= 4'd6 ? 2'd2 : read_step >= 4'd3 ? 2'd1 : 2'd0;
+    read_word  = 2'(read_step - 4'd3 * 4'(read_slot));
   end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       v_rd <= 1'b0;
     end else begin
-      v_rd <= launch || read_more;
+      v_rd <= read_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (launch || read_more) begin
-      read_group <= next_group;
-      read_slot  <= next_slot;
-      read_word  <= next_word;
-      v_col      <= column[next_slot];
-      v_rowpair  <= gram_pair(next_group, next_word);
+    if (read_issue) begin
+      v_col     <= column[read_slot];
+      v_rowpair <= gram_pair(read_row, read_word);
     end
   end
 
-  logic signed [23:0] element [4][6];
-  logic [1:0]         fill_slot;
-  logic [1:0]         fill_word;
+  // ROW FORMER
+  // Every arriving word adds the shares of its two elements to u and w of its slot; the last
+  // word of a slot leaves them in u_next, and the last of the row moves all four slots to the
+  // lanes at once.
+  logic [4:0]         arrive_row;
+  logic [1:0]         arrive_slot;
+  logic [1:0]         arrive_word;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      fill_slot <= '0;
-      fill_word <= '0;
+      arrive_row  <= '0;
+      arrive_slot <= '0;
+      arrive_word <= '0;
     end else if (v_valid) begin
-      fill_word <= fill_word == 2'd2 ? 2'd0 : fill_word + 2'd1;
-      if (fill_word == 2'd2) begin
-        fill_slot <= fill_slot + 2'd1;
+      arrive_word <= arrive_word == 2'd2 ? 2'd0 : arrive_word + 2'd1;
+      if (arrive_word == 2'd2) begin
+        arrive_slot <= arrive_slot + 2'd1;
+        if (arrive_slot == 2'd3) begin
+          arrive_row <= arrive_row + 5'd1;
+        end
       end
+    end
+  end
+
+  logic               word_valid;
+  logic [1:0]         word_slot;
+  logic               word_first, word_last;
+  share_t             word_share;
+  logic signed [23:0] word_low, word_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= v_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (v_valid) begin
-      element[fill_slot][2 * fill_word]     <= dummy[fill_slot] ? 24'sd0 : v_data[23:0];
-      element[fill_slot][2 * fill_word + 1] <= dummy[fill_slot] ? 24'sd0 : v_data[47:24];
+      word_slot  <= arrive_slot;
+      word_first <= arrive_word == 2'd0;
+      word_last  <= arrive_word == 2'd2;
+      word_share <= gram_share(arrive_row, arrive_word);
+      word_low   <= dummy[arrive_slot] ? 24'sd0 : v_data[23:0];
+      word_high  <= dummy[arrive_slot] ? 24'sd0 : v_data[47:24];
     end
   end
 
-  // ROW FORMER
-  // One slot a cycle in the first four phases of a row: pick, terms, sums. The row code stays
-  // valid for all of them, because the row counter moves on only after phase 12. Only the uy and
-  // wy terms are ever scaled by w2.
-  row_t               code;
-  logic               form_step;
-  logic               pick_valid, term_valid;
-  logic [1:0]         pick_slot, term_slot;
-  logic signed [23:0] picked [4];  // ux, uy, wx, wy
+  function automatic logic signed [25:0] share(input logic [2:0] code, input logic signed [23:0] x,
+                                               input logic signed [25:0] scaled);
+    unique case (code)
+      3'd1:    return 26'(x);
+      3'd2:    return -26'(x);
+      3'd3:    return scaled;
+      3'd4:    return -scaled;
+      default: return '0;
+    endcase
+  endfunction
 
-  assign code      = gram_row(form_row);
-  assign form_step = form_active && form_phase < 4'd4;
+  logic signed [40:0] low_product, high_product;
+  logic signed [25:0] low_scaled, high_scaled;
+
+  always_comb begin
+    low_product  = 41'(word_low) * 41'sd23170 + 41'sd8192;
+    high_product = 41'(word_high) * 41'sd23170 + 41'sd8192;
+    low_scaled   = 26'(low_product >>> 14);
+    high_scaled  = 26'(high_product >>> 14);
+  end
+
+  logic               part_valid;
+  logic [1:0]         part_slot;
+  logic               part_first, part_last;
+  logic signed [25:0] part_u, part_w;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick_valid <= 1'b0;
-      term_valid <= 1'b0;
+      part_valid <= 1'b0;
     end else begin
-      pick_valid <= form_step;
-      term_valid <= pick_valid;
+      part_valid <= word_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (form_step) begin
-      pick_slot <= form_phase[1:0];
-      picked[0] <= element[form_phase[1:0]][code.ux.place];
-      picked[1] <= element[form_phase[1:0]][code.uy.place];
-      picked[2] <= element[form_phase[1:0]][code.wx.place];
-      picked[3] <= element[form_phase[1:0]][code.wy.place];
+    if (word_valid) begin
+      part_slot  <= word_slot;
+      part_first <= word_first;
+      part_last  <= word_last;
+      part_u     <= share(word_share.u_low, word_low, low_scaled) + share(word_share.u_high, word_high, high_scaled);
+      part_w     <= share(word_share.w_low, word_low, low_scaled) + share(word_share.w_high, word_high, high_scaled);
     end
   end
 
-  function automatic logic signed [25:0] term(input term_t t, input logic signed [23:0] x);
-    logic signed [25:0] value;
-    value = 26'(x);
-    if (t.zero) begin
-      return '0;
-    end
-    return t.negate ? -value : value;
-  endfunction
-
-  function automatic logic signed [25:0] scaled_term(input term_t t, input logic signed [23:0] x);
-    logic signed [40:0] scaled;
-    logic signed [25:0] value;
-    scaled = 41'(x) * 41'sd23170 + 41'sd8192;
-    value  = t.scaled ? 26'(scaled >>> 14) : 26'(x);
-    if (t.zero) begin
-      return '0;
-    end
-    return t.negate ? -value : value;
-  endfunction
-
-  logic signed [25:0] terms [4];
-
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      term_slot <= pick_slot;
-      terms[0]  <= term(code.ux, picked[0]);
-      terms[1]  <= scaled_term(code.uy, picked[1]);
-      terms[2]  <= term(code.wx, picked[2]);
-      terms[3]  <= scaled_term(code.wy, picked[3]);
-    end
-  end
-
-  // The last slot's sums and the three held ones go to the lanes together.
+  logic signed [25:0] sum_u, sum_w;
+  logic signed [25:0] held_u, held_w;
   logic signed [25:0] u_next [3];
   logic signed [25:0] w_next [3];
   logic signed [25:0] u [4];
   logic signed [25:0] w [4];
 
+  always_comb begin
+    sum_u = (part_first ? 26'sd0 : held_u) + part_u;
+    sum_w = (part_first ? 26'sd0 : held_w) + part_w;
+  end
+
   always_ff @(posedge clk) begin
-    if (term_valid && term_slot != 2'd3) begin
-      u_next[term_slot] <= terms[0] + terms[1];
-      w_next[term_slot] <= terms[2] + terms[3];
+    if (part_valid) begin
+      held_u <= sum_u;
+      held_w <= sum_w;
     end
-    if (term_valid && term_slot == 2'd3) begin
+    if (part_valid && part_last && part_slot != 2'd3) begin
+      u_next[part_slot] <= sum_u;
+      w_next[part_slot] <= sum_w;
+    end
+    if (part_valid && part_last && part_slot == 2'd3) begin
       for (int s = 0; s < 3; s++) begin
         u[s] <= u_next[s];
         w[s] <= w_next[s];
       end
-      u[3] <= terms[0] + terms[1];
-      w[3] <= terms[2] + terms[3];
+      u[3] <= sum_u;
+      w[3] <= sum_w;
     end
   end
 
   // PRODUCT LANES
-  // The lanes follow the row counters FORM_TO_PRODUCT cycles behind; lane l takes product
-  // LANE_PRODUCTS l + phase of the current row.
-  localparam int DELAY = FORM_TO_PRODUCT;
+  // Lane l takes product LANE_PRODUCTS l + phase of the current row.
+  logic       mac_active;
+  logic       mac_first;
 
-  logic [DELAY-1:0] delay_active;
-  logic [3:0]       delay_phase [DELAY];
-  logic [DELAY-1:0] delay_first;
+  assign mac_active = mac_on && mac_wait == '0;
+  assign mac_first  = mac_row == '0 || mac_row == 5'(Y_ROWS);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      delay_active <= '0;
-    end else begin
-      delay_active <= {delay_active[DELAY-2:0], form_active};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delay_phase[0] <= form_phase;
-    for (int i = 1; i < DELAY; i++) begin
-      delay_phase[i] <= delay_phase[i - 1];
-    end
-    delay_first <= {delay_first[DELAY-2:0], form_row == '0 || form_row == 5'(Y_ROWS)};
-  end
-
-  logic               mac_on;
-  logic [3:0]         mac_phase;
-  logic               mac_first;
   logic [4:0]         lane_product [LANES];
   logic [4:0]         lane_operands [LANES];
-
-  assign mac_on    = delay_active[DELAY-1];
-  assign mac_phase = delay_phase[DELAY-1];
-  assign mac_first = delay_first[DELAY-1];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -277,10 +278,10 @@ module aoa_seq_gram
   // An idle slot multiplies zero, so the ring adds nothing.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      m0_a[l] <= mac_on && lane_product[l] < 5'd26 ? u[lane_operands[l][3:2]] : 26'sd0;
+      m0_a[l] <= mac_active && lane_product[l] < 5'd26 ? u[lane_operands[l][3:2]] : 26'sd0;
       m0_b[l] <= lane_operands[l][4] ? w[lane_operands[l][1:0]] : u[lane_operands[l][1:0]];
     end
-    m0_on    <= !rst && mac_on;
+    m0_on    <= !rst && mac_active;
     m0_first <= mac_first;
   end
 
@@ -337,6 +338,6 @@ module aoa_seq_gram
     read_data    = read_product < 5'(LANE_PRODUCTS) ? ring[0][0] : ring[1][0];
   end
 
-  assign busy = count != '0 || v_rd || form_on || delay_active != '0 || m0_on || m1_on;
+  assign busy = count != '0 || read_on || v_rd || mac_on || m0_on || m1_on;
 
 endmodule

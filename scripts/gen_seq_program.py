@@ -22,42 +22,30 @@ V_LATENCY = 3                    # read to data at the V port
 LANES = 2
 LANE_PRODUCTS = 13               # products a lane takes per selection row, one a cycle
 AXIS_HOLD = LANE_PRODUCTS        # pause between the axes, one more turn of the rings
-FORM_TO_PRODUCT = 6              # row pick to its first product: four slots, terms, sums
+READ_TO_PRODUCT = 17             # first read of a row to its first product
 IMPORT_READ = 4                  # issue of an import to the cycle in which it reads a ring head
 
-# Rows that share their eigenvector words: the 3-point axis by pairs of c, the 6-point axis by r.
-GROUPS = [(list(range(4 * k, 4 * k + 4)), [k, 3 + k, 6 + k]) for k in range(3)] + \
-         [(list(range(12 + 5 * r, 17 + 5 * r)), [3 * r, 3 * r + 1, 3 * r + 2]) for r in range(3)]
+# A row reads, for every slot, the three row pairs of V that hold its elements: the 3-point axis
+# rows of c in pairs c // 2, 3 + c // 2 and 6 + c // 2, the 6-point rows of r in 3 r to 3 r + 2.
 ROWS = 27
 Y_ROWS = 12
-GROUP_WORDS = 3 * 4
+ROW_PAIRS = [[c // 2, 3 + c // 2, 6 + c // 2] for c in range(6) for _ in range(2)] + \
+            [[3 * r, 3 * r + 1, 3 * r + 2] for r in range(3) for _ in range(5)]
+READS_PER_ROW = 3 * 4
 
 assert LANES * LANE_PRODUCTS >= len(sub.PRODUCTS)
+assert READS_PER_ROW < LANE_PRODUCTS
 
 
-def first_pick():
-    """The row former takes slot s in the cycle after the pick, and the words of a group arrive
-    slot-major from the cycle after the group's first read; the first pick is the earliest at
-    which every slot's words are in when the former reaches it. The next group is read from the
-    cycle after its last row's pick, so rows follow each other without a pause."""
-    latest = max(3 * s + 2 + V_LATENCY + 1 - s for s in range(4))
-    assert latest <= LANE_PRODUCTS, "the next group's words would come late"
-    return READ_START + latest
+def row_reads():
+    """First read of each selection row: one row every LANE_PRODUCTS cycles, and one turn of the
+    rings more between the axes."""
+    return [READ_START + LANE_PRODUCTS * r + (AXIS_HOLD if r >= Y_ROWS else 0) for r in range(ROWS)]
 
 
-def row_picks():
-    """Cycle in which each selection row picks, as the RTL's row counters do."""
-    picks = []
-    cycle = first_pick()
-    for r in range(ROWS):
-        picks.append(cycle)
-        cycle += LANE_PRODUCTS + (AXIS_HOLD if r == Y_ROWS - 1 else 0)
-    return picks
-
-
-PICKS = row_picks()
-PRODUCT_START = [p + FORM_TO_PRODUCT for p in PICKS]
-LAST_READ = PICKS[GROUPS[-2][0][-1]] + GROUP_WORDS
+READS = row_reads()
+PRODUCT_START = [r + READ_TO_PRODUCT for r in READS]
+LAST_READ = READS[-1] + READS_PER_ROW - 1
 
 
 def import_cycles(axis):
@@ -197,9 +185,9 @@ def variants(op):
     return result
 
 
-def place(op, banks_of):
-    """-> (pattern, {port: operand}, n1, n2) for the first order and pattern in which every value
-    sits on a port of a bank that holds it, or None. banks_of(value) is a string of banks."""
+def placements(op, banks_of):
+    """Every (pattern, {port: operand}, n1, n2) in which each value sits on a port of a bank that
+    holds it. banks_of(value) is a string of banks."""
     for operands, needed, n1, n2 in variants(op):
         for number, pattern in enumerate(PATTERNS):
             ports = {}
@@ -216,8 +204,11 @@ def place(op, banks_of):
                     fits = False
                     break
             if fits:
-                return number, ports, n1, n2
-    return None
+                yield number, ports, n1, n2
+
+
+def place(op, banks_of):
+    return next(placements(op, banks_of), None)
 
 
 def assign_banks(ops, issue, span):
@@ -346,38 +337,52 @@ class Program:
         self.copies = sum(1 for side in banks.values() if len(side) == 2)
         self.operations = len(ops)
         self.rom = [None] * (max(issue) + 1)
-        for k, op in enumerate(ops):
-            kind, n, sources, negate, argument = op
-            word = {"op": OPCODES[kind]}
-            if kind != "vec":
-                word.update(dst=register[n], wl=int("L" in banks[n]), wr=int("R" in banks[n]))
-            if kind == "gram":
-                axis, product = argument
-                word["l0"] = (0 if axis == "y" else 26) + product
-            elif kind == "capture":
-                word["l0"] = CAPTURE_BASE + argument
-            else:
-                placed = place(op, banks.get)
-                if placed is None:
-                    raise ValueError(f"operation {n} has no place on the ports")
-                pattern, ports, n1, n2 = placed
-                if ports:
-                    word["pattern"] = pattern
-                for port, (what, x) in ports.items():
-                    code = register[x] if what == "value" else ZERO_CODE if what == "zero" else \
-                        ZERO_CODE + 1 + CONSTANT_NAMES.index(x)
-                    word[port.lower()] = code
-                if kind == "dot":
-                    word["n1"] = int(n1)
-                    if register_operands(op)[1][3]:
-                        word["n2"] = int(n2)
-                if kind == "vec":
-                    word["r1"] = VEC_KINDS[argument[0]] << 3 | argument[1]
+        previous = {}
+        for k in sorted(range(len(ops)), key=lambda k: issue[k]):
+            word = self.encode(ops[k], banks, register, previous)
             if self.rom[issue[k]] is not None:
                 raise ValueError(f"two operations at cycle {issue[k]}")
             self.rom[issue[k]] = word
+            previous.update(word)
         if self.rom[0] is not None:
             raise ValueError("the program must leave the cycle of done empty")
+
+    @staticmethod
+    def encode(op, banks, register, previous):
+        """One word. Of the placements on the ports, the one that repeats most fields of the word
+        before is taken, which keeps the ROM small."""
+        kind, n, _, _, argument = op
+        word = {"op": OPCODES[kind]}
+        if kind != "vec":
+            word.update(dst=register[n], wl=int("L" in banks[n]), wr=int("R" in banks[n]))
+        if kind == "gram":
+            axis, product = argument
+            word["l0"] = (0 if axis == "y" else 26) + product
+            return word
+        if kind == "capture":
+            word["l0"] = CAPTURE_BASE + argument
+            return word
+        best = None
+        for pattern, ports, n1, n2 in placements(op, banks.get):
+            fields = {}
+            if ports:
+                fields["pattern"] = pattern
+            for port, (what, x) in ports.items():
+                fields[port.lower()] = register[x] if what == "value" else ZERO_CODE if what == "zero" else \
+                    ZERO_CODE + 1 + CONSTANT_NAMES.index(x)
+            if kind == "dot":
+                fields["n1"] = int(n1)
+                if register_operands(op)[1][3]:
+                    fields["n2"] = int(n2)
+            repeats = sum(1 for name, value in fields.items() if previous.get(name) == value)
+            if best is None or repeats > best[0]:
+                best = (repeats, fields)
+        if best is None:
+            raise ValueError(f"operation {n} has no place on the ports")
+        word.update(best[1])
+        if kind == "vec":
+            word["r1"] = VEC_KINDS[argument[0]] << 3 | argument[1]
+        return word
 
     @staticmethod
     def constant(code):
@@ -498,27 +503,33 @@ def table_function(name, width, values):
     return lines
 
 
-def row_terms():
-    """Selection rows with each element given by its place among the six elements of its group."""
-    rows = []
-    for rows_of_group, pairs in GROUPS:
-        for r in rows_of_group:
-            terms = []
-            for t in (x for half in sub.ROW_TERMS[r] for x in half):
-                if t is None:
-                    terms.append(None)
-                    continue
-                element, negate, scaled = t
-                assert not scaled or len(terms) in (1, 3), "only uy and wy terms can be scaled"
-                place = 2 * pairs.index(element // 2) + (element & 1)
-                terms.append((place, negate, scaled))
-            rows.append(terms)
-    return rows
+COEFFICIENTS = {None: 0, (0, 0): 1, (1, 0): 2, (0, 1): 3, (1, 1): 4}  # zero, x, -x, w2(x), -w2(x)
+
+
+def row_coefficients():
+    """For every row and word read: the coefficients of the word's low and high element in u and
+    in w, {u_lo, u_hi, w_lo, w_hi}, three bits each."""
+    table = []
+    for r, pairs in enumerate(ROW_PAIRS):
+        (ux, uy), (wx, wy) = sub.ROW_TERMS[r]
+        used = set()
+        words = []
+        for pair in pairs:
+            codes = []
+            for terms in ((ux, uy), (wx, wy)):
+                for element in (2 * pair, 2 * pair + 1):
+                    hits = [t for t in terms if t is not None and t[0] == element]
+                    assert len(hits) <= 1
+                    used.update((id(t)) for t in hits)
+                    codes.append(COEFFICIENTS[hits[0][1:] if hits else None])
+            words.append(codes)
+        assert len(used) == sum(t is not None for t in (ux, uy, wx, wy)), f"row {r} reads an element twice or not at all"
+        table.append(words)
+    return table
 
 
 def package(program):
     rom = program.rom
-    group_ends = sum(1 << rows[-1] for rows, _ in GROUPS)
     lines = [
         "// Generated by scripts/gen_seq_program.py from model/aoa_subspace.py; do not edit.",
         "package aoa_seq_program_pkg;",
@@ -530,17 +541,14 @@ def package(program):
         f"  localparam int VEC_LATENCY    = {VEC_LATENCY};",
         f"  localparam int READ_START     = {READ_START};",
         f"  localparam int LAST_READ      = {LAST_READ};",
-        f"  localparam int FIRST_PICK     = {PICKS[0]};",
         f"  localparam int IMPORT_READ    = {IMPORT_READ};",
         f"  localparam int LANES          = {LANES};",
         f"  localparam int LANE_PRODUCTS  = {LANE_PRODUCTS};",
+        f"  localparam int READS_PER_ROW  = {READS_PER_ROW};",
         f"  localparam int AXIS_HOLD      = {AXIS_HOLD};",
-        f"  localparam int FORM_TO_PRODUCT = {FORM_TO_PRODUCT};",
+        f"  localparam int READ_TO_PRODUCT = {READ_TO_PRODUCT};",
         f"  localparam int PROGRAM_CYCLES = {len(rom)};",
         f"  localparam int CAPTURE_BASE   = {CAPTURE_BASE};",
-        "",
-        "  // last selection row of each group of rows that share their eigenvector words",
-        f"  localparam logic [{ROWS - 1}:0] GROUP_END = {ROWS}'h{group_ends:x};",
         "",
         "  typedef enum logic [2:0] {",
         "    OP_NOP     = 3'd0,",
@@ -580,34 +588,27 @@ def package(program):
     lines += table_function("rsqrt_odd_slope", 18, sub.RSQRT_ODD[1])
     lines += table_function("recip_base", 24, sub.RECIPROCAL[0])
     lines += table_function("recip_slope", 18, sub.RECIPROCAL[1])
-    lines += ["  typedef struct packed {",
-              "    logic       zero;",
-              "    logic       negate;",
-              "    logic       scaled;",
-              "    logic [2:0] place;",
-              "  } term_t;",
-              "",
-              "  typedef struct packed {",
-              "    term_t ux;",
-              "    term_t uy;",
-              "    term_t wx;",
-              "    term_t wy;",
-              "  } row_t;",
-              "",
-              "  // u = ux + uy and w = wx + wy of each selection row, 3-point axis first; an element is",
-              "  // given by its place among the six of its group",
-              "  function automatic row_t gram_row(input logic [4:0] row);",
-              "    unique case (row)"]
-    for r, terms in enumerate(row_terms()):
-        fields = ["6'b100_000" if t is None else f"6'b0{t[1]}{t[2]}_{t[0]:03b}" for t in terms]
-        lines.append(f"      5'd{r}: return {{{', '.join(fields)}}};")
-    lines += ["      default: return '0;", "    endcase", "  endfunction", "",
-              "  // row pairs of V that group g reads for every slot",
-              "  function automatic logic [3:0] gram_pair(input logic [2:0] group, input logic [1:0] word);",
-              "    unique case ({group, word})"]
-    for g, (_, pairs) in enumerate(GROUPS):
+    lines += ["  // row pair of V that a selection row reads as its word w (0 to 2) of every slot",
+              "  function automatic logic [3:0] gram_pair(input logic [4:0] row, input logic [1:0] word);",
+              "    unique case ({row, word})"]
+    for r, pairs in enumerate(ROW_PAIRS):
         for w, pair in enumerate(pairs):
-            lines.append(f"      5'b{g:03b}_{w:02b}: return 4'd{pair};")
+            lines.append(f"      7'b{r:05b}_{w:02b}: return 4'd{pair};")
+    lines += ["      default: return '0;", "    endcase", "  endfunction", "",
+              "  // share of the word's low and high element in u and w: 0 none, 1 x, 2 -x, 3 w2(x), 4 -w2(x)",
+              "  typedef struct packed {",
+              "    logic [2:0] u_low;",
+              "    logic [2:0] u_high;",
+              "    logic [2:0] w_low;",
+              "    logic [2:0] w_high;",
+              "  } share_t;",
+              "",
+              "  function automatic share_t gram_share(input logic [4:0] row, input logic [1:0] word);",
+              "    unique case ({row, word})"]
+    for r, words in enumerate(row_coefficients()):
+        for w, codes in enumerate(words):
+            shares = ", ".join(f"3'd{c}" for c in codes)
+            lines.append(f"      7'b{r:05b}_{w:02b}: return {{{shares}}};")
     lines += ["      default: return '0;", "    endcase", "  endfunction", "",
               "  // operands of Gram product p: u of slot i times u (G) or w (H) of slot j",
               "  function automatic logic [4:0] gram_operands(input logic [4:0] product);",
@@ -638,7 +639,7 @@ def main():
     if options.summary:
         print(f"operations {program.operations}, program cycles {len(program.rom)}, registers {program.left} in L "
               f"and {program.right} in R, {program.copies} values in both")
-        print(f"row picks {PICKS[0]} to {PICKS[-1]}, last read {LAST_READ}, imports y {min(IMPORTS['y'])} to "
+        print(f"row reads {READS[0]} to {READS[-1]}, last read {LAST_READ}, imports y {min(IMPORTS['y'])} to "
               f"{max(IMPORTS['y'])}, x {min(IMPORTS['x'])} to {max(IMPORTS['x'])}")
     with open(options.output, "w") as handle:
         handle.write(package(program))
