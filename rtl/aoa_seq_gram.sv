@@ -254,7 +254,7 @@ module aoa_seq_gram
   end
 
   // PRODUCT LANES
-  // Lane l takes product LANE_PRODUCTS l + phase of the current row.
+  // Lane l takes product LANE_PRODUCTS l + phase of the current row, one 26x26 product a cycle.
   logic       mac_active;
   logic       mac_first;
 
@@ -271,43 +271,28 @@ module aoa_seq_gram
     end
   end
 
-  logic               m0_on, m0_first;
-  logic signed [25:0] m0_a [LANES];
-  logic signed [25:0] m0_b [LANES];
+  logic               lane_on, lane_first;
+  logic signed [25:0] lane_a [LANES];
+  logic signed [25:0] lane_b [LANES];
 
   // An idle slot multiplies zero, so the ring adds nothing.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      m0_a[l] <= mac_active && lane_product[l] < 5'd26 ? u[lane_operands[l][3:2]] : 26'sd0;
-      m0_b[l] <= lane_operands[l][4] ? w[lane_operands[l][1:0]] : u[lane_operands[l][1:0]];
+      lane_a[l] <= mac_active && lane_product[l] < 5'd26 ? u[lane_operands[l][3:2]] : 26'sd0;
+      lane_b[l] <= lane_operands[l][4] ? w[lane_operands[l][1:0]] : u[lane_operands[l][1:0]];
     end
-    m0_on    <= !rst && mac_active;
-    m0_first <= mac_first;
+    lane_on    <= !rst && mac_active;
+    lane_first <= mac_first;
   end
 
-  logic               m1_on, m1_first;
-  logic signed [33:0] m1_high [LANES];  // a times the signed top 8 bits of b
-  logic signed [35:0] m1_middle [LANES];
-  logic signed [35:0] m1_low [LANES];
+  logic               product_clear;  // first row of an axis: the ring takes the product alone
+  logic signed [51:0] product [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      m1_high[l]   <= m0_a[l] * $signed(m0_b[l][25:18]);
-      m1_middle[l] <= m0_a[l] * $signed({1'b0, m0_b[l][17:9]});
-      m1_low[l]    <= m0_a[l] * $signed({1'b0, m0_b[l][8:0]});
+      product[l] <= 52'(lane_a[l]) * 52'(lane_b[l]);
     end
-    m1_on    <= !rst && m0_on;
-    m1_first <= m0_first;
-  end
-
-  logic               m2_clear;  // first row of an axis: the ring takes the product alone
-  logic signed [51:0] m2_value [LANES];
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      m2_value[l] <= (52'(m1_high[l]) <<< 18) + (52'(m1_middle[l]) <<< 9) + 52'(m1_low[l]);
-    end
-    m2_clear <= m1_on && m1_first;
+    product_clear <= lane_on && lane_first;
   end
 
   // ACCUMULATORS
@@ -322,7 +307,7 @@ module aoa_seq_gram
       for (int k = 0; k < LANE_PRODUCTS - 1; k++) begin
         ring[l][k] <= ring[l][k + 1];
       end
-      ring[l][LANE_PRODUCTS - 1] <= (m2_clear ? 56'sd0 : ring[l][0]) + 56'(m2_value[l]);
+      ring[l][LANE_PRODUCTS - 1] <= (product_clear ? 56'sd0 : ring[l][0]) + 56'(product[l]);
     end
   end
 
@@ -338,6 +323,26 @@ module aoa_seq_gram
     read_data    = read_product < 5'(LANE_PRODUCTS) ? ring[0][0] : ring[1][0];
   end
 
-  assign busy = count != '0 || read_on || v_rd || mac_on || m0_on || m1_on;
+  assign busy = count != '0 || read_on || v_rd || mac_on || lane_on;
+
+  // CHECKS
+  // The row former hands each row to the lanes at a fixed cycle, so the words must come back
+  // exactly V_LATENCY cycles after their reads.
+  logic [V_LATENCY-1:0] read_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= '0;
+    end else begin
+      read_pending <= {read_pending[V_LATENCY-2:0], v_rd};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (v_valid == read_pending[V_LATENCY-1])
+        else $error("aoa_seq_gram: V word out of step with its read");
+    end
+  end
 
 endmodule

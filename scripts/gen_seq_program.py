@@ -23,6 +23,7 @@ LANES = 2
 LANE_PRODUCTS = 13               # products a lane takes per selection row, one a cycle
 AXIS_HOLD = LANE_PRODUCTS        # pause between the axes, one more turn of the rings
 READ_TO_PRODUCT = 17             # first read of a row to its first product
+LANE_STAGES = 2                  # product issue to the ring's tail: operands, product
 IMPORT_READ = 4                  # issue of an import to the cycle in which it reads a ring head
 
 # A row reads, for every slot, the three row pairs of V that hold its elements: the 3-point axis
@@ -50,7 +51,7 @@ LAST_READ = READS[-1] + READS_PER_ROW - 1
 
 def import_cycles(axis):
     """Issue cycle of the import of each Gram sum. The rings turn every cycle, and the product in
-    phase j of a row is added at the tail in cycle PRODUCT_START + j + 3, so it is at the head
+    phase j of a row is added at the tail in cycle PRODUCT_START + j + LANE_STAGES, so it is at the head
     LANE_PRODUCTS cycles later and then once a turn. Lane 0 is read in the first turn after the
     axis's last row, lane 1 in the second; the 3-point axis's lane 1 sums are read in the cycle
     in which the 6-point axis's first row replaces them."""
@@ -58,12 +59,12 @@ def import_cycles(axis):
     cycles = []
     for p in range(len(sub.PRODUCTS)):
         lane, j = divmod(p, LANE_PRODUCTS)
-        cycles.append(last + j + 3 + LANE_PRODUCTS * (lane + 1) - IMPORT_READ)
+        cycles.append(last + j + LANE_STAGES + LANE_PRODUCTS * (lane + 1) - IMPORT_READ)
     return cycles
 
 
 IMPORTS = {axis: import_cycles(axis) for axis in ("y", "x")}
-assert max(IMPORTS["y"]) + IMPORT_READ <= PRODUCT_START[Y_ROWS] + 3 + LANE_PRODUCTS - 1
+assert max(IMPORTS["y"]) + IMPORT_READ <= PRODUCT_START[Y_ROWS] + LANE_STAGES + LANE_PRODUCTS - 1
 assert (PRODUCT_START[Y_ROWS] - PRODUCT_START[0]) % LANE_PRODUCTS == 0
 
 
@@ -540,6 +541,7 @@ def package(program):
         f"  localparam int LATENCY        = {LATENCY};",
         f"  localparam int VEC_LATENCY    = {VEC_LATENCY};",
         f"  localparam int READ_START     = {READ_START};",
+        f"  localparam int V_LATENCY      = {V_LATENCY};",
         f"  localparam int LAST_READ      = {LAST_READ};",
         f"  localparam int IMPORT_READ    = {IMPORT_READ};",
         f"  localparam int LANES          = {LANES};",
