@@ -46,24 +46,50 @@ define run_equivalence
 	  echo "equivalence exit status $$status"; exit $$status
 endef
 
-# $(call equivalence_job,REFERENCE,NETLIST,TOP,LIBS,CLOCK,CONSTANTS,HINTS,WALL_S) prints a job file.
+# $(call equivalence_job,GOLDEN,CANDIDATE,BOXES,TOP,LIBS,CLOCK,CONSTANTS,RESET,HINTS,WALL_S)
+# prints a job file for a netlist of synthesis against the word-level reference. Both are
+# compared after the reset has been held for EQUIV_RESET_CYCLES clocks. The reference holds x
+# where the RTL reads past the end of an array, and the netlist may give any value there, so an
+# x of the reference matches anything (dont_care).
 define equivalence_job
 input_paths:
-  - ['$(1)', '$(1).boxes']
-  - ['$(2)', '$(1).boxes']
+  - ['$(1)', '$(3)']
+  - ['$(2)', '$(3)']
+verilog_design1_top: '$(4)'
+verilog_design2_top: '$(4)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['$(6)']
+constants: {$(7)}
+reset: {$(8)}
+reset_cycles: $(EQUIV_RESET_CYCLES)
+hints: ['$(9)']
+budget_wall_s: $(10)
+threads: $(EQUIV_THREADS)
+report_json: 'report_synthesis.json'
+endef
+
+# $(call netlist_job,GOLDEN,CANDIDATE,TOP,LIBS,CLOCK,CONSTANTS,WALL_S) prints a job file for a
+# layout netlist against the netlist it was built from, register by register. The guard against
+# new pulses on controls is off here: it flags the data pins of the scan flops, and the proof
+# against the RTL keeps it for the netlist of synthesis.
+define netlist_job
+input_paths: ['$(1)', '$(2)']
 verilog_design1_top: '$(3)'
 verilog_design2_top: '$(3)'
 liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]
-mode: replace
-golden_x: free
-coarse_cells: true
+registers: paired
+mode: strict
+control_rule: off
 clock: ['$(5)']
 constants: {$(6)}
-hints: ['$(7)']
-budget_wall_s: $(8)
+budget_wall_s: $(7)
 threads: $(EQUIV_THREADS)
-report_json: 'report.json'
+report_json: 'report_layout.json'
 endef
+EQUIV_RESET_CYCLES ?= 4
 empty :=
 space := $(empty) $(empty)
 comma := ,
