@@ -5,8 +5,6 @@ include $(FLOW_ROOT)/tools/tools.mk
 SYNTH_DIR      := $(FLOW_ROOT)/build/synth
 FLOW_DIR       := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS   := $(FLOW_DIR)/results/asap7/aoa/base
-FLOW_REPORTS   := $(FLOW_DIR)/reports/asap7/aoa/base
-FLOW_LOGS      := $(FLOW_DIR)/logs/asap7/aoa/base
 FLOW_THREADS   ?= 8
 PYTHON         ?= python3
 
@@ -161,25 +159,31 @@ early: place
 	@echo "placed design: $(FLOW_DIR)/placed.def"
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL, with scan_en held at 0 and the scan outputs
-# taken off both sides. The checker refuses paths through links and inputs in its own folder,
+# The last netlist of the flow is proved against the RTL in two steps: the netlist of synthesis
+# against the RTL, guided by the stages of synthesis, then the layout netlist against the
+# netlist of synthesis, register by register. scan_en is held at 0 and the scan outputs are
+# taken off every side. The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one level down.
 EQ_STAGE       ?= 3_3_place_gp
 EQ_DIR         := $(FLOW_ROOT)/build/eq
-EQ_WALL_S      ?= 3000
+EQ_WALL_S      ?= 1800
 EQUIV_THREADS  ?= $(FLOW_THREADS)
 EQ_LIBS         = $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),in/libs/$(notdir $(lib)))
 
-export EQ_JOB_TEXT = $(call equivalence_job,in/reference.v,in/netlist.v,aoa,$(EQ_LIBS),clk,scan_en: 0,in/stages,$(EQ_WALL_S))
+export EQ_SYNTH_JOB = $(call equivalence_job,in/reference.v,in/synthesis.v,in/reference.v.boxes,aoa,$(EQ_LIBS),clk,scan_en: 0,rst_n: 0,in/stages,$(EQ_WALL_S))
+export EQ_LAYOUT_JOB = $(call netlist_job,in/synthesis.v,in/layout.v,aoa,$(EQ_LIBS),clk,scan_en: 0,$(EQ_WALL_S))
 
 eqcheck: $(FLOW_RESULTS)/$(EQ_STAGE).odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/libs
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(EQ_DIR)/in/libs/
 	$(call write_reference,$(EQ_DIR)/in/reference.v,aoa,$(AOA_RTL),scan_out)
-	$(PYTHON) scripts/remove_ports.py $(FLOW_RESULTS)/$(EQ_STAGE).v $(EQ_DIR)/in/netlist.v scan_out
-	@printf '%s\n' "$$EQ_JOB_TEXT" > $(EQ_DIR)/job.yaml
-	$(call run_equivalence,$$(realpath $(EQ_DIR)),job.yaml)
+	$(PYTHON) scripts/remove_ports.py $(SYNTH_DIR)/aoa.v $(EQ_DIR)/in/synthesis.v scan_out
+	$(PYTHON) scripts/remove_ports.py $(FLOW_RESULTS)/$(EQ_STAGE).v $(EQ_DIR)/in/layout.v scan_out
+	@printf '%s\n' "$$EQ_SYNTH_JOB" > $(EQ_DIR)/synthesis.yaml
+	@printf '%s\n' "$$EQ_LAYOUT_JOB" > $(EQ_DIR)/layout.yaml
+	$(call run_equivalence,$$(realpath $(EQ_DIR)),synthesis.yaml)
+	$(call run_equivalence,$$(realpath $(EQ_DIR)),layout.yaml)
 
 # CHECKER TEST
 # Each case edits the placed DEF and must make the floorplan check fail.

@@ -3,10 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
-set core_south [expr {double([$core yMin]) / $dbu}]
-set core_north [expr {double([$core yMax]) / $dbu}]
 set scale [expr {$die_width / 232.0}]
 
 # Macros of one master under one unit, sorted by name; the count is part of the plan.
@@ -35,16 +32,16 @@ proc macro_width {name} {
 
 # The kit's macros have their pins on the west edge in R0, so MY turns them to face east.
 proc place_south {name x orientation} {
-  global core_south
-  place_macro -macro_name $name -location [list $x $core_south] -orientation $orientation
+  set block [ord::get_db_block]
+  set y [expr {double([[$block getCoreArea] yMin]) / [$block getDbUnitsPerMicron]}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
 # place_macro puts the pins on tracks, which can lift a north macro past the core; it then
 # goes one M4 pitch lower.
 proc place_north {name x orientation} {
-  global core_north
   set block [ord::get_db_block]
-  set y [expr {$core_north - [macro_height $name]}]
+  set y [expr {double([[$block getCoreArea] yMax]) / [$block getDbUnitsPerMicron] - [macro_height $name]}]
   while {1} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     if {[[[$block findInst $name] getBBox] yMax] <= [[$block getCoreArea] yMax]} {
