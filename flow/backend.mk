@@ -1,0 +1,140 @@
+# Clock tree, routing, GDS, ECO and the final views. Included by the top Makefile after
+# flow/flow.mk; it also runs alone (make -f flow/backend.mk TARGET).
+ifndef FLOW_ROOT
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+include $(FLOW_ROOT)/tools/layout_options.mk
+
+BACKEND_VARIANT  ?= backend
+ECO_VARIANT      ?= $(BACKEND_VARIANT)_eco
+BACKEND_RESULTS  := $(FLOW_DIR)/results/asap7/aoa/$(BACKEND_VARIANT)
+BACKEND_LOGS     := $(FLOW_DIR)/logs/asap7/aoa/$(BACKEND_VARIANT)
+BACKEND_REPORTS  := $(FLOW_DIR)/reports/asap7/aoa/$(BACKEND_VARIANT)
+ECO_RESULTS      := $(FLOW_DIR)/results/asap7/aoa/$(ECO_VARIANT)
+ECO_LOGS         := $(FLOW_DIR)/logs/asap7/aoa/$(ECO_VARIANT)
+FINAL_DIR        := $(FLOW_DIR)/final
+
+# CLOCK TREE SETTINGS
+# Flops and clock buffers stay LVT. The skew bound keeps the tree from spending skew on
+# timing, and leaves room for the port registers' 30 ps around the mean.
+CTS_BUFFERS      ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW     ?= 30
+CTS_SETTINGS      = SKIP_CTS_REPAIR_TIMING=1 \
+                    PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl \
+                    POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts.tcl \
+                    AOA_FLOW_SDC=$(FLOW_ROOT)/constraints/aoa_flow.sdc \
+                    CTS_ARGS="-buf_list {$(CTS_BUFFERS)} $(LAYOUT_CTS_OPTIONS)" \
+                    HOLD_SLACK_MARGIN=$(HOLD_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_MARGIN)
+HOLD_MARGIN      ?= 10
+SETUP_MARGIN     ?= 0
+
+# ROUTING SETTINGS
+ROUTE_SETTINGS    = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl \
+                    POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route_reports.tcl \
+                    MAX_REPAIR_ANTENNAS_ITER_DRT=3
+
+# ECO SETTINGS
+ECO_SETTINGS      = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 5
+
+BACKEND_SETTINGS  = $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
+run_backend       = $(call run_layout,FLOW_VARIANT=$(1) $(BACKEND_SETTINGS) $(2))
+
+# Corner libraries for the clock report; the macros have a typical view only.
+corner_libs       = $(call cell_libs,$(1)) $(SYNTH_MACRO_LIBS)
+
+.PHONY: cts route gds eco final clock-report clock-report-final slvt-share check-clock-cases \
+        check-slvt-cases backend-pictures
+
+# CLOCK TREE
+$(BACKEND_RESULTS)/cts_settings.sha256: FORCE
+	$(call stamp,$(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/tools/layout_options.mk $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/aoa_flow.sdc,$(CTS_SETTINGS))
+
+$(BACKEND_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(BACKEND_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(FLOW_RESULTS)/1_2_yosys.sdc $(BACKEND_RESULTS)/
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_RESULTS)/cts_settings.sha256
+	@date +%s > $(BACKEND_RESULTS)/cts.start
+	$(call run_backend,$(BACKEND_VARIANT),do-cts)
+	@echo "clock tree: $$(( $$(date +%s) - $$(cat $(BACKEND_RESULTS)/cts.start) )) s" | tee $(BACKEND_RESULTS)/cts.runtime
+
+cts: $(BACKEND_RESULTS)/4_cts.odb clock-report
+
+# CLOCK REPORT
+# Insertion delay, skew and the port registers' spread at SS, TT and FF, one session a corner.
+# $(call clock_report,DEF,SPEF,OUT_DIR)
+define clock_report
+	@mkdir -p $(3)
+	@status=0; for corner in SS TT FF; do \
+	  CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$$corner CLOCK_OUT=$(3)/clock_$$corner.txt \
+	  CLOCK_SDC=constraints/aoa_func.sdc KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
+	  KIT_LIBS="$(call corner_libs,$$corner)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CLOCK_LIMITS) openroad -threads $(FLOW_THREADS) -exit -no_splash \
+	    $(FLOW_ROOT)/scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
+	  if [ ! -s $(3)/clock_$$corner.txt ]; then tail -20 $(3)/clock_$$corner.log; status=1; \
+	  else cat $(3)/clock_$$corner.txt; fi; \
+	done; exit $$status
+endef
+CLOCK_LIMITS ?= CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=80 CLOCK_MAX_PORT_SPREAD=30
+
+clock-report: $(BACKEND_RESULTS)/4_cts.odb
+	$(call clock_report,$(BACKEND_RESULTS)/4_cts.def,,$(BACKEND_REPORTS)/clock)
+
+# The report must fail on a tightened limit.
+check-clock-cases: $(BACKEND_RESULTS)/4_cts.odb
+	@if $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/backend.mk clock-report \
+	    CLOCK_LIMITS="$$(cat $(FLOW_ROOT)/tests/cases/clock_tight_limits.txt)" \
+	    BACKEND_REPORTS=$(BACKEND_REPORTS)/clock_case > $(BACKEND_REPORTS)/clock_case.log 2>&1; then \
+	  echo "clock_tight_limits: the clock report passed a tree over its limits"; exit 1; \
+	else echo "clock_tight_limits: rejected as expected"; grep "^FAIL" -r $(BACKEND_REPORTS)/clock_case | head -6; fi
+
+# ROUTING
+$(BACKEND_RESULTS)/route_settings.sha256: FORCE
+	$(call stamp,$(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/route_reports.tcl,$(ROUTE_SETTINGS))
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_RESULTS)/route_settings.sha256
+	@date +%s > $(BACKEND_RESULTS)/route.start
+	$(call run_backend,$(BACKEND_VARIANT),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@echo "routing: $$(( $$(date +%s) - $$(cat $(BACKEND_RESULTS)/route.start) )) s" | tee $(BACKEND_RESULTS)/route.runtime
+
+route: $(BACKEND_RESULTS)/5_route.odb
+
+# FINAL REPORT AND GDS
+# The stream merge fills the SRAM cells from their LEF, since the kit ships no layout for them
+# (GDS_ALLOW_EMPTY in the layout settings).
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
+	$(call run_backend,$(BACKEND_VARIANT),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+gds: $(BACKEND_RESULTS)/6_final.gds
+
+# ECO
+# A scripted round on the routed database: its own variant, database and GDS.
+$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(BACKEND_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	$(call run_backend,$(ECO_VARIANT),run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
+	$(call run_backend,$(ECO_VARIANT),do-6_final.sdc do-6_report do-gds)
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# FINAL VIEWS
+# The sign-off configuration reads the DEF and GDS of the ECO.
+final: $(ECO_RESULTS)/6_final.gds
+	$(call clock_report,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.spef,$(FINAL_DIR)/clock)
+	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
+	@echo "final layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds"
+
+slvt-share:
+	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
+
+# The count must fail on a netlist over the limit.
+check-slvt-cases:
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(FLOW_ROOT)/tests/cases/slvt_over_limit.v; then \
+	  echo "slvt_over_limit: the count passed a netlist over the limit"; exit 1; \
+	else echo "slvt_over_limit: rejected as expected"; fi
