@@ -95,8 +95,8 @@ and fails if it measured none. A run with at least one unobstructed result heade
 ``FIGURE result_latency_cycles`` (the largest latency of those headers) and
 ``FIGURE result_latency_spread_cycles`` (largest minus smallest). A run in which the job stream
 waited on admission prints ``FIGURE job_interval_cycles``, the largest such interval. The
-workload run gives the interval and the activity for power. The ten runs take about 543,000
-cycles, about 7 seconds in Verilator on the RTL.
+workload run gives the interval and the activity for power. The ten runs take about 596,000
+cycles, about 8 seconds in Verilator on the RTL.
 
 Runs
 ----
@@ -168,8 +168,9 @@ Runs
      - 3
      - identity matrix; a noiseless broadside path at amplitude 32,000 with 4 paths reported; amplitude
        30,000 with a 30 degree phase step along the three-element axis; a noise-free single path at
-       azimuth 27 and elevation -14 degrees
-     - 63,900
+       azimuth 27 and elevation -14 degrees; three single paths with one axis within a degree of
+       broadside and the other 33 to 40 degrees off it, 4 paths reported
+     - 117,000
 
 Design-review coverage
 ----------------------
@@ -214,7 +215,7 @@ Gate-level runs
 Sign-off repeats every run on the synthesized netlist and on the routed one, from three random
 starts and from all ones, with the cells taken from Liberty and no delays. On the synthesized
 netlist all ten runs pass from all four starts, and the 40 runs and the netlist build took
-251 seconds at six threads. The routed netlist does not exist yet, so that half of the check
+446 seconds at six threads. The routed netlist does not exist yet, so that half of the check
 is still open.
 
 Reset from unknown values
@@ -242,8 +243,8 @@ every control output must be known:
 The check runs on the RTL with the macro models and on the synthesized netlist, both with the
 kit's cell models (the clock gate in the RTL, every cell in the netlist). The kit ships them for
 its RVT cells only, so the check writes copies renamed to the L and SL suffixes into its build
-folder. Both pass, in about a second each. ``reset-x-check-fails`` applies
-``tests/cases/reset_x_unreset_valid.sed`` to a copy of ``aoa_output_stage.sv``, in which
+folder. Both pass, and the two targets take under a minute together. ``reset-x-check-fails``
+applies ``tests/cases/reset_x_unreset_valid.sed`` to a copy of ``aoa_output_stage.sv``, in which
 ``out_valid`` then keeps its value through reset. The check reports unknown outputs in all 600
 cycles there, and the target passes only if it does.
 
@@ -251,11 +252,11 @@ Surviving mutants
 -----------------
 
 The mutant check of sign-off was run on the first draw and on a second one (``--seed 2``). The
-table gives every mutant that survived the bench as it stood before the second phase of
-``backpressure`` and the valid check on ``e_job`` were added. Three are caught now. The other
-eight change no port in any cycle that the interface defines, for the reasons below, and the
-design is not changed to remove them. With the present bench the first draw catches 28 of 30
-and 18 of 20 in control logic, the second 27 of 30 and 19 of 20.
+table gives every mutant that survived the bench as it stood before the latest additions, on the
+present RTL. Two are caught now. The other five change no port in any cycle that the interface
+defines, for the reasons below, and the design is not changed to remove them. With the present
+bench the first draw catches 28 of 30 and 19 of 20 in control logic, the second 29 of 30 and 19
+of 20.
 
 .. list-table::
    :header-rows: 1
@@ -277,29 +278,24 @@ and 18 of 20 in control logic, the second 27 of 30 and 19 of 20.
    * - 1
      - ``aoa_jacobi.sv``: ``ld_valid_q`` stuck at 0 in ``busy``
      - no output changes (redundant term)
-   * - 1
-     - ``aoa_seq.sv``: ``elevation_request`` stuck at 1 as the condition that loads ``seq_vec_x``
-     - no output changes (operand loaded while no request is made)
    * - 2
-     - ``aoa_seq.sv``: bit 1 of the constant 0 that ``step`` takes at the end of SORT inverted
-     - no output changes (the first path starts two cycles later)
-   * - 2
-     - ``aoa_seq_norm.sv``: bit 5 of the bit length after the test of bit 41 stuck at 0
-     - caught by ``backpressure``: paths near endfire give sums of 32 to 42 bits
-   * - 2
-     - ``aoa_output_stage.sv`` (``u_ingress.u_east``): ``!out_valid`` stuck at 0 in ``out_load``,
-       so a beat waits for ``e_job_tready`` before it is offered
-     - caught by the valid check on ``e_job`` in both ``passthrough`` runs
+     - ``aoa_seq_fpu.sv``: ``s4_sum[14]`` stuck at 1 where ``same`` is formed, so a sum from
+       -32,768 to -16,385 is shifted too far and a small positive one is left unnormalized
+     - caught by ``headroom``: its last three jobs import such an angle, and the fourth path beat
+       differs in one bit
    * - 2
      - ``aoa.sv``: ``seq_busy`` stuck at 1 in the eigensolver clock gate enable
-     - no output changes (clock gate always open)
-   * - 2
-     - ``aoa_clock_gate.sv``: ``test_en`` inverted at ``SE`` of the sequencer clock gate
      - no output changes (clock gate always open)
    * - 2
      - ``aoa_egress.sv``: ``!head_last`` stuck at 0 where ``merge_open`` is loaded
      - only ``e_res_tdata``, ``e_res_tuser`` and ``e_res_tlast`` differ, in one reset cycle with
        ``e_res_tvalid`` low
+
+Survivors of the sequencer that the present one replaced led to three more tests. The valid
+check on ``e_job`` catches ``!out_valid`` stuck at 0 in the ``out_load`` of the job stream's
+output stage, which made a beat wait for ``e_job_tready`` before it was offered. The endfire jobs
+of ``backpressure`` gave that sequencer's normalizer sums of 32 to 42 bits, and the fifth job has
+the last diagonal entry as its strongest path, which the sort takes in its last step.
 
 Transform in period 0
   The transform then also runs in period 0 for columns 1 to 11. With ``period`` 0 it reads words
@@ -310,10 +306,10 @@ Transform in period 0
   entries of ``y_next`` before period 1 takes it at step 0.
 
 Clock gates always open
-  Three survivors leave a unit's gated clock running in every cycle: the interpolation, the
-  eigensolver and the sequencer. In each unit, while the original enable is low, every valid
-  flag is already 0 and takes 0 again at an extra edge, every register with a load condition
-  holds, and the macros see no read or write enable. The registers that do change at extra edges
+  Two survivors leave a unit's gated clock running in every cycle: the interpolation and the
+  eigensolver. In each unit, while the original enable is low, every valid flag is already 0 and
+  takes 0 again at an extra edge, every register with a load condition holds, and the macros see
+  no read or write enable. The registers that do change at extra edges
   (operand copies, stage fields and arithmetic pipelines) are read only under one of those flags.
   The flags by unit:
 
@@ -327,17 +323,6 @@ Clock gates always open
     valid pipeline, ``bc_we``, the three V read valids and ``done``; ``ctl`` is 0 in S_IDLE, and
     ``wq_en`` is 1 only after an edge with ``sched_wr`` (S_RUN) or ``load_wr`` (``ld_valid_q``),
     after which ``busy`` is still high
-  * sequencer (enable ``seq_busy || jacobi_done || rst``): the program is in IDLE with
-    ``path_valid`` low, and the last path reaches IDLE only after its elevation result, which
-    follows every request of that path, so ``sort_valid``, ``seq_v_rd``, ``op_valid``,
-    ``seq_vec_valid``, the MAC and normalizer valids and the root's ``running`` and ``done`` are 0
-
-First path two cycles later
-  ``step`` enters ROWS at 2 instead of 0 and counts down to 0 before the first read, so every step
-  of the first path, and every later path, comes two cycles later. No read meets another user of
-  the eigenvector macros then, and the fourth path beat still reaches the result queue long
-  before the reserved header cycle (451 cycles in the schedule of the specification), so the
-  result packet leaves at the same cycle with the same beats.
 
 Redundant term in the eigensolver's busy
   ``ld_valid_q`` is ``load_valid`` of the previous edge. A load beat in S_IDLE moves the state to
@@ -346,14 +331,6 @@ Redundant term in the eigensolver's busy
   S_RUN, which the RTL assertion rules out and the schedule prevents: the rounds end 24,626
   cycles after a job start, while the next job's loads start 8,778 cycles after its start, at
   least 26,478 cycles after the previous one.
-
-Operand loaded while no request is made
-  With the mutant, ``seq_vec_x`` takes ``seq_vec_mag`` at every edge without ``norm_valid`` or
-  ``root_done``. At an edge with a request both versions load the same value and
-  ``seq_vec_valid`` rises; at any other edge ``seq_vec_valid`` falls. So the two versions differ
-  only while ``seq_vec_valid`` is low. The eigensolver passes ``seq_vec_x`` to the angle unit then
-  with ``in_valid`` low, and the angle unit is a pipeline without feedback whose results are used
-  only under ``out_valid``.
 
 Merge state in reset
   With the mutant, ``merge_open`` stays 0 while a forwarded packet is open. It is read only in
