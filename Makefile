@@ -2,6 +2,8 @@
 # folder on a working machine and a plain folder in a clean checkout.
 
 include flow/flow.mk
+include flow/views.mk
+include tests/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
@@ -12,7 +14,7 @@ CONFIG         := signoff/aoa.toml
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: check-lock model-test function ci-flow early-check eqcheck flow-checks
+ci: check-lock model-test function ci-flow early-check eqcheck flow-checks reset-x-check
 
 check-lock:
 	$(SIGNOFF) lock

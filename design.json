@@ -56,7 +56,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 6,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=passthrough +seed=1",
