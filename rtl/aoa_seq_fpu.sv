@@ -26,7 +26,9 @@ module aoa_seq_fpu
   output logic [34:0]        wb_value
 );
 
-  // PRODUCT STAGE 1
+  // PRODUCT STAGE
+  // A product is negated here, ahead of the alignment shift, because the shift rounds down. The
+  // negation goes into the product as a complemented factor plus one more row of b.
   logic signed [24:0] ma, mb, mc, md;
   logic signed [9:0]  ea, eb, ec, ed;
 
@@ -40,16 +42,6 @@ module aoa_seq_fpu
     ec = in_c[34:25];
     ed = in_d[34:25];
   end
-
-  logic               s1_valid;
-  opcode_t            s1_op;
-  logic [7:0]         s1_dst;
-  logic               s1_n1, s1_n2;
-  logic signed [36:0] s1_high1, s1_high2;  // a times the signed top 12 bits of b
-  logic signed [38:0] s1_low1, s1_low2;    // a times the low 13 bits of b
-  logic signed [10:0] s1_x1, s1_x2;
-  logic               s1_zero1, s1_zero2;
-  logic [6:0]         s1_source;
 
   // seed lookups
   logic               seed_none;
@@ -93,47 +85,13 @@ module aoa_seq_fpu
     end
   end
 
-  logic               s1_seed_none;
-  logic               s1_seed_negative;
-  logic signed [11:0] s1_seed_exponent;
-  logic [11:0]        s1_seed_fraction;
-  logic [23:0]        s1_seed_base;
-  logic [17:0]        s1_seed_slope;
-  logic               s1_flag;
+  function automatic logic signed [49:0] signed_product(input logic signed [24:0] a, input logic signed [24:0] b,
+                                                        input logic negate);
+    logic signed [24:0] flipped;
+    flipped = negate ? ~a : a;
+    return 50'(flipped) * 50'(b) + (negate ? 50'(b) : 50'sd0);
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s1_op            <= in_op;
-    s1_dst           <= in_dst;
-    s1_n1            <= in_n1;
-    s1_n2            <= in_n2;
-    s1_high1         <= ma * $signed(mb[24:13]);
-    s1_low1          <= ma * $signed({1'b0, mb[12:0]});
-    s1_high2         <= mc * $signed(md[24:13]);
-    s1_low2          <= mc * $signed({1'b0, md[12:0]});
-    s1_x1            <= 11'(ea) + 11'(eb);
-    s1_x2            <= 11'(ec) + 11'(ed);
-    s1_zero1         <= ma == 0 || mb == 0;
-    s1_zero2         <= mc == 0 || md == 0;
-    s1_source        <= in_a[6:0];
-    s1_seed_none     <= seed_none;
-    s1_seed_negative <= seed_negative;
-    s1_seed_exponent <= seed_exponent;
-    s1_seed_fraction <= seed_fraction;
-    s1_seed_base     <= seed_base;
-    s1_seed_slope    <= seed_slope;
-    s1_flag          <= ma == 0;
-  end
-
-  // PRODUCT STAGE 2
-  // A product is negated here, ahead of the alignment shift, because the shift rounds down.
   logic               s2_valid;
   opcode_t            s2_op;
   logic [7:0]         s2_dst;
@@ -145,46 +103,42 @@ module aoa_seq_fpu
   logic               s2_seed_negative;
   logic signed [11:0] s2_seed_exponent;
   logic [23:0]        s2_seed_base;
-  logic [29:0]        s2_seed_step;
+  logic [17:0]        s2_seed_slope;
+  logic [11:0]        s2_seed_fraction;
   logic               s2_flag;
-
-  function automatic logic signed [49:0] combine(input logic signed [36:0] high, input logic signed [38:0] low,
-                                                 input logic negate);
-    logic signed [49:0] shifted;
-    shifted = 50'(high) <<< 13;
-    return negate ? -shifted - 50'(low) : shifted + 50'(low);
-  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_op            <= s1_op;
-    s2_dst           <= s1_dst;
-    s2_p1            <= combine(s1_high1, s1_low1, s1_n1);
-    s2_p2            <= combine(s1_high2, s1_low2, s1_n2);
-    s2_x1            <= s1_x1;
-    s2_x2            <= s1_x2;
-    s2_zero1         <= s1_zero1;
-    s2_zero2         <= s1_zero2;
-    s2_source        <= s1_source;
-    s2_seed_none     <= s1_seed_none;
-    s2_seed_negative <= s1_seed_negative;
-    s2_seed_exponent <= s1_seed_exponent;
-    s2_seed_base     <= s1_seed_base;
-    s2_seed_step     <= s1_seed_slope * s1_seed_fraction;
-    s2_flag          <= s1_flag;
+    s2_op            <= in_op;
+    s2_dst           <= in_dst;
+    s2_p1            <= signed_product(ma, mb, in_n1);
+    s2_p2            <= signed_product(mc, md, in_n2);
+    s2_x1            <= 11'(ea) + 11'(eb);
+    s2_x2            <= 11'(ec) + 11'(ed);
+    s2_zero1         <= ma == 0 || mb == 0;
+    s2_zero2         <= mc == 0 || md == 0;
+    s2_source        <= in_a[6:0];
+    s2_seed_none     <= seed_none;
+    s2_seed_negative <= seed_negative;
+    s2_seed_exponent <= seed_exponent;
+    s2_seed_base     <= seed_base;
+    s2_seed_slope    <= seed_slope;
+    s2_seed_fraction <= seed_fraction;
+    s2_flag          <= ma == 0;
   end
 
   // ALIGNMENT
   logic signed [10:0] x_max;
   logic [11:0]        shift1, shift2;
   logic [5:0]         amount1, amount2;
+  logic [29:0]        seed_step;
   logic [23:0]        seed_value;
 
   always_comb begin
@@ -199,7 +153,8 @@ module aoa_seq_fpu
     shift2     = 12'(x_max) - 12'(s2_x2);
     amount1    = shift1 > 12'd63 ? 6'd63 : shift1[5:0];
     amount2    = shift2 > 12'd63 ? 6'd63 : shift2[5:0];
-    seed_value = s2_seed_base - 24'(s2_seed_step >> 12);
+    seed_step  = s2_seed_slope * s2_seed_fraction;
+    seed_value = s2_seed_base - 24'(seed_step >> 12);
   end
 
   logic               s3_valid;

@@ -15,7 +15,7 @@ import aoa_model as model  # noqa: E402
 import aoa_subspace as sub  # noqa: E402
 
 # UNIT TIMING (cycles after the cycle of done)
-LATENCY = sub.LATENCY
+LATENCY = 6                      # issue to the issue of a reader; the model's own run takes 7
 VEC_LATENCY = sub.VEC_LATENCY
 READ_START = sub.READ_START      # first eigenvector read; the sort has settled the cycle before
 V_LATENCY = 3                    # read to data at the V port
@@ -24,7 +24,7 @@ LANE_PRODUCTS = 13               # products a lane takes per selection row, one 
 AXIS_HOLD = LANE_PRODUCTS        # pause between the axes, one more turn of the rings
 READ_TO_PRODUCT = 17             # first read of a row to its first product
 LANE_STAGES = 2                  # product issue to the ring's tail: operands, product
-IMPORT_READ = 4                  # issue of an import to the cycle in which it reads a ring head
+IMPORT_READ = 3                  # issue of an import to the cycle in which it reads a ring head
 
 # A row reads, for every slot, the three row pairs of V that hold its elements: the 3-point axis
 # rows of c in pairs c // 2, 3 + c // 2 and 6 + c // 2, the 6-point rows of r in 3 r to 3 r + 2.
@@ -73,8 +73,8 @@ def latency_of(kind):
     return VEC_LATENCY if kind == "vec" else LATENCY
 
 
-FREE_BONUS = 10     # priority, in cycles of height, of each operand that an operation reads last
-HEIGHT_SLACK = 40   # how far below the longest path to the end an operation may still be chosen
+FREE_BONUS = 30     # priority, in cycles of height, of each operand that an operation reads last
+HEIGHT_SLACK = 60   # how far below the longest path to the end an operation may still be chosen
 
 
 def schedule(ops, after):
