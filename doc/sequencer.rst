@@ -10,11 +10,14 @@ diagonals of ``Q^T Y_y Q`` and ``Q^T Y_x Q`` are the paired tangents of half the
 frequencies, which the eigensolver's angle unit turns into direction cosines, azimuth and
 elevation as before.
 
-The float work is a straight-line program of 1,221 operations. ``model/aoa_subspace.py`` builds
-it, schedules it onto one issue a cycle, gives it registers and runs it, and
-``scripts/gen_seq_program.py`` writes the same schedule as the ROM that the RTL runs, so the
-model and the RTL execute the same micro-instructions. The program has no branch, so every job
-takes 1,523 cycles from ``done`` to the fourth path beat, against a budget of 1,800.
+The float work is a straight-line program of 1,221 operations, which ``build_program`` in
+``model/aoa_subspace.py`` fixes operation by operation. ``scripts/gen_seq_program.py`` schedules
+that program for the RTL, places its values in two register banks and writes the ROM. The model
+runs its own schedule of the same operations, so every value, request and beat is the same bit
+for bit, while the cycles and the order of the angle requests differ. The generator runs its ROM
+cycle by cycle against the model's run on random eigenvectors and stops on any difference. The
+program has no branch, so every job takes 1,597 cycles from ``done`` to the fourth path beat,
+against a budget of 1,840.
 
 Units
 -----
@@ -25,15 +28,16 @@ Units
    * - module
      - work
    * - ``aoa_seq``
-     - program counter, sort, eigenvector reads, micro-instruction ROM, register file, operand
-       read, angle requests and results, path beats
+     - program counter, sort, micro-instruction ROM, register banks, operand routing, angle
+       requests and results, path beats
    * - ``aoa_seq_gram``
-     - eigenvector buffer, selection rows, four multiply lanes, accumulator rings
+     - eigenvector reads, row former, two multiply lanes, accumulator rings
    * - ``aoa_seq_fpu``
      - float pipeline: two products or a seed or an import, alignment, sum, normalization,
        rounding
    * - ``aoa_seq_program_pkg``
-     - generated: the ROM, seed tables, selection-row and product tables, constants
+     - generated: the ROM, seed tables, read and share tables of the selection rows, product
+       table, constants
 
 Slots
 -----
@@ -156,12 +160,15 @@ specification refers to. Operations whose result is never read are dropped befor
 Schedule
 --------
 
-The list scheduler issues one operation a cycle, the one with the longest path to the end
-first. A result can be read by an operation issued ``LATENCY = 7`` cycles later, an angle
-result by an import issued 18 cycles after its request. Registers are given by interval: a
-result is written at the end of ``issue + 6`` and its register is free after its last read, so
-the 1,221 operations fit in 88 registers (83 are live at the peak). The assembler stops on a
-program that needs more.
+The list scheduler issues one operation a cycle. A result can be read by an operation issued
+``LATENCY = 6`` cycles later (the model's own run assumes 7), an angle result by an import issued
+18 cycles after its request. The 52 Gram imports are fixed to the cycles in which their sums pass
+the ring heads (see Gram sums). In every other cycle the scheduler takes, among the ready
+operations within 60 cycles of the longest path to the end, the one whose path plus 30 for every
+value it reads for the last time is longest. This frees registers early: 77 values are live at
+the peak, against 90 with the longest path alone, for 68 more cycles. The angle requests keep
+the model's chain of elevation requests, which fixes the beat order, but are otherwise free, so
+they are issued in another order than in the model's run.
 
 .. list-table::
    :header-rows: 1
@@ -170,50 +177,130 @@ program that needs more.
      - step
    * - 1 to 19
      - sort of the 18 diagonal entries
-   * - 21 to 56
-     - 36 eigenvector reads, four slots of nine row pairs
-   * - 63 to 146
-     - 12 rows of the 3-point axis, 7 cycles a row
-   * - 146 to 171
-     - imports of its 26 sums, during a gap of 26 cycles
-   * - 173 to 277
-     - 15 rows of the 6-point axis
-   * - 215, 334
+   * - 21 to 383
+     - 324 eigenvector reads, twelve a row
+   * - 38 to 193
+     - products of the 12 rows of the 3-point axis
+   * - 193 to 218
+     - imports of its 26 sums
+   * - 207 to 401
+     - products of the 15 rows of the 6-point axis
+   * - 401 to 426
+     - imports of its 26 sums
+   * - 267, 475
      - reciprocal of each determinant
-   * - about 400 to 536
-     - pencil and Hessenberg form
-   * - 536, 664, 792
-     - shifts of the sweeps on four rows (128 cycles a sweep)
-   * - 920, 1040, 1160
+   * - 494
+     - pencil, then the Hessenberg form
+   * - 663, 785, 907
+     - shifts of the sweeps on four rows
+   * - 1032, 1139, 1246
      - shifts of the sweeps on three rows
-   * - 1280
+   * - 1354
      - shift of the sweep on two rows
-   * - 1059, 1305, 1414
+   * - 1248, 1376, 1466
      - tangents of slot 3, slot 2, slots 1 and 0 go to the angle unit
-   * - 1505
+   * - 1579
      - last elevation request
-   * - 1523
-     - fourth path beat
+   * - 1512, 1597
+     - first and fourth path beat
 
-The program uses 81% of its issue cycles. The sweeps are bound by latency: a rotation needs
+The program uses 77% of its issue cycles. The sweeps are bound by latency: a rotation needs
 the product of its pivot, one ``rseed``, two Newton operations and the coefficient, and a sweep
 ends with the two column turns and the six operations of the next shift.
+
+Register banks
+--------------
+
+The registers form two banks, L and R, and each bank has two read ports (L0, L1, R0, R1). A
+2-bit pattern in the micro-instruction routes the four ports to the operands a, b, c and d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - a, b, c, d
+   * - 0
+     - L0, R0, L1, R1
+   * - 1
+     - L0, L1, R0, R1
+   * - 2
+     - R0, R1, L0, L1
+   * - 3
+     - R0, L0, R1, L1
+
+So an operation can read at most two values of each bank. Because ``dot`` is a sum of two
+products, the generator may swap the products (with their negation bits) and the factors within
+a product to find a placement. A port code below 56 reads a register of its bank, code 56 reads
+zero and codes 57 to 62 the constants 1, 1/2, 3/2, 2, 0.61 and 2^44.
+
+The bank of every value comes from the generator: a greedy pass in write order that balances the
+two banks, then a seeded local search that flips the banks of values of operations that cannot
+be placed. A few operations of the adjugate solve still cannot, because their exact two-and-two
+splits contradict each other, so one of their values is written into both banks at the same
+index. Registers are then given by interval in each bank. The current program uses 39 registers
+in L and 38 in R, with 5 values in both. Each read port then selects among 39 or 38 words,
+where a single file of 77 words with four ports would need four 77-word multiplexers.
+
+Micro-instructions
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - ``op``
+     - 3
+     - nop, dot, csign, rseed, qseed, iszero, import, vec
+   * - ``dst``
+     - 6
+     - register index of the result
+   * - ``wl``, ``wr``
+     - 2
+     - banks written
+   * - ``pattern``
+     - 2
+     - ports to operands
+   * - ``l0``, ``l1``, ``r0``, ``r1``
+     - 24
+     - port codes; an import takes its source in ``l0``, an angle request its kind and index in
+       ``r1``
+   * - ``n1``, ``n2``
+     - 2
+     - negation of each product
+
+A field that the operation does not read repeats the word before, and of several placements the
+generator takes the one that repeats most fields, which gives the ROM's bit functions long runs.
 
 Gram sums
 ---------
 
-The 36 reads bring the four slot columns into an 18-entry buffer each (a dummy slot is read and
-zeroed). A selection row forms u and w of all four slots in three stages (pick the elements,
-scale by ``w2`` and sign, add) and holds them for the 7 cycles of the row. Lane l multiplies the
-operands of products ``7 l`` to ``7 l + 6`` (G pairs with ``i <= j`` first, then H row-major), one
-a cycle, in a 26x26 multiplier of two stages split in three slices of b.
+Every selection row reads, for each slot, the three row pairs of V that hold its elements: pairs
+``c // 2``, ``3 + c // 2`` and ``6 + c // 2`` for the 3-point rows of column c, and ``3 r`` to
+``3 r + 2`` for the 6-point rows of row r. The twelve reads of a row (slot-major) go out in the
+first twelve of its 13 cycles, so V is read 324 times and no eigenvector is buffered. A dummy
+slot is read too and zeroed on arrival.
 
-Each lane keeps its seven sums in a ring of 56-bit registers that turns once a product slot, so
-the sum of the current product is always at the head and the accumulator needs no multiplexer.
-After a whole row every sum is back in its place. The first row of an axis writes the product
-instead of adding it. The sums of the 3-point axis stay in place only until the first row of the
-6-point axis turns the rings, so the program imports them in the gap of 26 cycles between the
-axes, and the assembler checks that every import falls in its window.
+A generated share table gives, for each row and word, the coefficient of the word's low and high
+element in u and in w: none, ``x``, ``-x``, ``w2(x)`` or ``-w2(x)``. The row former registers the
+arriving word, forms both shares with two constant multipliers, and adds them to a running u and
+w of the slot. The last word of a slot leaves its u and w in a holding register, and the last
+word of the row moves all four slots to the lanes at once, 17 cycles after the row's first read.
+
+Lane l multiplies the operands of products ``13 l`` to ``13 l + 12`` (G pairs with ``i <= j``
+first, then H row-major), one a cycle, in a 26x26 multiplier of one stage. Each lane keeps its
+13 sums in a ring of 56-bit registers that turns every cycle, adding the product of the current
+slot at the tail, or zero while the lanes are idle. The ring therefore needs no enable, and a sum
+is at the head in the phase of its product and once every turn after that. The first row of an
+axis writes the product instead of adding it.
+
+Rows follow each other every 13 cycles, and the lanes and the reads pause for one more turn
+after the 3-point axis. The program imports each sum in a cycle in which it is at the head of
+its ring, so the import path only chooses between the two heads. The 3-point sums of lane 0 are
+imported in the first turn after the axis and those of lane 1 in the second, a lane 1 sum in the
+very cycle in which the first 6-point row replaces it. The generator fixes the 52 imports to these
+cycles.
 
 Angle requests
 --------------
@@ -244,15 +331,16 @@ The port list is that of the unit list with one input added.
    * - ``done``, ``diag``, ``job_exp``
      - start; ``diag`` is read in cycles 1 to 18 and ``job_exp`` in cycle 0
    * - ``seq_v_rd``, ``seq_v_col``, ``seq_v_rowpair``
-     - 36 reads in cycles 21 to 56; the data must come back within 3 cycles
+     - 324 reads in cycles 21 to 383, twelve of every 13 cycles with a pause of 13 after the
+       first 144; the data must come back exactly 3 cycles later
    * - ``seq_vec_valid``, ``seq_vec_x``, ``seq_vec_y``
      - 16 requests, x and y below 2^25 in magnitude
    * - ``seq_vec_done``, ``seq_vec_mag``, ``seq_vec_angle``
      - answers exactly 15 cycles after their requests
    * - ``path_valid``, ``path_data``
-     - four beats, the first at cycle 1,232 and the last at 1,523
+     - four beats, the first at cycle 1,512 and the last at 1,597
    * - ``busy``
-     - high from the cycle after ``done`` until the program counter stops at cycle 1,524, and
+     - high from the cycle after ``done`` until the program counter stops at cycle 1,598, and
        while a request or a beat is pending
 
 Timing and size
@@ -267,41 +355,87 @@ input and output delay:
    * - figure
      - value
    * - cells
-     - 64,052
+     - 37,123
    * - flops
-     - 10,052
+     - 6,441
    * - area
-     - 8,786 um2
+     - 5,016 um2
    * - worst stage by the estimate of the layout
-     - +9.7 ps, the slice products into the 52-bit product of a Gram lane
+     - +7.1 ps, the shares of a V word in the row former
    * - worst stage before repair
-     - -64 ps, the same stage
+     - -64 ps, the product of a Gram lane
 
-The flops are the register file (3,080), the row former and lanes (1,943), the eigenvector
-buffer (1,728), the Gram rings (1,568), the float pipeline (922) and the rest (845). The
-unit is about twelve times the size of the per-eigenvector sequencer it replaces (5,678 cells),
-and close to the size of the rest of the block, so the die and the regions must be sized again.
+The flops are the register banks (2,695), the Gram rings (1,456), the row former and lanes
+(802), the float pipeline (508) and the rest (980). A synthesis with the ROM and the register
+banks kept as modules of their own gave 11,298 cells for the banks, 4,999 for the ROM, 9,380
+for the Gram unit, 7,263 for the float pipeline and 4,377 for the rest. Synthesis trades spare
+time for area, so the worst stage of every run ends within a few ps of the period.
 
-The float pipeline was not the limit: the 25x13 slice products, the alignment shift, the 58-bit
-sum and the normalization each fit in a stage. With ``LATENCY = 8`` the program would take
-1,674 cycles.
+Each step was measured by the same synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - flops
+     - cycles
+   * - four lanes, buffer of whole eigenvectors, one file of 88 registers
+     - 64,052
+     - 10,052
+     - 1,523
+   * - two lanes, words of a group of rows buffered, one slot a cycle in the row former
+     - 46,056
+     - 7,753
+     - 1,675
+   * - rings without enable read at their heads, 73 registers
+     - 42,031
+     - 7,396
+     - 1,683
+   * - two register banks of two ports
+     - 40,841
+     - 7,506
+     - 1,683
+   * - shares of each arriving word, no eigenvector buffer
+     - 38,812
+     - 6,874
+     - 1,682
+   * - one-stage products in the Gram lanes
+     - 37,692
+     - 6,660
+     - 1,681
+   * - float pipeline one stage shorter, 77 registers
+     - 37,123
+     - 6,441
+     - 1,597
+
+Two lanes cost about 150 cycles over four, which the budget allows. One lane would add about
+350 cycles to the Gram sums, and the chain from the last import to the fourth beat is 1,170
+cycles, so the job would end near 1,960. Four banks of one port each were tried in the generator
+only: the clique constraints of the four-operand operations left about 40 values that would need
+copies, which would eat the saving. Other rules for picking a free register (round robin, least
+recently freed) made the ROM 6% to 9% larger than the lowest free index.
+
+Note that the rings turn every cycle while the unit's clock runs, which switches more than rings
+that stand still between products.
 
 Verification
 ------------
 
-``make -C tb/unit/seq run`` (about 30 s with the build) first rebuilds the program from the model
-and fails if the committed ``rtl/aoa_seq_program_pkg.sv`` differs, then runs two testbenches.
+``make -C tb/unit/seq run`` (about 30 s with the build) first rebuilds the program, which runs
+the generator's check on 24 random eigenvector sets, and fails if the committed
+``rtl/aoa_seq_program_pkg.sv`` differs. Then it runs two testbenches.
 
 * ``fpu_tb`` drives the float pipeline with 20,000 random operations (every opcode, exponents
   over the whole range for saturation and underflow, cancellations, ``-2^24`` mantissas) and
   compares every result with the model.
 * ``seq_tb`` runs the sequencer on a gated clock whose enable is ``busy | done | rst`` against a
-  behavioural stand-in of the angle unit and the V port, and checks the 16 angle requests and the
-  4 beats of each case bit for bit against the model, the stand-in's answers against the model's
-  CORDIC, the cycle count against the budget, that ``busy`` falls after the fourth beat, and a
-  reset in the middle of a program. Right after ``done`` it changes ``npaths``, after the sort
-  the diagonal and the exponent, and after the last read all of V, so a sequencer that reads an
-  input late fails.
+  behavioural stand-in of the angle unit and the V port, and checks the 16 angle requests (in the
+  order of the ROM) and the 4 beats of each case bit for bit against the model, the stand-in's
+  answers against the model's CORDIC, the cycle count against the budget of 1,840, that ``busy``
+  falls after the fourth beat, and a reset in the middle of a program. Right after ``done`` it
+  changes ``npaths``, after the sort the diagonal and the exponent, and right after the last V
+  read all of V, so a sequencer that reads an input late fails.
 
 The 53 cases:
 
@@ -323,7 +457,8 @@ of that axis are 0. Under heavy noise the trailing block can have a complex pair
 then the mean, the sweeps end without a 1x1 block and the tangents are the diagonals of
 ``Q^T Y Q`` as they stand. Both are what the model gives, bit for bit.
 
-The top-level testbench passes its ten runs with the new sequencer and the regenerated cases.
+The top-level testbench passes its ten runs with this sequencer, and ``tests/gen_cases.py``
+writes the bench cases unchanged.
 
-Not covered by the unit bench: other port latencies than 15 and 3 (the program assumes 15 and
-the assertion fails otherwise), and a reset in the cycle of ``done``.
+Not covered by the unit bench: other port latencies than 15 and 3 (the program assumes both, and
+an assertion fails on each), and a reset in the cycle of ``done``.

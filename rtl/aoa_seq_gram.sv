@@ -130,9 +130,9 @@ module aoa_seq_gram
   end
 
   // ROW FORMER
-  // Every arriving word adds the shares of its two elements to u and w of its slot; the last
-  // word of a slot leaves them in u_next, and the last of the row moves all four slots to the
-  // lanes at once.
+  // Every arriving word adds the shares of its two elements to u and w of its slot. The last
+  // word of a slot leaves them in u_next, and the last word of the row moves all four slots to
+  // the lanes at once.
   logic [4:0]         arrive_row;
   logic [1:0]         arrive_slot;
   logic [1:0]         arrive_word;

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Write the sequencer's micro-instruction ROM, seed tables, selection rows and constants as a
-SystemVerilog package. The program and its arithmetic come from model/aoa_subspace.py; this script
-schedules it for the RTL's two Gram lanes, gives it registers, and checks that the ROM, run cycle by
-cycle, makes the same angle requests as the model's own run."""
+"""Write the sequencer's micro-instruction ROM, seed tables, selection-row tables and constants as
+a SystemVerilog package. The program and its arithmetic come from model/aoa_subspace.py, and this
+script schedules it for the RTL's Gram lanes and register banks and checks that the ROM, run cycle
+by cycle, makes the same angle requests as the model's own run."""
 
 import argparse
 import heapq
@@ -15,9 +15,9 @@ import aoa_model as model  # noqa: E402
 import aoa_subspace as sub  # noqa: E402
 
 # UNIT TIMING (cycles after the cycle of done)
-LATENCY = 6                      # issue to the issue of a reader; the model's own run takes 7
+LATENCY = 6                      # issue to the issue of a reader, 7 in the model's own run
 VEC_LATENCY = sub.VEC_LATENCY
-READ_START = sub.READ_START      # first eigenvector read; the sort has settled the cycle before
+READ_START = sub.READ_START      # first eigenvector read, after the sort has settled
 V_LATENCY = 3                    # read to data at the V port
 LANES = 2
 LANE_PRODUCTS = 13               # products a lane takes per selection row, one a cycle
@@ -53,7 +53,7 @@ def import_cycles(axis):
     """Issue cycle of the import of each Gram sum. The rings turn every cycle, and the product in
     phase j of a row is added at the tail in cycle PRODUCT_START + j + LANE_STAGES, so it is at the head
     LANE_PRODUCTS cycles later and then once a turn. Lane 0 is read in the first turn after the
-    axis's last row, lane 1 in the second; the 3-point axis's lane 1 sums are read in the cycle
+    axis's last row, lane 1 in the second. The 3-point axis's lane 1 sums are read in the cycle
     in which the 6-point axis's first row replaces them."""
     last = PRODUCT_START[Y_ROWS - 1 if axis == "y" else ROWS - 1]
     cycles = []
@@ -141,10 +141,9 @@ def schedule(ops, after):
 # REGISTER BANKS
 # The registers form two banks, L and R, of two read ports each (L0, L1, R0, R1). A pattern routes
 # the ports to the operands a, b, c and d, so an operation can read at most two values of each
-# bank; the product order and the order within a product are free. A port code below BANK_LIMIT
+# bank, in any product order and any order within a product. A port code below BANK_LIMIT
 # reads a register of its bank, ZERO_CODE reads zero and the codes above it the constants.
 PATTERNS = (("L0", "R0", "L1", "R1"), ("L0", "L1", "R0", "R1"), ("R0", "R1", "L0", "L1"), ("R0", "L0", "R1", "L1"))
-PORTS = ("L0", "L1", "R0", "R1")
 BANK_LIMIT = 56
 ZERO_CODE = BANK_LIMIT
 CONSTANT_NAMES = [name for name, _ in sub.CONSTANTS]
@@ -249,7 +248,7 @@ def assign_banks(ops, issue, span):
         for t in range(start, end):
             live[side][t] += 1
 
-    rng = __import__("random").Random(SEARCH_SEED)
+    rng = random.Random(SEARCH_SEED)
     unplaced = {k for k in allowed if broken(k)}
     for _ in range(SEARCH_STEPS):
         if not unplaced:
@@ -284,7 +283,7 @@ def assign_banks(ops, issue, span):
 
 def allocate(ops, issue):
     """Registers by interval in each bank: a value is written at the end of issue + LATENCY - 1 and
-    held until its last reader issues; a register is reused once its last read is no later than
+    held until its last reader issues. A register is reused once its last read is no later than
     the next write. A value in both banks takes the same index in each."""
     last_read = {}
     for k, op in enumerate(ops):
@@ -521,10 +520,11 @@ def row_coefficients():
                 for element in (2 * pair, 2 * pair + 1):
                     hits = [t for t in terms if t is not None and t[0] == element]
                     assert len(hits) <= 1
-                    used.update((id(t)) for t in hits)
+                    used.update(id(t) for t in hits)
                     codes.append(COEFFICIENTS[hits[0][1:] if hits else None])
             words.append(codes)
-        assert len(used) == sum(t is not None for t in (ux, uy, wx, wy)), f"row {r} reads an element twice or not at all"
+        terms = sum(t is not None for t in (ux, uy, wx, wy))
+        assert len(used) == terms, f"row {r} reads an element twice or not at all"
         table.append(words)
     return table
 
