@@ -364,9 +364,10 @@ module aoa_seq
   end
 
   // ANGLE RESULTS
-  // Answers come 15 cycles after the request; the tag travels alongside.
+  // Answers come 15 cycles after their requests and in their order, so the n-th answer of a job
+  // belongs to the n-th request of the program.
   logic [15:0] tag_valid;
-  logic [4:0]  tag [16];
+  logic [3:0]  answer_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -377,9 +378,10 @@ module aoa_seq
   end
 
   always_ff @(posedge clk) begin
-    tag[0] <= {request_kind, request_index};
-    for (int i = 1; i < 16; i++) begin
-      tag[i] <= tag[i - 1];
+    if (rst || done) begin
+      answer_count <= '0;
+    end else if (seq_vec_done) begin
+      answer_count <= answer_count + 4'd1;
     end
   end
 
@@ -397,7 +399,7 @@ module aoa_seq
 
   logic [4:0] answer;
 
-  assign answer = tag[15];
+  assign answer = answer_tag(answer_count);
 
   always_ff @(posedge clk) begin
     if (seq_vec_done) begin

@@ -299,15 +299,17 @@ module aoa_seq_gram
   // Each lane keeps its sums in a ring that turns every cycle, adding the product of the current
   // slot at the tail, so the ring needs no enable. The rows of an axis and the pause between the
   // axes are whole turns, so a sum always comes back to the head in the phase of its product, and
-  // the program imports each sum in a cycle in which it is at the head.
-  logic signed [55:0] ring [LANES][LANE_PRODUCTS];
+  // the program imports each sum in a cycle in which it is at the head. The rings are 54 bits
+  // wide, because |u| and |w| stay below 2^24.3 and an axis has at most 15 rows, so a sum stays
+  // below 2^53.
+  logic signed [53:0] ring [LANES][LANE_PRODUCTS];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < LANE_PRODUCTS - 1; k++) begin
         ring[l][k] <= ring[l][k + 1];
       end
-      ring[l][LANE_PRODUCTS - 1] <= (product_clear ? 56'sd0 : ring[l][0]) + 56'(product[l]);
+      ring[l][LANE_PRODUCTS - 1] <= (product_clear ? 54'sd0 : ring[l][0]) + 54'(product[l]);
     end
   end
 
@@ -320,7 +322,7 @@ module aoa_seq_gram
 
   always_comb begin
     read_product = read_source < 6'd26 ? read_source[4:0] : 5'(read_source - 6'd26);
-    read_data    = read_product < 5'(LANE_PRODUCTS) ? ring[0][0] : ring[1][0];
+    read_data    = 56'(read_product < 5'(LANE_PRODUCTS) ? ring[0][0] : ring[1][0]);
   end
 
   assign busy = count != '0 || read_on || v_rd || mac_on || lane_on;

@@ -659,6 +659,29 @@ package aoa_seq_program_pkg;
     endcase
   endfunction
 
+  // kind and index of the n-th angle request
+  function automatic logic [4:0] answer_tag(input logic [3:0] count);
+    unique case (count)
+      4'd0: return 5'b00_110;
+      4'd1: return 5'b00_111;
+      4'd2: return 5'b00_100;
+      4'd3: return 5'b00_101;
+      4'd4: return 5'b00_010;
+      4'd5: return 5'b00_000;
+      4'd6: return 5'b01_011;
+      4'd7: return 5'b10_011;
+      4'd8: return 5'b00_011;
+      4'd9: return 5'b00_001;
+      4'd10: return 5'b01_010;
+      4'd11: return 5'b10_010;
+      4'd12: return 5'b01_001;
+      4'd13: return 5'b01_000;
+      4'd14: return 5'b10_001;
+      4'd15: return 5'b10_000;
+      default: return '0;
+    endcase
+  endfunction
+
   // operands of Gram product p: u of slot i times u (G) or w (H) of slot j
   function automatic logic [4:0] gram_operands(input logic [4:0] product);
     unique case (product)

@@ -612,6 +612,12 @@ def package(program):
             shares = ", ".join(f"3'd{c}" for c in codes)
             lines.append(f"      7'b{r:05b}_{w:02b}: return {{{shares}}};")
     lines += ["      default: return '0;", "    endcase", "  endfunction", "",
+              "  // kind and index of the n-th angle request",
+              "  function automatic logic [4:0] answer_tag(input logic [3:0] count);",
+              "    unique case (count)"]
+    for n, (kind, index) in enumerate(request_order(rom)):
+        lines.append(f"      4'd{n}: return 5'b{kind:02b}_{index:03b};")
+    lines += ["      default: return '0;", "    endcase", "  endfunction", "",
               "  // operands of Gram product p: u of slot i times u (G) or w (H) of slot j",
               "  function automatic logic [4:0] gram_operands(input logic [4:0] product);",
               "    unique case (product)"]
