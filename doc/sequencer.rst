@@ -290,10 +290,11 @@ word of the row moves all four slots to the lanes at once, 17 cycles after the r
 
 Lane l multiplies the operands of products ``13 l`` to ``13 l + 12`` (G pairs with ``i <= j``
 first, then H row-major), one a cycle, in a 26x26 multiplier of one stage. Each lane keeps its
-13 sums in a ring of 56-bit registers that turns every cycle, adding the product of the current
+13 sums in a ring of 54-bit registers that turns every cycle, adding the product of the current
 slot at the tail, or zero while the lanes are idle. The ring therefore needs no enable, and a sum
 is at the head in the phase of its product and once every turn after that. The first row of an
-axis writes the product instead of adding it.
+axis writes the product instead of adding it. Because ``|u|`` and ``|w|`` stay below 2^24.3 and
+an axis has at most 15 rows, every sum stays below 2^53 and fits the 54 bits.
 
 Rows follow each other every 13 cycles, and the lanes and the reads pause for one more turn
 after the 3-point axis. The program imports each sum in a cycle in which it is at the head of
@@ -309,11 +310,11 @@ Every slot sends four requests: ``t_y`` and ``t_x`` as ``(x, y)`` with ``y / x``
 ``(Z, ux)`` and ``(m, uy)``. A tangent ``M 2^E`` with ``s = E + 24`` is sent as
 ``(2^24, rhu(M, -s))`` for ``s <= 0`` and as ``(rhu(2^24, s), M)`` otherwise, and zero as
 ``(2^24, 0)``, so both stay below 2^25 and the larger one near 2^24. ``Z`` is the float z
-rounded half up to an integer and clamped to [0, 2^25 - 1]. A 5-bit tag (kind and index)
-travels 16 cycles beside the request and routes the answer: ``uy`` or ``ux`` into one of eight
-capture registers, the azimuth (narrowed at once) and ``m`` into the slot's registers, and the
-elevation into the beat. An assertion checks that every answer comes 15 cycles after its
-request.
+rounded half up to an integer and clamped to [0, 2^25 - 1]. The answers come in the order of the
+requests, so a counter of answers looks up the kind and index of each in a table that the
+generator writes from the ROM. They route the answer: ``uy`` or ``ux`` into one of eight capture
+registers, the azimuth (narrowed at once) and ``m`` into the slot's registers, and the elevation
+into the beat. An assertion checks that every answer comes 15 cycles after its request.
 
 Ports
 -----
@@ -355,20 +356,20 @@ input and output delay:
    * - figure
      - value
    * - cells
-     - 37,123
+     - 36,896
    * - flops
-     - 6,441
+     - 6,312
    * - area
-     - 5,016 um2
+     - 4,973 um2
    * - worst stage by the estimate of the layout
-     - +7.1 ps, the shares of a V word in the row former
+     - +4.4 ps, a product of the float pipeline
    * - worst stage before repair
-     - -64 ps, the product of a Gram lane
+     - -178 ps, the seed table lookup into the product stage
 
-The flops are the register banks (2,695), the Gram rings (1,456), the row former and lanes
-(802), the float pipeline (508) and the rest (980). A synthesis with the ROM and the register
-banks kept as modules of their own gave 11,298 cells for the banks, 4,999 for the ROM, 9,380
-for the Gram unit, 7,263 for the float pipeline and 4,377 for the rest. Synthesis trades spare
+The flops are the register banks (2,695), the Gram rings (1,404), the row former and lanes
+(802), the float pipeline (508) and the rest (903). A synthesis with the ROM and the register
+banks kept as modules of their own gave 11,314 cells for the banks, 5,040 for the ROM, 9,275
+for the Gram unit, 7,219 for the float pipeline and 4,246 for the rest. Synthesis trades spare
 time for area, so the worst stage of every run ends within a few ps of the period.
 
 Each step was measured by the same synthesis:
@@ -408,13 +409,19 @@ Each step was measured by the same synthesis:
      - 37,123
      - 6,441
      - 1,597
+   * - answer tags from a table, 54-bit rings
+     - 36,896
+     - 6,312
+     - 1,597
 
 Two lanes cost about 150 cycles over four, which the budget allows. One lane would add about
 350 cycles to the Gram sums, and the chain from the last import to the fourth beat is 1,170
 cycles, so the job would end near 1,960. Four banks of one port each were tried in the generator
 only: the clique constraints of the four-operand operations left about 40 values that would need
 copies, which would eat the saving. Other rules for picking a free register (round robin, least
-recently freed) made the ROM 6% to 9% larger than the lowest free index.
+recently freed) made the ROM 6% to 9% larger than the lowest free index. A float pipeline of
+latency 5, with the alignment and the sum in one stage, met the period and shortened the job to
+1,538 cycles, but the schedule then needed 79 registers, which cost what the stage saved.
 
 Note that the rings turn every cycle while the unit's clock runs, which switches more than rings
 that stand still between products.
@@ -422,7 +429,7 @@ that stand still between products.
 Verification
 ------------
 
-``make -C tb/unit/seq run`` (about 30 s with the build) first rebuilds the program, which runs
+``make -C tb/unit/seq run`` (about 40 s with the build) first rebuilds the program, which runs
 the generator's check on 24 random eigenvector sets, and fails if the committed
 ``rtl/aoa_seq_program_pkg.sv`` differs. Then it runs two testbenches.
 
