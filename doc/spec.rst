@@ -38,7 +38,7 @@ in two stages that overlap across jobs.
      - 8,778
    * - back end
      - load, eigensolver, sequencer
-     - 17,371 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
+     - 17,445 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
 
 A job is admitted when its last beat is accepted. The front end starts at admission. Admission
 waits until ``JOB_INTERVAL`` cycles have passed since the previous admission, so the back end of
@@ -338,8 +338,8 @@ RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the accept
      - 24,626
      - 15,674 (round-0 angles, then 102 x 153)
    * - sequencer, ``done`` to the fourth path beat
-     - 26,149
-     - 1,523
+     - 26,223
+     - 1,597
    * - reserved result header at the east pins (``RESULT_LATENCY``)
      - 26,600
      -
@@ -348,8 +348,8 @@ RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the accept
      -
 
 ``JOB_INTERVAL`` and ``RESULT_LATENCY`` are constants of the RTL. The back end of a job is busy
-from cycle 8,778 to 26,149, 17,371 cycles, so it is free before the next job's front end ends
-(17,700 + 8,778), with 329 cycles of margin. The last path beat is in the result queue 451
+from cycle 8,778 to 26,223, 17,445 cycles, so it is free before the next job's front end ends
+(17,700 + 8,778), with 255 cycles of margin. The last path beat is in the result queue 377
 cycles before the reserved header cycle. The bench checks the interval and the latency on every
 job. At three lanes a round is bound by the ports of the 128x64 macros (117 accesses a round on
 each) and the next round's angles, about 126 cycles, about 13,700 a job; that variant is not
