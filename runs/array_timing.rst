@@ -12,6 +12,8 @@ The runs are made from the repository root::
 
     make views array-timing compare-views compare-views-fails pin-match pin-match-fails
 
+The whole set takes about a minute.
+
 Every session runs in the layout tool on 4 threads and loads one corner only.
 
 Method
@@ -32,8 +34,8 @@ Method
   takes its east ``tready`` from the west ``tready`` of ``k + 1``. The straps are tied to 0
   to 3 and one ideal clock reaches the four ``clk`` pins together. Links and the shared
   inputs are joined by 1 milliohm resistors in a SPEF written by ``scripts/gen_array.py``.
-  Without them the timer sums the two halves of a link as a lumped load and the wire delay is lost
-  (83 ps on ``w_job_tdata[5]``).
+  Without them the timer sums the two halves of a link as a lumped load, and the wire delay
+  is lost (83 ps on ``w_job_tdata[5]`` in the first placement).
 * A link fails only when the models show more than 10 ps more slack than the flat row.
   Slack that the models hide is listed as a note, because a tied strap removes paths in the
   flat row that a model has to keep.
@@ -41,43 +43,49 @@ Method
 Placed design (estimate)
 ------------------------
 
-These figures rest on the detailed placement (``3_5_place_dp``, 94,997 components), with
-wires estimated from the placement and ideal clocks. The SRAMs have a typical view only. All
-of it is an estimate until the routed design is extracted.
+These figures rest on the flow's detailed placement (``3_5_place_dp``), with wires estimated
+from the placement and ideal clocks. The SRAMs have a typical view only. All of it is an
+estimate until the routed design is extracted. Two placements were checked: the first of
+94,997 components, and the second of 111,583 components after the sequencer and bench
+changes, whose placed setup WNS at SS was +3.9 ps.
 
-.. list-table:: Largest difference, model against flat, per port arc (ps)
+.. list-table:: Largest difference, model against flat, over the port arcs (ps)
    :header-rows: 1
 
-   * - corner
-     - setup
-     - hold
-     - clock-to-out late
-     - clock-to-out early
-   * - SS
+   * - corner, figure
+     - first placement
+     - second placement
+   * - SS setup
      - -10.31 (``e_res_tready`` fall)
+     - +0.58 (``w_job_tuser[3]`` fall)
+   * - SS hold
      - 0.00
-     - -0.93
-     - -0.89
-   * - TT
+     - 0.00
+   * - SS clock-to-out, late and early
+     - -0.93, -0.89
+     - -0.46, -0.41
+   * - TT setup
      - -6.73 (``e_res_tready`` fall)
-     - 0.00
-     - -0.89
-     - -0.84
-   * - FF
+     - +0.35
+   * - FF setup
      - -4.66 (``e_res_tready`` fall)
-     - 0.00
-     - -0.86
-     - -0.78
+     - +0.27
+   * - TT and FF clock-to-out
+     - within 0.9
+     - within 0.4
+   * - ``compare-views``
+     - FAIL, 1 arc
+     - PASS
 
-Of 1,788 arcs a corner, three differ by more than 5 ps, all of them the setup of
-``e_res_tready``. Its worst path runs through the credit counter's carry chain
-(``u_egress.credit[3]``), and the writer gives 10.3 ps less setup than the flat path at SS
-(508.44 against 518.75 ps). The difference stays without derates (501.64 against 506.91 ps
-on the rising edge), and the flat figure does not change when the other inputs lose their
-delays. We have not found its cause. The model is optimistic here, so this arc fails the
-10 ps check at SS.
+Each corner has 1,788 port arcs. In the first placement only the setup of ``e_res_tready``
+differed by more than 5 ps. Its worst path ran through the credit counter's carry chain
+(``u_egress.credit[3]``), and the writer gave 10.3 ps less setup than the flat path at SS
+(508.44 against 518.75 ps). The difference stayed without derates (501.64 against 506.91 ps
+on the rising edge), and the flat figure did not change when the other inputs lost their
+delays. We did not find its cause. The model was optimistic there, so that arc failed the
+10 ps check. With the second netlist every arc at every corner is within 0.6 ps.
 
-.. list-table:: Worst link slack in the row (ps)
+.. list-table:: Worst link slack in the row, second placement (ps)
    :header-rows: 1
 
    * - corner, check
@@ -86,51 +94,58 @@ delays. We have not found its cause. The model is optimistic here, so this arc f
      - ready paths, flat
      - with views
    * - SS setup
-     - 303.00
-     - 302.63
-     - 349.98
-     - 351.14
+     - 317.45
+     - 317.51
+     - 364.29
+     - 359.21
    * - FF hold
-     - 128.08
-     - 128.38
-     - 173.79
-     - 176.02
+     - 142.76
+     - 142.69
+     - 168.99
+     - 170.39
    * - SS hold
-     - 218.59
-     - 219.01
-     - 317.85
-     - 321.85
+     - 231.51
+     - 231.45
+     - 307.81
+     - 309.42
    * - FF setup
-     - 650.38
-     - 650.24
-     - 688.59
-     - 686.78
+     - 629.03
+     - 629.07
+     - 694.11
+     - 690.05
 
-Across all 642 links and both checks the models differ from the flat row by at most +4.00 ps
-(ready hold, SS) and -10.68 ps. The -10.68 ps is ``u_aoa2/w_job_tuser[0]`` setup at SS, where
-the flat row shows 527.41 ps and instances 1 and 3 show 517.77 ps on the same path. Only the
-strap differs, so the tied ``inst_id = 2`` removes the worst path in the flat row.
+In the first placement the worst links were 303.00 ps (setup at SS) and 128.08 ps (hold at
+FF) flat, 302.63 and 128.38 ps with views.
+
+Across all 642 links and both checks the models show at most 4.39 ps more slack than the flat
+row (ready hold at SS). They hide up to 20.29 ps on ``w_job_tuser[0]`` and ``w_job_tuser[1]``
+setup at TT and FF, whose worst paths end at ``u_ingress.w_job_tready``. The flat row gives
+different slack to instances that differ only in their strap (610.52 ps for instances 1 and 3
+against 599.91 ps for instance 2 on bit 0 at TT), so the tied ``inst_id`` removes the worst
+path in the flat row. These are listed as notes and do not fail.
 
 The worst forwarded setup path is not a plain register-to-register link. ``w_job_tuser[3]``
-passes eleven gates of the ingress admission logic before ``u_ingress.admit_gap[1]``::
+passes thirteen gates of the ingress admission logic before ``u_ingress.admit_gap[14]``::
 
-    185.42 v u_aoa0/output1108/Y (BUFx3_ASAP7_75t_L)
-    343.51 v u_aoa1/input896/Y (BUFx2_ASAP7_75t_L)
+    157.85 ^ u_aoa0/output1012/Y (BUFx3_ASAP7_75t_L)
+    361.17 ^ u_aoa1/input800/Y (BUFx2_ASAP7_75t_L)
     ...
-    815.99 v u_aoa1/u_ingress.admit_gap[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
-    303.00   slack (MET)
+    795.66 ^ u_aoa1/u_ingress.admit_gap[14]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+    317.45   slack (MET)
 
-The port wires are long in this placement. ``e_job_tdata[5]`` leaves its output buffer on
-29 fF and 5.5 kohm of estimated wire to the east edge, so a lumped model of that load is
-only right near its own load. At 5 fF outside the model and flat agree within 1 ps.
+The port wires are long in both placements. The 203 ps from ``output1012`` to ``input800``
+is mostly the two halves of the link, and ``e_job_tdata[5]`` leaves its output buffer on
+20 fF of estimated wire. A lumped model of such a load is right only near its own load, but
+at 5 fF outside it the model and the flat figure agree within 1 ps.
 
 Pins and runtimes
 -----------------
 
 ``scripts/pin_match.py`` reads the abstract and found 214 west and 214 east pins, every one
 matched in offset, layer (107 on M4, 107 on M6), width and bit order, with the west pins on
-``x = 0`` and the east pins on ``x = 247.86``. The case that moves ``e_job_tdata[5]`` by
-0.192 um is refused, and so is a view whose ``w_job_tdata[5]`` setup is 20 ps late.
+``x = 0`` and the east pins on the east edge (``x = 265.14`` in the second placement). The
+case that moves ``e_job_tdata[5]`` by 0.192 um is refused, and so is a view whose
+``w_job_tdata[5]`` setup is 20 ps late.
 
 .. list-table:: Runtimes on 4 threads
    :header-rows: 1
@@ -139,7 +154,7 @@ matched in offset, layer (107 on M4, 107 on M6), width and bit order, with the w
      - time
    * - views, one corner (Liberty, ports; LEF and SPEF at SS)
      - 9 to 10 s
-   * - flat row of four, one corner (380,000 cells)
+   * - flat row of four, one corner (446,000 components)
      - 9 to 10 s
    * - row with views, one corner
      - 1 s
@@ -148,8 +163,8 @@ Not checked
 -----------
 
 * The clock pin's insertion delay and pulse-width figures in the models are not compared.
-  Before the tree the clock net has 1,180 fF on the clk pin, so the pulse-width figure of
-  the placed models (32 ns) means nothing.
+  Before the tree the clock net has over 1,000 fF on the clk pin, so the pulse-width figure
+  of the placed models (32 ns in the first placement) means nothing.
 * The ports are compared at ideal input edges and one output load. Other edges and loads are
   only covered where the row exercises them.
 * Setup and hold are compared on the rising clock edge, the only edge the block uses.
