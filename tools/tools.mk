@@ -16,7 +16,9 @@ define run_synthesis
 	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
 endef
-SYNTH_EFFORT ?= medium
+# High effort took the placed design from 46.8 ps short of the clock to 3.9 ps to spare, for
+# three minutes of synthesis in place of half of one.
+SYNTH_EFFORT ?= high
 TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # LAYOUT
