@@ -5,14 +5,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 include $(FLOW_ROOT)/tools/layout_options.mk
 
+# The back end works in a folder of its own, so that a clean run of the placement stages in
+# build/flow leaves its results alone.
+BACKEND_DIR      := $(FLOW_ROOT)/build/backend
 BACKEND_VARIANT  ?= backend
 ECO_VARIANT      ?= $(BACKEND_VARIANT)_eco
-BACKEND_RESULTS  := $(FLOW_DIR)/results/asap7/aoa/$(BACKEND_VARIANT)
-BACKEND_LOGS     := $(FLOW_DIR)/logs/asap7/aoa/$(BACKEND_VARIANT)
-BACKEND_REPORTS  := $(FLOW_DIR)/reports/asap7/aoa/$(BACKEND_VARIANT)
-ECO_RESULTS      := $(FLOW_DIR)/results/asap7/aoa/$(ECO_VARIANT)
-ECO_LOGS         := $(FLOW_DIR)/logs/asap7/aoa/$(ECO_VARIANT)
-FINAL_DIR        := $(FLOW_DIR)/final
+BACKEND_RESULTS  := $(BACKEND_DIR)/results/asap7/aoa/$(BACKEND_VARIANT)
+BACKEND_REPORTS  := $(BACKEND_DIR)/reports/asap7/aoa/$(BACKEND_VARIANT)
+ECO_RESULTS      := $(BACKEND_DIR)/results/asap7/aoa/$(ECO_VARIANT)
+FINAL_DIR        := $(BACKEND_DIR)/final
 
 # CLOCK TREE SETTINGS
 # Flops and clock buffers stay LVT. The skew bound keeps the tree from spending skew on
@@ -39,12 +40,12 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 5
 
 BACKEND_SETTINGS  = $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
-run_backend       = $(call run_layout,FLOW_VARIANT=$(1) $(BACKEND_SETTINGS) $(2))
+run_backend       = $(call run_layout,WORK_HOME=$(BACKEND_DIR) FLOW_VARIANT=$(1) $(BACKEND_SETTINGS) $(2))
 
 # Corner libraries for the clock report; the macros have a typical view only.
 corner_libs       = $(call cell_libs,$(1)) $(SYNTH_MACRO_LIBS)
 
-.PHONY: cts route gds eco final clock-report clock-report-final slvt-share check-clock-cases \
+.PHONY: backend-place cts route gds eco final clock-report clock-report-routed slvt-share check-clock-cases \
         check-slvt-cases backend-pictures
 
 # CLOCK TREE
@@ -56,6 +57,14 @@ $(BACKEND_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_RESULTS)/1_2_yosys.v \
 	  $(FLOW_RESULTS)/1_2_yosys.sdc $(BACKEND_RESULTS)/
 
+# When the shared detailed placement is behind the shared global placement, the flow's own
+# resizing and detailed placement run on the latter in this variant (make backend-place).
+backend-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BACKEND_RESULTS)
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(FLOW_RESULTS)/1_2_yosys.sdc $(BACKEND_RESULTS)/
+	$(call run_backend,$(BACKEND_VARIANT),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_RESULTS)/cts_settings.sha256
 	@date +%s > $(BACKEND_RESULTS)/cts.start
 	$(call run_backend,$(BACKEND_VARIANT),do-cts)
@@ -65,31 +74,33 @@ cts: $(BACKEND_RESULTS)/4_cts.odb clock-report
 
 # CLOCK REPORT
 # Insertion delay, skew and the port registers' spread at SS, TT and FF, one session a corner.
-# $(call clock_report,DEF,SPEF,OUT_DIR)
+# $(call clock_report,DEF,SPEF,OUT_DIR) is one shell command that fails above a limit.
 define clock_report
-	@mkdir -p $(3)
-	@status=0; for corner in SS TT FF; do \
-	  CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$$corner CLOCK_OUT=$(3)/clock_$$corner.txt \
-	  CLOCK_SDC=constraints/aoa_func.sdc KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
-	  KIT_LIBS="$(call corner_libs,$$corner)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(CLOCK_LIMITS) openroad -threads $(FLOW_THREADS) -exit -no_splash \
-	    $(FLOW_ROOT)/scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
-	  if [ ! -s $(3)/clock_$$corner.txt ]; then tail -20 $(3)/clock_$$corner.log; status=1; \
-	  else cat $(3)/clock_$$corner.txt; fi; \
-	done; exit $$status
+mkdir -p $(3); status=0; for corner in SS TT FF; do \
+  CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$$corner CLOCK_OUT=$(3)/clock_$$corner.txt \
+  CLOCK_SDC=constraints/aoa_func.sdc KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
+  KIT_LIBS="$(call corner_libs,$${corner})" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(CLOCK_LIMITS) $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit \
+    $(FLOW_ROOT)/scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
+  if [ ! -s $(3)/clock_$$corner.txt ]; then tail -20 $(3)/clock_$$corner.log; status=1; \
+  else cat $(3)/clock_$$corner.txt; fi; \
+done; exit $$status
 endef
 CLOCK_LIMITS ?= CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=80 CLOCK_MAX_PORT_SPREAD=30
 
 clock-report: $(BACKEND_RESULTS)/4_cts.odb
-	$(call clock_report,$(BACKEND_RESULTS)/4_cts.def,,$(BACKEND_REPORTS)/clock)
+	@$(call clock_report,$(BACKEND_RESULTS)/4_cts.def,,$(BACKEND_REPORTS)/clock)
+
+clock-report-routed: $(BACKEND_RESULTS)/6_final.gds
+	@$(call clock_report,$(BACKEND_RESULTS)/6_final.def,$(BACKEND_RESULTS)/6_final.spef,$(BACKEND_REPORTS)/clock_routed)
 
 # The report must fail on a tightened limit.
+check-clock-cases: CLOCK_LIMITS = $(shell cat $(FLOW_ROOT)/tests/cases/clock_tight_limits.txt)
 check-clock-cases: $(BACKEND_RESULTS)/4_cts.odb
-	@if $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/backend.mk clock-report \
-	    CLOCK_LIMITS="$$(cat $(FLOW_ROOT)/tests/cases/clock_tight_limits.txt)" \
-	    BACKEND_REPORTS=$(BACKEND_REPORTS)/clock_case > $(BACKEND_REPORTS)/clock_case.log 2>&1; then \
+	@rm -f $(BACKEND_REPORTS)/clock_case/*.txt
+	@if ($(call clock_report,$(BACKEND_RESULTS)/4_cts.def,,$(BACKEND_REPORTS)/clock_case)) > /dev/null 2>&1; then \
 	  echo "clock_tight_limits: the clock report passed a tree over its limits"; exit 1; \
-	else echo "clock_tight_limits: rejected as expected"; grep "^FAIL" -r $(BACKEND_REPORTS)/clock_case | head -6; fi
+	else echo "clock_tight_limits: rejected as expected"; cat $(BACKEND_REPORTS)/clock_case/clock_*.txt | grep "^FAIL"; fi
 
 # ROUTING
 $(BACKEND_RESULTS)/route_settings.sha256: FORCE
@@ -126,9 +137,23 @@ eco: $(ECO_RESULTS)/6_final.gds
 # FINAL VIEWS
 # The sign-off configuration reads the DEF and GDS of the ECO.
 final: $(ECO_RESULTS)/6_final.gds
-	$(call clock_report,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.spef,$(FINAL_DIR)/clock)
+	@$(call clock_report,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.spef,$(FINAL_DIR)/clock)
 	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
 	@echo "final layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds"
+
+# Pictures of the final layout and of the congestion at global route, from the DEFs.
+backend-pictures:
+	@mkdir -p $(FINAL_DIR)/pictures
+	KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_DIR=$(FINAL_DIR)/pictures \
+	  PICTURE_CONGESTION=0 QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit -no_splash \
+	  $(FLOW_ROOT)/scripts/layout_pictures.tcl > $(FINAL_DIR)/pictures/layout.log 2>&1
+	mkdir -p $(FINAL_DIR)/pictures/global_route
+	KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(BACKEND_RESULTS)/5_1_grt.def \
+	  PICTURE_DIR=$(FINAL_DIR)/pictures/global_route PICTURE_CONGESTION=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(FLOW_THREADS) -exit -no_splash $(FLOW_ROOT)/scripts/layout_pictures.tcl \
+	  > $(FINAL_DIR)/pictures/congestion.log 2>&1
+	cp $(FINAL_DIR)/pictures/global_route/congestion.png $(FINAL_DIR)/pictures/congestion.png
+	@ls -l $(FINAL_DIR)/pictures/*.png
 
 slvt-share:
 	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v

@@ -18,6 +18,49 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# PORT BUFFERS
+# Every port that switches must meet a buffer. The scan outputs were moved onto the last flop of
+# each chain after the ports were buffered, and a few still meet that flop's output directly.
+# Each gets a buffer at the port, on a net of its own, so the flop's other loads see no change.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+  if {$lib_cell ne "" && [get_property $lib_cell is_buffer] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set port_net [odb::dbNet_create $block "port_net_$name"]
+  set box [$bterm getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$port_buffer getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [$port_buffer getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  incr buffered
+  puts "aoa eco: [$bterm getName] now meets a buffer ([$driver getName] drove it)"
+}
+puts "aoa eco: $buffered output ports buffered"
+
 # REPAIR
 # Limits first, then setup at the slow corner and hold at both, on the extracted wires. The
 # fillers go first, so that new and resized cells find room next to where they are needed.

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/aoa.v"
-def = "build/flow/results/asap7/aoa/base/6_final.def"
-gds = "build/flow/results/asap7/aoa/base/6_final.gds"
+synth = "build/backend/results/asap7/aoa/backend/1_2_yosys.v"
+def = "build/backend/results/asap7/aoa/backend_eco/6_final.def"
+gds = "build/backend/results/asap7/aoa/backend_eco/6_final.gds"
 
 [[mode]]
 name = "func"
