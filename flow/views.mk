@@ -5,11 +5,12 @@ VIEW_CORNERS   := SS TT FF
 VIEW_RUN        = $(LAYOUT_EXE) -threads $(VIEW_THREADS) -exit
 
 # SOURCE
-# The routed database once the flow has extracted it, the placed one until then. Placed views
-# rest on estimated wires and ideal clocks.
-VIEW_STAGE     ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),routed,placed)
+# The final routed layout (after the ECO) once it has been extracted, the placed one until
+# then. Placed views rest on estimated wires and ideal clocks.
+VIEW_ROUTED    ?= $(or $(ECO_RESULTS),$(FLOW_ROOT)/build/backend/results/asap7/aoa/backend_eco)
+VIEW_STAGE     ?= $(if $(wildcard $(VIEW_ROUTED)/6_final.spef),routed,placed)
 ifeq ($(VIEW_STAGE),routed)
-VIEW_SOURCES   := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef
+VIEW_SOURCES   := $(VIEW_ROUTED)/6_final.def $(VIEW_ROUTED)/6_final.v $(VIEW_ROUTED)/6_final.spef
 else
 VIEW_SOURCES   := $(FLOW_RESULTS)/3_5_place_dp.def $(FLOW_RESULTS)/3_5_place_dp.v
 endif
