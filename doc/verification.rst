@@ -248,6 +248,56 @@ applies ``tests/cases/reset_x_unreset_valid.sed`` to a copy of ``aoa_output_stag
 ``out_valid`` then keeps its value through reset. The check reports unknown outputs in all 600
 cycles there, and the target passes only if it does.
 
+Scan shift
+----------
+
+``scripts/scan_shift`` (make targets ``scan-shift`` and ``scan-shift-fails`` in ``tests/scan.mk``)
+shifts a pattern through every scan chain of a gate netlist, by default the netlist of global
+placement (``SCAN_NETLIST``). The chains are first traced in the netlist, from each ``scan_out``
+bit back to its ``scan_in`` bit through the QN and SI pins of the scan flops and through any
+buffers and inverters on the way. This gives the length and the inversion of each chain. The
+bench then resets the design, raises ``scan_en`` and drives ``2 L + 64`` bits into every
+``scan_in``, where L is the longest traced chain. Each chain gets runs of 40 zeros and 40 ones at
+the start and in the middle and PRBS-15 bits elsewhere, seeded per chain so that crossed chains
+cannot match. The simulator runs four-state with the kit's cell models and ``-nospecify``, with
+the macro models and the clock-gate model of ``tb/models``. The kit's RVT models are read where
+they lie, and the check writes wrappers with the L and SL names into its build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - trace, per chain
+     - the walk meets a net without a driver or with several, a constant, a logic cell, another
+       input port or a loop, or a ``scan_in`` or ``scan_out`` bit is missing
+   * - shift, per chain
+     - any bit at ``scan_out`` from shift cycle L on is unknown or differs from the bit driven L
+       cycles before, inverted once for every flop and inverter on the chain
+   * - coverage
+     - a scan flop of the netlist lies on no traced chain
+   * - run
+     - the bench does not log every shift cycle or the simulator exits non-zero
+
+On the netlist of global placement of the present run the eight chains hold 2,178 and 2,177
+flops in turn (17,420 in all, as the stitching step reported), with no buffer or inverter, and
+all 17,940 compared bits match. The netlist after detailed placement also passes, with one
+buffer traced on chain 0. The target takes about 10 seconds: 9 s to read and trace the netlist
+and 7 s in the simulator at three threads.
+
+``scan-shift-fails`` applies ``tests/cases/scan_broken_chain.awk`` to a copy of the netlist, which
+leaves the SI pin of one flop of chain 7 unconnected. The trace stops at that flop, 2,177 flops
+are left off the traced chains, and ``scan_out[7]`` is unknown in all 4,420 cycles. The target
+passes only if the check fails. The shift comparison alone was also seen to fail on trial
+netlists: with the SE pin of one flop tied low, chain 7 was unknown in all 2,243 compared bits,
+and with the traced length or inversion of chain 3 changed by one, 1,179 and 2,243 bits were
+wrong.
+
+The check covers the shift path only. It does not capture functional data (no cycle with
+``scan_en`` low between loads), does not time the shift at 850 MHz (no delays, no hold check on
+the chain nets), and does not look at the order of flops within a chain. The routed netlist has
+not been checked yet.
+
 Surviving mutants
 -----------------
 
