@@ -2,6 +2,7 @@
 # folder on a working machine and a plain folder in a clean checkout.
 
 include flow/flow.mk
+include flow/backend.mk
 include flow/views.mk
 include tests/checks.mk
 
@@ -9,7 +10,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
 CONFIG         := signoff/aoa.toml
 
-.PHONY: all ci model-test cases check-lock function early-check signoff clean
+.PHONY: all ci model-test cases check-lock function early-check signoff own-checks clean
 
 all: place
 
@@ -32,8 +33,17 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/placed_gp.def --out build/signoff/early
 
 # FULL SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+# The layout is rebuilt to the ECO's GDS, judged by the sign-off command in both modes at every
+# corner, and then by the project's own checks. The command runs with four cores, since it needs
+# about 9 GB a core at this size.
+SIGNOFF_FULL_CORES ?= 4
+OWN_CHECKS := final reset-x-check pin-match compare-views
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) --out build/signoff/aoa; \
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 clean:
 	rm -rf build/*

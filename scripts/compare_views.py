@@ -189,7 +189,10 @@ def main():
             if check.startswith("clock_to_out"):
                 # The views' clock-to-output arcs are nominal; the integrating design derates them.
                 derate = derates["late" if check.endswith("max") else "early"]
-                view = derate * arcs[key].lookup(total_output_net_capacitance=capacitance[port] + load)
+                # Routed views carry the clock tree, so their arcs also depend on the clock
+                # port's transition, which is ideal in the views and in the flat row.
+                view = derate * arcs[key].lookup(total_output_net_capacitance=capacitance[port] + load,
+                                                 input_net_transition=0.0)
             else:
                 view = arcs[key].lookup(related_pin_transition=0.0, constrained_pin_transition=0.0)
             difference = view - flat
