@@ -26,7 +26,7 @@ export POST_MACRO_PLACE_TCL   = $(AOA_ROOT)/flow/pins.tcl
 export MACRO_ROWS_HALO_X      = 1.08
 export MACRO_ROWS_HALO_Y      = 1.08
 export PDN_TCL                = $(AOA_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL           = $(AOA_ROOT)/flow/write_floorplan.tcl
+export POST_PDN_TCL           = $(AOA_ROOT)/flow/pdn_stacks.tcl
 export REMOVE_ABC_BUFFERS     = 0
 
 # ROUTING LAYERS

@@ -73,7 +73,7 @@ synth: $(SYNTH_DIR)/aoa.v
 
 # FLOORPLAN
 # Outline, scan swap, macros, pins, taps and power grid.
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/,config.mk die.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl write_floorplan.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/,config.mk die.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl pdn_stacks.tcl write_floorplan.tcl)
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/aoa.v FORCE
 	$(call stamp,$(SYNTH_DIR)/aoa.v $(FLOW_ROOT)/constraints/*.sdc $(FLOORPLAN_SCRIPTS),$(LAYOUT_DONT_USE))
