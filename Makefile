@@ -5,12 +5,13 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include tests/checks.mk
+include tests/scan.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
 CONFIG         := signoff/aoa.toml
 
-.PHONY: all ci model-test cases check-lock function early-check signoff own-checks clean
+.PHONY: all ci model-test cases check-lock function early-check signoff own-checks final-floorplan-check clean
 
 all: place
 
@@ -37,13 +38,22 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 # corner, and then by the project's own checks. The command runs with four cores, since it needs
 # about 9 GB a core at this size.
 SIGNOFF_FULL_CORES ?= 4
-OWN_CHECKS := final reset-x-check pin-match compare-views
+OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floorplan-check
+
+# The scan chains are flushed through the final routed netlist.
+own-checks: SCAN_NETLIST = $(ECO_RESULTS)/6_final.v
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) --out build/signoff/aoa; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# Utilization, outline, keep-outs, pin sides, macro orientation, chains and layers of the final layout.
+final-floorplan-check: final
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def \
+	  --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
+	  --lef $(KIT_LEFS) $(MACRO_LEFS)
 
 clean:
 	rm -rf build/*
