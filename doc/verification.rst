@@ -410,3 +410,22 @@ Limits
 * RESULTS_SENT is read only after a drain, because the model counts a result when it is made.
 * Checks inside the eigensolver (no read of an address whose write is in flight, one write a
   cycle on each macro) are assertions in the RTL.
+
+Survivors of run full1
+----------------------
+
+Run full1 on the present RTL caught 28 of 30 and 18 of 20 in control logic. Two survivors are
+the transform in period 0 and the interpolation clock gate, given above. The other two are new:
+
+* ``read_on`` inverted in the sequencer's Gram ``busy``. ``read_on`` rises at a count of
+  ``READ_START - 2`` and falls before the count returns to 0, so while it is high ``count`` holds
+  ``busy`` up, and while it is low the mutant holds ``busy`` high. The sequencer's and the
+  eigensolver's clocks then run in idle cycles, which no port shows. This was argued from the
+  RTL, not proved.
+* ``ld_valid_q`` stuck at 0 in the eigensolver's ``busy``. ``ld_valid_q`` is high only in the
+  cycle after a ``load_valid``, and the first ``load_valid`` moves the state from ``S_IDLE`` to
+  ``S_LOAD``, which is left only after ``ld_drain`` has counted three cycles past the last load.
+  The term is redundant, so the mutant is equivalent.
+
+The bench watches the ports only, so it cannot see a clock gate that stays open. This is a
+known weakness of the mutant score for the gate enables.

@@ -28,3 +28,53 @@ reached.
      - 
      - 
      - ``synthesis.rst``
+   * - s2
+     - ``1ece4f7``
+     - synthesis (101,567 cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``synthesis.rst``
+   * - p2
+     - ``1ece4f7``
+     - detailed placement
+     - +4.6
+     - 0
+     - -7.3 (ideal clock)
+     - 
+     - 
+     - 
+     - this table
+   * - full1
+     - ``e18c0f2``
+     - whole sign-off
+     - +23.6
+     - 0
+     - +9.2
+     - 0
+     - 12 (M7.W.2)
+     - 16,376
+     - ``signoff_full1.rst``
+   * - b3
+     - ``6f4087d``
+     - ECO, GDS
+     - 
+     - 
+     - 
+     - 2 tracks
+     - 0 (router)
+     - 
+     - ``backend_clock.rst``
+   * - drc2
+     - ``6f4087d``
+     - sign-off drc, grid, ir
+     - 
+     - 
+     - 
+     - 
+     - 0 judged
+     - 
+     - ``signoff_full1.rst``
