@@ -51,9 +51,7 @@ own-checks: $(OWN_CHECKS)
 
 # Utilization, outline, keep-outs, pin sides, macro orientation, chains and layers of the final layout.
 final-floorplan-check: final
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def \
-	  --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
-	  --lef $(KIT_LEFS) $(MACRO_LEFS)
+	$(call floorplan_check,$(ECO_RESULTS)/6_final.def)
 
 clean:
 	rm -rf build/*

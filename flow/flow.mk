@@ -143,10 +143,13 @@ define flow_checks
 	@$(call check_one,$(1),constraints/aoa_flow.sdc,all,1,$(2),$(3),$(FLOW_DIR)/checks/layout.log)
 	@$(call check_one,$(1),constraints/aoa_func.sdc,clocks,0,0,0,$(FLOW_DIR)/checks/func.log)
 	@$(call check_one,$(1),constraints/aoa_shift.sdc,match,0,0,0,$(FLOW_DIR)/checks/shift.log)
-	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(1) \
-	  --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
-	  --lef $(KIT_LEFS) $(MACRO_LEFS)
+	$(call floorplan_check,$(1))
 endef
+
+# $(call floorplan_check,DEF) holds one layout to the floorplan and scan targets.
+floorplan_check = $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(1) \
+  --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
+  --lef $(KIT_LEFS) $(MACRO_LEFS)
 
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call flow_checks,$(FLOW_RESULTS)/3_3_place_gp.def,0,0)
@@ -194,9 +197,7 @@ check-floorplan-cases: place
 	@for case in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$case .awk); \
 	  awk -f $$case $(FLOW_RESULTS)/3_5_place_dp.def > $(FLOW_DIR)/cases/$$name.def; \
-	  if $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_DIR)/cases/$$name.def \
-	      --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
-	      --lef $(KIT_LEFS) $(MACRO_LEFS) > $(FLOW_DIR)/cases/$$name.log 2>&1; then \
+	  if $(call floorplan_check,$(FLOW_DIR)/cases/$$name.def) > $(FLOW_DIR)/cases/$$name.log 2>&1; then \
 	    echo "$$name: the check passed a bad floorplan"; exit 1; \
 	  else \
 	    echo "$$name: rejected as expected"; grep "^FAIL" $(FLOW_DIR)/cases/$$name.log | head -3; \

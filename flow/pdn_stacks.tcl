@@ -5,6 +5,7 @@
 set stack_pitch 2.72
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set pitch [expr {int(round($stack_pitch * $dbu))}]
 set long_vias 0
 set stacks 0
 set stack_counts {}
@@ -32,7 +33,6 @@ foreach net_name {VDD VSS} {
       set params [$via getViaParams]
       set columns [$params getNumCutCols]
       set cut_pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
-      set step [expr {max(1, int(round($stack_pitch * $dbu / $cut_pitch)))}]
       set name "[$via getName]_stack"
       set stack [$block findVia $name]
       if {$stack == "NULL"} {
@@ -43,7 +43,6 @@ foreach net_name {VDD VSS} {
       set x0 [lindex [$box getViaXY] 0]
       set y0 [lindex [$box getViaXY] 1]
       set type [$box getWireShapeType]
-      set pitch [expr {int(round($stack_pitch * $dbu))}]
       set count [expr {($columns * $cut_pitch) / $pitch}]
       if {[dict exists $stack_counts "$x0 $y0"] && [dict get $stack_counts "$x0 $y0"] != $count} {
         error "aoa grid: the vias at $x0 $y0 would get stacks at different places"
