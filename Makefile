@@ -38,13 +38,15 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 # corner, and then by the project's own checks. The command runs with four cores, since it needs
 # about 9 GB a core at this size.
 SIGNOFF_FULL_CORES ?= 4
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (never in CI).
+SIGNOFF_ARGS ?=
 OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floorplan-check
 
 # The scan chains are flushed through the final routed netlist.
 own-checks: SCAN_NETLIST = $(ECO_RESULTS)/6_final.v
 
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) --out build/signoff/aoa; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
