@@ -10,6 +10,8 @@ UTILIZATION_TOLERANCE = 1.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 PIN_LAYERS = ["M4", "M5", "M6"]
 CHAINS = 8
+# Hold repair puts strings of buffers on shift paths and scan ports, five deep at scan_in[0].
+BUFFER_DEPTH = 32
 SOUTH_PORTS = ("rst_n", "inst_id", "scan_en", "scan_in", "scan_out")
 WEST_EAST_PREFIXES = ("w_job_", "w_res_")
 
@@ -271,7 +273,7 @@ def check_scan(placed):
             master = components.get(inst, {}).get("master", "")
             if pin == "SI" and inst in flops:
                 found.append(inst)
-            elif depth < 4 and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
+            elif depth < BUFFER_DEPTH and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
                 for out in pin_nets.get((inst, "Y"), []):
                     found += next_scan_inputs(out, depth + 1)
         return found
@@ -281,7 +283,7 @@ def check_scan(placed):
             return True
         for inst, pin in loads(net):
             master = components.get(inst, {}).get("master", "")
-            if depth < 4 and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
+            if depth < BUFFER_DEPTH and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
                 if any(reaches_port(out, port, depth + 1) for out in pin_nets.get((inst, "Y"), [])):
                     return True
         return False
@@ -324,7 +326,7 @@ def check_scan(placed):
     fanout = len(loads(enable)) if enable else 0
     reached = set()
     frontier, depth = [enable], 0
-    while frontier and depth < 16:
+    while frontier and depth < BUFFER_DEPTH:
         following = []
         for net in frontier:
             for inst, pin in loads(net):
