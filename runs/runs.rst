@@ -78,3 +78,13 @@ reached.
      - 0 judged
      - 
      - ``signoff_full1.rst``
+   * - full2
+     - ``ec22a62``
+     - whole sign-off
+     - +29.2
+     - 0
+     - +9.4
+     - 1 track
+     - 0 judged
+     - 16,356
+     - ``signoff_full2.rst``

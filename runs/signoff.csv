@@ -1,0 +1,18 @@
+name,figure,value
+aoa,bench_job_interval_cycles,17700
+aoa,bench_passthrough_latency_cycles,2
+aoa,bench_result_latency_cycles,26600
+aoa,bench_result_latency_spread_cycles,0
+aoa,cell_area_um2,16355.6
+aoa,core_area_um2,34721.2
+aoa,die_area_um2,35149.6
+aoa,excepted_endpoints,0
+aoa,exceptions,2
+aoa,hold_slack_ns,0.00939
+aoa,period_ns,1.17647
+aoa,power_mw,64.001
+aoa,result_latency_spread_cycles,0
+aoa,setup_slack_ns,0.029167
+aoa,synth_cells,101567
+aoa,timed_endpoints,71660
+aoa,wire_length_um,598374
