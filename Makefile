@@ -28,7 +28,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/placed_gp.def --out build/signoff/early

@@ -14,23 +14,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is exactly twice as wide as tall. The core keeps two rows and ten sites of margin,
-# and grows a row at a time until the synthesized cells and the macros fill at most 54% of it.
-set utilization 0.54
-set row_height 0.270
+# Fixed at RTL freeze, where the synthesized cells and the macros filled 53.6% of this core. The
+# die is twice as wide as tall, and the core keeps two rows and ten sites of margin.
+set die_width 265.140
+set die_height 132.570
 set margin_x 0.540
 set margin_y 0.540
-set rows [expr {int(ceil(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height))}]
-while {1} {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set die_width [expr {2 * $die_height}]
-  set core_width [expr {$die_width - 2 * $margin_x}]
-  if {($cell_area + $macro_area) / ($core_width * $core_height) <= $utilization} {
-    break
-  }
-  incr rows
-}
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+# Outline fixed at RTL freeze
+DIE = (0.0, 0.0, 265.140, 132.570)
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
@@ -110,7 +112,11 @@ def core_box(rows):
             max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 0.27)
 
 
-def check_outline(floorplan, sizes):
+def check_outline(floorplan, placed, sizes):
+    for name, layout in (("floorplan", floorplan), ("layout", placed)):
+        check(all(abs(a - b) < 0.0005 for a, b in zip(layout["die"], DIE)),
+              f"{name} die ({' '.join(f'{v:.3f}' for v in layout['die'])}) is the frozen outline "
+              f"{DIE[2]:.3f} x {DIE[3]:.3f} um")
     x0, y0, x1, y1 = floorplan["die"]
     width, height = x1 - x0, y1 - y0
     check(abs(width - 2 * height) < 0.001, f"die {width:.3f} x {height:.3f} um is twice as wide as tall")
@@ -365,7 +371,7 @@ def main():
     sizes = lef_sizes(args.lef)
     floorplan = read_def(args.floorplan_def)
     placed = read_def(args.def_path)
-    check_outline(floorplan, sizes)
+    check_outline(floorplan, placed, sizes)
     check_macros(placed, sizes)
     check_keepouts(placed, sizes)
     check_pins(placed)

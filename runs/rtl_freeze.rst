@@ -1,0 +1,37 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit ``c2b011e``, the last commit that changed ``rtl/``. The
+freeze is declared with the commit that adds this record. From here on an RTL change needs a
+reason from a sign-off report, the design review table or a failing test, and that reason goes
+into its commit message and into the run that follows it.
+
+The runs that support it:
+
+* Whole sign-off run ``full2`` (commit ``ec22a62``) on the routed full-size design, both modes,
+  SS, TT and FF: every check that judges the design passed (``signoff_full2.rst``).
+* Coverage in that run: 99.9% of lines (1,652 of 1,654) and 98.2% of branches (709 of 722),
+  against 90% for each. No line or branch is excluded, so the configuration holds no
+  ``[[coverage.exclude]]`` entry. The two lines not reached are in the sequencer's float unit
+  (``aoa_seq_fpu.sv``, lines 293 and 294).
+* Mutants in that run: 28 of 30 over all modules and 18 of 20 in control logic, against 26 and
+  14. The four survivors are argued in the verification plan. None called for an RTL change.
+* No open item of the design review table asks for an RTL change.
+
+Outline
+-------
+
+The die is fixed at 265.140 x 132.570 um (35,150 um2), twice as wide as tall. The core keeps
+two rows and ten sites of margin on each side, so it is 264.060 x 131.490 um (34,721 um2, 487
+rows). At the floorplan the synthesized cells (14,069 um2) and the ten macros (4,541 um2) fill
+53.6% of the core, against the 54% starting utilization of the plan. The routed design of run
+``full2`` has 16,356 um2 of standard cells, with clock tree, hold and repair buffers, and
+60.2% of the core is then filled with cells and macros.
+
+``flow/die.tcl`` now sets this outline instead of sizing the core from the netlist. Its floorplan
+and placement were rebuilt and are byte for byte those of run ``full2``. The floorplan check
+holds the floorplan and every checked layout to the outline (``tests/cases`` gives a case that
+widens the die by one site and is rejected), and the sign-off configuration bounds
+``die_area_um2`` at 35,150 um2.
+
+CI runs the coverage check from the freeze on, beside the bench and mutants.
