@@ -6,6 +6,7 @@ include flow/backend.mk
 include flow/views.mk
 include tests/checks.mk
 include tests/scan.mk
+include tests/gate.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
@@ -16,7 +17,7 @@ CONFIG         := signoff/aoa.toml
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: check-lock model-test function ci-flow early-check eqcheck flow-checks reset-x-check
+ci: check-lock model-test function ci-flow early-check eqcheck flow-checks reset-x-check gate-bench-fails
 
 check-lock:
 	$(SIGNOFF) lock

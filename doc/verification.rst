@@ -282,8 +282,10 @@ they lie, and the check writes wrappers with the L and SL names into its build f
 On the netlist of global placement of the present run the eight chains hold 2,178 and 2,177
 flops in turn (17,420 in all, as the stitching step reported), with no buffer or inverter, and
 all 17,940 compared bits match. The netlist after detailed placement also passes, with one
-buffer traced on chain 0. The target takes about 10 seconds: 9 s to read and trace the netlist
-and 7 s in the simulator at three threads.
+buffer traced on chain 0. The final routed netlist after the ECO (run ``full2``) passes too,
+with 124 to 531 hold buffers and up to 22 inverters on a chain, and again all 17,940 bits match.
+The target takes about 10 seconds: 9 s to read and trace the netlist and 7 s in the simulator at
+three threads.
 
 ``scan-shift-fails`` applies ``tests/cases/scan_broken_chain.awk`` to a copy of the netlist, which
 leaves the SI pin of one flop of chain 7 unconnected. The trace stops at that flop, 2,177 flops
@@ -295,8 +297,136 @@ wrong.
 
 The check covers the shift path only. It does not capture functional data (no cycle with
 ``scan_en`` low between loads), does not time the shift at 850 MHz (no delays, no hold check on
-the chain nets), and does not look at the order of flops within a chain. The routed netlist has
-not been checked yet.
+the chain nets), and does not look at the order of flops within a chain. Hold on the shift paths
+is judged by the sign-off command's timing of the shift mode.
+
+Gated clocks in idle
+--------------------
+
+The interpolation, covariance, eigensolver and sequencer clocks are gated while their unit has no
+work, which no port shows. A second testbench, ``aoa_gate_tb`` (``tb/aoa_gate_tb.sv``), places
+``aoa_tb`` unchanged as ``bench``, so it runs the same stimulus and every check of the main bench.
+A probe bound into every instance of the clock gate cell counts the edges of its gated clock and
+finds its unit by the instance name of the gate (``u_interp_gate``, ``u_covar_gate``,
+``u_jacobi_gate``, ``u_seq_gate``). The probe sits in the cell because the mutant check
+simulates a flattened copy of the design, in which the gated clock nets lose their names and
+only the instances keep theirs.
+
+Idle is taken from the ports and from the numbers of results and responses that the run expects.
+The macro is idle
+
+* after every reset, from the second edge that samples ``rst_n`` high until a local job-stream
+  beat is taken, and
+* once every expected result and response has left east, from the third edge after the last
+  local beat at either edge and the last forwarded beat on ``e_job``, to the end of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - edges
+     - reason
+   * - after a reset
+     - 1
+     - the gate enables hold ``rst``, which is ``rst_n`` registered, so every gate pulses once
+       more at the first edge that samples ``rst_n`` high
+   * - after a request
+     - 2
+     - a local beat is in the input register one edge after it is taken and reaches its unit
+       then, no later than a forwarded beat taken with it leaves east (pass-through latency 2)
+   * - after a result
+     - 0
+     - the last path beat is in the result queue 377 cycles before the reserved header cycle, so
+       the back end has finished when a result leaves
+
+Both bounds were tried lower on every run of the main bench and on four scratch programs that
+end with a local matrix write (alone, behind a stalled ``e_job``, behind four forwarded beats, and
+with random gaps). With the reset bound at 0 every run fails at the first edge after reset. With
+the request bound at 0 three of the four programs fail, the interpolation clock pulsing one edge
+after the write was taken. With both at 1 everything passes, so the request bound has one edge of
+margin and the reset bound none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - idle
+     - a gated clock pulses while the macro is idle
+   * - work
+     - after n results have left east, a unit's clock has given fewer than n times a job's edges
+       outside reset: 8,192 for the interpolation (16 snapshots of 512 cycles), 8,256 for the
+       covariance (16 of 516), 15,606 for the eigensolver (102 rounds of 153) and 1,597 for the
+       sequencer
+   * - probes
+     - a gate has no probe or several, or a probe finds no unit
+   * - end of run
+     - the run delivers no result, or ends before 100 idle edges after its last output
+
+The first three print the error and ``BENCH FAIL`` and stop the run before the main bench can
+print its verdict. The end of the run is judged after the main bench has finished, so there a
+``BENCH FAIL`` follows the main bench's ``BENCH PASS``.
+
+The bench is an extra bench of the sign-off configuration with the two shortest runs that hold a
+whole job, ``reset`` and ``merge``. Each takes about 0.15 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - idle edges after resets
+     - idle from cycle (of)
+     - edges a unit (interpolation, covariance, eigensolver, sequencer)
+   * - ``reset``
+     - 194
+     - 29,325 (29,522)
+     - 9,404, 9,059, 17,443, 1,599
+   * - ``merge``
+     - 1
+     - 30,337 (30,534)
+     - 9,285, 8,953, 17,443, 1,599
+
+The other eight runs of the main bench also pass under the gate bench, except the two
+``passthrough`` runs, which deliver no result and fail the end-of-run check as they must.
+
+``make gate-bench`` runs the two runs in the simulator. ``make gate-bench-fails`` applies each
+``tests/cases/gate_*.sed`` to a copy of the RTL under ``build/verif/gate/`` and passes only if
+every run of the main bench passes on the copy and every run of the gate bench fails by the gate
+check. The first three are the survivors of the mutant check, the fourth opens the covariance
+gate once the first result has left, which only the idle window at the end of a run can show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - first error in both runs
+   * - interpolation enable stuck at 1
+     - interpolation clock pulsed after reset, cycle 10
+   * - ``seq_busy`` stuck at 1 in the eigensolver enable
+     - eigensolver clock pulsed after reset, cycle 10
+   * - ``read_on`` inverted in the Gram unit's ``busy``
+     - eigensolver clock pulsed after reset, cycle 10
+   * - ``results_sent != 0`` added to the covariance enable
+     - covariance clock pulsed with every output delivered, cycles 29,325 (``reset``) and
+       30,337 (``merge``)
+
+The target was seen to fail on a case that only reorders the terms of the covariance enable. The
+work check was seen to fail on a copy of the bench with the sequencer's figure raised to 1,600
+(1,599 edges were counted), and the probe check on a copy with a wrong gate name.
+
+The bench has these limits:
+
+* Idle is checked only after resets and at the end of a run. A gate that opens only between two
+  jobs, or while a result waits for credit, is not seen.
+* The end of a run is recognized by the expected numbers of results and responses, which the
+  main bench reads from the case files, not by the ports alone.
+* In ``merge`` the first local beat is taken right after reset, so the idle window after reset
+  is exercised by ``reset`` alone.
+* The work check counts edges against figures from the specification. A gate that opens for part
+  of a unit's work breaks its results, which the main bench sees first.
+* ``scan_en`` stays 0, so the gates' test enable is not exercised.
+* The sign-off command runs the bench in the mutant and coverage checks only, not in its bench
+  check, at gate level or at a release.
 
 Surviving mutants
 -----------------
@@ -304,9 +434,10 @@ Surviving mutants
 The mutant check of sign-off was run on the first draw and on a second one (``--seed 2``). The
 table gives every mutant that survived the bench as it stood before the latest additions, on the
 present RTL. Two are caught now. The other five change no port in any cycle that the interface
-defines, for the reasons below, and the design is not changed to remove them. With the present
-bench the first draw catches 28 of 30 and 19 of 20 in control logic, the second 29 of 30 and 19
-of 20.
+defines, for the reasons below, and the design is not changed to remove them. The main bench
+alone catches 28 of 30 and 18 of 20 in control logic on the first draw, and 29 of 30 and 19 of 20
+on the second. With the gate bench (see Gated clocks in idle) the first draw catches 29 of 30 and
+19 of 20, and the second 30 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +455,8 @@ of 20.
    * - 1
      - ``aoa.sv``: ``interp_busy || job_start || mat_wr`` stuck at 1 in the interpolation clock
        gate enable
-     - no output changes (clock gate always open)
+     - no output changes (clock gate always open); caught by the gate bench in ``merge``, where
+       the interpolation clock pulses after reset
    * - 1
      - ``aoa_jacobi.sv``: ``ld_valid_q`` stuck at 0 in ``busy``
      - no output changes (redundant term)
@@ -335,7 +467,8 @@ of 20.
        differs in one bit
    * - 2
      - ``aoa.sv``: ``seq_busy`` stuck at 1 in the eigensolver clock gate enable
-     - no output changes (clock gate always open)
+     - no output changes (clock gate always open); caught by the gate bench in ``reset``, where
+       the eigensolver clock pulses after reset
    * - 2
      - ``aoa_egress.sv``: ``!head_last`` stuck at 0 where ``merge_open`` is loaded
      - only ``e_res_tdata``, ``e_res_tuser`` and ``e_res_tlast`` differ, in one reset cycle with
@@ -421,11 +554,15 @@ the transform in period 0 and the interpolation clock gate, given above. The oth
   ``READ_START - 2`` and falls before the count returns to 0, so while it is high ``count`` holds
   ``busy`` up, and while it is low the mutant holds ``busy`` high. The sequencer's and the
   eigensolver's clocks then run in idle cycles, which no port shows. This was argued from the
-  RTL, not proved.
+  RTL, and the gate bench now shows it: the eigensolver clock pulses at the first idle edge after
+  reset.
 * ``ld_valid_q`` stuck at 0 in the eigensolver's ``busy``. ``ld_valid_q`` is high only in the
   cycle after a ``load_valid``, and the first ``load_valid`` moves the state from ``S_IDLE`` to
   ``S_LOAD``, which is left only after ``ld_drain`` has counted three cycles past the last load.
   The term is redundant, so the mutant is equivalent.
 
-The bench watches the ports only, so it cannot see a clock gate that stays open. This is a
-known weakness of the mutant score for the gate enables.
+The main bench watches the ports only, so it cannot see a clock gate that stays open. The gate
+bench (see Gated clocks in idle) catches the interpolation gate and ``read_on`` now, which leaves
+the transform in period 0 and the redundant ``ld_valid_q`` as the survivors of the first draw.
+The gate bench counts in the mutant check but not at a release, where the score is still that of
+the main bench alone.

@@ -44,3 +44,10 @@ max = 35150
 
 [power]
 workload = "test=workload"
+
+# The main bench watches the ports only. This one wraps it and fails when a gated clock pulses
+# while the macro is idle, or when a gate gives fewer edges than a delivered job needs.
+[[extra_bench]]
+top = "aoa_gate_tb"
+files = ["tb/aoa_tb.sv", "tb/aoa_gate_tb.sv"]
+plusargs = ["+test=reset", "+test=merge"]
