@@ -138,6 +138,39 @@ is mostly the two halves of the link, and ``e_job_tdata[5]`` leaves its output b
 20 fF of estimated wire. A lumped model of such a load is right only near its own load, but
 at 5 fF outside it the model and the flat figure agree within 1 ps.
 
+Routed design
+-------------
+
+Run ``full3`` (commit ``9aaf351``) made the views from the ECO's final routed database with its
+extracted parasitics, and timed the row of four flat from each instance's routed netlist and
+SPEF. The port arcs and the worst link slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest port arc difference
+     - worst forward setup, flat and views
+     - worst forward hold, flat and views
+   * - SS
+     - +0.86 ps (clock to ``e_job_tdata[2]``)
+     - 351.40, 351.28 ps
+     - 233.34, 233.29 ps
+   * - TT
+     - +0.58 ps
+     - 589.01, 588.99 ps
+     - 164.82, 164.80 ps
+   * - FF
+     - +0.52 ps
+     - 718.77, 718.55 ps
+     - 123.27, 123.21 ps
+
+Every port arc (1,788 a corner) lies within 0.9 ps of flat timing. Of the single links, three
+setup links at SS differ by more than 10 ps, all on ``w_job_tuser``: 543.10 ps with views against
+557.58 ps flat into ``u_aoa3``, 13.89 ps apart into ``u_aoa1`` and 10.19 ps into ``u_aoa2``. The
+views are pessimistic there by that much, and these links have over 480 ps of slack. The check
+bounds the port arcs, and reports the links as they are.
+
 Pins and runtimes
 -----------------
 

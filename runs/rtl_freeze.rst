@@ -25,8 +25,8 @@ The die is fixed at 265.140 x 132.570 um (35,150 um2), twice as wide as tall. Th
 two rows and ten sites of margin on each side, so it is 264.060 x 131.490 um (34,721 um2, 487
 rows). At the floorplan the synthesized cells (14,069 um2) and the ten macros (4,541 um2) fill
 53.6% of the core, against the 54% starting utilization of the plan. The routed design of run
-``full2`` has 16,356 um2 of standard cells, with clock tree, hold and repair buffers, and
-60.2% of the core is then filled with cells and macros.
+``full2`` has 16,356 um2 of standard cells, with clock tree, hold and repair buffers, and the
+sign-off command reads its utilization as 60.6%.
 
 ``flow/die.tcl`` now sets this outline instead of sizing the core from the netlist. Its floorplan
 and placement were rebuilt and are byte for byte those of run ``full2``. The floorplan check

@@ -88,3 +88,23 @@ reached.
      - 0 judged
      - 16,356
      - ``signoff_full2.rst``
+   * - full3
+     - ``9aaf351``
+     - whole sign-off, PASS
+     - +29.2
+     - 0
+     - +9.4
+     - 1 track
+     - 0 judged
+     - 16,356
+     - ``signoff_full3.rst``
+   * - ci2
+     - ``9aaf351``
+     - CI from a clean clone, detailed placement
+     - +4.0
+     - 0
+     - -7.4 (ideal clock)
+     - 
+     - 
+     - 
+     - this table
