@@ -24,9 +24,10 @@ TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # LAYOUT
 # The stock flow runs on the layout tool with the netlist of synthesis. Its own make targets
 # are called by name (do-floorplan and so on), so that this makefile decides what is redone.
-# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. The targets
+# named in one call depend on each other, so they run one at a time under a parallel make too.
 define run_layout
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
 	  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT_EXE) \
 	  NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  AOA_ROOT=$(LAYOUT_ROOT) AOA_NETLIST=$(LAYOUT_NETLIST) $(1)
