@@ -108,3 +108,13 @@ reached.
      - 
      - 
      - this table
+   * - ci3
+     - ``c9273f8``
+     - CI from a clean clone (two jobs), 11.6 minutes
+     - +4.0
+     - 0
+     - -7.4 (ideal clock)
+     - 
+     - 
+     - 
+     - this table
