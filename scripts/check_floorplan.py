@@ -273,14 +273,19 @@ def check_scan(placed):
     def loads(net):
         return [(i, p) for i, p in placed["nets"].get(net, []) if i != "PIN"]
 
+    def buffer_outputs(inst, pin):
+        master = components.get(inst, {}).get("master", "")
+        if pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", master):
+            return pin_nets.get((inst, "Y"), [])
+        return []
+
     def next_scan_inputs(net, depth=0):
         found = []
         for inst, pin in loads(net):
-            master = components.get(inst, {}).get("master", "")
             if pin == "SI" and inst in flops:
                 found.append(inst)
-            elif depth < BUFFER_DEPTH and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
-                for out in pin_nets.get((inst, "Y"), []):
+            elif depth < BUFFER_DEPTH:
+                for out in buffer_outputs(inst, pin):
                     found += next_scan_inputs(out, depth + 1)
         return found
 
@@ -288,10 +293,9 @@ def check_scan(placed):
         if ("PIN", port) in placed["nets"].get(net, []):
             return True
         for inst, pin in loads(net):
-            master = components.get(inst, {}).get("master", "")
-            if depth < BUFFER_DEPTH and re.match(r"(CK)?(BUF|INV|HB)", master) and pin == "A":
-                if any(reaches_port(out, port, depth + 1) for out in pin_nets.get((inst, "Y"), [])):
-                    return True
+            if depth < BUFFER_DEPTH and any(reaches_port(out, port, depth + 1)
+                                            for out in buffer_outputs(inst, pin)):
+                return True
         return False
 
     port_net = {}
@@ -338,8 +342,8 @@ def check_scan(placed):
             for inst, pin in loads(net):
                 if pin == "SE":
                     reached.add(inst)
-                elif re.match(r"(CK)?(BUF|INV|HB)", components.get(inst, {}).get("master", "")) and pin == "A":
-                    following += pin_nets.get((inst, "Y"), [])
+                else:
+                    following += buffer_outputs(inst, pin)
         frontier, depth = following, depth + 1
     check(flops <= reached, f"scan_en reaches the SE pin of every scan flop ({len(flops & reached)} of {len(flops)})"
           + (f", not {' '.join(sorted(flops - reached)[:3])}" if flops - reached else ""))

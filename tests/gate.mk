@@ -4,7 +4,6 @@ GATE_DIR     := $(GATE_ROOT)/build/verif/gate
 GATE_RUNS    := reset merge
 GATE_PERIOD  := 1.17647
 GATE_MUTANTS := gate-interp-open gate-jacobi-open gate-gram-read-on gate-covar-after-result
-GATE_RTL      = $(shell $(PYTHON) -c "import json; print(*json.load(open('$(GATE_ROOT)/design.json'))['files'])")
 GATE_BENCH   := $(wildcard $(GATE_ROOT)/macros/*.v) $(GATE_ROOT)/tb/models/ICGx1_ASAP7_75t_L.v \
                 $(GATE_ROOT)/tb/aoa_tb.sv $(GATE_ROOT)/tb/aoa_gate_tb.sv
 
@@ -13,7 +12,7 @@ GATE_BENCH   := $(wildcard $(GATE_ROOT)/macros/*.v) $(GATE_ROOT)/tb/models/ICGx1
 # $(call gate_runs,RTL_FOLDER,OUT_FOLDER,TOP) runs a bench on one copy of the RTL, a log a run.
 define gate_runs
 	mkdir -p $(2)
-	printf '%s\n' $(addprefix $(1)/,$(notdir $(GATE_RTL))) $(GATE_BENCH) > $(2)/files.f
+	printf '%s\n' $(addprefix $(1)/,$(notdir $(AOA_RTL))) $(GATE_BENCH) > $(2)/files.f
 	cd $(GATE_ROOT) && for run in $(GATE_RUNS); do \
 	  $(call run_simulation,$(2)/files.f,$(3),1) +test=$$run +period_ns=$(GATE_PERIOD) \
 	    > $(2)/$$run.$(3).log 2>&1; echo "exit status $$?" >> $(2)/$$run.$(3).log; \
