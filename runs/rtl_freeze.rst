@@ -31,7 +31,7 @@ sign-off command reads its utilization as 60.6%.
 ``flow/die.tcl`` now sets this outline instead of sizing the core from the netlist. Its floorplan
 and placement were rebuilt and are byte for byte those of run ``full2``. The floorplan check
 holds the floorplan and every checked layout to the outline (``tests/cases`` gives a case that
-widens the die by one site and is rejected), and the sign-off configuration bounds
-``die_area_um2`` at 35,150 um2.
+widens the die by one site and is rejected), and the locked limits bound ``die_area_um2``
+between 35,149 and 35,150 um2.
 
 CI runs the coverage check from the freeze on, beside the bench and mutants.

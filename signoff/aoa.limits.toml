@@ -59,3 +59,9 @@ max = 0
 [[goal]]
 figure = "bench_max_passthrough_latency_cycles"
 max = 3
+
+# Outline fixed at RTL freeze: 265.140 x 132.570 um, twice as wide as tall, 53.6% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 35149
+max = 35150

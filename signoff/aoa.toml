@@ -37,11 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# RTL freeze: the die outline of 265.140 x 132.570 um
-[[goal]]
-figure = "die_area_um2"
-max = 35150
-
 [power]
 workload = "test=workload"
 
