@@ -5,6 +5,17 @@ SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
 FLOW_HOME    ?= /opt/orfs/flow
 
+# The machine image carries these; CI stops here when one is missing.
+REQUIRED_TOOLS := signoff $(SYNTH_EXE) laypnr $(SIM_EXE) $(EQUIV_EXE) openroad verilator
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -f $(FLOW_HOME)/Makefile || { echo "missing flow: $(FLOW_HOME)/Makefile"; exit 1; }
+	@echo "tools found: $(REQUIRED_TOOLS)"
+
 # SYNTHESIS
 # $(call run_synthesis,OUT_DIR,TOP,RTL_FILES,SDC,THREADS) runs the team's synthesis script. The
 # cell libraries, barred cells and macro libraries come from SYNTH_CELL_LIBS, SYNTH_DONT_USE and
