@@ -17,7 +17,7 @@ CONFIG         := signoff/aoa.toml
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: check-lock model-test function ci-flow early-check eqcheck flow-checks reset-x-check gate-bench-fails
+ci: check-lock model-test function ci-flow early-check equivalence flow-checks reset-x-check gate-bench-fails
 
 check-lock:
 	$(SIGNOFF) lock

@@ -55,7 +55,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: synth floorplan place ci-flow early eqcheck flow-checks check-floorplan-cases check-flow-cases FORCE
+.PHONY: synth floorplan place ci-flow early equivalence flow-checks check-floorplan-cases check-flow-cases FORCE
 FORCE:
 
 # SYNTHESIS
@@ -176,7 +176,7 @@ EQ_LIBS         = $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),in/libs/$
 export EQ_SYNTH_JOB = $(call equivalence_job,in/reference.v,in/synthesis.v,in/reference.v.boxes,aoa,$(EQ_LIBS),clk,scan_en: 0,rst_n: 0,in/stages,$(EQ_WALL_S))
 export EQ_LAYOUT_JOB = $(call netlist_job,in/synthesis.v,in/layout.v,aoa,$(EQ_LIBS),clk,scan_en: 0,$(EQ_WALL_S))
 
-eqcheck: $(FLOW_RESULTS)/$(EQ_STAGE).odb
+equivalence: $(FLOW_RESULTS)/$(EQ_STAGE).odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/libs
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(EQ_DIR)/in/libs/
