@@ -105,3 +105,63 @@ under ``tb/unit/``; the model's checks are in ``model/test_model.py``.
      - high
      - Separate response and result queues; a due result goes first.
      - bench run ``config`` (responses issued just before each header)
+
+Review of the subspace sequencer
+--------------------------------
+
+The subspace sequencer, with its own float pipeline and two Gram lanes, replaced the planned
+sequencer on the rotation lanes, so it was reviewed in the same way, from the requirements and
+the sequencer and eigensolver design notes alone. The reviewer worked path counts 1 to 4, equal
+and nearly equal eigenvalues, a singular ``U^T U``, a reset in the middle of the program, the
+angle unit shared with the next job, jobs at the shortest interval and the float format's range
+and rounding, and reported five faults. Each was then tried on the model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The next job's load could take the diagonal registers, the V macros and the angle unit
+       while the sequencer still reads them (first load beat one cycle after ``done``).
+     - none
+     - Not a fault of the block: admissions are ``JOB_INTERVAL`` apart, so the next load starts
+       255 cycles after the sequencer ends. The eigensolver design notes now state the rule.
+     - gated clock bench assertion (no load beat while the sequencer is busy) on every bench
+       run, ``workload`` at the shortest interval
+   * - SR-2
+     - The eigensolver's clock gate enable, as the notes gave it, has no reset term, so a reset
+       while the unit is idle would not reach its control flops.
+     - none
+     - Not a fault of the RTL, whose enable holds the reset; the eigensolver design notes now
+       give the whole enable.
+     - reset X check (four-state run from unknown values); gated clock bench run ``reset``
+   * - SR-3
+     - Two paths well apart, (20, 10) at amplitude 8,000 and (-30, -15) at 2,000: beat 0 carried
+       the weak path's angles with the largest eigenvalue, so every path had another path's
+       eigenvalue.
+     - high
+     - A path beat now carries the eigenvalue of the eigenvector that entered its slot. With three
+       or four paths the sweeps can still reorder the slots, and a power per path is not built
+       (open; the specification gives a four-path case).
+     - model checks of the pairing with two and three paths; sequencer unit bench and every bench
+       run with a job (bit-exact beats)
+   * - SR-4
+     - Two paths on one line of the pencil ``Y_y + 0.61 Y_x``, (0, 20.41) and (30, 0) at equal
+       amplitude without noise, come out at (23.14, 6.53) and (10.94, 14.96).
+     - medium
+     - None in this release: a complex pencil is a new program and schedule. The specification
+       states the limit and the case.
+     - the case in the specification (model run); not in a check
+   * - SR-5
+     - A QR step whose first ``rho`` is exactly zero (shift exactly zero on a dummy row, as a
+       broadside path could give) zeroes the window and freezes Q.
+     - low
+     - Not reproduced from channel data: a broadside path beside one or two others gives every
+       angle within 0.05 degrees. An identity step for ``rho = 0`` is not built.
+     - model checks of a broadside path beside one and two paths
+

@@ -225,7 +225,13 @@ The angle unit and the macros belong to the sequencer from ``done`` to the next 
 
 ``busy`` is high from the first load beat to ``done``, and while a sequencer request is inside the
 angle unit or the V read pipeline, so the clock gate may close whenever no request is pending.
-The gate enable must also contain ``load_valid``, ``seq_vec_valid`` and ``seq_v_rd``.
+The gate enable must also contain ``load_valid``, ``seq_vec_valid`` and ``seq_v_rd``. At the top
+it is ``busy``, ``load_valid``, the sequencer's ``busy`` (high while any of its requests is
+pending) and the reset, so that a reset while the unit is idle still clocks its control flops.
+
+The next job's first load beat comes only after the sequencer has finished: admissions are
+``JOB_INTERVAL`` (17,700) cycles apart, the back end of a job ends 26,223 cycles after its
+admission, and the next load starts 8,778 cycles after the next admission, 255 cycles later.
 
 Three lanes
 -----------

@@ -169,9 +169,10 @@ Result stream packets
 
 A path beat holds the azimuth in [15:0] and the elevation in [31:16] (signed fractions of a
 turn, 2^16 a turn) and an eigenvalue in [63:32] (mantissa [55:32], signed 24-bit; job exponent
-[60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). The eigenvalue of path beat n is the
-n-th largest eigenvalue of the job's covariance; the subspace solve does not tie it to the angles
-in the same beat. Unused bits of every beat are 0.
+[60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). Path beat n (n < npaths) carries the
+eigenvalue of the covariance eigenvector that the sequencer placed in the slot of its angles,
+the (npaths - n)-th largest; the beats from n = npaths on carry the n-th largest eigenvalue (the
+specification gives when the eigenvalue is the path's own). Unused bits of every beat are 0.
 
 Configuration space
 -------------------

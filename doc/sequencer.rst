@@ -50,10 +50,12 @@ keep that block apart exactly (a rotation whose second entry is zero has ``s = 0
 dummy slots end with zero tangents and the real ones are those of the d x d problem.
 
 Putting the dummies at the top keeps the real block where the shrinking QR window works longest.
-Beat n takes the angles of slot ``3 - n`` and the n-th largest eigenvalue, so the first
-``npaths`` beats hold the paths and the rest carry azimuth and elevation 0. The order of the
-paths within the first ``npaths`` beats is the order of the Schur diagonal from the bottom, not
-the order of the eigenvalues.
+Beat n takes the angles of slot ``3 - n``, so the first ``npaths`` beats hold the paths and the
+rest carry azimuth and elevation 0. A path beat takes the eigenvalue of the eigenvector that
+entered its slot, and a zero slot's beat the n-th largest eigenvalue. The order of the paths
+within the first ``npaths`` beats is the order of the Schur diagonal from the bottom. Where the
+paths are well apart the sweeps leave every slot in place, so the eigenvalue is that of the
+path; with three or four paths the sweeps can reorder the slots.
 
 Float format
 ------------

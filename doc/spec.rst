@@ -293,12 +293,76 @@ in ``doc/sequencer.rst``.
    [0, 2^25 - 1]; vectoring ``(Z, ux)`` gives the azimuth and ``m``, and vectoring ``(m, uy)`` the
    elevation, both narrowed as ``sat_16(rhu(angle, 8))``.
 7. Beat n carries the angles of slot ``3 - n`` and the eigenvalue field ``{s[4:0], a_cc[23:0]}``
-   of ``c_n``: the n-th largest eigenvalue of the covariance, which is not necessarily the power of
-   the path in the same beat. Beats n >= npaths come from zero slots and carry azimuth and
-   elevation 0.
+   of the eigenvector that entered that slot: ``c_m`` with ``m = npaths - 1 - n`` for
+   n < npaths. Beats n >= npaths come from zero slots, carry azimuth and elevation 0 and the
+   eigenvalue of ``c_n``.
+
+Where the paths are well apart, the Schur form keeps every eigenvector in its slot, so each beat
+carries the eigenvalue of its own path. With three or four paths the sweeps can reorder the
+slots, and the eigenvalue then belongs to another path. The four-path job with paths at
+(azimuth, elevation, amplitude) (20, 10, 8000), (-30, -15, 500), (40, 20, 3000) and
+(-10, 30, 1500) degrees, noise 20 and seed 3 of the model's ``plane_wave_field`` is such a case.
+A power per path would need ``q_s^T diag(lambda) q_s`` in floats and a conversion back to the
+beat's fixed-point field, which is not built.
 
 The pencil ``Y_y + 0.61 Y_x`` separates two paths only where their values of
 ``tan(mu/2) + 0.61 tan(nu/2)`` differ; paths close to such a line lose accuracy (see Accuracy).
+Two paths of equal amplitude 6,000 at (0, 20.41) and (30, 0) degrees, which give the same value,
+come out at (23.14, 6.53) and (10.94, 14.96) without noise. A complex pencil ``Y_y + i Y_x``
+would separate every pair of distinct paths, and it is not built.
+
+Datapath and size
+~~~~~~~~~~~~~~~~~
+
+The requirements place the sequencer on the rotation lanes. We gave the solve a float pipeline
+of its own instead, because the lanes are fixed-point CORDIC pipelines that rotate and vector,
+while the solve is 1,221 float operations, mostly sums of two products, whose values span
+products of up to four Gram sums of 55 bits (the determinant of ``U^T U``). On the lanes each operation would need a linear mode, a normalizer and
+an exponent path beside every lane, and each dependent step would wait for a lane's 17-cycle
+pipeline instead of the float pipeline's 6 cycles. The longest chain of the program, 1,170
+cycles from the last import to the fourth beat, would grow to about 3,300 cycles, and the job
+interval to about 19,800, above the limit of 18,000 cycles (the back end already uses 17,445 of
+its 17,700). The cells saved would be the float pipeline's 7,219 less the lane additions, while
+the register banks, the ROM and the Gram unit stay. These are estimates from the figures of the
+sequencer design notes, not a build.
+
+The planned size is therefore about 100,000 cells at two lanes, measured by synthesis, in place
+of the plan's estimate of 50,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - ingress
+     - 4,812
+     - 1,311
+   * - interpolation
+     - 7,889
+     - 1,306
+   * - covariance
+     - 10,582
+     - 2,019
+   * - eigensolver
+     - 36,996
+     - 5,296
+   * - sequencer
+     - 36,743
+     - 6,312
+   * - egress
+     - 4,493
+     - 1,168
+   * - top
+     - 52
+     - 8
+   * - total
+     - 101,567
+     - 17,420
+
+The counts are those of run full3 (commit ``9aaf351``, ``scripts/unit_cells.py`` on the
+synthesized netlist). The eigensolver and the sequencer hold three quarters of the block, and the
+sign-off's bar of 1.5 times the 100,000 cells of the limits leaves room for both.
 
 Array geometry
 ~~~~~~~~~~~~~~

@@ -377,9 +377,9 @@ def sequencer(diag, v, s, npaths=PATHS, detail=False):
     """Final diagonal, V, job exponent and path count -> four path beats (and intermediates).
 
     Eigenvector n of the npaths strongest sits in slot 4 - npaths + n; the slots below hold a zero
-    eigenvector. Beat n carries the angles of slot 3 - n and the n-th largest eigenvalue. In the
-    detail, column, eigenvalue and the diagonal Gram sums belong to eigenvector n, the rest to
-    beat n.
+    eigenvector. Beat n carries the angles of slot 3 - n, and the eigenvalue of the eigenvector that
+    entered that slot, or the n-th largest eigenvalue for a zero slot. In the detail, column,
+    eigenvalue and the diagonal Gram sums belong to eigenvector n, the rest to beat n.
     """
     if not 1 <= npaths <= PATHS:
         raise ValueError("path count outside 1 to 4")
@@ -398,7 +398,8 @@ def sequencer(diag, v, s, npaths=PATHS, detail=False):
                                                       sums[axis][subspace.PRODUCTS.index(("h", own, own))])
                     for axis in "yx"}
         az, el = machine.azimuth[slot], machine.elevation[slot]
-        beats.append(path_beat(az, el, diag[order[n]], s))
+        rank = slot - dummies if slot >= dummies else n
+        beats.append(path_beat(az, el, diag[order[rank]], s))
         paths.append({
             "column": order[n], "eigenvalue": diag[order[n]], "slot": slot,
             "suu_y": diagonal["y"][0], "suw_y": diagonal["y"][1], "uy": machine.captures[2 * slot],

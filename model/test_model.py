@@ -414,6 +414,30 @@ def test_jobs(checks):
     checks.check("headroom angles", abs(path["az"]) <= 1 and abs(output_degrees(path["el"]) - el) <= 1.5 * LSB_DEG,
                  f"{path['az']} {output_degrees(path['el'])}")
 
+    # path eigenvalues: well apart, each beat carries the eigenvalue of its own path
+    for paths in ([(20, 10, 8000), (-30, -15, 2000)], [(20, 10, 8000), (-30, -15, 2000), (5, -25, 4000)]):
+        samples = model.quantize(model.plane_wave_field(paths, noise=20, seed=3))
+        trace = model.run_job(identity, samples, npaths=len(paths))
+        found = []
+        for beat in trace.paths[:len(paths)]:
+            az = output_degrees(model.to_signed(beat & 0xFFFF, 16))
+            el = output_degrees(model.to_signed(beat >> 16 & 0xFFFF, 16))
+            own = min(range(len(paths)), key=lambda i: abs(paths[i][0] - az) + abs(paths[i][1] - el))
+            found.append((paths[own][2], beat >> 32 & 0xFFFFFF))
+        powers = [power for power, _ in sorted(found, key=lambda pair: pair[1])]
+        checks.check(f"eigenvalue pairing, {len(paths)} paths", powers == sorted(powers), str(found))
+
+    # a path at broadside beside others, where the Psi eigenvalue of that path is zero
+    for paths in ([(0, 0, 8000), (20, 10, 3000)], [(0, 0, 3000), (20, 10, 8000)],
+                  [(0, 0, 8000), (20, 10, 3000), (-25, 15, 5000)]):
+        trace = model.run_job(identity, model.quantize(model.plane_wave_field(paths, seed=3)), npaths=len(paths))
+        errors = []
+        for beat in trace.paths[:len(paths)]:
+            az = output_degrees(model.to_signed(beat & 0xFFFF, 16))
+            el = output_degrees(model.to_signed(beat >> 16 & 0xFFFF, 16))
+            errors.append(min(max(abs(p[0] - az), abs(p[1] - el)) for p in paths))
+        checks.check(f"broadside beside {len(paths) - 1} paths", max(errors) < 0.05, str(errors))
+
     # result packet
     beats = model.process_job(identity, single_path(20, 10), 0xBEEF, 0x0123456789ABCDEF, 3, 2)
     checks.check("result packet", len(beats) == 5 and beats[0] == (0x12, 0, 0xBEEF | 3 << 16)

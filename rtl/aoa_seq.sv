@@ -415,10 +415,14 @@ module aoa_seq
   end
 
   // PATH BEATS
-  // Slot 3 gives beat 0; a beat carries the eigenvalue of its rank.
+  // Slot 3 gives beat 0. A path slot's beat carries the eigenvalue of the eigenvector that entered
+  // that slot, because the sweeps keep a slot's eigenvector where the paths are well apart; a
+  // dummy slot's beat carries the eigenvalue of the beat's rank.
   logic [1:0] beat;
+  logic [1:0] rank;
 
   assign beat = 2'd3 - answer[1:0];
+  assign rank = dummy[answer[1:0]] ? beat : answer[1:0] - first_path_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -430,7 +434,7 @@ module aoa_seq
 
   always_ff @(posedge clk) begin
     if (seq_vec_done && answer[4:3] == VEC_M) begin
-      path_data <= {3'b000, exponent, top_value[beat], turn_fraction(seq_vec_angle), azimuth[answer[1:0]]};
+      path_data <= {3'b000, exponent, top_value[rank], turn_fraction(seq_vec_angle), azimuth[answer[1:0]]};
     end
   end
 
