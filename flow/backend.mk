@@ -46,7 +46,7 @@ run_backend       = $(call run_layout,WORK_HOME=$(BACKEND_DIR) FLOW_VARIANT=$(1)
 corner_libs       = $(call cell_libs,$(1)) $(SYNTH_MACRO_LIBS)
 
 .PHONY: backend-place cts route gds eco final clock-report clock-report-routed slvt-share check-clock-cases \
-        check-slvt-cases backend-pictures
+        check-slvt-cases backend-pictures placement-picture
 
 # CLOCK TREE
 $(BACKEND_RESULTS)/cts_settings.sha256: FORCE
@@ -154,6 +154,14 @@ backend-pictures:
 	  > $(FINAL_DIR)/pictures/congestion.log 2>&1
 	cp $(FINAL_DIR)/pictures/global_route/congestion.png $(FINAL_DIR)/pictures/congestion.png
 	@ls -l $(FINAL_DIR)/pictures/*.png
+
+# Placement by unit with the macros named, from the ECO's DEF unless PLACEMENT_DEF names another.
+PLACEMENT_DEF ?= $(ECO_RESULTS)/6_final.def
+
+placement-picture:
+	@mkdir -p $(FINAL_DIR)/pictures
+	$(PYTHON) $(FLOW_ROOT)/scripts/placement_picture.py --def $(PLACEMENT_DEF) --lef $(KIT_LEFS) $(MACRO_LEFS) \
+	  --out $(FINAL_DIR)/pictures/placement.png
 
 slvt-share:
 	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
