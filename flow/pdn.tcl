@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M6 and M8 both run east-west, so the stacks through M7 stand only where an M8 strap covers an
-# M6 strap of its own net: VDD over the second M6 pair of every four and VSS over the third.
+# M6 strap of its own net: VSS over the second M6 pair of every four and VDD over the third.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.184 -pitch 21.6 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -42,10 +42,12 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_h
 
 # SOUTH PINS
 # Chain i starts and ends in the eighth of the die where its flops are stitched. A pin that
-# falls under a macro standing on the south edge moves east past it.
+# falls under a macro standing on the south edge moves east past it. The macros stand up to one
+# M4 pitch above the core edge, where their pins meet the tracks.
 set south_blocked {}
+set south_edge [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] - $south_edge < $dbu} {
     lappend south_blocked [list [expr {double([[$inst getBBox] xMin]) / $dbu - 5.0}] \
       [expr {double([[$inst getBBox] xMax]) / $dbu + 4.0}]]
   }
