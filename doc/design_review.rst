@@ -73,7 +73,8 @@ under ``tb/unit/``; the model's checks are in ``model/test_model.py``.
    * - DR-8
      - Back-end region of 6,978 um2 for about 25,000 cells (72% before scan).
      - medium
-     - Regions sized by each unit's share of the cells.
+     - Macro columns spaced for each unit's share of the cells. The flow sets no fences, so the
+       regions are where placement puts each unit's cells (the placement picture in the README).
      - floorplan script and the placement record in ``runs/``
    * - DR-9
      - At 3 lanes each 128x64 macro takes 117 accesses a round, so rounds are 117 cycles or more,

@@ -252,5 +252,6 @@ ports between units, gives:
      - 75
      - east stage load
 
-Not covered here: back-pressure and gaps between two abutted instances, gate-level simulation,
-and routed timing of the path from ``e_*_tready`` to ``w_*_tready``.
+Not covered here: back-pressure and gaps between two abutted instances, and gate-level
+simulation. The routed timing of the path from ``e_*_tready`` to ``w_*_tready`` is in the sign-off
+and in the timing of the row of four (``runs/array_timing.rst``).

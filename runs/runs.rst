@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something; each has a short record beside this file. Figures at the
 SS corner (setup) and FF (hold) unless a row says otherwise. Stage: the last stage the run
-reached.
+reached. Overflow is the global router's final congestion report.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ reached.
      - +29.2
      - 0
      - +9.4
-     - 1 track
+     - 0 (1 track in the last pass)
      - 0 judged
      - 16,356
      - ``signoff_full2.rst``
@@ -94,7 +94,7 @@ reached.
      - +29.2
      - 0
      - +9.4
-     - 1 track
+     - 0 (1 track in the last pass)
      - 0 judged
      - 16,356
      - ``signoff_full3.rst``
