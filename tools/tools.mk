@@ -111,7 +111,8 @@ comma := ,
 # SIMULATION
 # $(call run_simulation,FILELIST,TOP,SEED) compiles and runs at once; exit 1 on a failed check.
 define run_simulation
-	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) \
+	  --build-threads $(SIM_THREADS)
 endef
 
 # $(call run_four_state,FILELIST,TOP,LOG) runs a bench from unknown values with the cells' timing
