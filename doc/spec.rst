@@ -428,6 +428,41 @@ enable is ``scan_en``. The ingress and egress are not gated, because pass-throug
 ``rst_n`` is synchronous and registered at the edge; the interface specification states what a
 reset does. SRAM contents are kept through reset.
 
+The work of a unit on one job is its part of the job. A part starts where the step before it
+ends and ends at a fixed cycle, counted as in the latency table. The eigensolver's part lasts as
+long as the sequencer's, because its angle unit and its V reads answer the sequencer's requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - part starts after cycle
+     - part ends at cycle
+   * - interpolation
+     - 0 (admission)
+     - 8,773, the end of the 17th snapshot period (1 + 17 x 516)
+   * - covariance
+     - 0 (admission)
+     - 8,952, the last load beat
+   * - eigensolver
+     - 8,778, the end of the front end
+     - 26,223, the fourth path beat
+   * - sequencer
+     - 24,626, ``done``
+     - 26,223, the fourth path beat
+
+A gated clock gives no edge later than 4 cycles after the end of its unit's part of a job until
+its unit's part of the next job starts. The enables follow the units' busy flags, so the last
+edge of a part is the one at which the flag falls, at most 2 cycles after the end of the part (the
+sequencer's program counter returns to 0 two cycles after the fourth path beat). The bound leaves
+2 cycles of margin. Parts of one unit never overlap, because the longest part, the eigensolver's
+at 17,445 cycles, is shorter than ``JOB_INTERVAL``.
+
+Two exceptions apply. The interpolation clock also runs for configuration accesses to the matrix
+macros, and a matrix write taken during an interpolation waits for the end of its part. Every
+gated clock runs during a reset and for one edge after it, because the enables hold the
+registered reset, and a reset ends every part under way.
+
 Floorplan
 ---------
 

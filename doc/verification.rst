@@ -346,6 +346,34 @@ the request bound at 0 three of the four programs fail, the interpolation clock 
 after the write was taken. With both at 1 everything passes, so the request bound has one edge of
 margin and the reset bound none.
 
+Between jobs the bench follows each unit's part of every job admitted since the last reset, with
+the start and end cycles of the specification (see Clocking and reset), counted from the edge at
+which the main bench stamps the admission. Outside reset a gated clock may pulse only inside a
+part of its unit and up to 4 edges after the end of the part. The interpolation clock may also
+pulse up to 5 edges after a local configuration beat, or after the end of its part for a beat
+taken during it, because a matrix write waits for the interpolation. Any other edge fails. This
+covers the gap between two jobs, the time from a reset to the first part of a unit, and the wait
+for result credit, when the back end has already finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - edges
+     - reason
+   * - after a part of a job
+     - 4
+     - the specification's bound: the busy flags fall at most 2 edges after the end of a part
+   * - after a configuration beat
+     - 5
+     - a matrix read keeps the interpolation busy until 4 edges after its beat is taken, and a
+       matrix write clocks it 1 edge after
+
+Both were tried lower on the three runs of the bench. With the part bound at 1 every run fails
+at the eigensolver's edge 2 cycles after its part ended, and at 2 all pass. With the
+configuration bound at 3, ``reset`` and ``config`` fail at the fourth edge of a matrix read, and at
+4 all pass. The part bound has two edges of margin and the configuration bound one.
+
 .. list-table::
    :header-rows: 1
 
@@ -353,6 +381,9 @@ margin and the reset bound none.
      - fails when
    * - idle
      - a gated clock pulses while the macro is idle
+   * - between jobs
+     - a gated clock pulses outside the parts of its unit and their bound, with no configuration
+       beat to account for it
    * - work
      - after n results have left east, a unit's clock has given fewer than n times a job's edges
        outside reset: 8,192 for the interpolation (16 snapshots of 512 cycles), 8,256 for the
@@ -361,14 +392,17 @@ margin and the reset bound none.
    * - probes
      - a gate has no probe or several, or a probe finds no unit
    * - end of run
-     - the run delivers no result, or ends before 100 idle edges after its last output
+     - the run delivers no result, ends before 100 idle edges after its last output, or has no
+       part of a unit that ended
 
-The first three print the error and ``BENCH FAIL`` and stop the run before the main bench can
+The first four print the error and ``BENCH FAIL`` and stop the run before the main bench can
 print its verdict. The end of the run is judged after the main bench has finished, so there a
 ``BENCH FAIL`` follows the main bench's ``BENCH PASS``.
 
-The bench is an extra bench of the sign-off configuration with the two shortest runs that hold a
-whole job, ``reset`` and ``merge``. Each takes about 0.15 s in Verilator.
+The bench is an extra bench of the sign-off configuration with three runs: ``reset`` and
+``merge``, the two shortest runs that hold a whole job, and ``config``, the shortest with two jobs
+back to back, which also reads the matrix during an interpolation and holds a matrix write until
+its end. In Verilator ``reset`` and ``merge`` take under 0.1 s each and ``config`` about 0.13 s.
 
 .. list-table::
    :header-rows: 1
@@ -377,29 +411,53 @@ whole job, ``reset`` and ``merge``. Each takes about 0.15 s in Verilator.
      - idle edges after resets
      - idle from cycle (of)
      - edges a unit (interpolation, covariance, eigensolver, sequencer)
+     - last edge after a part, cycles (jobs)
    * - ``reset``
      - 194
      - 29,325 (29,522)
      - 9,404, 9,059, 17,443, 1,599
+     - 0, 1, 2, 2 (1)
    * - ``merge``
      - 1
      - 30,337 (30,534)
      - 9,285, 8,953, 17,443, 1,599
+     - 0, 1, 2, 2 (1)
+   * - ``config``
+     - 1
+     - 46,258 (46,455)
+     - 18,176, 17,906, 34,886, 3,198
+     - 0, 1, 2, 2 (2)
 
-The other eight runs of the main bench also pass under the gate bench, except the two
+The last edge after a part is the same in every job: the interpolation's at the end of its part,
+the covariance's one cycle after the last load beat, and the eigensolver's and the sequencer's two
+cycles after the fourth path beat, where the program counter returns to 0. The latest
+interpolation edge after a configuration beat is 4 in ``reset`` and ``config`` and 1 in ``merge``.
+The other seven runs of the main bench also pass under the gate bench, with the same last edges
+over 2 to 8 jobs (``backpressure`` included, where jobs wait for result credit), except the two
 ``passthrough`` runs, which deliver no result and fail the end-of-run check as they must.
 
-``make gate-bench`` runs the two runs in the simulator. ``make gate-bench-fails`` applies each
+The bench also holds the hand-over of the back end between jobs (design review SR-1): no load beat
+of the eigensolver may come while the sequencer's ``busy`` is high, because the sequencer still
+reads the final diagonal, the V macros and the angle unit. In ``config`` the next load starts 258
+cycles after the sequencer ends. With ``JOB_INTERVAL`` set to 17,400 in a scratch copy of the RTL
+the check fails ``config`` at cycle 27,996 (the main bench fails there too, on the interval), so
+this case is not among the ``gate_*.sed`` cases, which must pass the main bench.
+
+``make gate-bench`` runs the three runs in the simulator. ``make gate-bench-fails`` applies each
 ``tests/cases/gate_*.sed`` to a copy of the RTL under ``build/verif/gate/`` and passes only if
 every run of the main bench passes on the copy and every run of the gate bench fails by the gate
-check. The first three are the survivors of the mutant check, the fourth opens the covariance
-gate once the first result has left, which only the idle window at the end of a run can show.
+check. The first three are the survivors of the mutant check. The fourth opens the covariance
+gate once the first result has left. The fifth takes ``covar_busy`` in place of ``vsnap_rd`` in the
+interpolation enable, so the interpolation clock runs on through the covariance's load, 180 edges
+past its part, and stops before the end of the run. The bench before the check between jobs
+passes all three runs on the fifth case, with 180 more interpolation edges a job (9,584 in
+``reset``).
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - first error in both runs
+     - first error in every run
    * - interpolation enable stuck at 1
      - interpolation clock pulsed after reset, cycle 10
    * - ``seq_busy`` stuck at 1 in the eigensolver enable
@@ -407,8 +465,12 @@ gate once the first result has left, which only the idle window at the end of a 
    * - ``read_on`` inverted in the Gram unit's ``busy``
      - eigensolver clock pulsed after reset, cycle 10
    * - ``results_sent != 0`` added to the covariance enable
-     - covariance clock pulsed with every output delivered, cycles 29,325 (``reset``) and
-       30,337 (``merge``)
+     - covariance clock pulsed after its part ended: 17,654 cycles after it in ``reset`` and
+       17,659 in ``merge``, as the result leaves, and 5 cycles after the second job's part in
+       ``config``
+   * - ``covar_busy`` in place of ``vsnap_rd`` in the interpolation enable
+     - interpolation clock pulsed 5 cycles after its part ended in ``reset`` and ``merge``, and
+       9 cycles after it in ``config``, where a matrix read accounts for the edges before
 
 The target was seen to fail on a case that only reorders the terms of the covariance enable. The
 work check was seen to fail on a copy of the bench with the sequencer's figure raised to 1,600
@@ -416,8 +478,16 @@ work check was seen to fail on a copy of the bench with the sequencer's figure r
 
 The bench has these limits:
 
-* Idle is checked only after resets and at the end of a run. A gate that opens only between two
-  jobs, or while a result waits for credit, is not seen.
+* Inside a unit's part of a job the gate is not judged, so a gate that stays open through idle
+  cycles within a part is not seen. The eigensolver's gate stays open through the sequencer
+  program by design.
+* The part bound allows 2 edges more than the RTL gives, so an overrun of up to 2 edges is not
+  seen.
+* The parts are figures of the specification, counted from the main bench's admission stamp. A
+  change of the schedule needs them changed in the bench.
+* The configuration bound is given to the interpolation for every local configuration beat,
+  register accesses included, although only matrix accesses clock it.
+* Of the bench's runs only ``config`` has two jobs back to back.
 * The end of a run is recognized by the expected numbers of results and responses, which the
   main bench reads from the case files, not by the ports alone.
 * In ``merge`` the first local beat is taken right after reset, so the idle window after reset
@@ -455,8 +525,8 @@ on the second. With the gate bench (see Gated clocks in idle) the first draw cat
    * - 1
      - ``aoa.sv``: ``interp_busy || job_start || mat_wr`` stuck at 1 in the interpolation clock
        gate enable
-     - no output changes (clock gate always open); caught by the gate bench in ``merge``, where
-       the interpolation clock pulses after reset
+     - no output changes (clock gate always open); caught by the gate bench in all three runs,
+       where the interpolation clock pulses after reset
    * - 1
      - ``aoa_jacobi.sv``: ``ld_valid_q`` stuck at 0 in ``busy``
      - no output changes (redundant term)
@@ -467,8 +537,8 @@ on the second. With the gate bench (see Gated clocks in idle) the first draw cat
        differs in one bit
    * - 2
      - ``aoa.sv``: ``seq_busy`` stuck at 1 in the eigensolver clock gate enable
-     - no output changes (clock gate always open); caught by the gate bench in ``reset``, where
-       the eigensolver clock pulses after reset
+     - no output changes (clock gate always open); caught by the gate bench in all three runs,
+       where the eigensolver clock pulses after reset
    * - 2
      - ``aoa_egress.sv``: ``!head_last`` stuck at 0 where ``merge_open`` is loaded
      - only ``e_res_tdata``, ``e_res_tuser`` and ``e_res_tlast`` differ, in one reset cycle with

@@ -41,8 +41,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 
 # The main bench watches the ports only. This one wraps it and fails when a gated clock pulses
-# while the macro is idle, or when a gate gives fewer edges than a delivered job needs.
+# while the macro is idle or more than four cycles after its unit's part of a job, or when a gate
+# gives fewer edges than a delivered job needs.
 [[extra_bench]]
 top = "aoa_gate_tb"
 files = ["tb/aoa_tb.sv", "tb/aoa_gate_tb.sv"]
-plusargs = ["+test=reset", "+test=merge"]
+plusargs = ["+test=reset", "+test=merge", "+test=config"]

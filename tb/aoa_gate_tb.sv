@@ -65,6 +65,16 @@ module aoa_gate_tb;
   localparam longint RESET_SETTLE   = 1;
   localparam longint TAIL_MIN       = 100;  // idle edges that the end of a run must show
 
+  // JOB PARTS
+  // Cycles after the acceptance of a job's last beat. A unit's part starts where the step before
+  // it ends (admission, the end of the front end, done) and ends with the interpolation's 17
+  // periods, the last load beat and the fourth path beat. The eigensolver answers the sequencer's
+  // requests, so its part ends with the sequencer's.
+  localparam longint PART_START [UNITS] = '{0, 0, 8778, 24626};
+  localparam longint PART_END   [UNITS] = '{8773, 8952, 26223, 26223};
+  localparam longint STOP_BOUND       = 4;  // edges a gate may give after its unit's part ends
+  localparam longint MATRIX_SETTLE    = 5;  // interpolation edges after a configuration beat
+
   aoa_tb bench ();
 
   // PORT EVENTS
@@ -77,6 +87,7 @@ module aoa_gate_tb;
   int     results_sent = 0;     // local packets whose last beat has left east
   int     responses_sent = 0;
   int     east_class = 0;       // open e_res packet: 0 other, 1 local result, 2 local response
+  longint config_taken = -1;    // last local configuration beat since reset
 
   always @(posedge bench.clk) begin
     cycle++;
@@ -87,11 +98,14 @@ module aoa_gate_tb;
       last_reset = cycle;
       local_since_reset = 1'b0;
       east_class = 0;
+      config_taken = -1;
     end else begin
       if (bench.w_job_tvalid && bench.w_job_tready && bench.w_job_tuser[1:0] == bench.inst_id
           && bench.w_job_tuser[3:2] != 2'd3) begin
         local_since_reset = 1'b1;
         last_event = cycle;
+        if (bench.w_job_tuser[3:2] != 2'd0)
+          config_taken = cycle;
       end
 
       if (bench.e_job_tvalid && bench.e_job_tready)
@@ -140,9 +154,81 @@ module aoa_gate_tb;
                        UNIT_NAME[unit], work[unit], results_sent, JOB_EDGES[unit]));
   endtask
 
+  // BETWEEN JOBS
+  // Outside reset, a unit's clock pulses only within its part of a job admitted since the last
+  // reset, up to STOP_BOUND edges after the part ends, and the interpolation clock also for a
+  // configuration beat. Parts of one unit never overlap, because admissions are JOB_INTERVAL apart.
+  typedef struct {
+    longint           admitted;
+    logic [UNITS-1:0] ended;     // part over, with its stop bound
+  } job_t;
+
+  job_t   jobs [$];              // admitted since the last reset
+  int     admissions_seen = 0;
+  longint parts_ended [UNITS] = '{default: 0};
+  longint overrun [UNITS] = '{default: -1000000};  // latest edge after the end of a part
+  longint request_start = -1;
+  longint request_until = -1;
+  longint request_worst = -1;
+
+  task automatic judge_between_jobs(int unit);
+    logic   in_part = 1'b0;
+    longint ended_job = -1;
+    if (unit == 0 && cycle <= request_until) begin
+      if (cycle - request_start > request_worst)
+        request_worst = cycle - request_start;
+      return;
+    end
+    for (int index = 0; index < jobs.size(); index++) begin
+      longint start = jobs[index].admitted + PART_START[unit];
+      longint stop = jobs[index].admitted + PART_END[unit];
+      if (cycle > start && cycle <= stop + STOP_BOUND) begin
+        in_part = 1'b1;
+        if (cycle - stop > overrun[unit])
+          overrun[unit] = cycle - stop;
+      end else if (cycle > stop) begin
+        ended_job = jobs[index].admitted;
+      end
+    end
+    if (in_part)
+      return;
+    if (ended_job >= 0) begin
+      fail($sformatf("%s clock pulsed %0d cycles after its part of the job admitted at cycle %0d ended (bound %0d)",
+                     UNIT_NAME[unit], cycle - ended_job - PART_END[unit], ended_job, STOP_BOUND));
+    end else begin
+      fail($sformatf("%s clock pulsed with no part of a job under way since the reset at cycle %0d",
+                     UNIT_NAME[unit], last_reset));
+    end
+  endtask
+
   always @(negedge bench.clk) begin
     logic start_window;
     logic tail_window;
+
+    // jobs and configuration beats since reset
+    if (cycle == last_reset) begin
+      jobs.delete();
+      request_until = -1;
+    end
+    while (bench.admissions.size() > admissions_seen) begin
+      jobs.push_back('{bench.admissions[admissions_seen], '0});
+      admissions_seen++;
+    end
+    foreach (jobs[index])
+      for (int unit = 0; unit < UNITS; unit++)
+        if (!jobs[index].ended[unit] && cycle >= jobs[index].admitted + PART_END[unit] + STOP_BOUND) begin
+          jobs[index].ended[unit] = 1'b1;
+          parts_ended[unit]++;
+        end
+
+    // A matrix write taken while the interpolation runs waits for the end of its part.
+    if (config_taken == cycle) begin
+      request_start = cycle;
+      foreach (jobs[index])
+        if (cycle > jobs[index].admitted && cycle <= jobs[index].admitted + PART_END[0])
+          request_start = jobs[index].admitted + PART_END[0];
+      request_until = request_start + MATRIX_SETTLE;
+    end
 
     // one probe in each gate
     if (cycle == 1) begin
@@ -169,6 +255,8 @@ module aoa_gate_tb;
         if (tail_window)
           fail($sformatf("%s clock pulsed with every output delivered (last request or output at cycle %0d)",
                          UNIT_NAME[unit], last_event));
+        if (cycle > last_reset + RESET_SETTLE)
+          judge_between_jobs(unit);
       end
       seen[unit] = edges[unit];
     end
@@ -189,17 +277,50 @@ module aoa_gate_tb;
       tail_covered = 1'b1;
       $display("gated clocks idle: %0d edges after resets, %0d edges from cycle %0d; edges for %0d results: %0d %0d %0d %0d",
                start_idle, TAIL_MIN, tail_start, results_sent, work[0], work[1], work[2], work[3]);
+      $display("gated clocks stop: last edges %0d %0d %0d %0d cycles after a part ended (bound %0d), parts ended %0d %0d %0d %0d; configuration edges up to %0d cycles after the request (bound %0d)",
+               overrun[0], overrun[1], overrun[2], overrun[3], STOP_BOUND, parts_ended[0], parts_ended[1],
+               parts_ended[2], parts_ended[3], request_worst, MATRIX_SETTLE);
     end
+  end
+
+  // LOAD AFTER THE SEQUENCER
+  // The sequencer reads the final diagonal, the V macros and the angle unit until its busy flag
+  // falls, so the next job's load must come later. The admission interval alone keeps them apart.
+  longint sequencer_end = -1;
+  longint load_gap = -1;
+  logic   load_before = 1'b0;
+
+  always @(negedge bench.clk) begin
+    if (!bench.rst_n) begin
+      sequencer_end = -1;
+    end else begin
+      if (bench.dut.load_valid && bench.dut.seq_busy)
+        fail("eigensolver load beat while the sequencer is busy");
+      if (bench.dut.seq_busy)
+        sequencer_end = cycle;
+      if (bench.dut.load_valid && !load_before && sequencer_end >= 0
+          && (load_gap < 0 || cycle - sequencer_end < load_gap)) begin
+        load_gap = cycle - sequencer_end;
+        $display("gated clocks load: the next load started %0d cycles after the sequencer ended", load_gap);
+      end
+    end
+    load_before = bench.dut.load_valid;
   end
 
   // The main bench ends the run, so the end of the run is judged here, after its BENCH PASS.
   final begin
+    logic unended = 1'b0;
     if (!failed && bench.errors == 0) begin
       if (!tail_covered)
         $display("ERROR the run ended without %0d idle edges after its last output", TAIL_MIN);
       if (results_sent == 0)
         $display("ERROR the run delivered no result, so no gate was seen to open");
-      if (!tail_covered || results_sent == 0)
+      for (int unit = 0; unit < UNITS; unit++)
+        if (results_sent != 0 && parts_ended[unit] == 0) begin
+          $display("ERROR the run delivered results, but no part of a job ended for the %s", UNIT_NAME[unit]);
+          unended = 1'b1;
+        end
+      if (!tail_covered || results_sent == 0 || unended)
         $display("BENCH FAIL");
     end
   end

@@ -1,9 +1,10 @@
 # GATED CLOCKS IN IDLE
 GATE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GATE_DIR     := $(GATE_ROOT)/build/verif/gate
-GATE_RUNS    := reset merge
+GATE_RUNS    := reset merge config
 GATE_PERIOD  := 1.17647
-GATE_MUTANTS := gate-interp-open gate-jacobi-open gate-gram-read-on gate-covar-after-result
+GATE_MUTANTS := gate-interp-open gate-jacobi-open gate-gram-read-on gate-covar-after-result \
+                gate-interp-covar-busy
 GATE_BENCH   := $(wildcard $(GATE_ROOT)/macros/*.v) $(GATE_ROOT)/tb/models/ICGx1_ASAP7_75t_L.v \
                 $(GATE_ROOT)/tb/aoa_tb.sv $(GATE_ROOT)/tb/aoa_gate_tb.sv
 
@@ -29,6 +30,7 @@ gate-bench:
 	    echo "gate-bench: $$run FAILS, see $$log"; status=1; \
 	  else \
 	    echo "gate-bench: $$run passes, $$(grep '^gated clocks idle' $$log)"; \
+	    echo "gate-bench: $$run $$(grep '^gated clocks stop' $$log)"; \
 	  fi; \
 	done; exit $$status
 
