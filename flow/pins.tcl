@@ -42,7 +42,7 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_h
 
 # SOUTH PINS
 # Chain i starts and ends in the eighth of the die where its flops are stitched. A pin that
-# falls under a macro standing on the south edge moves east past it. The macros stand up to one
+# falls under a macro standing on the south edge moves past it. The macros stand up to one
 # M4 pitch above the core edge, where their pins meet the tracks.
 set south_blocked {}
 set south_edge [[$block getCoreArea] yMin]
@@ -53,11 +53,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc clear_of_macros {x blocked} {
+# A blocked pin moves to the nearer free side, so that it stays in its chain's eighth.
+proc clear_of_macros {x blocked {direction both}} {
   foreach span $blocked {
     lassign $span low high
     if {$x > $low && $x < $high} {
-      return [clear_of_macros $high $blocked]
+      if {$direction eq "both"} {
+        set east [clear_of_macros $high $blocked east]
+        set west [clear_of_macros $low $blocked west]
+        return [expr {$west > 0 && $x - $west < $east - $x ? $west : $east}]
+      }
+      return [clear_of_macros [expr {$direction eq "east" ? $high : $low}] $blocked $direction]
     }
   }
   return $x
