@@ -4,6 +4,7 @@
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/handoff.mk
 include tests/checks.mk
 include tests/scan.mk
 include tests/gate.mk
@@ -35,9 +36,10 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/placed_gp.def --out build/signoff/early
 
 # FULL SIGN-OFF
-# The layout is rebuilt to the ECO's GDS, judged by the sign-off command in both modes at every
-# corner, and then by the project's own checks. The command runs with four cores, since it needs
-# about 9 GB a core at this size.
+# The layout is rebuilt to the ECO's GDS and the hand-off views are written from it, so that the
+# committed views can be held to them. The sign-off command then judges the layout in both modes
+# at every corner, and the project's own checks follow. The command runs with four cores, since
+# it needs about 9 GB a core at this size.
 SIGNOFF_FULL_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (never in CI).
 SIGNOFF_ARGS ?=
@@ -46,7 +48,7 @@ OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floor
 # The scan chains are flushed through the final routed netlist.
 own-checks: SCAN_NETLIST = $(ECO_RESULTS)/6_final.v
 
-signoff: final
+signoff: final handoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

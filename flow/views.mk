@@ -34,9 +34,10 @@ $(VIEW_INPUT)/aoa.def $(VIEW_INPUT)/aoa.v $(VIEW_INPUT)/aoa.spef: $(VIEW_INPUT)/
 
 # LIBERTY AND LEF
 # One session a corner, with only that corner's libraries loaded.
-VIEW_SCRIPTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/constraints/aoa_views.sdc \
-                $(FLOW_ROOT)/constraints/aoa_environment.sdc $(FLOW_ROOT)/constraints/aoa_west.sdc \
-                $(FLOW_ROOT)/constraints/aoa_east.sdc $(FLOW_ROOT)/constraints/aoa_south.sdc
+VIEW_SCRIPTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/port_timing.tcl \
+                $(FLOW_ROOT)/constraints/aoa_views.sdc $(FLOW_ROOT)/constraints/aoa_environment.sdc \
+                $(FLOW_ROOT)/constraints/aoa_west.sdc $(FLOW_ROOT)/constraints/aoa_east.sdc \
+                $(FLOW_ROOT)/constraints/aoa_south.sdc
 
 $(VIEW_DIR)/aoa_%.lib: $(VIEW_INPUT)/stage.txt $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEW_DIR)/logs

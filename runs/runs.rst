@@ -118,3 +118,13 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - h1
+     - ``0181ab9`` and the hand-off flow
+     - hand-off from the ECO, checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``handoff.rst``

@@ -130,12 +130,25 @@ def read_view(path):
 
 
 def read_derates(path):
-    """The design-wide early and late cell derates of an SDC."""
-    derates = {"early": 1.0, "late": 1.0}
+    """The design-wide early and late cell derates of an SDC, written by hand or by write_sdc."""
+    derates = {}
     for line in open(path):
-        found = re.match(r"\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-cell_delay\s*$", line)
-        if found:
-            derates[found.group(1)] = float(found.group(2))
+        words = line.split()
+        if not words or words[0] != "set_timing_derate":
+            continue
+        # A line with objects derates only those; one with no delay type derates cells too.
+        values = [word for word in words[1:] if re.match(r"^\d+(\.\d*)?$", word)]
+        options = [word for word in words[1:] if word.startswith("-")]
+        if len(values) != 1 or len(values) + len(options) != len(words) - 1:
+            continue
+        kinds = [word for word in options if word.endswith("_delay") or word == "-cell_check"]
+        if kinds and "-cell_delay" not in kinds:
+            continue
+        for side in ("early", "late"):
+            if "-" + side in words:
+                derates[side] = float(values[0])
+    if set(derates) != {"early", "late"}:
+        raise SystemExit("%s: no design-wide early and late cell derates" % path)
     return derates
 
 

@@ -47,3 +47,12 @@ workload = "test=workload"
 top = "aoa_gate_tb"
 files = ["tb/aoa_tb.sv", "tb/aoa_gate_tb.sv"]
 plusargs = ["+test=reset", "+test=merge", "+test=config"]
+
+# The hand-off views, written by make handoff and copied in by make handoff-commit-views.
+[[rebuilt]]
+committed = "views/aoa.lef"
+built = "build/handoff/aoa.lef"
+
+[[rebuilt]]
+committed = "views/aoa_*.lib"
+built = "build/handoff/aoa_*.lib"

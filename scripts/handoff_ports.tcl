@@ -1,0 +1,16 @@
+# DESIGN
+# The hand-off netlist with its SPEF, under the constraints that the views are written from.
+foreach lib $::env(PORT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(PORT_NETLIST)
+link_design aoa
+set corner $::env(PORT_CORNER)
+set out $::env(PORT_DIR)
+
+set ::clock_tree_built 1
+read_spef $::env(PORT_SPEF)
+read_sdc constraints/aoa_views.sdc
+
+# PORT TIMING
+source flow/port_timing.tcl
