@@ -62,9 +62,10 @@ endef
 
 # $(call equivalence_job,GOLDEN,CANDIDATE,BOXES,TOP,LIBS,CLOCK,CONSTANTS,RESET,HINTS,WALL_S)
 # prints a job file for a netlist of synthesis against the word-level reference. Both are
-# compared after the reset has been held for EQUIV_RESET_CYCLES clocks. The reference holds x
-# where the RTL reads past the end of an array, and the netlist may give any value there, so an
-# x of the reference matches anything (dont_care).
+# compared after the reset has been held for EQUIV_RESET_CYCLES clocks. An x of the reference is
+# free, so the netlist must agree whatever value it takes. The reference still builds x behind
+# reads that it cannot bound and in its enable logic, but the RTL guards or clamps each of those
+# reads, so no such x is ever selected.
 define equivalence_job
 input_paths:
   - ['$(1)', '$(3)']
@@ -73,7 +74,7 @@ verilog_design1_top: '$(4)'
 verilog_design2_top: '$(4)'
 liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['$(6)']
 constants: {$(7)}
