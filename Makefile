@@ -18,7 +18,8 @@ CONFIG         := signoff/aoa.toml
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: check-lock model-test function ci-flow early-check equivalence flow-checks reset-x-check gate-bench-fails
+ci: check-lock model-test function ci-flow early-check equivalence flow-checks reset-x-check gate-bench-fails \
+    index-checks-fail
 
 check-lock:
 	$(SIGNOFF) lock

@@ -135,8 +135,10 @@ Covariance lanes
 ----------------
 
 Lane l takes entry ``n = 4 a + l`` of the row-major upper triangle at step a and keeps it at address
-a of its accumulator (lane 3 has no entry at step 42). A walker steps the (row, col) pairs of the
-four lanes through the triangle by four entries a cycle.
+a of its accumulator. A walker steps the (row, col) pairs of the four lanes through the triangle by
+four entries a cycle. Lane 3 has no entry at step 42, where the walker hands it row and column 18
+with its valid low. ``y`` has 18 entries, so the lane's operands read zero there, and an assertion
+fails if a valid step reaches row or column 18.
 
 .. list-table::
    :header-rows: 1

@@ -36,9 +36,11 @@ module aoa_covar_lane (
     end
   end
 
+  // Lane 3 is handed row and column 18 in the last step of a column, with mac_valid low. That
+  // read is past the end of y, so it gives zero to keep the product defined.
   always_ff @(posedge clk) begin
-    y_row   <= y[mac_row];
-    y_col   <= y[mac_col];
+    y_row   <= (mac_row < 5'd18) ? y[mac_row] : '0;
+    y_col   <= (mac_col < 5'd18) ? y[mac_col] : '0;
     first   <= {first[3:2], mac_first};
     last    <= {last[4:2], mac_last};
     diag    <= {diag[4:2], mac_row == mac_col};
@@ -99,5 +101,13 @@ module aoa_covar_lane (
 
   assign diag_valid = valid[5] && last[5] && diag[5];
   assign diag_sum   = sum;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(mac_valid && (mac_row > 5'd17 || mac_col > 5'd17)))
+        else $error("aoa_covar_lane: valid step at row %0d, column %0d", mac_row, mac_col);
+    end
+  end
 
 endmodule

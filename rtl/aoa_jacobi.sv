@@ -696,6 +696,10 @@ module aoa_jacobi
         else $error("aoa_jacobi: V read while the rounds run");
       assert (!(load_valid && state == S_RUN))
         else $error("aoa_jacobi: load beat while the rounds run");
+      assert (!(asq_sel && asq_sel_slot > 4'd8))
+        else $error("aoa_jacobi: angle sequencer selects slot %0d", asq_sel_slot);
+      assert (lane_slot <= 4'd8)
+        else $error("aoa_jacobi: direction banks looked up at slot %0d", lane_slot);
     end
   end
 
