@@ -114,6 +114,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
 detailed_route -output_drc $report_dir/6_0_eco_drc.rpt -verbose 1
+tee -file $report_dir/6_0_eco_layers.txt {report_wire_length -summary -detailed_route}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

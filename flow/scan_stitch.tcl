@@ -79,6 +79,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "aoa scan: chain $chain has [llength $order] flops"
 }
 
+# SPARE CELLS
+# Added once the chains are stitched, and never on one.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # GLOBAL PLACEMENT VIEWS
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_3_place_gp.v

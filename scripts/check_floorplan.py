@@ -3,7 +3,9 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
+
+from unit_cells import UNITS
 
 # Outline fixed at RTL freeze
 DIE = (0.0, 0.0, 265.140, 132.570)
@@ -27,6 +29,13 @@ PLAN = [
 ]
 # The kit's macros have their pins on the west edge in R0 (DEF N); MY is FN.
 FACING = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+
+# Spare clusters: spare_<unit>_<cluster>_<kind>, inputs tied, outputs open
+SPARE = re.compile(r"spare_([a-z]+)_(\d+)_([a-z]+)\d*$")
+SPARE_INPUTS = {"nand": ["A", "B"], "nor": ["A", "B"], "inv": ["A"], "buf": ["A"],
+                "mux": ["A1", "A2", "B1", "B2"], "flop": ["D"], "tie": []}
+SPARE_OUTPUTS = {"nand": "Y", "nor": "Y", "inv": "Y", "buf": "Y", "mux": "Y", "flop": "QN"}
+REGION_BIN = 10.0
 
 failures = []
 
@@ -266,9 +275,13 @@ def check_scan(placed):
         for inst, pin in connections:
             pin_nets[(inst, pin)].append(net)
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops are plain on purpose and stay off the chains until a change takes them; the
+    # spare check holds them to open outputs.
     plain = [n for n, c in components.items()
-             if re.match(r"(DFF|SDFL|DHL|DLL)", c["master"])]
-    check(not plain, f"every flop is a scan flop ({len(flops)} SDFH, {len(plain)} others)")
+             if re.match(r"(DFF|SDFL|DHL|DLL)", c["master"]) and not SPARE.match(n)]
+    spare = sum(1 for n, c in components.items() if c["master"].startswith("DFF") and SPARE.match(n))
+    check(not plain, f"every flop is a scan flop ({len(flops)} SDFH, {len(plain)} others, "
+          f"{spare} spare flops aside)")
 
     def loads(net):
         return [(i, p) for i, p in placed["nets"].get(net, []) if i != "PIN"]
@@ -350,6 +363,91 @@ def check_scan(placed):
     check(fanout <= 64, f"scan_en drives a buffer tree (the port drives {fanout} loads)")
 
 
+def unit_regions(placed, sizes):
+    """Owner of each bin: the unit with most cells in it, spares aside."""
+    votes = defaultdict(Counter)
+    for name, component in placed["components"].items():
+        unit = re.split(r"[./]", name, maxsplit=1)[0]
+        if unit not in UNITS or component["x"] is None or SPARE.match(name):
+            continue
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        votes[(int((component["x"] + width / 2) // REGION_BIN),
+               int((component["y"] + height / 2) // REGION_BIN))][unit] += 1
+    return {key: counter.most_common(1)[0][0] for key, counter in votes.items()}
+
+
+def check_spares(placed, sizes):
+    components = placed["components"]
+    clusters = defaultdict(lambda: defaultdict(list))
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            clusters[(match.group(1), int(match.group(2)))][match.group(3)].append(name)
+    kinds = Counter(kind for cluster in clusters.values() for kind, names in cluster.items()
+                    for _ in names)
+    check(clusters, f"{len(clusters)} spare clusters, {sum(kinds.values())} cells ("
+          + ", ".join(f"{kind} {kinds[kind]}" for kind in SPARE_INPUTS) + ")")
+
+    short_units = {unit[2:]: unit for unit in UNITS}
+    regions = unit_regions(placed, sizes)
+    in_region = Counter()
+    away = []
+    incomplete = []
+    for (unit, number), cluster in sorted(clusters.items()):
+        label = f"spare_{unit}_{number}"
+        missing = [kind for kind in SPARE_INPUTS if kind not in cluster]
+        unknown = [kind for kind in cluster if kind not in SPARE_INPUTS]
+        if missing or unknown or unit not in short_units:
+            faults = ["no " + kind for kind in missing] + unknown
+            faults += [] if unit in short_units else [f"unit {unit} unknown"]
+            incomplete.append(f"{label} ({' '.join(faults)})")
+        centres = []
+        for names in cluster.values():
+            for name in names:
+                component = components[name]
+                width, height = sizes.get(component["master"], (0.0, 0.0))
+                if component["x"] is not None:
+                    centres.append((component["x"] + width / 2, component["y"] + height / 2))
+        if not centres:
+            away.append(f"{label} unplaced")
+            continue
+        x = sum(c[0] for c in centres) / len(centres)
+        y = sum(c[1] for c in centres) / len(centres)
+        region = regions.get((int(x // REGION_BIN), int(y // REGION_BIN)))
+        in_region[region] += 1
+        if region != short_units.get(unit):
+            away.append(f"{label} at {x:.1f} {y:.1f} in {region}")
+    for unit in UNITS:
+        check(in_region[unit] > 0, f"the {unit} region holds {in_region[unit]} spare clusters")
+    check(not incomplete, f"every spare cluster has each kind ({', '.join(SPARE_INPUTS)})"
+          + (f": {len(incomplete)} do not, {'; '.join(incomplete[:3])}" if incomplete else ""))
+    check(not away, "every spare cluster stands in its own unit's region"
+          + (f": {len(away)} do not, {'; '.join(away[:3])}" if away else ""))
+
+    pin_net = {}
+    for net, connections in placed["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    tie_nets = {net for (inst, pin), net in pin_net.items()
+                if pin in ("L", "H") and components.get(inst, {}).get("master", "").startswith("TIE")}
+    used = []
+    untied = []
+    unclocked = []
+    for cluster in clusters.values():
+        for kind, names in cluster.items():
+            for name in names:
+                if (name, SPARE_OUTPUTS.get(kind)) in pin_net:
+                    used.append(name)
+                untied += [f"{name}/{pin}" for pin in SPARE_INPUTS.get(kind, [])
+                           if pin_net.get((name, pin)) not in tie_nets]
+                if kind == "flop" and (name, "CLK") not in pin_net:
+                    unclocked.append(name)
+    check(not used, "every spare output is open" + (f": {' '.join(used[:4])} drive a net" if used else ""))
+    check(not untied, "every spare input is tied" + (f": {' '.join(untied[:4])} are not" if untied else ""))
+    check(not unclocked, "every spare flop is on a clock net"
+          + (f": {' '.join(unclocked[:4])} are not" if unclocked else ""))
+
+
 def check_settings(config_path, placed):
     settings = {}
     with open(config_path) as config:
@@ -380,6 +478,7 @@ def main():
     check_keepouts(placed, sizes)
     check_pins(placed)
     check_scan(placed)
+    check_spares(placed, sizes)
     check_settings(args.config, placed)
     print(f"{len(failures)} failures")
     return 1 if failures else 0
