@@ -172,6 +172,53 @@ Runs
        broadside and the other 33 to 40 degrees off it, 4 paths reported
      - 117,000
 
+Reads past an array end
+-----------------------
+
+The proof of synthesis against the RTL treats an unknown value of the RTL as free, so every read
+whose index can leave its array must either be defined or be shown never to leave it. These are
+the reads whose index is wider than the array, with the index range that the RTL can reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, line
+     - array (entries)
+     - index and reachable range
+     - passes the end
+     - action
+   * - ``aoa_covar_lane.sv``, 42 and 43
+     - ``y`` (18)
+     - ``mac_row``, ``mac_col`` from the covariance walker, 0 to 18; lane 3 gets (18, 18) in the
+       last step of every column, with ``mac_valid`` low
+     - yes, and the product reaches the accumulator's write data
+     - the read gives zero past 17; an assertion fails a valid step past 17
+   * - ``aoa_seq.sv``, 159
+     - ``PROGRAM`` (1,580)
+     - ``cycle + 1``, read only while ``cycle`` is from 1 to 1,578, so 2 to 1,579
+     - no
+     - none, the guard is in the same statement
+   * - ``aoa_seq.sv``, 179 to 182
+     - ``left`` (39), ``right`` (38)
+     - 6-bit operand codes, 0 to 63
+     - no
+     - codes at or above the size select a constant in the same statement
+   * - ``aoa_jacobi.sv``, 246 to 248
+     - ``dtop``, ``dbot``, ``piv`` (9)
+     - ``asq_sel_slot`` clamped to 8; 0 to 8 while ``asq_sel`` is high
+     - no
+     - an assertion fails a selection past slot 8
+   * - ``aoa_rot_dirs.sv``, 36
+     - ``dirs_bank``, ``bypass_bank`` (2 x 9)
+     - the lane's slot, clamped to 8; the schedule table issues slots 0 to 8 only
+     - no
+     - an assertion in ``aoa_jacobi.sv`` fails a lane slot past 8
+
+``make index-checks-fail`` (part of ``make ci``) breaks the RTL once for each assertion, runs the
+``merge`` bench, and passes only if the simulator stops on that assertion's message. Two of the
+three broken copies still give correct results at the ports. The proof with unknowns free passes
+(``make equivalence``); with the lane read left undefined it found no answer within 30 minutes.
+
 Design-review coverage
 ----------------------
 
