@@ -89,7 +89,8 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # GLOBAL PLACEMENT, SCAN STITCHING AND SPARE CELLS
 $(FLOW_DIR)/global_place.sha256: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/spare_cells.tcl,)
+	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_buffers.tcl \
+	  $(FLOW_ROOT)/flow/spare_cells.tcl,)
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.sha256
 	@date +%s > $(FLOW_DIR)/global_place.start

@@ -79,6 +79,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "aoa scan: chain $chain has [llength $order] flops"
 }
 
+# PORT BUFFERS
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # SPARE CELLS
 # Added once the chains are stitched, and never on one.
 source [file join [file dirname [info script]] spare_cells.tcl]
