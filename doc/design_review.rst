@@ -132,8 +132,8 @@ and rounding, and reported five faults. Each was then tried on the model and the
      - none
      - Not a fault of the block: admissions are ``JOB_INTERVAL`` apart, so the next load starts
        255 cycles after the sequencer ends. The eigensolver design notes now state the rule.
-     - gated clock bench assertion (no load beat while the sequencer is busy) on every bench
-       run, ``workload`` at the shortest interval
+     - RTL assertion (no load beat while the sequencer is busy) in every bench run, ``config``
+       with two jobs at the shortest interval
    * - SR-2
      - The eigensolver's clock gate enable, as the notes gave it, has no reset term, so a reset
        while the unit is idle would not reach its control flops.

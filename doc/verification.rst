@@ -214,6 +214,13 @@ the reads whose index is wider than the array, with the index range that the RTL
      - no
      - an assertion in ``aoa_jacobi.sv`` fails a lane slot past 8
 
+The hand-over of the back end between jobs (design review SR-1) is watched by an assertion in
+``aoa.sv``: no load beat of the eigensolver may come while the sequencer's ``busy`` is high,
+because the sequencer still reads the final diagonal, the V macros and the angle unit. It holds
+in every bench run, and in ``config`` the next load starts 258 cycles after the sequencer ends.
+With ``JOB_INTERVAL`` set to 17,400 in a scratch copy of the RTL the assertion fires in
+``config`` (the bench also fails there on the interval).
+
 ``make index-checks-fail`` (part of ``make ci``) breaks the RTL once for each assertion, runs the
 ``merge`` bench, and passes only if the simulator stops on that assertion's message. Two of the
 three broken copies still give correct results at the ports. The proof with unknowns free passes
@@ -482,13 +489,6 @@ interpolation edge after a configuration beat is 4 in ``reset`` and ``config`` a
 The other seven runs of the main bench also pass under the gate bench, with the same last edges
 over 2 to 8 jobs (``backpressure`` included, where jobs wait for result credit), except the two
 ``passthrough`` runs, which deliver no result and fail the end-of-run check as they must.
-
-The bench also holds the hand-over of the back end between jobs (design review SR-1): no load beat
-of the eigensolver may come while the sequencer's ``busy`` is high, because the sequencer still
-reads the final diagonal, the V macros and the angle unit. In ``config`` the next load starts 258
-cycles after the sequencer ends. With ``JOB_INTERVAL`` set to 17,400 in a scratch copy of the RTL
-the check fails ``config`` at cycle 27,996 (the main bench fails there too, on the interval), so
-this case is not among the ``gate_*.sed`` cases, which must pass the main bench.
 
 ``make gate-bench`` runs the three runs in the simulator. ``make gate-bench-fails`` applies each
 ``tests/cases/gate_*.sed`` to a copy of the RTL under ``build/verif/gate/`` and passes only if

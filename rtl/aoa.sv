@@ -175,6 +175,8 @@ module aoa #(
         else $error("aoa: a third job between admission and the end of its rounds");
       assert (!(jacobi_done && npaths_count == '0))
         else $error("aoa: rounds ended with no admitted job");
+      assert (!(load_valid && seq_busy))
+        else $error("aoa: eigensolver load beat while the sequencer is busy");
     end
   end
 

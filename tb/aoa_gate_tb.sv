@@ -283,30 +283,6 @@ module aoa_gate_tb;
     end
   end
 
-  // LOAD AFTER THE SEQUENCER
-  // The sequencer reads the final diagonal, the V macros and the angle unit until its busy flag
-  // falls, so the next job's load must come later. The admission interval alone keeps them apart.
-  longint sequencer_end = -1;
-  longint load_gap = -1;
-  logic   load_before = 1'b0;
-
-  always @(negedge bench.clk) begin
-    if (!bench.rst_n) begin
-      sequencer_end = -1;
-    end else begin
-      if (bench.dut.load_valid && bench.dut.seq_busy)
-        fail("eigensolver load beat while the sequencer is busy");
-      if (bench.dut.seq_busy)
-        sequencer_end = cycle;
-      if (bench.dut.load_valid && !load_before && sequencer_end >= 0
-          && (load_gap < 0 || cycle - sequencer_end < load_gap)) begin
-        load_gap = cycle - sequencer_end;
-        $display("gated clocks load: the next load started %0d cycles after the sequencer ended", load_gap);
-      end
-    end
-    load_before = bench.dut.load_valid;
-  end
-
   // The main bench ends the run, so the end of the run is judged here, after its BENCH PASS.
   final begin
     logic unended = 1'b0;
