@@ -18,6 +18,34 @@ The runs that support it:
   14. The four survivors are argued in the verification plan. None called for an RTL change.
 * No open item of the design review table asks for an RTL change.
 
+Changes after the freeze
+------------------------
+
+Two RTL changes and one added assertion were made after the freeze, each for a finding of the
+closure work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - reason
+     - change
+   * - ``5b0fc69``
+     - design review SR-3: two paths well apart swapped their eigenvalues
+     - a path beat carries the eigenvalue of the eigenvector that entered its slot
+       (``aoa_seq.sv``)
+   * - ``12cf479``
+     - equivalence: covariance lane 3 read ``y[18]``, so the proof against the RTL needed
+       don't-care values
+     - the read gives zero past row and column 17, and assertions watch that no valid step and
+       no Jacobi slot leaves its array (``aoa_covar_lane.sv``, ``aoa_jacobi.sv``)
+   * - ``f32cddc``
+     - design review SR-1: the next job's load must not meet a running sequencer program
+     - an assertion in ``aoa.sv``; the synthesized netlist is byte-identical
+
+Both were followed by the bench, the sequencer unit bench and the equivalence proofs, and by
+the whole sign-off of the closure milestone.
+
 Outline
 -------
 

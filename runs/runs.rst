@@ -128,3 +128,13 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - ``handoff.rst``
+   * - full4
+     - ``972d3eb``
+     - whole sign-off, FAIL (electrical, mutants)
+     - +22.8
+     - 0
+     - +9.5
+     - 3 tracks
+     - 0 judged
+     - 16,549
+     - ``signoff_full4.rst``
