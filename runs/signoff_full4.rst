@@ -34,7 +34,9 @@ Both misses were fixed at their cause before the next run, so neither went into
 
 The other figures of the run: setup +22.8 ps at SS, hold +9.5 ps at FF, IR drop 1.98% on VDD,
 power 64.2 mW at TT, 101,482 synthesized and 113,865 placed cells, 604,201 um of wire, 0 router
-violations and 0 DRC markers judged on 76 of 378 windows. The own checks all passed (clock
-insertion 295.4 ps and skew 40.8 ps at SS, SLVT 9.4%, scan shift, reset check, pin match, views
-against flat timing, floorplan check with the spares). The record it wrote was not kept, since
-the run failed.
+violations and 0 DRC markers judged on 76 of 378 windows. The clock report of the layout it
+judged gave 295.4 ps of insertion and 40.8 ps of skew at SS, and SLVT 9.4%. The own checks that
+followed the sign-off command do not belong to this run: the fixes above had been committed
+while it ran, so make rebuilt the layout from the newer tree before checking it, and the sign-off
+report also lists ``rtl/aoa.sv`` and ``tb/aoa_gate_tb.sv`` as they were after those commits. The
+record it wrote was not kept, since the run failed.
