@@ -138,3 +138,23 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,549
      - ``signoff_full4.rst``
+   * - full5
+     - ``ff9be3d``
+     - whole sign-off with record, clean clone, PASS
+     - +24.8
+     - 0
+     - +9.5
+     - 1 track
+     - 0 judged
+     - 16,525
+     - ``signoff_full5.rst``
+   * - ci6
+     - ``661516a``
+     - CI from a clean clone, passed in 678 s beside run full5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
