@@ -336,31 +336,31 @@ of the plan's estimate of 50,000:
      - cells
      - flops
    * - ingress
-     - 4,812
+     - 4,809
      - 1,311
    * - interpolation
-     - 7,889
+     - 7,953
      - 1,306
    * - covariance
-     - 10,582
+     - 10,218
      - 2,019
    * - eigensolver
-     - 36,996
+     - 37,013
      - 5,296
    * - sequencer
-     - 36,743
+     - 36,933
      - 6,312
    * - egress
-     - 4,493
+     - 4,505
      - 1,168
    * - top
-     - 52
+     - 51
      - 8
    * - total
-     - 101,567
+     - 101,482
      - 17,420
 
-The counts are those of run full3 (commit ``9aaf351``, ``scripts/unit_cells.py`` on the
+The counts are those of run full5 (commit ``ff9be3d``, ``scripts/unit_cells.py`` on the
 synthesized netlist). The eigensolver and the sequencer hold three quarters of the block, and the
 sign-off's bar of 1.5 times the 100,000 cells of the limits leaves room for both.
 
