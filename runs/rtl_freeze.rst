@@ -44,7 +44,7 @@ closure work:
      - an assertion in ``aoa.sv``; the synthesized netlist is byte-identical
 
 Both were followed by the bench, the sequencer unit bench and the equivalence proofs, and by
-the whole sign-off of the closure milestone.
+the whole sign-off run ``full5``.
 
 Outline
 -------
