@@ -466,9 +466,514 @@ registered reset, and a reset ends every part under way.
 Floorplan
 ---------
 
-The die is twice as wide as tall and is sized from the first synthesis for 54% utilization.
-Units sit in data-flow order from west to east: ingress and the raw snapshot buffer, the
-interpolation lanes between their two matrix macros, the covariance lanes between their four
-accumulators, the back end between the two Jacobi macros, and the egress at the east edge. The
-regions follow each unit's share of the cells. The pass-through buses cross the middle band. The
-runs in ``runs/`` record the outline and the placed density.
+Die and core
+~~~~~~~~~~~~
+
+The die is fixed at 265.140 x 132.570 um (35,150 um2), twice as wide as tall. The core keeps two
+rows (0.540 um) and ten sites (0.540 um) of margin on every side:
+
+* The core is (265.140 - 2 x 0.540) x (132.570 - 2 x 0.540) = 264.060 x 131.490 um, or
+  34,721.3 um2 in 487 rows of 4,890 sites.
+* The die is 491 rows and 4,910 sites, so abutted instances keep one row and site grid.
+* The ten macros take 4,541.2 um2, which leaves 30,180.1 um2 of core for standard cells.
+
+We sized the outline for a starting utilization of 54%. At the floorplan the synthesized cells take
+14,085.1 um2, and with the 4,541.2 um2 of macros they fill 53.6% of the 34,721.3 um2 core (run
+``full5``). The layout then swaps in the scan flops, adds 150 clusters of spare cells (157.5 um2)
+after global placement, and adds the clock tree, hold and repair buffers and tap cells. The routed
+design holds 114,062 cells, 1,650 of them spares, in 16,525 um2, which is 54.8% of the free core,
+and with the macros and taps it fills 61.1% of the core (run ``full5``). Global placement aims at a
+density of 0.62.
+
+Macros
+~~~~~~
+
+The ten macros stand in columns against the north and south core edges, in data-flow order from
+west to east. Their x positions were planned on a die 232 um wide and scale with the die built
+(by 265.14 / 232). Each macro also keeps a channel from its west neighbour of at least 6 um where
+pins face pins or a macro's back and 2 um elsewhere, which does not bind at this width. The
+kit's macros have their pins on the west edge in R0, so MY turns a macro to face east. Placing a
+macro puts its pins on M4 tracks, which sets the south macros 0.036 um above the core edge and
+would lift a north macro past it, so a north macro goes down one M4 pitch at a time until it
+fits.
+
+.. list-table:: Macros (x, y of the lower left corner)
+   :header-rows: 1
+
+   * - instance
+     - master (um)
+     - orientation
+     - x, y (um)
+     - pins face
+   * - ``u_ingress.u_raw.u_macro``
+     - ``fakeram_256x128`` (16.72 x 84.00)
+     - MY
+     - 22.857, 0.576
+     - east
+   * - ``u_interp.g_lane[0].u_matrix.u_macro``
+     - ``fakeram_256x64`` (16.72 x 42.00)
+     - MY
+     - 49.714, 90.000
+     - east
+   * - ``u_interp.g_lane[1].u_matrix.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 49.714, 0.576
+     - east
+   * - ``u_interp.u_vsnap.u_macro``
+     - ``fakeregfile_64x64`` (8.36 x 28.00)
+     - R0
+     - 75.353, 0.576
+     - west
+   * - ``u_covar.g_lane[0].u_lane.u_acc.u_macro``
+     - ``fakeregfile_64x64``
+     - MY
+     - 87.713, 104.016
+     - east
+   * - ``u_covar.g_lane[1].u_lane.u_acc.u_macro``
+     - ``fakeregfile_64x64``
+     - MY
+     - 87.713, 0.576
+     - east
+   * - ``u_covar.g_lane[2].u_lane.u_acc.u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - 109.639, 104.016
+     - west
+   * - ``u_covar.g_lane[3].u_lane.u_acc.u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - 109.639, 0.576
+     - west
+   * - ``u_jacobi.g_macro[0].u_rf.u_macro``
+     - ``fakeregfile_128x64`` (8.36 x 33.60)
+     - R0
+     - 178.675, 98.400
+     - west
+   * - ``u_jacobi.g_macro[1].u_rf.u_macro``
+     - ``fakeregfile_128x64``
+     - R0
+     - 178.675, 0.576
+     - west
+
+Each stands where its data comes from and goes to:
+
+* The raw snapshot buffer is written by the ingress from the west pins and read by both
+  interpolation lanes, so it stands nearest the west edge (planned at 20 um) with its pins toward
+  the interpolation.
+* Each interpolation lane reads its half of ``G`` from its own matrix macro, lane 0 from the north
+  one and lane 1 from the south one. They stand 6 um past the raw buffer's pins at the least
+  (planned at 40 + 4 um) and face east toward the lanes.
+* The virtual snapshot macro is written by the interpolation and read by the covariance
+  transform. It faces west toward the interpolation lanes and ends 2 um short of the planned
+  75 um, with its back to the covariance.
+* The four accumulators stand in two pairs that face each other across the covariance lanes:
+  lanes 0 and 1 face east from 75 + 2 um, lanes 2 and 3 face west and end 2 um short of 105 um.
+* The two Jacobi macros hold ``A`` and ``V`` by slot. Their column is centred on the planned
+  160 um and faces west toward the accumulators, which the load step reads into it.
+* The sequencer and the egress have no macro.
+
+The floorplan check holds every layout to this plan. Each macro must stand flush with the north or
+south core edge and face as listed, and the columns must stand in data-flow order.
+
+Unit regions
+~~~~~~~~~~~~
+
+At uniform density each unit needs its share of the free core, 30,180.1 um2, plus the columns of
+its macros. Taking the placed cell area of each unit (cells named under the unit) and the core
+height of 131.49 um gives the width of core each unit needs, against the bands that the macro
+columns plan for it. The placed spans are the x range holding the middle 80% of each unit's
+cells (run ``full5``).
+
+.. list-table:: Unit regions, run ``full5`` (widths and positions in um)
+   :header-rows: 1
+
+   * - unit
+     - synthesized cells
+     - placed cell area (um2)
+     - share
+     - width needed
+     - planned band
+     - placed span
+   * - ingress
+     - 4,809
+     - 788.9
+     - 5.2%
+     - 22.5
+     - 0 to 45.7
+     - 12.3 to 62.5
+   * - interpolation
+     - 7,953
+     - 1,220.6
+     - 8.0%
+     - 30.8
+     - 45.7 to 85.7
+     - 3.1 to 42.9
+   * - covariance
+     - 10,218
+     - 1,702.8
+     - 11.1%
+     - 32.7
+     - 85.7 to 120.0
+     - 70.7 to 113.0
+   * - eigensolver
+     - 37,013
+     - 5,365.2
+     - 35.1%
+     - 84.8
+     - 120.0 to 265.1, shared
+     - 195.9 to 256.2
+   * - sequencer
+     - 36,933
+     - 5,483.1
+     - 35.9%
+     - 82.3
+     - 120.0 to 265.1, shared
+     - 82.6 to 173.2
+   * - egress
+     - 4,505
+     - 733.7
+     - 4.8%
+     - 11.0
+     - none (no macro)
+     - 16.0 to 57.3
+
+The shares leave out 1,071.9 um2 of clock, hold, port and repair buffers named after no unit,
+which spread over the whole core, and the 157.5 um2 of spare cells, which stand in the regions of
+their units (integration notes, Spare cells). The back end and the egress need 178.1 um of width
+where the plan leaves them 145.1 um east of the covariance, and the ingress, interpolation and
+covariance get more than they need. The columns follow a plan made on a die 232 um wide. The first
+synthesis (run ``s1``) had a sequencer of 5,837 cells, and the present netlist has 36,933.
+
+The flow sets no region or fence, so global placement settles the units by their connections.
+In run ``full5`` the sequencer filled the channel between the covariance and the Jacobi macros,
+the eigensolver's logic stood mostly east of its macros, and the interpolation logic stood west
+of its matrix macros, around the raw buffer. The ingress and the egress both stood in the west
+third beside the west pins, so the east stages (at 40.1 to 72.9 um for the job stream and 19.1
+to 61.6 um for the result stream) drive the east pins through buffers across the die. The links
+between instances still have the slack that the integration notes give, and the port registers
+sit within 7 ps of the mean clock arrival (Clock tree).
+
+Pins
+----
+
+The pins are placed by script after the macros. The floorplan check holds every layout to the
+edges, layers and bit order below.
+
+* West and east edges: the 214 stream pins of each edge run north to south in the order
+  ``tvalid``, ``tready``, ``tlast``, ``tuser[7:0]``, ``tdata[MSB:0]``, job stream first, then the
+  result stream. Pin n (0 to 213) sits on the track nearest y = 129.570 - 0.594225 n um, which
+  spreads them evenly with 3 um kept clear at the north and south ends. Layers alternate M4
+  (even n) and M6 (odd n) to halve the crowding on each, which gives 107 pins on each layer and
+  at least 1.152 um between pins of one layer. Each east pin takes the offset and layer of the
+  west pin of the same name, so abutted instances meet pin to pin.
+* North edge: ``clk`` alone on M5 at the centre of the width (x = 132.588 um on the track).
+* South edge, all on M5 tracks: ``scan_in[i]`` is planned at the centre of the i-th eighth of
+  the width, near chain i, which holds the i-th eighth of the scan flops counted from the west.
+  ``scan_out[i]`` stands on the track nearest 1 um east of ``scan_in[i]`` (1.008 or 0.960 um
+  away). ``inst_id[1:0]`` is planned at 10/232 of the width (x = 11.436 and 12.444 um),
+  ``rst_n`` 2 um west of the centre (x = 130.572 um) and ``scan_en`` 1.008 um east of ``rst_n``.
+
+A south pin must not lie under a macro. Each macro that stands on the south edge (its lower edge
+within 1 um of the core's) blocks the span from 5 um west of it to 4 um east of it. A pin planned
+inside a blocked span moves to the nearer of its two ends, past any span that adjoins it, and
+``scan_out[i]`` keeps its place beside ``scan_in[i]``. In run ``full5`` this moved four chains:
+
+.. list-table:: South pins moved past a macro, run ``full5`` (x in um)
+   :header-rows: 1
+
+   * - chain
+     - planned
+     - macro in the way (x span)
+     - ``scan_in``, ``scan_out``
+   * - 1
+     - 49.714
+     - interpolation matrix, lane 1 (49.714 to 66.434)
+     - 44.700, 45.708
+   * - 2
+     - 82.856
+     - virtual snapshot (75.353 to 83.713), then accumulator 1 (87.713 to 96.073)
+     - 100.092, 101.052
+   * - 3
+     - 115.999
+     - accumulator 3 (109.639 to 117.999)
+     - 121.980, 122.988
+   * - 5
+     - 182.284
+     - Jacobi macro 1 (178.675 to 187.035)
+     - 173.676, 174.684
+
+Chains 1, 3 and 5 keep their pins inside their eighth of the width. The pins of chain 2 end 0.7 um
+east of it, because the blocked spans of the virtual snapshot and accumulator 1 overlap and the
+west end of that run lies farther away. The other south pins were not in the way of a macro, and
+detailed routing reached every south pin with 0 violations (run ``full5``).
+
+Every signal port has a buffer of its own between the pin and the logic. The flow buffers the
+ports before global placement, but timing-driven placement can take such a buffer out again, and
+stitching the chains leaves the scan ports without one. After the stitch, every signal port that
+meets anything other than buffers therefore gets a new ``BUFx2``, placed first at its pin, and
+every port buffer is made ``dont_touch``, so that later repair keeps it. In run ``full5`` this
+added 18 buffers (``e_job_tready``, ``e_res_tready`` and the 16 scan pins) and kept 430. Hold
+repair can still put hold buffers between an input pin and its port buffer (integration notes,
+Timing).
+
+Keep-outs and channels
+----------------------
+
+Three kinds of keep-out protect the macro edges. Rows are cut 1.08 um around every macro, so no
+standard cell stands against one. A soft placement blockage 3 um wide stands in front of every
+pin edge, so that global placement leaves room for the hold buffers of the macro pins. A channel
+narrower than 8 um between facing macro edges gets a soft blockage too, so that logic is not
+packed into it. Before routing, M5 is blocked in a strip 0.1 um wide over every macro pin edge
+whose signal pins end within 40 nm of an M4 supply bar on the same track, so that those pins are
+reached along M4 (Detailed routing at the Jacobi SRAM pins gives the cause). The strip is deleted
+before the final DEF is written.
+
+.. list-table:: Channels between macro columns (um)
+   :header-rows: 1
+
+   * - between
+     - edges that face
+     - least in the plan
+     - width
+     - free of pin strips
+   * - west edge and raw buffer
+     - die edge, raw buffer back
+     -
+     - 22.857
+     - 22.857
+   * - raw buffer and interpolation matrices
+     - raw buffer pins, matrix backs
+     - 6
+     - 10.137
+     - 7.137
+   * - matrices and virtual snapshot (south)
+     - pins, pins
+     - 6
+     - 8.919
+     - 2.919
+   * - virtual snapshot and accumulators 0, 1 (south)
+     - backs, backs
+     - 2
+     - 4.000
+     - none, soft blockage
+   * - accumulators 0, 1 and 2, 3
+     - pins, pins
+     - 6
+     - 13.566
+     - 7.566
+   * - accumulators 2, 3 and Jacobi macros
+     - accumulator backs, Jacobi pins
+     - 6
+     - 60.676
+     - 57.676
+   * - Jacobi macros and east edge
+     - Jacobi backs, die edge
+     -
+     - 78.105
+     - 78.105
+
+The widths follow from the planned positions. The covariance channel, for example, is
+(105 - 75) x 265.14 / 232 - 2 x 8.36 - 2 x 2 = 13.566 um. Between the north and south macros of
+a column the middle band is 47.4 um at the interpolation matrices, 75.4 um at the accumulators
+and 64.2 um at the Jacobi macros, and it is open over the virtual snapshot macro and above the
+raw buffer (47.5 um).
+
+Power grid
+----------
+
+The grid has one domain, ``VDD`` and ``VSS``, and its block pins are the M9 straps. The table gives
+the centre of the first VSS and VDD strap of each layer.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - VSS, VDD centres (um from the die origin)
+     - joined to
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.270, nets alternating
+     - on every row edge
+     - each other, and to M5 by via stacks at each crossing
+   * - M5
+     - vertical
+     - 0.120, 0.072 apart
+     - 5.400
+     - 0.840, 1.032
+     - M6, and over the SRAMs a second set of M5 straps picks up their M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288, 0.096 apart
+     - 5.400
+     - 1.053, 1.437
+     - M8 by the M7 stacks
+   * - M7
+     - none
+     - stacks only
+     - 2.720 along each M8 strap
+     -
+     -
+   * - M8
+     - horizontal
+     - 1.600, 4.184 apart
+     - 21.600
+     - 5.797, 11.581
+     - M9 by V8 arrays of 14 x 14 cuts
+   * - M9 (pins)
+     - vertical
+     - 1.600, 1.600 apart
+     - 21.600
+     - 2.540, 5.740
+     - the chip
+
+The pitches are whole numbers of rows. The M5 and M6 pitch of 5.4 um is 20 rows, and the M8 and M9
+pitch of 21.6 um is 4 x 5.4 um, so every M8 strap lies over an M6 strap of its own net. VSS lies
+over the second M6 pair of every four (counted from the south) and VDD over the third. That gives 6
+M8 straps and 12 or 13 M9 straps a net.
+
+M6 and M8 both run east to west. The grid generator joins such a pair by one via as long as the
+strap, and its M7 plate, 264 um long, broke the M7 width limit (0.64 um) and closed M7 to the
+chip (run ``full1``). Each such via is therefore cut into one-column stacks of V6 and V7 at a
+pitch of 2.72 um, eight cut pitches of 0.34 um. A strap of 776 cut columns gives
+776 x 0.34 / 2.72 = 97 stacks, 1,164 on the 12 M8 straps, each with an M7 plate of
+0.288 x 0.272 um. M7 is otherwise free. The cut pitches of the V6, V7 and V8 arrays are set to
+the deck's spacing, which the default arrays break.
+
+IR budget
+~~~~~~~~~
+
+The limit is a static drop of 2.5% on each rail with ideal supplies on the M9 pins. We check it
+at TT (0.70 V), where the workload power is known:
+
+* The limit is 2.5% x 0.70 V = 17.5 mV a rail.
+* The mean supply current is 64.0 mW / 0.70 V = 91.4 mA (run ``full5``).
+* The drop is 13.8 mV (1.98%) on VDD, worst at the virtual snapshot SRAM, and 13.7 mV (1.95%) on
+  VSS, worst at the clock buffer beside accumulator 2 (run ``full5``).
+* That leaves 3.7 mV (0.52 points) on VDD and 3.8 mV (0.55 points) on VSS.
+
+The stacks cost about a quarter of a point on VDD and 0.3 points on VSS against the long vias of run
+``full1`` (1.72% and 1.67%). The SRAMs' power is the fixed figure of the sign-off limits, so the
+drop near them is an estimate. The chip's grid adds its own drop at the M9 pins, and the integration
+notes give what is left for it.
+
+Clock tree
+----------
+
+``clk`` enters at the north-centre pin. The tree is built after placement, on M4 to M6:
+
+1. Each unit clock gate moves to the centre of the registers it clocks, so that its subtree starts
+   in the middle of its unit.
+2. The 17 clock pins of the 10 SRAMs leave their clock nets, because the tree builder would give
+   the macros a tree of their own, clocked well before the registers that talk to them.
+3. The tree is built with ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` (LVT), no inverters and a
+   skew bound of 30 ps. Clock wires are estimated on M5 (19 ohm/um), where the platform's figure
+   of about 51 ohm/um would overbuild the tree.
+4. Each SRAM gets a ``BUFx12`` of its own just outside its pin edge, fed from the input net of the
+   nearest leaf driver of its unit's tree. The SRAM is then clocked one buffer after the same net
+   as the registers of that leaf, and the long wire carries only the buffer's input (each SRAM
+   clock pin loads 25 fF).
+5. The constraints are read again with the tree built, so that the port budgets count from the
+   mean arrival at the registers, and setup and hold are repaired.
+
+The SRAM clock records (SRAM clocks on the register tree) give the runs behind steps 2 and 4. With
+each SRAM on its nearest leaf, run ``b1`` reached 413.2 ps of insertion and 105.1 ps of skew at
+SS, and the buffer at each SRAM closed both.
+
+In run ``full5`` the tree reaches 17,570 register clock pins, the 17,420 scan flops and the 150
+spare flops, each spare flop on the clock of its own unit. The trunk starts at a ``BUFx12`` at
+(131.7, 75.3) um, and the builder reported 805 buffers in 6 levels, 731 of them leaves, and
+22,935 um of clock wire by its own estimate. The SRAM buffers are fed from 3.7 to 37.5 um
+away. The register counts below include the spare flops, 7 each of the ingress and the egress on
+the ungated clock and 12, 16, 54 and 54 on the four gates.
+
+.. list-table:: Clock gates and their registers (run ``full5``)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - gate placed at (um)
+   * - ungated (ingress, egress, top)
+     - 2,501
+     -
+   * - interpolation
+     - 1,318
+     - (20.3, 50.5)
+   * - covariance
+     - 2,035
+     - (97.6, 54.8)
+   * - eigensolver
+     - 5,350
+     - (216.9, 67.5)
+   * - sequencer
+     - 6,366
+     - (138.8, 73.2)
+
+Port registers are the 973 registers that capture an input or launch an output. The port budgets
+refer to the mean arrival of all registers, so a port register clocked early or late moves its
+port's budget by as much, and we hold the port registers near the mean.
+
+Targets and figures
+~~~~~~~~~~~~~~~~~~~
+
+The clock report measures every register and SRAM clock pin on the routed layout, with a pin's
+latency midway between its early and late arrival and insertion delay as the latest arrival.
+Its limits are 350 ps of insertion, 80 ps of spread over all clock pins and 30 ps between any port
+register and the mean, at every corner. The sign-off command allows a port register 5% of the
+period (58.8 ps) from the mean and a clock slew of 60 ps.
+
+.. list-table:: Clock report on the routed layout, run ``full5`` (ps)
+   :header-rows: 1
+
+   * - corner
+     - mean latency
+     - registers
+     - SRAM pins
+     - insertion (350)
+     - spread (80)
+     - port registers from the mean (30)
+   * - SS
+     - 242.6
+     - 234.5 to 255.6
+     - 256.8 to 273.9
+     - 293.3
+     - 39.4
+     - 6.8
+   * - TT
+     - 177.6
+     - 172.0 to 189.0
+     - 188.2 to 201.5
+     - 215.6
+     - 29.5
+     - 5.6
+   * - FF
+     - 140.9
+     - 135.8 to 152.0
+     - 149.5 to 161.9
+     - 173.1
+     - 26.1
+     - 6.4
+
+The latest pin at every corner is an SRAM clock pin, whose timing view is typical only. The
+sign-off command measured 6.6 ps for the port registers at SS and a clock slew of 28.0 ps at TT
+(run ``full5``).
+
+Setup and hold margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The period is 1,176.47 ps at SS. The setup uncertainty of 35 ps takes 3.0% of it, and the
+  late derate adds 5% to every cell and net delay and 10% to the SRAMs'. With both, the worst
+  setup slack is +24.8 ps at SS, +335.0 ps at TT and +426.7 ps at FF (run ``full5``).
+* A port path keeps 1,176.47 - 410 - 35 = 731.5 ps inside the block. The port registers are
+  within 6.8 ps of the mean arrival at SS, so the budget seen at any port register is off by no
+  more than that.
+* The hold uncertainty is 8 ps with the early derate (0.95, 0.90 for the SRAMs). The layout
+  repairs hold with a margin of 10 ps over that and the scripted ECO with 5 ps. The worst hold
+  slack is +9.5 ps at FF, +15.8 ps at TT and +25.6 ps at SS (run ``full5``), each on a scan
+  shift path. Hold repair added 4,129 buffers after the tree, 1,273 after global routing and 225
+  in the ECO (run ``full5``). The SRAMs are clocked after the mean of the registers, which costs
+  hold at their inputs.

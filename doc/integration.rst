@@ -1,0 +1,784 @@
+Rainfall-AOA integration notes
+==============================
+
+The chip places four ``aoa`` hard macros in one row, west to east, each one abutting the next.
+Every instance is 265.140 x 132.570 um and stands in R0. The job stream and the result stream
+enter each instance at its west edge and leave at its east edge, so the east pins of one instance
+meet the west pins of the next without wire. The clock pin is at the north centre, the reset,
+strap and scan pins are on the south edge, and the supplies come in on M9 straps.
+
+These notes give what the chip needs to place, supply, clock, reset, test and time the row. The
+ports and the stream rules are in the interface specification, and the floorplan, grid and clock
+tree are derived in the specification (Floorplan to Clock tree). Measured figures are from run
+``full5`` (commit ``ff9be3d``) unless a row names another run.
+
+Placement in the row
+--------------------
+
+Instance k (0 to 3, from the west) stands at x = 265.140 k um, all four at the same y and in
+R0. A mirrored instance would put its east pins on the west edge, so no other orientation fits.
+The die is a whole number of placement sites (4,910 of 0.054 um) and rows (491 of 0.270 um), so
+the row keeps one site and row grid. The routing tracks inside each instance start at its own
+origin, and 265.140 um is not a whole number of M5 or M9 pitches, so the clock pins and the M9
+straps of neighbouring instances are not on one chip-wide track grid.
+
+Stream pins
+~~~~~~~~~~~
+
+Each stream pin on the east edge has the offset, layer, size and bit order of the west pin of the
+same name. The pins run north to south in the order of the table, job stream first, and
+alternate between M4 and M6. Pin n of the 214 (0 for ``w_job_tvalid``) sits on the track of its
+layer nearest y = 129.570 - 0.594225 n um, on M4 for even n and on M6 for odd n. M4 tracks are at
+0.012 + 0.048 i um and M6 tracks at 0.016 + 0.064 i um. Pins of one layer are at least 1.152 um
+apart.
+
+.. list-table:: Stream pins, west edge (x = 0) and east edge (x = 265.140), offsets in um
+   :header-rows: 1
+
+   * - pins (west name, east name)
+     - bits, north to south
+     - layer
+     - offset of the first and last pin
+   * - ``w_job_tvalid``, ``e_job_tvalid``
+     - 1
+     - M4
+     - 129.564
+   * - ``w_job_tready``, ``e_job_tready``
+     - 1
+     - M6
+     - 128.976
+   * - ``w_job_tlast``, ``e_job_tlast``
+     - 1
+     - M4
+     - 128.364
+   * - ``w_job_tuser``, ``e_job_tuser``
+     - 7 down to 0
+     - odd bits M6, even bits M4
+     - 127.760 to 123.612
+   * - ``w_job_tdata``, ``e_job_tdata``
+     - 127 down to 0
+     - odd bits M6, even bits M4
+     - 123.024 to 47.580
+   * - ``w_res_tvalid``, ``e_res_tvalid``
+     - 1
+     - M6
+     - 46.992
+   * - ``w_res_tready``, ``e_res_tready``
+     - 1
+     - M4
+     - 46.380
+   * - ``w_res_tlast``, ``e_res_tlast``
+     - 1
+     - M6
+     - 45.776
+   * - ``w_res_tuser``, ``e_res_tuser``
+     - 7 down to 0
+     - odd bits M4, even bits M6
+     - 45.180 to 41.040
+   * - ``w_res_tdata``, ``e_res_tdata``
+     - 63 down to 0
+     - odd bits M4, even bits M6
+     - 40.428 to 3.024
+
+An M4 pin is 0.084 um deep and 0.024 um wide, an M6 pin 0.070 um deep and 0.032 um wide. The pins
+of two abutted instances touch at the shared edge. The LEF abstract gives every pin, and the pin
+match check (``make pin-match``) holds all 214 pairs to equal offset, layer, width and bit order.
+
+Open edges
+~~~~~~~~~~
+
+The chip drives the job stream into the west edge of instance 0 and takes the result stream from
+the east edge of instance 3. The other two open ports are tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - tied to
+     - because
+   * - ``w_res_tvalid``, ``w_res_tlast``, ``w_res_tuser``, ``w_res_tdata`` of instance 0
+     - 0
+     - no result comes from the west of the row
+   * - ``w_res_tready`` of instance 0
+     - left open
+     -
+   * - ``e_job_tready`` of instance 3
+     - 1
+     - the abort beats after a reset must leave. With it low they stay in the east stage, the west
+       ready of instance 3 falls once that stage is full, and the job stream of the row stops.
+   * - ``e_job_tvalid``, ``e_job_tlast``, ``e_job_tuser``, ``e_job_tdata`` of instance 3
+     - left open
+     - every destination (0 to 3) is taken by an instance, so only abort beats leave here
+
+The ties go through the chip's tie cells. The two-instance chain bench ties the last
+``e_job_tready`` and ``e_res_tready`` high in the same way.
+
+Straps
+~~~~~~
+
+Instance k has ``inst_id`` tied to k, so the straps are 0, 1, 2 and 3 from the west. An instance
+takes the job packets whose destination (``tuser[1:0]``) equals its strap, and stamps its strap on
+its results and its abort beats. Each value must be used once. Other orders work by the interface
+rules, but the row was timed flat with the straps 0 to 3 from the west, and a tied strap removes
+paths in the flat row, so only that order has been timed. ``inst_id`` is static while out of reset
+and is timed like every other input.
+
+After a reset
+~~~~~~~~~~~~~
+
+``rst_n`` is synchronous (see Reset and scan). The ready flops take the ``rst_n`` pin into their
+next state, so the west readies of a reset instance fall at the first edge that samples
+``rst_n`` low. A beat that the upstream neighbour transfers at that edge is lost with everything
+in flight, and the reset instance then drops the rest of a cut packet at its west edge up to the
+next beat with the first-beat flag. Beats that the upstream neighbour has not yet transferred
+wait in its east stage until the readies rise again.
+
+Toward the downstream neighbour the east valids fall at the first edge that samples ``rst_n``
+low and stay low up to the second edge that samples it high. Then each east stream offers one
+abort beat: ``tuser`` = 0x1C plus ``inst_id`` (abort kind, first-beat flag), ``tlast`` = 1 and
+zero data. An abort closes any packet that the reset cut, and it is always forwarded east. After a
+reset of the whole row the east end of instance 3 therefore offers four abort beats on each
+stream, its own first and then those of instances 2, 1 and 0 as they pass through. The result
+sink of the chip must take and discard them. The two-instance chain bench checks that every
+packet leaving the eastern instance is framed when the western one is reset mid-packet.
+
+Power
+-----
+
+VDD and VSS are block pins on M9, vertical straps 1.600 um wide over the whole core height
+(y = 0.531 to 132.039 um), at a pitch of 21.600 um. The chip grid meets these straps.
+
+.. list-table:: M9 supply pins (x of the strap centre, um, from the instance origin)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centres
+   * - VSS
+     - 13
+     - 2.540 + 21.600 i, i = 0 to 12 (last at 261.740)
+   * - VDD
+     - 12
+     - 5.740 + 21.600 i, i = 0 to 11 (last at 243.340)
+
+The VSS strap of each pair stands 3.200 um west of its VDD strap, with 1.600 um between them.
+Because 265.140 um is not a multiple of 21.600 um, the pattern starts again at each instance
+origin. The last VSS strap of one instance and the first of the next are 5.940 um apart.
+
+Under the M9 straps the block carries horizontal M8 straps, 1.600 um wide at a pitch of 21.600 um
+from x = 0.540 to 264.600 um. VSS straps are centred at y = 5.797 + 21.600 i um and VDD straps at
+11.581 + 21.600 i um (i = 0 to 5), 4.184 um apart edge to edge. Every crossing of an M8 and an M9
+strap of the same net has a V8 array of 14 x 14 cuts. The M8 straps are internal and appear in
+the abstract as obstructions.
+
+M7 carries no strap. The M6 to M8 connection is made by one-column via stacks through M7 at a
+pitch of 2.720 um along each M8 strap, 97 on each of the 12 straps. Their M7 plates are
+0.288 x 0.272 um, centred at x = 132.570 + 2.720 j um (j = -48 to 48) and at y = 6.453 + 21.600 i
+um (VSS) and 12.237 + 21.600 i um (VDD). All rows of plates share the same x, so a vertical M7
+route of the chip passes between them in the 2.432 um gaps. With the M7 pitch of 0.064 um a plate
+and its spacing take six of the 42.5 tracks in each 2.720 um, so about 86% of the vertical M7
+tracks cross the block unobstructed. The rest of M7 is free.
+
+IR budget
+~~~~~~~~~
+
+The block's limit is a static drop of 2.5% on each rail, taken with ideal supplies on its own M9
+pins, so whatever the chip's grid drops on the way to those pins adds to it. The drop was
+computed at TT (0.70 V) with the workload power of 64.0 mW, of which 39.1 mW is in the SRAMs
+(run ``full5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - drop inside the block
+     - worst place
+     - left for the chip within 2.5%
+   * - VDD
+     - 17.5 mV
+     - 13.8 mV (1.98%)
+     - the virtual snapshot SRAM (``u_interp.u_vsnap.u_macro``) at (79.5, 14.5) um
+     - 3.7 mV (0.52 points)
+   * - VSS
+     - 17.5 mV
+     - 13.7 mV (1.95%)
+     - the clock buffer of accumulator 2 (``sram_clock_buffer_2``), beside that SRAM, at
+       (108.0, 129.6) um
+     - 3.8 mV (0.55 points)
+
+If the chip holds the whole path from its bumps to the cells to 2.5% a rail, its grid may drop no
+more than the last column between its bumps and the M9 pins of each instance. A looser chip budget
+has to be set against the block's measured drop, not its limit. The worst place on VDD is an SRAM
+and the worst on VSS is beside one, and the SRAM power is an estimate (see Not signed off or not
+checked).
+
+Clock
+-----
+
+``clk`` enters each instance at one M5 pin on the north edge, 0.024 um wide and 0.084 um deep,
+centred at x = 132.588 um. In the row the four pins are 265.140 um apart on the north edges. One
+clock serves the four instances. The row was timed with one ideal source reaching the four pins at
+the same time.
+
+Inside, the pin drives a tree to the ungated ingress, egress and top registers and to four unit
+clock gates (the kit's ``ICGx1``), one each for the interpolation, the covariance, the eigensolver
+and the sequencer. Their test enable is ``scan_en``, so every gate is open in scan shift. The tree
+ends at 17,570 register clock pins, the 17,420 scan flops and the 150 spare flops (see Spare
+cells), each spare flop on the clock of its own unit. The ten SRAMs are clocked from leaves of
+their unit's tree. The specification (Clock tree) gives the structure and the targets.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The Liberty models carry the clock pin's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables. The table gives them at an ideal rising edge (0 ps slew), beside
+the figures of the clock report on the routed layout.
+
+.. list-table:: Insertion delay (ps), run ``full5``
+   :header-rows: 1
+
+   * - corner
+     - Liberty, min to max
+     - mean latency of the registers
+     - latest clock pin (an SRAM)
+     - spread over all clock pins
+   * - SS
+     - 208.3 to 258.9
+     - 242.6
+     - 293.3
+     - 39.4
+   * - TT
+     - 155.3 to 192.6
+     - 177.6
+     - 215.6
+     - 29.5
+   * - FF
+     - 125.1 to 156.9
+     - 140.9
+     - 173.1
+     - 26.1
+
+The Liberty figures have not been compared with the layout (see Not signed off or not checked).
+The four instances are one layout, so their trees match. What differs between them is the chip's
+own tree and on-chip variation.
+
+Skew between neighbours
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link between neighbours is a register-to-register path. The forwarded streams run from the
+east stage of instance k into the input buffer of k + 1, and the readies run back from the
+ready flop of k + 1 into k. Skew moves slack from one check to the other. If the clock reaches
+instance k + 1 later than instance k, the forwarded streams lose hold and the readies lose setup,
+and the other way round. The flat row with one ideal clock (run ``full5``, 35 ps setup and 8 ps
+hold uncertainty and the 5% derates included) gives the worst links:
+
+.. list-table:: Worst link slack in the flat row (ps), run ``full5``
+   :header-rows: 1
+
+   * - link
+     - setup at SS
+     - hold at FF
+   * - forwarded streams, k to k + 1
+     - 348.7
+     - 125.5
+   * - readies, k + 1 to k
+     - 425.2
+     - 102.3
+
+So the clock may reach instance k + 1 up to 125.5 ps later than instance k (forwarded hold) and
+up to 102.3 ps earlier (ready hold), less whatever uncertainty the chip adds beyond the block's.
+Setup leaves more room in both directions. Both hold figures are the worst of the three corners,
+at FF.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous and active low. A register samples it for the units, and the ready flops
+take the pin directly, so ``rst_n`` must meet setup and hold at every instance like a data input. In
+the SS Liberty model its setup requirement at the pin is 253.8 ps for an ideal edge and reaches
+285.6 ps for the slowest input edge of the table. Counting the rising edges at which ``rst_n`` is
+sampled high after a reset, the first holds every ready and valid low for one more cycle, the second
+raises the readies and loads the abort beats, and the third is the first edge that can carry a
+transfer on either stream. A reset keeps the SRAM contents, so the interpolation matrix is loaded
+once after power-up. Instances can be reset one at a time while the others run.
+
+The scan flops form 8 chains. Chain i holds the i-th eighth of the scan flops counted from the west,
+and its ``scan_in`` and ``scan_out`` pins are on M5 on the south edge, ``scan_out`` about 1 um east
+of ``scan_in`` (1.008 um, or 0.960 um for chain 2, after rounding to the track grid). The pins of
+chain i stand at the centre of the i-th eighth of the die width unless a macro on the south edge is
+in the way. Then they move to the nearer side of that macro, 5 um west of it or 4 um east of it.
+This moved the pins of chains 1, 2, 3 and 5, and left those of chain 2 0.7 um east of its eighth. No
+south pin lies under a macro. Every flop drives the next through its QN output, so each flop
+inverts. The value at ``scan_out`` is the value shifted in L cycles earlier (L the chain length),
+inverted when L plus the number of inverters on the chain is odd.
+
+.. list-table:: Scan chains (run ``full5``, final netlist)
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in``, ``scan_out`` x (um)
+     - flops
+     - inverters
+     - ``scan_out`` against the bit shifted in
+   * - 0
+     - 16.572, 17.580
+     - 2,178
+     - 18
+     - same
+   * - 1
+     - 44.700, 45.708
+     - 2,177
+     - 6
+     - inverted
+   * - 2
+     - 100.092, 101.052
+     - 2,178
+     - 4
+     - same
+   * - 3
+     - 121.980, 122.988
+     - 2,177
+     - 14
+     - inverted
+   * - 4
+     - 149.148, 150.156
+     - 2,178
+     - 46
+     - same
+   * - 5
+     - 173.676, 174.684
+     - 2,177
+     - 10
+     - inverted
+   * - 6
+     - 215.436, 216.444
+     - 2,178
+     - 26
+     - same
+   * - 7
+     - 248.556, 249.564
+     - 2,177
+     - 28
+     - inverted
+
+The chains hold all 17,420 scan flops. The 150 spare flops are plain flops without a scan input
+and stand on no chain. The other south pins are ``inst_id[1]`` and ``inst_id[0]`` at x = 11.436
+and 12.444 um, and ``rst_n`` and ``scan_en`` at 130.572 and 131.580 um, all on M5.
+
+``scan_en`` selects the scan input of every flop and opens the four clock gates. It is 0 in the
+functional mode and 1 in scan shift, and it is timed like the other inputs in both modes. Shift runs
+at 100 MHz (10 ns). At that period the shift mode has +8,848.4 ps of setup slack at SS, and hold is
+the same as in the functional mode, +9.5 ps at FF. How the chip joins the 32 chains of the row
+(daisy-chained or in parallel) is its own choice. The chains of one instance do not depend on its
+neighbours.
+
+Timing
+------
+
+Every port except ``clk`` leaves 410 ps to the logic outside the block. An input may arrive up to
+410 ps after the clock edge, and an output must arrive 410 ps before the next edge. The least delay
+outside is 0 ps in both directions. The budgets count from the mean clock arrival at the registers
+of the built tree. The period is 1,176.47 ps (850 MHz at SS). Inputs are driven by a ``BUFx4`` and
+outputs load 5 fF. Setup uncertainty is 35 ps and hold uncertainty 8 ps.
+
+.. list-table:: Derates
+   :header-rows: 1
+
+   * - cells
+     - early
+     - late
+   * - standard cells and nets
+     - 0.95
+     - 1.05
+   * - SRAM macros (typical view only)
+     - 0.90
+     - 1.10
+
+Inside the block a port path has 1,176.47 - 410 - 35 = 731.5 ps at setup. The worst output has
++401.1 ps of setup slack at SS, and the worst output hold slack is +46.9 ps at FF. Every port is
+registered at the edge, ready signals included, so no port path passes through an SRAM.
+
+Every signal port has a buffer of its own between the pin and the logic, and the flow keeps these
+buffers out of repair (``dont_touch``). An output pin is driven by its buffer alone. Hold repair
+put one to four hold buffers between 200 input pins (199 on the west edge and ``scan_in[1]``) and
+their port buffers, so an input pin meets buffers only. The buffers of the west and south pins
+mostly stand within 10 um of their pins, and those of the two east readies about 40 um from
+theirs. The buffers of the east outputs stand near the east stages, up to 219 um west of the pin
+(see the specification, Unit regions).
+
+The budgets of two neighbours fit together. By its setup slack the worst output arrives 330.4 ps
+after the mean clock arrival at SS, inside the 410 ps that the next instance's input budget allows
+for it. The four instances have the same tree, so their mean arrivals agree when the chip delivers
+the clock without skew. The flat row confirms the links with the slack given under Clock (run
+``full5``).
+
+The Liberty models (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C) keep the
+derates inside their setup and hold checks but give the clock-to-output arcs nominal, so the chip
+applies its own cell derate to those arcs. Uncertainty is not in the models. They were written
+with ideal input edges, and the chip adds its own drivers. Over the 1,788 port arcs of each corner
+the models lie within 0.95 ps of flat extracted timing. Links between neighbours timed with the
+models differ from the flat row by up to 15.2 ps, where the models are pessimistic. Two setup
+links at SS, both on ``w_job_tuser[1]``, are more than 10 ps pessimistic, the worst into the
+fourth instance. The models are never more than 1.0 ps optimistic (a setup link on
+``w_res_tdata[25]`` at SS).
+
+The SS model states a minimum period of 1,158.9 ps and an area of 20,973.9 um2. That area is close
+to the area of the cells and macros, not the footprint of 35,150 um2, which the chip takes from
+the LEF abstract.
+
+Several figures rest on the SRAMs' views. The SRAMs have one typical timing view, which is read at
+SS, TT and FF alike with twice the derate. Every path that starts or ends at an SRAM pin is
+therefore an estimate, and so are the clock figures that include SRAM clock pins (the latest clock
+pin and the spread in the table above), the minimum period check on the accumulators' read clock,
+and the SRAM power behind the IR drop. The port arcs and the links do not depend on the SRAM views.
+
+Routing headroom
+----------------
+
+The block routes signals on M2 to M6 only. M7 holds the stack plates described under Power, and
+M8 and M9 hold the grid. The table gives the global route of run ``full5`` by layer, summed over
+its 465 x 232 gcells, and the routed wire that sign-off measured (603,152 um in all).
+
+.. list-table:: Signal layers at global route, run ``full5``
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - capacity (tracks)
+     - used
+     - gcells at 90% or more
+     - signal demand on the router's resource
+     - routed wire (um)
+   * - M2
+     - horizontal
+     - 1,597,740
+     - 65.9%
+     - 15.8%
+     - 18.5%
+     - 112,007
+   * - M3
+     - vertical
+     - 1,708,680
+     - 55.8%
+     - 13.6%
+     - 29.0%
+     - 171,582
+   * - M4
+     - horizontal
+     - 1,284,582
+     - 57.4%
+     - 15.2%
+     - 31.5%
+     - 119,646
+   * - M5
+     - vertical
+     - 1,281,568
+     - 47.6%
+     - 3.9%
+     - 22.7%
+     - 113,207
+   * - M6
+     - horizontal
+     - 963,015
+     - 61.3%
+     - 7.3%
+     - 32.0%
+     - 86,709
+   * - M7 to M9
+     -
+     -
+     -
+     -
+     - no signal wire
+     - 0
+
+The used share counts every track that the router takes out of service together with the signal
+wires: the supply rails and straps, the macro obstructions, the M5 strips over the SRAM pin edges
+and the 25% that the flow holds back on each layer. Capacity less the router's resource plus its
+signal demand gives the used column within 0.6%. The signal demand column sets the wires alone
+against what is left after those reductions. A gcell at 90% or more has little room for a later
+wire, so an ECO with the spare cells finds most room on M5 (52% of its tracks free, 3.9% of its
+gcells at 90% or more) and least on M2, where the cell rails and pins take most tracks.
+
+The tightest spot, at (95.8, 96.9) um, asked for 105% of what detailed routing can fill. No gcell
+was over its tracks at global route, and detailed routing finished with 0 violations. The abstract
+carries the block's wiring on M1 to M6 as obstructions, so routes of the chip that cross the block
+belong on M7 and above. On M7 only the stack plates are obstructed, on M8 the twelve straps, and on
+M9 the supply pins with the 1.6 um between the two straps of each pair, which leaves 16.8 um of
+free M9 in every 21.6 um.
+
+Spare cells
+-----------
+
+The layout holds 150 clusters of spare cells for a metal-only change, 1,650 cells and 157.5 um2
+in all, which is 1.0% of the standard-cell area at placement. Every cluster has the same eleven
+cells:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+     - in the block
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - 150
+   * - ``nand1``, ``nand2``
+     - ``NAND2x1``
+     - 2
+     - 300
+   * - ``nor1``, ``nor2``
+     - ``NOR2x1``
+     - 2
+     - 300
+   * - ``inv1``, ``inv2``
+     - ``INVx1``
+     - 2
+     - 300
+   * - ``buf1``, ``buf2``
+     - ``BUFx2``
+     - 2
+     - 300
+   * - ``mux``
+     - ``AO22x1``
+     - 1
+     - 150
+   * - ``flop``
+     - ``DFFHQNx1``
+     - 1
+     - 150
+
+The kit has no 2:1 multiplexer, so the ``AO22x1`` serves as one once a change wires one of the
+cluster's inverters to its second select. Each instance is named ``spare_<unit>_<n>_<kind>``, with
+``<unit>`` one of ``ingress``, ``interp``, ``covar``, ``jacobi``, ``seq`` and ``egress`` and ``<n>``
+counting from 0 within the unit, for example ``spare_jacobi_53_mux``. The name stands at the top of
+the hierarchy. The registers ``spare_data`` and ``spare_valid`` inside the skid buffers and east
+stages of the ingress and the egress are logic of the design, not spare cells.
+
+Every input of a cluster is tied low by its own tie cell (net ``spare_<unit>_<n>_low``), and
+every output is open. The gates are ``dont_touch`` in the flow, so that repair and buffering leave
+them in place. The flops are not, because the tree builder must connect them. A spare flop takes
+the clock net of most of its unit's registers, so the tree balances it with them and a change
+needs no new clock branch. It has no scan input and stands on no chain. The spare flops are 150
+of the 17,570 register clock pins of the clock report.
+
+The clusters are spread over the region of each unit in proportion to its cells. The core is cut
+into bins of 10 um, each bin belongs to the unit with most cells in it, and the clusters of a unit
+take its bins at equal steps, preferring bins where it holds at least 60% of the cells. The
+positions below are the centres of the clusters in the final layout. Detailed placement spread
+no cluster over more than 4.6 x 1.6 um.
+
+.. list-table:: Spare clusters by unit, run ``full5`` (um)
+   :header-rows: 1
+
+   * - unit
+     - clusters
+     - flop clock
+     - x of the centres
+     - y of the centres
+   * - ingress
+     - 7
+     - ``clk``, ungated
+     - 5.3 to 102.7
+     - 65.4 to 131.3
+   * - interpolation
+     - 12
+     - interpolation gate
+     - 5.2 to 45.1
+     - 7.1 to 87.3
+   * - covariance
+     - 16
+     - covariance gate
+     - 65.0 to 114.8
+     - 15.7 to 117.7
+   * - eigensolver
+     - 54
+     - eigensolver gate
+     - 184.8 to 255.2
+     - 5.5 to 131.5
+   * - sequencer
+     - 54
+     - sequencer gate
+     - 74.9 to 194.7
+     - 5.8 to 131.6
+   * - egress
+     - 7
+     - ``clk``, ungated
+     - 15.2 to 54.7
+     - 85.5 to 131.5
+
+The floorplan check of the final layout counts the clusters of each unit region and fails on a
+region without one, a cluster without every kind, a cluster outside its unit's region, a spare
+output that drives a load, an input that is not tied or a spare flop off the clock. It passed on
+the layout that run ``full5`` judged.
+
+Not signed off or not checked
+-----------------------------
+
+Run ``full5`` signed off. The sign-off command passed all 28 of its checks in both modes at SS,
+TT and FF (``SIGNOFF PASS``), with lock, frozen, antenna, levels, faults and record not
+applicable, and our own checks passed after it. The layout was built in a clean clone of commit
+``ff9be3d`` with 8 flow threads, and every input that the run recorded matches that commit. The
+port buffer check, which failed in run ``full4`` on ``e_job_tready``, found no port on logic.
+These items are outside what the run judged or what our own checks cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - reason
+   * - SRAM timing
+     - estimate
+     - the SRAM macros have a typical view only, read at every corner with twice the derate
+   * - SRAM power, and so power and IR drop
+     - estimate
+     - each SRAM's power is the fixed figure of the sign-off limits (3.0, 2.0, 1.2 and 1.2 mW by
+       kind), not a model
+   * - SRAM layout
+     - not checked
+     - the SRAMs have no layout, so DRC and the connectivity check take them as their LEF pins
+   * - real SRAM pin geometry
+     - not checked
+     - the M5 strip over pin edges that end close to a supply bar follows the LEF that is read
+   * - DRC
+     - sampled
+     - the deck ran on 76 of the 378 windows, and 30,857 markers in 13 rules that stock blocks
+       also break were not judged
+   * - LVS
+     - connectivity only
+     - the kit has no LVS deck, so the metal of the GDS was traced to the cell pins and no
+       device was extracted
+   * - antenna
+     - not checked
+     - the kit has no antenna rules
+   * - IR drop
+     - static, TT only
+     - taken with ideal supplies on the M9 pins and the workload's average power, with no dynamic
+       drop and no check at SS. The flow's own final report, at SS with its default activity
+       (292 mW, 14.41% on VDD and 18.20% on VSS), is not a sign-off figure.
+   * - electromigration
+     - reported, not judged
+     - the largest grid current is 2.34 mA on VDD and 1.98 mA on VSS, and no limit is set
+   * - power
+     - no glitch power
+     - the activity comes from a simulation without cell delays
+   * - equivalence
+     - partial
+     - compared with ``scan_en`` = 0 and without ``scan_out``. Against the RTL,
+       1,380 of 53,781 compare points rest on random simulation.
+   * - bench coverage and mutants
+     - not complete
+     - the bench reaches 99.9% of the lines and 98.2% of the branches (2 lines and 13 branches
+       missed) and catches 29 of 30 mutants and 19 of 20 control mutants. A covariance mutant
+       (``transform_valid``) and a control mutant (the eigensolver's ``busy``) survive.
+   * - crossings in shift mode
+     - not searched
+     - shift mode only shifts the chains
+   * - Liberty clock figures
+     - not compared
+     - the insertion delay, pulse width and minimum period in the models were not compared with
+       the layout or the sign-off slack
+   * - Liberty port arcs
+     - one edge and load
+     - compared at ideal input edges, one output load and the rising clock edge only
+   * - skew between instances
+     - not timed
+     - the row was timed with one ideal clock at the four pins
+   * - four abutted instances in simulation
+     - not run
+     - the chain bench runs two instances of the RTL and covers reset and forwarding, not
+       back-pressure or gaps between instances
+   * - scan
+     - shift only
+     - the shift check runs without delays and checks order and inversion, not capture. There is
+       no ATPG or fault coverage.
+   * - three rotation lanes
+     - not built
+     - two lanes meet the job interval
+   * - spare cells
+     - not used
+     - no change has been made with them. With their inputs tied and their outputs open they are
+       in no timed path. Only the clock pins of the spare flops count, in the clock figures.
+   * - hand-off GDS and physical netlist
+     - not compared
+     - ``make handoff-check`` compares neither with the other nor with the abstract
+   * - hand-off constraints
+     - read back at SS only
+     - the reference pin of the port delays belongs to this layout
+   * - parasitics
+     - one RC corner
+     - the kit's extraction rules hold one model, so SS, TT and FF are timed on one SPEF
+
+Hand-off files
+--------------
+
+``make handoff`` writes the set below into ``build/handoff/`` from the final routed database of
+the scripted ECO, the database that sign-off judges, and the views made on it. The ``MANIFEST``
+gives the SHA-256, size and name of each file, the commit, and any path of the tree that differed
+from that commit, so the set belongs to one run and one commit. The set of run ``full5`` names
+commit ``ff9be3d`` with a clean tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``aoa.gds``
+     - the final layout after the ECO, with the SRAM cells empty, as the kit has no layout for them
+     - a copy of the ECO's GDS
+   * - ``aoa.lef``
+     - the abstract: 265.14 x 132.57 um, class BLOCK, every pin, the M9 supply pins and the
+       obstructions
+     - the views flow, in its SS session
+   * - ``aoa_SS.lib``, ``aoa_TT.lib``, ``aoa_FF.lib``
+     - the port timing and the clock pin figures described under Timing and Clock
+     - the views flow, one session a corner with only that corner's libraries
+   * - ``aoa.v``
+     - the netlist without physical cells: the 114,062 logic, clock, repair, tie and spare cells
+       and the 10 SRAMs, for timing and equivalence
+     - the routed database, written without the 122,449 tap, fill and decap cells
+   * - ``aoa_physical.v``
+     - the same with 61,632 decap, 55,282 filler and 5,535 tap cells, 236,521 instances in all,
+       each with its supply pins, for LVS and power
+     - the routed database, written whole
+   * - ``aoa.spef``
+     - the parasitics of the routed design, one RC corner
+     - a copy of the flow's extraction after the ECO
+   * - ``aoa_func.sdc``, ``aoa_shift.sdc``
+     - the functional mode (850 MHz, ``scan_en`` = 0) and scan shift (100 MHz, ``scan_en`` = 1),
+       with the port budgets, derates and uncertainty above
+     - each mode read on the routed database with its tree built and written out
+   * - ``MANIFEST``
+     - the list above with the SHA-256 and size of each file, and the commit
+     - ``make handoff``, on every call
+
+The first line of each view is a note that ``make handoff`` generated it, and no view carries a
+date or a commit. No RC corner with minimum or maximum wire is delivered (see Not signed off or
+not checked).
+
+The mode constraints count port delays from the mean clock arrival. The written SDC carries that
+reference as a ``-reference_pin`` on the clock pin of a register near the mean arrival
+(``u_interp.g_lane[1].u_lane.t1_hi[17]$_DFF_P_/CLK`` in run ``full5``), so that the chip can read
+it without the sign-off installation. Another layout names another register. The written files
+name no library. The session's list of library files is taken out of the header, and so is the
+library of each ``set_driving_cell``, so the driver comes from whichever corner the chip has
+loaded.
+
+``make handoff-check`` reads ``build/handoff/`` alone and runs whole on every call. It checks:
+
+* the SHA-256 and size of every file against the ``MANIFEST``,
+* the text of both SDC files, refusing a sourced script, a path, a file name or a substituted
+  variable,
+* each SDC read into ``aoa.v`` with ``aoa.spef`` at SS in OpenROAD, where any warning fails,
+* the 214 west and 214 east pins of the abstract, matched in offset, layer, width and bit order,
+* the three Liberty models against flat timing of ``aoa.v`` with ``aoa.spef``, every port arc
+  within 10 ps, and the links of a row of four built from the same two files, timed flat and with
+  the models.
+
+``make handoff-check-fails`` shows every check refusing a bad input: a moved east pin, a setup arc
+20 ps late, a file changed after the manifest, a sourced script and a port that the block lacks.
