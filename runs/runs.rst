@@ -158,3 +158,13 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - rel1
+     - ``58368b3``
+     - release run from a clean clone, PASS with nothing open; hand-off check passed
+     - +24.8
+     - 0
+     - +9.5
+     - 1 track
+     - 0 judged
+     - 16,525
+     - ``release_1.0.rst``
