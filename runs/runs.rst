@@ -168,3 +168,13 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,525
      - ``release_1.0.rst``
+   * - ci7
+     - ``269505e``
+     - CI from a clean clone with an empty HOME, passed in 730 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
