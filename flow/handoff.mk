@@ -137,18 +137,8 @@ HANDOFF_CASE_DIR = $(HANDOFF_CHECK)/cases
 
 handoff-check-fails: handoff-check
 	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)/files
-	@awk -f $(PIN_CASE) $(HANDOFF_DIR)/aoa.lef > $(HANDOFF_CASE_DIR)/moved_pin.lef
-	@if $(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(HANDOFF_CASE_DIR)/moved_pin.lef > $(HANDOFF_CASE_DIR)/pin_match.log 2>&1; then \
-	  echo "pin_match_moved_pin: the pin check passed a moved pin"; exit 1; \
-	else echo "pin_match_moved_pin: rejected as expected"; grep "^FAIL" $(HANDOFF_CASE_DIR)/pin_match.log | head -3; fi
-	@for corner in $(VIEW_CORNERS); do \
-	  awk -f $(VIEW_CASE) $(HANDOFF_DIR)/aoa_$$corner.lib > $(HANDOFF_CASE_DIR)/aoa_$$corner.lib; done
-	@if $(PYTHON) $(FLOW_ROOT)/scripts/compare_views.py \
-	    $(call HANDOFF_COMPARE_ARGS,$(HANDOFF_CASE_DIR)/compare.txt,$(HANDOFF_CASE_DIR)) > $(HANDOFF_CASE_DIR)/compare.log 2>&1; then \
-	  echo "views_shifted_arc: the comparison passed a shifted arc"; exit 1; \
-	elif ! grep -q "^FAIL: .*w_job_tdata\[5\] setup rise" $(HANDOFF_CASE_DIR)/compare.log; then \
-	  echo "views_shifted_arc: the comparison failed, but not on the shifted arc"; exit 1; \
-	else echo "views_shifted_arc: rejected as expected"; grep "^FAIL: .*w_job_tdata\[5\] setup rise" $(HANDOFF_CASE_DIR)/compare.log; fi
+	@$(call reject_moved_pin,$(HANDOFF_DIR)/aoa.lef,$(HANDOFF_CASE_DIR))
+	@$(call reject_shifted_arc,$(HANDOFF_DIR),$(HANDOFF_CASE_DIR),$(call HANDOFF_COMPARE_ARGS,$(HANDOFF_CASE_DIR)/compare.txt,$(HANDOFF_CASE_DIR)))
 	@for name in $(HANDOFF_FILES); do ln -s $(HANDOFF_DIR)/$$name $(HANDOFF_CASE_DIR)/files/$$name; done
 	@rm $(HANDOFF_CASE_DIR)/files/aoa_shift.sdc
 	@awk -f $(HANDOFF_CASES)/handoff_edited_sdc.awk $(HANDOFF_DIR)/aoa_shift.sdc > $(HANDOFF_CASE_DIR)/files/aoa_shift.sdc

@@ -107,18 +107,24 @@ compare-views: $(ARRAY_DIR)/array.done
 # A view with one setup arc 20 ps late must be refused.
 VIEW_CASE := $(FLOW_ROOT)/tests/cases/views_shifted_arc.awk
 
+# $(call reject_shifted_arc,VIEWS,CASE_DIR,ARGS) shifts one setup arc of the views in folder VIEWS
+# into CASE_DIR, and must see the comparison (compare_views.py ARGS, which read CASE_DIR) refuse it.
+define reject_shifted_arc
+for corner in $(VIEW_CORNERS); do \
+  awk -f $(VIEW_CASE) $(1)/aoa_$$corner.lib > $(2)/aoa_$$corner.lib || exit 1; \
+done; \
+if $(PYTHON) $(FLOW_ROOT)/scripts/compare_views.py $(3) > $(2)/compare.log 2>&1; then \
+  echo "views_shifted_arc: the comparison passed a shifted arc"; exit 1; \
+elif ! grep -q "^FAIL: .*w_job_tdata\[5\] setup rise" $(2)/compare.log; then \
+  echo "views_shifted_arc: the comparison failed, but not on the shifted arc"; exit 1; \
+else \
+  echo "views_shifted_arc: rejected as expected"; grep "^FAIL: .*w_job_tdata\[5\] setup rise" $(2)/compare.log; \
+fi
+endef
+
 compare-views-fails: $(ARRAY_DIR)/array.done
 	@mkdir -p $(VIEW_DIR)/cases
-	@for corner in $(VIEW_CORNERS); do \
-	  awk -f $(VIEW_CASE) $(VIEW_DIR)/aoa_$$corner.lib > $(VIEW_DIR)/cases/aoa_$$corner.lib; done
-	@if $(PYTHON) $(FLOW_ROOT)/scripts/compare_views.py \
-	    $(call COMPARE_ARGS,$(VIEW_DIR)/cases/compare.txt,$(VIEW_DIR)/cases) > $(VIEW_DIR)/cases/compare.log 2>&1; then \
-	  echo "views_shifted_arc: the comparison passed a shifted arc"; exit 1; \
-	elif ! grep -q "^FAIL: .*w_job_tdata\[5\] setup rise" $(VIEW_DIR)/cases/compare.log; then \
-	  echo "views_shifted_arc: the comparison failed, but not on the shifted arc"; exit 1; \
-	else \
-	  echo "views_shifted_arc: rejected as expected"; grep "^FAIL: .*w_job_tdata\[5\] setup rise" $(VIEW_DIR)/cases/compare.log; \
-	fi
+	@$(call reject_shifted_arc,$(VIEW_DIR),$(VIEW_DIR)/cases,$(call COMPARE_ARGS,$(VIEW_DIR)/cases/compare.txt,$(VIEW_DIR)/cases))
 
 # WEST AND EAST PINS
 pin-match: $(VIEW_DIR)/views.done
@@ -127,11 +133,16 @@ pin-match: $(VIEW_DIR)/views.done
 # An abstract with one east pin moved must be refused.
 PIN_CASE := $(FLOW_ROOT)/tests/cases/pin_match_moved_pin.awk
 
+# $(call reject_moved_pin,LEF,CASE_DIR) must see the pin check refuse LEF with one east pin moved.
+define reject_moved_pin
+awk -f $(PIN_CASE) $(1) > $(2)/moved_pin.lef || exit 1; \
+if $(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(2)/moved_pin.lef > $(2)/pin_match.log 2>&1; then \
+  echo "pin_match_moved_pin: the pin check passed a moved pin"; exit 1; \
+else \
+  echo "pin_match_moved_pin: rejected as expected"; grep "^FAIL" $(2)/pin_match.log | head -5; \
+fi
+endef
+
 pin-match-fails: $(VIEW_DIR)/views.done
 	@mkdir -p $(VIEW_DIR)/cases
-	@awk -f $(PIN_CASE) $(VIEW_DIR)/aoa.lef > $(VIEW_DIR)/cases/moved_pin.lef
-	@if $(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(VIEW_DIR)/cases/moved_pin.lef > $(VIEW_DIR)/cases/pin_match.log 2>&1; then \
-	  echo "pin_match_moved_pin: the pin check passed a moved pin"; exit 1; \
-	else \
-	  echo "pin_match_moved_pin: rejected as expected"; grep "^FAIL" $(VIEW_DIR)/cases/pin_match.log | head -5; \
-	fi
+	@$(call reject_moved_pin,$(VIEW_DIR)/aoa.lef,$(VIEW_DIR)/cases)
