@@ -141,17 +141,24 @@ final: $(ECO_RESULTS)/6_final.gds
 	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
 	@echo "final layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds"
 
-# Pictures of the final layout and of the congestion at global route, from the DEFs.
+# Pictures of the final layout, and of the global router's own demand over its free tracks per
+# gcell, which the layout tool writes out from its database (the picture tool reads only the DEF).
+# PICTURE_RUN names the run on the congestion pictures.
+PICTURE_RUN ?=
+PICTURE_TOOL = KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+               openroad -gui -threads $(FLOW_THREADS) -exit -no_splash $(FLOW_ROOT)/scripts/layout_pictures.tcl
+
 backend-pictures:
-	@mkdir -p $(FINAL_DIR)/pictures
-	KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_DIR=$(FINAL_DIR)/pictures \
-	  PICTURE_CONGESTION=0 QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit -no_splash \
-	  $(FLOW_ROOT)/scripts/layout_pictures.tcl > $(FINAL_DIR)/pictures/layout.log 2>&1
-	mkdir -p $(FINAL_DIR)/pictures/global_route
-	KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(BACKEND_RESULTS)/5_1_grt.def \
-	  PICTURE_DIR=$(FINAL_DIR)/pictures/global_route PICTURE_CONGESTION=1 QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(FLOW_THREADS) -exit -no_splash $(FLOW_ROOT)/scripts/layout_pictures.tcl \
-	  > $(FINAL_DIR)/pictures/congestion.log 2>&1
+	@mkdir -p $(FINAL_DIR)/pictures/global_route
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_DIR=$(FINAL_DIR)/pictures $(PICTURE_TOOL) \
+	  > $(FINAL_DIR)/pictures/layout.log 2>&1
+	ROUTER_ODB=$(BACKEND_RESULTS)/5_1_grt.odb GCELL_FILE=$(FINAL_DIR)/pictures/global_route/gcells.txt \
+	  $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/scripts/router_gcells.tcl \
+	  > $(FINAL_DIR)/pictures/global_route/gcells.log 2>&1
+	@grep "^gcells" $(FINAL_DIR)/pictures/global_route/gcells.log
+	PICTURE_DEF=$(BACKEND_RESULTS)/5_1_grt.def PICTURE_DIR=$(FINAL_DIR)/pictures/global_route \
+	  PICTURE_GCELLS=$(FINAL_DIR)/pictures/global_route/gcells.txt \
+	  $(if $(PICTURE_RUN),PICTURE_RUN=$(PICTURE_RUN)) $(PICTURE_TOOL) > $(FINAL_DIR)/pictures/congestion.log 2>&1
 	cp $(FINAL_DIR)/pictures/global_route/congestion.png $(FINAL_DIR)/pictures/congestion.png
 	@ls -l $(FINAL_DIR)/pictures/*.png
 

@@ -69,10 +69,8 @@ The usage of this table counts every track that is taken in a gcell: signal wire
 tracks under blockages of the macros and the grid and the quarter of each layer that the flow
 holds back (``set_global_routing_layer_adjustment``). It therefore reads higher than the router's
 own congestion summary, which gives the signal demand over the routing resource (18.5%, 29.0%,
-31.5%, 22.7% and 32.0% for M2 to M6). The congestion
-picture (``backend_congestion.png``) comes from a global route of its own in the picture script
-and draws the router's heat map a gcell. It reads 80 to 100% over most of the die, which these
-averages do not show. The two measures were not reconciled.
+31.5%, 22.7% and 32.0% for M2 to M6). The congestion picture (``backend_congestion.png``) draws
+that summary's measure per gcell. "Congestion picture" gives both measures on the same gcells.
 
 The router's final congestion summary still counts one track of overflow, in one gcell near
 (94.6, 95.8) um, beside the north accumulator of covariance lane 1. No gcell of the table is over
