@@ -44,6 +44,12 @@ define run_layout
 	  AOA_ROOT=$(LAYOUT_ROOT) AOA_NETLIST=$(LAYOUT_NETLIST) $(1)
 endef
 
+# $(call run_layout_script,SCRIPT,LOG) runs one script in the layout tool outside the flow. The
+# tool ends with a non-zero status when the script stops on an error.
+define run_layout_script
+	$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -exit -no_splash -log $(2) $(1) > /dev/null 2>&1
+endef
+
 # EQUIVALENCE
 # $(call write_reference,OUT,TOP,RTL_FILES,REMOVED_PORTS) writes the word-level reference and its
 # list of black boxes (OUT.boxes).
