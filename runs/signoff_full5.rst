@@ -1,11 +1,12 @@
 Whole sign-off run full5
 ========================
 
-The whole run of the closure milestone, on commit ``ff9be3d``: the sequencer review's fix (SR-3)
-and assertion (SR-1), the defined covariance lane read with the proof of synthesis against the
-RTL no longer taking unknown values as don't-care, the spare cells, the port buffers, the south
-pin fix and the gated clock bench between jobs. It was made in a clean clone with an empty build
-folder and an empty ``HOME``::
+The recorded whole sign-off of the design as frozen for release 1.0, on commit ``ff9be3d``. It
+judged the changes since run ``full3``: the sequencer review's fix (SR-3) and assertion (SR-1), the
+defined covariance lane read with the proof of synthesis against the RTL no longer taking unknown
+values as don't-care, the spare cells, the port buffers, the south pin fix and the gated clock
+bench between jobs. Its figures are the ones ``signoff.csv`` held for release 1.0. It was made in
+a clean clone with an empty build folder and an empty ``HOME``::
 
     make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 VIEW_THREADS=4
 
