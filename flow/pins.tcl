@@ -94,3 +94,28 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no place"
   }
 }
+
+# ONE PORT A TRACK
+set taken [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box xMin] <= [$die xMin]} {
+        set place [list west $layer y [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set place [list east $layer y [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$box yMax] >= [$die yMax]} {
+        set place [list north $layer x [expr {([$box xMin] + [$box xMax]) / 2}]]
+      } else {
+        set place [list south $layer x [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+      if {[dict exists $taken $place] && [dict get $taken $place] ne [$bterm getName]} {
+        lassign $place edge layer axis offset
+        error "ports [dict get $taken $place] and [$bterm getName] share one $layer track on the\
+          $edge edge, $axis = [format %.3f [expr {double($offset) / $dbu}]] um"
+      }
+      dict set taken $place [$bterm getName]
+    }
+  }
+}

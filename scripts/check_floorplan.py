@@ -21,11 +21,11 @@ WEST_EAST_PREFIXES = ("w_job_", "w_res_")
 
 # Macro, unit and the edge its pins face. Covariance accumulators face each other in pairs.
 PLAN = [
-    ("fakeram_256x128", "u_ingress", 1, "east"),
+    ("fakeram_256x128", "u_ingress", 1, "west"),
     ("fakeram_256x64", "u_interp", 2, "east"),
     ("fakeregfile_64x64", "u_interp", 1, "west"),
     ("fakeregfile_64x64", "u_covar", 4, "pair"),
-    ("fakeregfile_128x64", "u_jacobi", 2, "west"),
+    ("fakeregfile_128x64", "u_jacobi", 2, "east"),
 ]
 # The kit's macros have their pins on the west edge in R0 (DEF N); MY is FN.
 FACING = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
@@ -36,6 +36,50 @@ SPARE_INPUTS = {"nand": ["A", "B"], "nor": ["A", "B"], "inv": ["A"], "buf": ["A"
                 "mux": ["A1", "A2", "B1", "B2"], "flop": ["D"], "tie": []}
 SPARE_OUTPUTS = {"nand": "Y", "nor": "Y", "inv": "Y", "buf": "Y", "mux": "Y", "flop": "QN"}
 REGION_BIN = 10.0
+
+# Largest distance of a port register from the edge of its port, at the cell centre (um). A
+# driver feeds an output port through buffers and inverters only, and a capturing register takes
+# an input port through logic. West and east port registers stand in strips of 5.8 and 5.2 um,
+# and legalization may move them a few sites further. A chain ends on its southmost flop.
+REGISTER_DISTANCE = {
+    "west": {"drives": 10.0, "captures": 10.0},
+    "east": {"drives": 10.0, "captures": 10.0},
+    "south": {"drives": 40.0, "captures": 40.0},
+    "north": {"drives": 10.0, "captures": 10.0},
+}
+# Inputs that cross the die by design are not held to a capture distance. The east readies reach
+# the west ready flops, and scan_in enters the chains.
+CROSSING_INPUTS = ("e_job_tready", "e_res_tready", "inst_id", "rst_n", "scan_en", "scan_in", "clk")
+REGISTER = re.compile(r"(DFF|SDF)")
+SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG)")
+BUFFER = re.compile(r"(CK)?(BUF|INV|HB)")
+
+# Band in x of each unit and of the east port stages (um). The eigensolver and the sequencer
+# share the back end, the eigensolver to the west (BACK_END_ORDER).
+UNIT_BANDS = {
+    "ingress": (0.54, 11.02),
+    "interp": (11.02, 57.35),
+    "covar": (57.35, 97.96),
+    "jacobi": (97.96, 249.86),
+    "seq": (97.96, 249.86),
+    "egress": (249.86, 259.42),
+    "east edge": (259.42, 264.60),
+}
+# Registers held to another band than their unit's, by name prefix (the first match counts). The
+# header queue stands with the egress that reads it, and the configuration registers with the
+# response register, beside the matrix read data.
+BAND_OVERRIDES = [
+    ("u_ingress.u_headers.", "egress"),
+    ("u_ingress.resp_addr", "egress"),
+    ("u_ingress.u_regs.", "interp"),
+    ("u_ingress.resp_", "interp"),
+    ("u_ingress.u_east.", "east edge"),
+    ("u_egress.u_east.", "east edge"),
+]
+BACK_END_ORDER = ("jacobi", "seq")
+# Least share of a unit's register area (%) in its band widened by the tolerance (um)
+BAND_SHARE = 90.0
+BAND_TOLERANCE = 5.0
 
 failures = []
 
@@ -58,6 +102,26 @@ def lef_sizes(paths):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_pins(paths):
+    """Direction of every pin of every master, and the masters that are blocks."""
+    directions = defaultdict(dict)
+    blocks = set()
+    for path in paths:
+        name = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name, pin = words[1], None
+                elif name and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(name)
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[name][pin] = words[1]
+    return directions, blocks
 
 
 def statements(text, section):
@@ -93,7 +157,9 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if re.search(r"\+ USE (POWER|GROUND)", statement):
             continue
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
         pins[words[1]] = {
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
@@ -214,6 +280,21 @@ def check_keepouts(placed, sizes):
         check(not crossing, f"{name} has a halo free of rows ({len(crossing)} rows inside)")
 
 
+def edge_of(pin, die):
+    x0, y0, x1, y1 = die
+    if pin["x"] is None:
+        return None
+    if abs(pin["x"] - x0) < 0.5:
+        return "west"
+    if abs(pin["x"] - x1) < 0.5:
+        return "east"
+    if abs(pin["y"] - y1) < 0.5:
+        return "north"
+    if abs(pin["y"] - y0) < 0.5:
+        return "south"
+    return None
+
+
 def check_pins(placed):
     x0, y0, x1, y1 = placed["die"]
     pins = placed["pins"]
@@ -226,16 +307,9 @@ def check_pins(placed):
     check(all(p["layer"] in PIN_LAYERS for p in pins.values()), f"every pin is on {'/'.join(PIN_LAYERS)}")
     sides = {"west": [], "east": [], "north": [], "south": []}
     for name, pin in pins.items():
-        if pin["x"] is None:
-            continue
-        if abs(pin["x"] - x0) < 0.5:
-            sides["west"].append(name)
-        elif abs(pin["x"] - x1) < 0.5:
-            sides["east"].append(name)
-        elif abs(pin["y"] - y1) < 0.5:
-            sides["north"].append(name)
-        elif abs(pin["y"] - y0) < 0.5:
-            sides["south"].append(name)
+        edge = edge_of(pin, placed["die"])
+        if edge:
+            sides[edge].append(name)
     wrong = [n for n in sides["west"] if not n.startswith(WEST_EAST_PREFIXES)]
     wrong += [n for n in pins if n.startswith(WEST_EAST_PREFIXES) and n not in sides["west"]]
     check(not wrong, f"west edge holds exactly the w_ streams ({len(sides['west'])} pins){': ' + ' '.join(wrong[:4]) if wrong else ''}")
@@ -448,6 +522,181 @@ def check_spares(placed, sizes):
           + (f": {' '.join(unclocked[:4])} are not" if unclocked else ""))
 
 
+def port_registers(placed, directions, blocks):
+    """Registers that drive an output port through buffers and inverters, and registers that
+    capture an input port through logic, each with its ports."""
+    components = placed["components"]
+    port_net = {}
+    driver = {}
+    loads = defaultdict(list)
+    inputs = defaultdict(list)
+    outputs = defaultdict(list)
+    unknown = set()
+    for net, connections in placed["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[pin] = net
+                continue
+            master = components.get(inst, {}).get("master")
+            direction = directions.get(master, {}).get(pin)
+            if direction == "OUTPUT":
+                driver[net] = inst
+                outputs[inst].append(net)
+            elif direction == "INPUT":
+                loads[net].append((inst, pin))
+                inputs[inst].append(net)
+            else:
+                unknown.add(f"{master or inst}/{pin}")
+    check(not unknown, "every cell pin on a net belongs to a component and has a LEF direction"
+          + (f": {len(unknown)} have none, {' '.join(sorted(unknown)[:4])}" if unknown else ""))
+
+    drives = defaultdict(set)
+    undriven = []
+    for port, pin in sorted(placed["pins"].items()):
+        if pin["direction"] != "OUTPUT":
+            continue
+        net = port_net.get(port)
+        for depth in range(BUFFER_DEPTH + 1):
+            inst = driver.get(net)
+            master = components.get(inst, {}).get("master", "")
+            if REGISTER.match(master):
+                drives[inst].add(port)
+                break
+            if not BUFFER.match(master) or len(inputs[inst]) != 1:
+                undriven.append(port)
+                break
+            net = inputs[inst][0]
+        else:
+            undriven.append(port)
+    check(not undriven, "every output port is driven by a register through buffers and inverters"
+          + (f": {len(undriven)} are not, {' '.join(undriven[:4])}" if undriven else ""))
+
+    captures = defaultdict(set)
+    uncaptured = []
+    for port, pin in sorted(placed["pins"].items()):
+        if pin["direction"] != "INPUT" or port_base(port) in CROSSING_INPUTS:
+            continue
+        frontier = [port_net[port]] if port in port_net else []
+        seen = set(frontier)
+        found = False
+        while frontier:
+            net = frontier.pop()
+            for inst, load_pin in loads[net]:
+                master = components[inst]["master"]
+                if REGISTER.match(master):
+                    if load_pin in ("D", "SI"):
+                        captures[inst].add(port)
+                        found = True
+                elif not SEQUENTIAL.match(master) and master not in blocks:
+                    following = [n for n in outputs[inst] if n not in seen]
+                    seen.update(following)
+                    frontier += following
+        if not found:
+            uncaptured.append(port)
+    check(not uncaptured, "every input port outside the crossing list is captured by a register"
+          + (f": {len(uncaptured)} are not, {' '.join(uncaptured[:4])}" if uncaptured else ""))
+    for register in drives:
+        captures.pop(register, None)
+    return drives, captures
+
+
+def port_base(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def port_group(port, edge):
+    match = re.match(r"[we]_(job|res)_", port)
+    if match:
+        return f"{edge} {'job' if match.group(1) == 'job' else 'result'} stream"
+    return f"{edge} {port_base(port)}"
+
+
+def check_port_registers(placed, sizes, directions, blocks):
+    components = placed["components"]
+    pins = placed["pins"]
+    x0, y0, x1, y1 = placed["die"]
+    drives, captures = port_registers(placed, directions, blocks)
+    worst = {}
+    members = defaultdict(set)
+    unplaced = []
+    for kind, registers in (("drives", drives), ("captures", captures)):
+        for register, ports in registers.items():
+            component = components[register]
+            if component["x"] is None:
+                unplaced.append(register)
+                continue
+            width, height = sizes.get(component["master"], (0.0, 0.0))
+            x, y = component["x"] + width / 2, component["y"] + height / 2
+            for port in ports:
+                edge = edge_of(pins[port], placed["die"])
+                distance = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}.get(edge)
+                if distance is None:
+                    unplaced.append(port)
+                    continue
+                key = (list(REGISTER_DISTANCE).index(edge), port_group(port, edge), kind, edge)
+                members[key].add(register)
+                if key not in worst or distance > worst[key][0]:
+                    worst[key] = (distance, register, port)
+    check(not unplaced, "every port register and its port are placed"
+          + (f": {' '.join(unplaced[:4])} are not" if unplaced else ""))
+    check(worst, f"{len(drives)} registers drive output ports, {len(captures)} others capture input ports")
+    for key in sorted(worst, key=lambda k: (k[0], k[1], k[2] != "drives")):
+        order, group, kind, edge = key
+        distance, register, port = worst[key]
+        limit = REGISTER_DISTANCE[edge][kind]
+        label = "drivers" if kind == "drives" else "capturing registers"
+        check(distance <= limit, f"{group} {label} ({len(members[key])}) stand within {limit:.1f} um of the "
+              f"{edge} edge, farthest {distance:.1f} um ({register} for {port})")
+    return set(drives) | set(captures)
+
+
+def band_of(name):
+    for prefix, band in BAND_OVERRIDES:
+        if name.startswith(prefix):
+            return band
+    unit = re.split(r"[./]", name, maxsplit=1)[0]
+    return unit[2:] if unit in UNITS else None
+
+
+def check_bands(placed, sizes, port_stage):
+    # Logic cells carry their unit's name but not their module's, so the bands are judged on the
+    # registers. Port registers are held to their edges instead.
+    cells = defaultdict(list)
+    for name, component in placed["components"].items():
+        band = band_of(name)
+        if band is None or not REGISTER.match(component["master"]) or name in port_stage or SPARE.match(name):
+            continue
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        x = component["x"] + width / 2 if component["x"] is not None else None
+        cells[band].append((x, width * height))
+    medians = {}
+    for band, (low, high) in UNIT_BANDS.items():
+        placed_cells = sorted(c for c in cells[band] if c[0] is not None)
+        total = sum(area for x, area in placed_cells)
+        if not placed_cells or len(placed_cells) < len(cells[band]):
+            check(False, f"{band} band holds {len(placed_cells)} placed cells of {len(cells[band])}")
+            continue
+        inside = sum(area for x, area in placed_cells
+                     if low - BAND_TOLERANCE <= x <= high + BAND_TOLERANCE)
+        share = 100.0 * inside / total
+        spans = []
+        running = 0.0
+        for x, area in placed_cells:
+            running += area
+            while len(spans) < 2 and running >= total * (0.1 if not spans else 0.9):
+                spans.append(x)
+        check(share >= BAND_SHARE,
+              f"{band} band {low:.1f} to {high:.1f} um holds {share:.1f}% of {total:.0f} um2 within "
+              f"{BAND_TOLERANCE:.1f} um, at least {BAND_SHARE:.0f}% (x 10-90% {spans[0]:.1f} to {spans[1]:.1f} um)")
+        medians[band] = placed_cells[len(placed_cells) // 2][0]
+    west, east = BACK_END_ORDER
+    if west in medians and east in medians:
+        check(medians[west] < medians[east], f"{west} registers stand west of the {east} registers, median "
+              f"{medians[west]:.1f} against {medians[east]:.1f} um")
+    else:
+        check(False, f"no median for {west} or {east}")
+
+
 def check_settings(config_path, placed):
     settings = {}
     with open(config_path) as config:
@@ -471,6 +720,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     args = parser.parse_args()
     sizes = lef_sizes(args.lef)
+    directions, blocks = lef_pins(args.lef)
     floorplan = read_def(args.floorplan_def)
     placed = read_def(args.def_path)
     check_outline(floorplan, placed, sizes)
@@ -479,6 +729,8 @@ def main():
     check_pins(placed)
     check_scan(placed)
     check_spares(placed, sizes)
+    port_stage = check_port_registers(placed, sizes, directions, blocks)
+    check_bands(placed, sizes, port_stage)
     check_settings(args.config, placed)
     print(f"{len(failures)} failures")
     return 1 if failures else 0
