@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/handoff.mk
+include flow/analysis.mk
 include tests/checks.mk
 include tests/scan.mk
 include tests/gate.mk
@@ -18,7 +19,8 @@ CONFIG         := signoff/aoa.toml
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: check-lock model-test function ci-flow early-check equivalence flow-checks reset-x-check gate-bench-fails \
+ci: check-lock model-test function ci-flow early-check equivalence flow-checks check-floorplan-cases check-pin-cases \
+    reset-x-check gate-bench-fails \
     index-checks-fail
 
 check-lock:

@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 
+# HOLD ALLOWANCE FOR WIRES
+# The kit has one RC corner. Hold repair takes data wires 10% faster than sign-off's early
+# derate does, in place of a fast RC corner, so the allowance grows with the wire a path has.
+set_timing_derate -early -data -net_delay 0.85
+
 # PARASITICS
 # The routed wires as the final report extracted them, for both corners.
 read_spef $::env(RESULTS_DIR)/6_0_routed.spef

@@ -55,7 +55,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: synth floorplan place ci-flow early equivalence flow-checks check-floorplan-cases check-flow-cases FORCE
+.PHONY: synth floorplan place ci-flow early equivalence flow-checks check-floorplan-cases check-pin-cases placement-variant \
+        check-flow-cases FORCE
 FORCE:
 
 # SYNTHESIS
@@ -73,7 +74,7 @@ synth: $(SYNTH_DIR)/aoa.v
 
 # FLOORPLAN
 # Outline, scan swap, macros, pins, taps and power grid.
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/,config.mk die.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl pdn_stacks.tcl write_floorplan.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/,config.mk die.tcl scan_swap.tcl macros.tcl regions.tcl pins.tcl pdn.tcl pdn_stacks.tcl write_floorplan.tcl)
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/aoa.v FORCE
 	$(call stamp,$(SYNTH_DIR)/aoa.v $(FLOW_ROOT)/constraints/*.sdc $(FLOORPLAN_SCRIPTS),$(LAYOUT_DONT_USE))
@@ -205,6 +206,33 @@ check-floorplan-cases: place
 	  fi; \
 	done
 
+# Each case runs the pin script on a copy of the floorplan database and must make it stop on two
+# ports that share a track. The script must first pass on the copy as it stands.
+PIN_CASES    := $(wildcard $(FLOW_ROOT)/tests/cases/pins_*.tcl)
+PIN_CASE_DIR := $(FLOW_DIR)/pin_cases
+pin_case      = PIN_DB=$(PIN_CASE_DIR)/2_2_floorplan_macro.odb PIN_CASE=$(1) PIN_SCRIPT=$(FLOW_ROOT)/flow/pins.tcl \
+  $(call run_layout_script,$(FLOW_ROOT)/tests/pin_case.tcl,$(2))
+
+check-pin-cases: $(FLOW_RESULTS)/2_floorplan.odb
+	@test -n "$(PIN_CASES)" || { echo "no pin cases in tests/cases"; exit 1; }
+	@mkdir -p $(PIN_CASE_DIR)
+	@cp $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(PIN_CASE_DIR)/
+	@if $(call pin_case,,$(PIN_CASE_DIR)/as_planned.log); then \
+	  echo "pin script: passes on the floorplan as it stands"; \
+	else \
+	  echo "pin script: stops on the floorplan as it stands, see $(PIN_CASE_DIR)/as_planned.log"; exit 1; \
+	fi
+	@for case in $(PIN_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  if $(call pin_case,$$case,$(PIN_CASE_DIR)/$$name.log); then \
+	    echo "$$name: the pin script passed two ports on one track"; exit 1; \
+	  elif grep -q "share one .* track" $(PIN_CASE_DIR)/$$name.log; then \
+	    echo "$$name: rejected as expected"; grep "share one" $(PIN_CASE_DIR)/$$name.log; \
+	  else \
+	    echo "$$name: the pin script stopped for another reason, see $(PIN_CASE_DIR)/$$name.log"; exit 1; \
+	  fi; \
+	done
+
 # Each case edits the placed DEF of global placement or the layout constraints, and must make
 # the flow checks fail.
 FLOW_DEF_CASES := $(wildcard $(FLOW_ROOT)/tests/cases/flow_*.awk)
@@ -225,3 +253,16 @@ check-flow-cases: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  then echo "$$name: the flow checks passed bad constraints"; exit 1; \
 	  else echo "$$name: rejected as expected"; grep "FAIL\|not found" $(FLOW_DIR)/cases/$$name.log | head -3; fi; \
 	done
+
+# PLACEMENT VARIANTS
+# Global placement without timing on the floorplan database, keeping only the fences named in
+# PLACEMENT_FENCES, to judge a set of fences by its wire.
+PLACEMENT_ODB    ?= $(FLOW_RESULTS)/2_floorplan.odb
+PLACEMENT_FENCES ?= west_ports egress east_ports
+
+placement-variant: $(PLACEMENT_ODB)
+	@mkdir -p $(FLOW_DIR)/variants
+	@PLACEMENT_ODB=$(PLACEMENT_ODB) PLACEMENT_FENCES="$(PLACEMENT_FENCES)" \
+	  $(call run_layout_script,$(FLOW_ROOT)/scripts/placement_variant.tcl,$(FLOW_DIR)/variants/placement.log) \
+	  || { tail -5 $(FLOW_DIR)/variants/placement.log; exit 1; }
+	@grep "GPL-1018\|aoa span" $(FLOW_DIR)/variants/placement.log

@@ -1,10 +1,9 @@
-# OUTLINE
-# The x positions were planned on a die 232 um wide and scale with the die actually built.
+# CORE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set scale [expr {$die_width / 232.0}]
+set core [$block getCoreArea]
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
 
 # Macros of one master under one unit, sorted by name; the count is part of the plan.
 proc find_macros {master_name unit count} {
@@ -52,39 +51,46 @@ proc place_north {name x orientation} {
   }
 }
 
+# COLUMNS
+# The macros stand in data-flow order from the west, packed so that the back end keeps the
+# rest of the width. Channels: 2 um back to back, 10 um where pins face pins or a south pin
+# lands, 12 um for the covariance lanes.
+set west_strip 12.0
+set back_to_back 2.0
+set pin_channel 10.0
+set lane_channel 12.0
+
 # RAW SNAPSHOT BUFFER
+# On the north edge, so that inst_id and chain 0 keep their south pins, with its pins facing
+# the ingress that writes it.
 set raw [find_macros fakeram_256x128 u_ingress 1]
-set raw_x [expr {20.0 * $scale}]
-place_south $raw $raw_x MY
+set raw_x [expr {$core_west + $west_strip}]
+place_north $raw $raw_x R0
 
 # INTERPOLATION MATRIX AND VIRTUAL SNAPSHOT
-# Each macro keeps at least a channel from its west neighbour, whatever the scale: 6 um where
-# pins face pins or a macro's back, 2 um elsewhere.
 lassign [find_macros fakeram_256x64 u_interp 2] matrix_north matrix_south
-set matrix_x [expr {max(40.0 * $scale + 4.0, $raw_x + [macro_width $raw] + 6.0)}]
+set matrix_x [expr {$raw_x + [macro_width $raw] + $back_to_back}]
 place_north $matrix_north $matrix_x MY
 place_south $matrix_south $matrix_x MY
 set snapshot [find_macros fakeregfile_64x64 u_interp 1]
-set snapshot_x [expr {max(75.0 * $scale - [macro_width $snapshot] - 2.0, $matrix_x + [macro_width $matrix_south] + 6.0)}]
+set snapshot_x [expr {$matrix_x + [macro_width $matrix_south] + $pin_channel}]
 place_south $snapshot $snapshot_x R0
 
 # COVARIANCE ACCUMULATORS
 lassign [find_macros fakeregfile_64x64 u_covar 4] accumulator0 accumulator1 accumulator2 accumulator3
-set covar_west [expr {max(75.0 * $scale + 2.0, $snapshot_x + [macro_width $snapshot] + 2.0)}]
-set covar_east [expr {max(105.0 * $scale - [macro_width $accumulator0] - 2.0, $covar_west + [macro_width $accumulator0] + 6.0)}]
+set covar_west [expr {$snapshot_x + [macro_width $snapshot] + $back_to_back}]
+set covar_east [expr {$covar_west + [macro_width $accumulator0] + $lane_channel}]
 place_north $accumulator0 $covar_west MY
 place_south $accumulator1 $covar_west MY
 place_north $accumulator2 $covar_east R0
 place_south $accumulator3 $covar_east R0
 
 # JACOBI MATRIX
+# Pins face east, toward the rotation lanes that read and write it every cycle.
 lassign [find_macros fakeregfile_128x64 u_jacobi 2] jacobi_north jacobi_south
-set jacobi_x [expr {max(160.0 * $scale - [macro_width $jacobi_north] / 2.0, $covar_east + [macro_width $accumulator3] + 6.0)}]
-if {$jacobi_x + [macro_width $jacobi_north] > $die_width - 10.0} {
-  error "the macros do not fit a die $die_width um wide"
-}
-place_north $jacobi_north $jacobi_x R0
-place_south $jacobi_south $jacobi_x R0
+set jacobi_x [expr {$covar_east + [macro_width $accumulator3] + $back_to_back}]
+place_north $jacobi_north $jacobi_x MY
+place_south $jacobi_south $jacobi_x MY
 
 # LEFT OVER
 foreach inst [$block getInsts] {
@@ -139,3 +145,6 @@ foreach inst [$block getInsts] {
       [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   }
 }
+
+# UNIT BANDS
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,9 +1,11 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# The clock pins of each SRAM taken off before the tree get a leaf buffer of their own, fed
-# from the input of the leaf driver, below its old clock net, that stands nearest to the pins.
-# The SRAM is then clocked one buffer after the same net as the registers of that leaf. Each
-# SRAM clock pin loads 25 fF, so the new buffer is a BUFx12 standing just outside the pin edge,
-# and the long wire is on its input.
+# The clock pins of each SRAM taken off before the tree get a buffer of their own, fed from the
+# tree one level above the leaf driver, below its old clock net, that stands nearest to the pins.
+# Where the tree has that level, the SRAM is then clocked about one buffer delay before the
+# registers of that leaf, which pays for part of its 50 ps hold time and gives its read paths the
+# same time more. Each SRAM
+# clock pin loads 25 fF, so the new buffer is a BUFx12 standing just outside the pin edge, and
+# the long wire is on its input.
 set block [ord::get_db_block]
 
 proc is_register_pin {iterm} {
@@ -51,6 +53,37 @@ proc driver_of {net} {
   error "net [$net getName] has no driver"
 }
 
+# The net some levels up the tree, climbing only through buffers whose input is itself a buffer
+# output, so that no SRAM ever loads the output of a clock gate or the clock port.
+proc buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set inst [$iterm getInst]
+      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [buffer_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    if {[buffer_driver $above] eq ""} {
+      break
+    }
+    set net $above
+  }
+  return $net
+}
+set tap_levels 1
+
 set dbu [$block getDbUnitsPerMicron]
 set sram_pins {}
 foreach entry $::aoa_macro_clock_pins {
@@ -93,14 +126,15 @@ dict for {key pin_names} $sram_pins {
   }
   $copy setLocation $x $pin_y
   $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set feed [tree_net_above [[$driver findITerm A] getNet] $tap_levels]
+  [$copy findITerm A] connect $feed
   [$copy findITerm Y] connect $net
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
   incr copies
-  puts [format "aoa cts: %s (%s) on a buffer beside it, fed with %s from %.1f um away" $inst_name \
-    [join $pin_names " "] [$driver getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "aoa cts: %s (%s) on a buffer beside it, fed from %s above %s, %.1f um away" $inst_name \
+    [join $pin_names " "] [$feed getName] [$driver getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # CONSTRAINTS BEHIND THE TREE
@@ -109,6 +143,11 @@ dict for {key pin_names} $sram_pins {
 set ::clock_tree_built 1
 source $::env(AOA_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# HOLD ALLOWANCE FOR WIRES
+# The kit has one RC corner. Hold repair takes data wires 10% faster than sign-off's early
+# derate does, in place of a fast RC corner, so the allowance grows with the wire a path has.
+set_timing_derate -early -data -net_delay 0.85
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
