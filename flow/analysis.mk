@@ -1,0 +1,122 @@
+# Hold buffers and power by group of a routed layout. Included by the top Makefile; it also runs
+# alone (make -f flow/analysis.mk TARGET). ANALYSIS_BUILD=/other/build reads another clone's
+# layout and sign-off run, and the reports still go under this clone's build/analysis.
+ifndef FLOW_ROOT
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+# INPUTS
+ANALYSIS_BUILD    ?= $(FLOW_ROOT)/build
+ANALYSIS_STAGES   ?= $(ANALYSIS_BUILD)/backend/results/asap7/aoa/backend
+ANALYSIS_ECO      ?= $(ANALYSIS_BUILD)/backend/results/asap7/aoa/backend_eco
+ANALYSIS_LOGS     ?= $(ANALYSIS_BUILD)/backend/logs/asap7/aoa
+ANALYSIS_SIGNOFF  ?= $(ANALYSIS_BUILD)/signoff/aoa
+ANALYSIS_DEF      ?= $(ANALYSIS_ECO)/6_final.def
+ANALYSIS_ODB      ?= $(ANALYSIS_ECO)/6_final.odb
+ANALYSIS_SPEF     ?= $(ANALYSIS_ECO)/6_final.spef
+ANALYSIS_CTS_DEF  ?= $(ANALYSIS_STAGES)/4_cts.def
+ANALYSIS_GRT_DEF  ?= $(ANALYSIS_STAGES)/5_1_grt.def
+ANALYSIS_CTS_LOG  ?= $(ANALYSIS_LOGS)/backend/4_1_cts.log
+ANALYSIS_GRT_LOG  ?= $(ANALYSIS_LOGS)/backend/5_1_grt.log
+ANALYSIS_ECO_LOG  ?= $(ANALYSIS_LOGS)/backend_eco/6_0_eco.log
+ANALYSIS_SOURCE   ?= $(ANALYSIS_BUILD)
+ANALYSIS_OUT      ?= $(FLOW_ROOT)/build/analysis
+ANALYSIS_THREADS  ?= 4
+
+# $(call require_files,FILES) stops with the first input that is missing or empty.
+define require_files
+for file in $(1); do \
+  if [ ! -s $$file ]; then echo "analysis: missing input $$file"; exit 1; fi; \
+done
+endef
+
+.PHONY: hold-classes power-groups analysis-cases
+
+# HOLD BUFFERS
+# The layout tool reads its own database, whose schema the open OpenROAD cannot read. Hold
+# repair saw the layout constraints, with scan_en free.
+HOLD_SDC     ?= constraints/aoa_flow.sdc
+HOLD_PATTERN ?= ^hold[0-9]+$$
+HOLD_INPUTS   = $(ANALYSIS_ODB) $(ANALYSIS_SPEF) $(ANALYSIS_DEF) $(ANALYSIS_CTS_DEF) $(ANALYSIS_GRT_DEF) \
+                $(ANALYSIS_CTS_LOG) $(ANALYSIS_GRT_LOG) $(ANALYSIS_ECO_LOG)
+
+hold-classes:
+	@$(call require_files,$(HOLD_INPUTS) $(FLOW_ROOT)/$(HOLD_SDC))
+	@test -n "$(LAYOUT_EXE)" || { echo "analysis: no layout tool on the path"; exit 1; }
+	@mkdir -p $(ANALYSIS_OUT)
+	@rm -f $(ANALYSIS_OUT)/hold_paths.tsv $(ANALYSIS_OUT)/hold_classes.txt
+	@echo "hold paths of $(ANALYSIS_ODB) with $(notdir $(ANALYSIS_SPEF)) and $(HOLD_SDC)"
+	@cd $(FLOW_ROOT) && HOLD_SLOW_LIBS="$(call cell_libs,SS) $(SYNTH_MACRO_LIBS)" \
+	  HOLD_FAST_LIBS="$(call cell_libs,FF) $(SYNTH_MACRO_LIBS)" HOLD_ODB=$(ANALYSIS_ODB) \
+	  HOLD_SPEF=$(ANALYSIS_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_PATTERN='$(HOLD_PATTERN)' \
+	  HOLD_OUT=$(ANALYSIS_OUT)/hold_paths.tsv $(LAYOUT_EXE) -threads $(ANALYSIS_THREADS) -exit -no_splash \
+	  scripts/hold_paths.tcl > $(ANALYSIS_OUT)/hold_paths.log 2>&1 \
+	  || (grep -i "error" $(ANALYSIS_OUT)/hold_paths.log | tail -5; echo "analysis: hold paths failed"; exit 1)
+	@$(PYTHON) $(FLOW_ROOT)/scripts/hold_classes.py --paths $(ANALYSIS_OUT)/hold_paths.tsv \
+	  --final-def $(ANALYSIS_DEF) --cts-def $(ANALYSIS_CTS_DEF) --grt-def $(ANALYSIS_GRT_DEF) \
+	  --cts-log $(ANALYSIS_CTS_LOG) --grt-log $(ANALYSIS_GRT_LOG) --eco-log $(ANALYSIS_ECO_LOG) \
+	  --pattern '$(HOLD_PATTERN)' --source "$(ANALYSIS_SOURCE)" --out $(ANALYSIS_OUT)/hold_classes.txt
+
+# POWER BY GROUP
+# The sign-off's power setup as its run folder holds it: typical libraries, its SRAM views, its
+# extracted wires, port loads and workload activity, on the final DEF. Its total adds the macro_mw
+# of the sign-off limits to each SRAM, and so does this one. The report_power takes most of the
+# three and a half minutes. The open OpenROAD runs it, because the activity file calls a timer
+# command that the layout tool lacks.
+ANALYSIS_MACRO_LIBS ?= $(wildcard $(ANALYSIS_SIGNOFF)/power/macro*.lib)
+POWER_LIBS_TT     = $(call cell_libs,TT) $(ANALYSIS_MACRO_LIBS)
+POWER_CLOCK_PORT ?= clk
+POWER_LIMITS     ?= $(FLOW_ROOT)/signoff/aoa.limits.toml
+POWER_REPORT     ?= $(ANALYSIS_SIGNOFF)/report.json
+POWER_INPUTS      = $(ANALYSIS_DEF) $(ANALYSIS_SIGNOFF)/parasitics/TT.spef $(ANALYSIS_SIGNOFF)/power/ports.sdc \
+                    $(ANALYSIS_SIGNOFF)/activity/activity.tcl $(POWER_REPORT) $(POWER_LIMITS)
+POWER_CHECK       = $(PYTHON) $(FLOW_ROOT)/scripts/power_groups.py
+POWER_CHECK_ARGS  = --signoff-report $(POWER_REPORT) --limits $(POWER_LIMITS) --def $(ANALYSIS_DEF)
+
+power-groups:
+	@$(call require_files,$(POWER_INPUTS))
+	@if [ $(words $(ANALYSIS_MACRO_LIBS)) -ne $(words $(MACRO_NAMES)) ]; then \
+	  echo "analysis: $(words $(ANALYSIS_MACRO_LIBS)) SRAM views in $(ANALYSIS_SIGNOFF)/power, not $(words $(MACRO_NAMES))"; \
+	  exit 1; fi
+	@mkdir -p $(ANALYSIS_OUT)
+	@rm -f $(ANALYSIS_OUT)/power_groups.log $(ANALYSIS_OUT)/power_groups.txt
+	@$(POWER_CHECK) inputs $(POWER_CHECK_ARGS)
+	@echo "power of $(ANALYSIS_DEF) with the sign-off setup of $(ANALYSIS_SIGNOFF)"
+	@cd $(FLOW_ROOT) && POWER_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" POWER_LIBS="$(POWER_LIBS_TT)" \
+	  POWER_DEF=$(ANALYSIS_DEF) POWER_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/TT.spef \
+	  POWER_PORTS_SDC=$(ANALYSIS_SIGNOFF)/power/ports.sdc POWER_ACTIVITY=$(ANALYSIS_SIGNOFF)/activity/activity.tcl \
+	  POWER_CLOCK_PORT=$(POWER_CLOCK_PORT) openroad -threads $(ANALYSIS_THREADS) -exit -no_splash scripts/power_groups.tcl \
+	  > $(ANALYSIS_OUT)/power_groups.log 2>&1 \
+	  || (grep -i "error" $(ANALYSIS_OUT)/power_groups.log | tail -5; echo "analysis: power run failed"; exit 1)
+	@$(POWER_CHECK) report $(POWER_CHECK_ARGS) --power-log $(ANALYSIS_OUT)/power_groups.log \
+	  --source "$(ANALYSIS_SOURCE)" --out $(ANALYSIS_OUT)/power_groups.txt
+
+# CASES
+# Each target must stop on a final DEF cut short in its nets, power-groups on a sign-off report
+# without its total, and on one whose total is 5% above what the layout draws. The last case
+# runs the power report in full, about three and a half minutes.
+ANALYSIS_CASES := $(ANALYSIS_OUT)/cases
+
+# $(call expect_failure,NAME,TARGET,ARGUMENTS,MESSAGE) runs one target, which must fail and say
+# MESSAGE, so that a failure for another reason does not count.
+define expect_failure
+if $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/analysis.mk $(2) $(3) ANALYSIS_OUT=$(ANALYSIS_CASES)/$(1) \
+    > $(ANALYSIS_CASES)/$(1).log 2>&1; then \
+  echo "$(1): $(2) passed a bad input"; exit 1; \
+elif grep -q "$(4)" $(ANALYSIS_CASES)/$(1).log; then \
+  echo "$(1): $(2) rejected it as expected"; grep "$(4)" $(ANALYSIS_CASES)/$(1).log | head -1; \
+else echo "$(1): $(2) failed without saying '$(4)'"; tail -5 $(ANALYSIS_CASES)/$(1).log; exit 1; fi
+endef
+
+analysis-cases:
+	@$(call require_files,$(ANALYSIS_DEF) $(ANALYSIS_SIGNOFF)/report.json)
+	@mkdir -p $(ANALYSIS_CASES)
+	@head -c 60000000 $(ANALYSIS_DEF) > $(ANALYSIS_CASES)/truncated.def
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_CASES)/no_total.json
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.05; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_CASES)/high_total.json
+	@$(call expect_failure,hold_truncated_def,hold-classes,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,no END DESIGN)
+	@$(call expect_failure,power_truncated_def,power-groups,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,DEF ends early)
+	@$(call expect_failure,power_no_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/no_total.json,no power figures power_mw)
+	@$(call expect_failure,power_high_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/high_total.json,^FAIL total)
