@@ -30,7 +30,7 @@ for file in $(1); do \
 done
 endef
 
-.PHONY: hold-classes power-groups analysis-cases
+.PHONY: hold-classes power-groups analysis-cases port-paths
 
 # HOLD BUFFERS
 # The layout tool reads its own database, whose schema the open OpenROAD cannot read. Hold
@@ -120,3 +120,23 @@ analysis-cases:
 	@$(call expect_failure,power_truncated_def,power-groups,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,DEF ends early)
 	@$(call expect_failure,power_no_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/no_total.json,no power figures power_mw)
 	@$(call expect_failure,power_high_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/high_total.json,^FAIL total)
+	@$(call expect_failure,ports_truncated_def,port-paths,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,Incomplete def file)
+
+# PORT PATHS
+# The worst setup path at SS from every input and to every output of the final layout, with the
+# distance from the pin to the register at its far end; paths longer than PORT_CROSSING um are
+# listed apart.
+PORT_CROSSING ?= 100
+
+port-paths:
+	@$(call require_files,$(ANALYSIS_DEF) $(ANALYSIS_SPEF))
+	@mkdir -p $(ANALYSIS_OUT)
+	@rm -f $(ANALYSIS_OUT)/port_paths.tsv
+	@cd $(FLOW_ROOT) && KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" KIT_LIBS="$(call cell_libs,SS) $(SYNTH_MACRO_LIBS)" \
+	  PORT_DEF=$(ANALYSIS_DEF) PORT_SPEF=$(ANALYSIS_SPEF) PORT_OUT=$(ANALYSIS_OUT)/port_paths.tsv \
+	  openroad -threads $(ANALYSIS_THREADS) -exit -no_splash scripts/port_paths.tcl \
+	  > $(ANALYSIS_OUT)/port_paths.log 2>&1 || { tail -5 $(ANALYSIS_OUT)/port_paths.log; exit 1; }
+	@test -s $(ANALYSIS_OUT)/port_paths.tsv || { echo "analysis: no port paths written"; exit 1; }
+	@if grep -q "unconstrained" $(ANALYSIS_OUT)/port_paths.tsv; then \
+	  grep "unconstrained" $(ANALYSIS_OUT)/port_paths.tsv; echo "analysis: unconstrained ports"; exit 1; fi
+	@awk -F'\t' 'NR == 1 || $$4 > $(PORT_CROSSING)' $(ANALYSIS_OUT)/port_paths.tsv

@@ -19,15 +19,17 @@ FINAL_DIR        := $(BACKEND_DIR)/final
 # Flops and clock buffers stay LVT. The skew bound keeps the tree from spending skew on
 # timing, and leaves room for the port registers' 30 ps around the mean.
 CTS_BUFFERS      ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Leaves of BUFx6f hold the slew at the registers near 40 ps and take about 0.35 mW less at TT
-# than the BUFx8 and BUFx12 leaves that the tree builder picks unasked on the 1.1 floorplan.
+# Leaves of BUFx6f in place of the BUFx8 and BUFx12 leaves that the tree builder picks unasked
+# on the 1.1 floorplan, aimed at a slew 4/3 of the libraries' pace, so that fewer leaves drive
+# fuller clusters.
 CTS_LEAF_BUFFER  ?= BUFx6f_ASAP7_75t_L
+CTS_LOAD_RATIO   ?= 0.8
 CTS_MAX_SKEW     ?= 30
 CTS_SETTINGS      = SKIP_CTS_REPAIR_TIMING=1 \
                     PRE_CTS_TCL=$(FLOW_ROOT)/flow/cts.tcl \
                     POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts.tcl \
                     AOA_FLOW_SDC=$(FLOW_ROOT)/constraints/aoa_flow.sdc \
-                    CTS_ARGS="-buf_list {$(CTS_BUFFERS)} -sink_clustering_buffer $(CTS_LEAF_BUFFER) $(LAYOUT_CTS_OPTIONS)" \
+                    CTS_ARGS="-buf_list {$(CTS_BUFFERS)} -sink_clustering_buffer $(CTS_LEAF_BUFFER) -load_ratio $(CTS_LOAD_RATIO) $(LAYOUT_CTS_OPTIONS)" \
                     HOLD_SLACK_MARGIN=$(HOLD_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_MARGIN)
 HOLD_MARGIN      ?= 3
 SETUP_MARGIN     ?= 0
