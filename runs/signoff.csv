@@ -3,16 +3,16 @@ aoa,bench_job_interval_cycles,17700
 aoa,bench_passthrough_latency_cycles,2
 aoa,bench_result_latency_cycles,26600
 aoa,bench_result_latency_spread_cycles,0
-aoa,cell_area_um2,16525
+aoa,cell_area_um2,16395.9
 aoa,core_area_um2,34721.2
 aoa,die_area_um2,35149.6
 aoa,excepted_endpoints,0
 aoa,exceptions,2
-aoa,hold_slack_ns,0.009455
+aoa,hold_slack_ns,0.006902
 aoa,period_ns,1.17647
-aoa,power_mw,63.9639
+aoa,power_mw,63.6432
 aoa,result_latency_spread_cycles,0
-aoa,setup_slack_ns,0.024838
+aoa,setup_slack_ns,0.028761
 aoa,synth_cells,101482
 aoa,timed_endpoints,71660
-aoa,wire_length_um,603152
+aoa,wire_length_um,613426
