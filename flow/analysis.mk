@@ -30,7 +30,7 @@ for file in $(1); do \
 done
 endef
 
-.PHONY: hold-classes power-groups analysis-cases port-paths
+.PHONY: hold-classes power-groups analysis-cases port-paths link-wire
 
 # HOLD BUFFERS
 # The layout tool reads its own database, whose schema the open OpenROAD cannot read. Hold
@@ -121,6 +121,7 @@ analysis-cases:
 	@$(call expect_failure,power_no_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/no_total.json,no power figures power_mw)
 	@$(call expect_failure,power_high_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/high_total.json,^FAIL total)
 	@$(call expect_failure,ports_truncated_def,port-paths,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,Incomplete def file)
+	@$(call expect_failure,links_truncated_def,link-wire,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,Incomplete def file)
 
 # PORT PATHS
 # The worst setup path at SS from every input and to every output of the final layout, with the
@@ -140,3 +141,15 @@ port-paths:
 	@if grep -q "unconstrained" $(ANALYSIS_OUT)/port_paths.tsv; then \
 	  grep "unconstrained" $(ANALYSIS_OUT)/port_paths.tsv; echo "analysis: unconstrained ports"; exit 1; fi
 	@awk -F'\t' 'NR == 1 || $$4 > $(PORT_CROSSING)' $(ANALYSIS_OUT)/port_paths.tsv
+
+# WIRE BY LINK GROUP
+# Half-perimeter wire of the final layout's signal nets, by the set of units each net joins.
+link-wire:
+	@$(call require_files,$(ANALYSIS_DEF))
+	@mkdir -p $(ANALYSIS_OUT)
+	@rm -f $(ANALYSIS_OUT)/link_wire.tsv
+	@cd $(FLOW_ROOT) && KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" LINK_DEF=$(ANALYSIS_DEF) LINK_OUT=$(ANALYSIS_OUT)/link_wire.tsv \
+	  openroad -threads $(ANALYSIS_THREADS) -exit -no_splash scripts/link_wire.tcl \
+	  > $(ANALYSIS_OUT)/link_wire.log 2>&1 || { tail -5 $(ANALYSIS_OUT)/link_wire.log; exit 1; }
+	@test -s $(ANALYSIS_OUT)/link_wire.tsv || { echo "analysis: no link wire written"; exit 1; }
+	@head -16 $(ANALYSIS_OUT)/link_wire.tsv; tail -1 $(ANALYSIS_OUT)/link_wire.tsv
