@@ -166,3 +166,54 @@ and rounding, and reported five faults. Each was then tried on the model and the
        angle within 0.05 degrees. An identity step for ``rho = 0`` is not built.
      - model checks of a broadside path beside one and two paths
 
+
+Review of the 1.1 floorplan
+---------------------------
+
+The floorplan of release 1.1 moves the back end into data-flow order and the port registers to
+their edges. It was reviewed in the same way before the first floorplan was judged, and the review
+found four faults in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - The west ready flops, with their hold and read-answered flops, take ``e_job_tready`` and
+       ``e_res_tready``, so a rule that puts a register beside every port it touches puts them at
+       both edges.
+     - medium
+     - They drive the west ready outputs, so they are west-edge registers. The two east readies
+       cross the die by design, with their slack against the 731.5 ps port budget in the
+       specification (Port paths across the die).
+     - floorplan check (drivers within 10 um of their edge, crossing list); ``make port-paths``
+       and the slack check of run ``full6``
+   * - FR-2
+     - Moving the egress east alone makes each of about 206 links between the ingress and the
+       egress cross the die, about 37,000 um of wire.
+     - medium
+     - The header queue stands with the egress that reads it. The configuration and response
+       registers stay where their inputs meet, since their outputs are the narrowest cut. The
+       specification gives the wire of each group of links.
+     - floorplan check (band overrides); placed wire of floorplans A to D and of run ``full6``
+       (Floorplans for release 1.1)
+   * - FR-3
+     - Bands sized from the core at uniform density overfill the front end, where nine macros and
+       their keep-outs stand: about 72% in an ingress band of 22.5 um before buffers, against a
+       placement density of 0.62.
+     - high
+     - Bands come from placeable area at the floorplan, with the front end and the back end each at
+       its own density (0.471 and 0.571).
+     - the band lines of the floorplan log; the floorplan check's bands on run ``full6``
+   * - FR-4
+     - With the macros moved, a south pin pushed past a macro can land on a track that another
+       port already holds, and the pin script would place both.
+     - medium
+     - The pin script stops on two ports that share a track, and every channel where a south pin
+       must land between macros is at least 10 um wide.
+     - ``make check-pin-cases`` (case ``pins_shared_track``); pin checks of the floorplan check

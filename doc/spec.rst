@@ -478,20 +478,21 @@ rows (0.540 um) and ten sites (0.540 um) of margin on every side:
 * The ten macros take 4,541.2 um2, which leaves 30,180.1 um2 of core for standard cells.
 
 We sized the outline for a starting utilization of 54%. At the floorplan the synthesized cells take
-14,085.1 um2, and with the 4,541.2 um2 of macros they fill 53.6% of the 34,721.3 um2 core (run
-``full5``). The layout then swaps in the scan flops, adds 150 clusters of spare cells (157.5 um2)
+14,085.1 um2, and with the 4,541.2 um2 of macros they fill 53.7% of the 34,721.3 um2 core (run
+``full6``). The layout then swaps in the scan flops, adds 150 clusters of spare cells (157.5 um2)
 after global placement, and adds the clock tree, hold and repair buffers and tap cells. The routed
-design holds 114,062 cells, 1,650 of them spares, in 16,525 um2, which is 54.8% of the free core,
-and with the macros and taps it fills 61.1% of the core (run ``full5``). Global placement aims at a
-density of 0.62.
+design holds 112,270 cells, 1,650 of them spares, in 16,396 um2, which is 54.3% of the free core,
+and with the macros it fills 60.7% of the core (run ``full6``; 114,062 cells in 16,525 um2 in run
+``full5`` of release 1.0). Global placement aims at a density of 0.62.
 
 Macros
 ~~~~~~
 
 The ten macros stand in columns against the north and south core edges, in data-flow order from
-west to east. Their x positions were planned on a die 232 um wide and scale with the die built
-(by 265.14 / 232). Each macro also keeps a channel from its west neighbour of at least 6 um where
-pins face pins or a macro's back and 2 um elsewhere, which does not bind at this width. The
+the west, packed so that the back end keeps the rest of the width. The raw snapshot buffer starts
+12 um inside the core, which leaves a strip at the west edge for the port registers and the
+ingress. Each later column keeps a fixed channel from its west neighbour: 2 um where backs face,
+10 um where pins face pins or a south pin must land, and 12 um for the covariance lanes. The
 kit's macros have their pins on the west edge in R0, so MY turns a macro to face east. Placing a
 macro puts its pins on M4 tracks, which sets the south macros 0.036 um above the core edge and
 would lift a north macro past it, so a north macro goes down one M4 pitch at a time until it
@@ -507,70 +508,71 @@ fits.
      - pins face
    * - ``u_ingress.u_raw.u_macro``
      - ``fakeram_256x128`` (16.72 x 84.00)
-     - MY
-     - 22.857, 0.576
-     - east
+     - R0
+     - 12.540, 48.000
+     - west
    * - ``u_interp.g_lane[0].u_matrix.u_macro``
      - ``fakeram_256x64`` (16.72 x 42.00)
      - MY
-     - 49.714, 90.000
+     - 31.260, 90.000
      - east
    * - ``u_interp.g_lane[1].u_matrix.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 49.714, 0.576
+     - 31.260, 0.576
      - east
    * - ``u_interp.u_vsnap.u_macro``
      - ``fakeregfile_64x64`` (8.36 x 28.00)
      - R0
-     - 75.353, 0.576
+     - 57.980, 0.576
      - west
    * - ``u_covar.g_lane[0].u_lane.u_acc.u_macro``
      - ``fakeregfile_64x64``
      - MY
-     - 87.713, 104.016
+     - 68.340, 104.016
      - east
    * - ``u_covar.g_lane[1].u_lane.u_acc.u_macro``
      - ``fakeregfile_64x64``
      - MY
-     - 87.713, 0.576
+     - 68.340, 0.576
      - east
    * - ``u_covar.g_lane[2].u_lane.u_acc.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 109.639, 104.016
+     - 88.700, 104.016
      - west
    * - ``u_covar.g_lane[3].u_lane.u_acc.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 109.639, 0.576
+     - 88.700, 0.576
      - west
    * - ``u_jacobi.g_macro[0].u_rf.u_macro``
      - ``fakeregfile_128x64`` (8.36 x 33.60)
-     - R0
-     - 178.675, 98.400
-     - west
+     - MY
+     - 99.060, 98.400
+     - east
    * - ``u_jacobi.g_macro[1].u_rf.u_macro``
      - ``fakeregfile_128x64``
-     - R0
-     - 178.675, 0.576
-     - west
+     - MY
+     - 99.060, 0.576
+     - east
 
 Each stands where its data comes from and goes to:
 
 * The raw snapshot buffer is written by the ingress from the west pins and read by both
-  interpolation lanes, so it stands nearest the west edge (planned at 20 um) with its pins toward
-  the interpolation.
+  interpolation lanes. It stands on the north edge with its pins toward the ingress, so that the
+  south pins of ``inst_id`` and chain 0 are not under it.
 * Each interpolation lane reads its half of ``G`` from its own matrix macro, lane 0 from the north
-  one and lane 1 from the south one. They stand 6 um past the raw buffer's pins at the least
-  (planned at 40 + 4 um) and face east toward the lanes.
+  one and lane 1 from the south one. They stand back to back with the raw buffer and face east
+  toward the lanes.
 * The virtual snapshot macro is written by the interpolation and read by the covariance
-  transform. It faces west toward the interpolation lanes and ends 2 um short of the planned
-  75 um, with its back to the covariance.
-* The four accumulators stand in two pairs that face each other across the covariance lanes:
-  lanes 0 and 1 face east from 75 + 2 um, lanes 2 and 3 face west and end 2 um short of 105 um.
-* The two Jacobi macros hold ``A`` and ``V`` by slot. Their column is centred on the planned
-  160 um and faces west toward the accumulators, which the load step reads into it.
+  transform. It faces west toward the interpolation lanes across a 10 um channel, where the pins
+  of chain 1 land, and stands back to back with the first accumulator pair.
+* The four accumulators stand in two pairs that face each other across the covariance lanes, 12
+  um apart.
+* The two Jacobi macros hold ``A`` and ``V`` by slot. The rotation lanes read and write them every
+  cycle, while the load from the accumulators comes once a job, so the column stands back to
+  back with the accumulators and faces east toward the lanes.
 * The sequencer and the egress have no macro.
 
 The floorplan check holds every layout to this plan. Each macro must stand flush with the north or
@@ -579,80 +581,278 @@ south core edge and face as listed, and the columns must stand in data-flow orde
 Unit regions
 ~~~~~~~~~~~~
 
-At uniform density each unit needs its share of the free core, 30,180.1 um2, plus the columns of
-its macros. Taking the placed cell area of each unit (cells named under the unit) and the core
-height of 131.49 um gives the width of core each unit needs, against the bands that the macro
-columns plan for it. The placed spans are the x range holding the middle 80% of each unit's
-cells (run ``full5``).
+The bands come from placeable area, not from the core. At the floorplan, ``flow/regions.tcl``
+measures each column of one placement site for the core height less the macros with their
+1.08 um halos and the soft keep-outs in front of their pin edges, and sums it from the west. The
+cells of each unit are taken from the netlist of synthesis. Uniform density over the whole core
+would overfill the front end, where nine of the ten macros stand with their keep-outs (about 72%
+in an ingress band of 22.5 um before buffers, against a placement density of 0.62). We therefore
+split the core at the west edge of the Jacobi column and give each side its own density.
 
-.. list-table:: Unit regions, run ``full5`` (widths and positions in um)
+* The port strips come first: 5.778 um at the west edge and 5.184 um at the east edge, each wide
+  enough for its registers at a density of 0.4, since their ports also need room for buffers.
+* The front end, from the west strip to the Jacobi column (6.318 to 97.956 um), has 6,716.5 um2
+  of placeable area for 3,163.4 um2 of cells, a density of 0.471.
+* The back end, from the Jacobi column to the east strip (97.956 to 259.416 um), has 20,368.7
+  um2 for 11,631.4 um2, a density of 0.571. With the east strip it is 166.6 um wide, less than the
+  178.1 um that its cells would take at the core's mean density, because the front end keeps
+  more area than its cells' share for its macros' channels.
+* Within each side the units take their share of the placeable area in data-flow order.
+
+.. list-table:: Unit bands, from the floorplan (x in um)
    :header-rows: 1
 
-   * - unit
-     - synthesized cells
-     - placed cell area (um2)
-     - share
-     - width needed
-     - planned band
-     - placed span
+   * - band
+     - cells at the floorplan (um2)
+     - x
+     - fenced in global placement
+   * - west port strip
+     - 301.5
+     - 0.540 to 6.318
+     - yes
    * - ingress
-     - 4,809
-     - 788.9
-     - 5.2%
-     - 22.5
-     - 0 to 45.7
-     - 12.3 to 62.5
+     - 233.7
+     - 6.318 to 11.016
+     - no
    * - interpolation
-     - 7,953
-     - 1,220.6
-     - 8.0%
-     - 30.8
-     - 45.7 to 85.7
-     - 3.1 to 42.9
+     - 1,223.8
+     - 11.016 to 57.348
+     - no
    * - covariance
-     - 10,218
-     - 1,702.8
-     - 11.1%
-     - 32.7
-     - 85.7 to 120.0
-     - 70.7 to 113.0
+     - 1,705.9
+     - 57.348 to 97.956
+     - no
    * - eigensolver
-     - 37,013
-     - 5,365.2
-     - 35.1%
-     - 84.8
-     - 120.0 to 265.1, shared
-     - 195.9 to 256.2
+     - 5,421.7
+     - 97.956 to 176.688
+     - no
    * - sequencer
-     - 36,933
-     - 5,483.1
-     - 35.9%
-     - 82.3
-     - 120.0 to 265.1, shared
-     - 82.6 to 173.2
+     - 5,493.1
+     - 176.688 to 249.858
+     - no
    * - egress
-     - 4,505
-     - 733.7
-     - 4.8%
+     - 716.5
+     - 249.858 to 259.416
+     - yes
+   * - east port strip
+     - 270.7
+     - 259.416 to 264.600
+     - yes
+
+The port strips hold the registers of the west and east pins. A register that drives a port
+through buffers and inverters stands at that port's edge, and so does every register that
+captures a west input through logic. The west ready flops, with their hold and read-answered
+flops, drive ``w_job_tready`` and ``w_res_tready``, so they are west-edge registers, although they
+also take ``e_job_tready`` and ``e_res_tready``. The skid buffers and the east output stages are
+found by name. Logic whose cells carry no module name (synthesis names them after the unit alone)
+joins a strip or the egress when it lies within six levels after a register or input of that group
+and within six levels before a register or output of the same group. This keeps the output
+stages' multiplexers and the header queue's read multiplexer with their registers. The header
+queue stands with the egress, which reads it.
+
+Global placement fences the two port strips and the egress band (regions, released once global
+placement ends, so that later buffers and legalization are free). Fencing the eigensolver or the
+sequencer as well cost 66,000 to 76,000 um of placed wire and 24 to 105 ps of setup slack, because
+the two share wide buses, and fencing every band cost 263,500 um and 90 ps (Floorplans for
+release 1.1). Without those fences global placement keeps the units in data-flow order, except
+that the eigensolver and the sequencer share the back end with the eigensolver to the west.
+
+The floorplan check holds each unit's registers to its band. At least 90% of their area must lie
+within 5 um of the band, the eigensolver and the sequencer are held to the back end together, and
+the median of the eigensolver's registers must lie west of the sequencer's. The configuration
+registers and the response registers are held to the interpolation band, beside the matrix read
+data that they also return, and the response address and the header queue to the egress band.
+
+.. list-table:: Registers by band, run ``full6`` (x in um)
+   :header-rows: 1
+
+   * - band
+     - register area (um2)
+     - inside, within 5 um
+     - x of 10% to 90% of the area
+   * - ingress
+     - 55
+     - 99.3%
+     - 6.8 to 9.2
+   * - interpolation (with the configuration and response registers)
+     - 546
+     - 96.9%
+     - 9.9 to 52.8
+   * - covariance
+     - 736
+     - 96.1%
+     - 57.2 to 92.9
+   * - eigensolver (back end)
+     - 1,931
+     - 94.1%
+     - 104.1 to 204.4
+   * - sequencer (back end)
+     - 2,299
+     - 100.0%
+     - 134.2 to 239.7
+   * - egress (with the header queue)
+     - 443
+     - 99.9%
+     - 250.7 to 258.6
+   * - east output stages, registers that drive no port
+     - 79
+     - 100.0%
+     - 259.7 to 262.9
+
+The medians of the eigensolver's and the sequencer's registers stand at 152.8 and 198.4 um. Port
+registers are held to their pins instead (below). The ingress keeps few registers of its own in
+its band: its skid buffer, pin decode and ready flops stand in the west strip, and its header
+queue, configuration and response registers in the bands of their readers.
+
+Registers beside their pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan check measures every register that drives a port through buffers and inverters,
+and every register that captures an input through logic, from the edge of that port, at the
+cell's centre. The strips are 5.8 and 5.2 um wide, and legalization may move a cell a few sites
+further, so the limit at the west and east edges is 10 um. A chain ends on the flop of its strip
+nearest its ``scan_out`` pin, which the limit of 40 um at the south edge allows for. The inputs
+that cross the die by design (below) and the scan and clock inputs are not held to a capture
+distance.
+
+.. list-table:: Farthest port register from its edge (um)
+   :header-rows: 1
+
+   * - group
+     - registers
+     - limit
+     - run ``full6``
+     - run ``full5``
+   * - west job stream, ``w_job_tready`` driver
+     - 1
+     - 10
+     - 4.3
      - 11.0
-     - none (no macro)
-     - 16.0 to 57.3
+   * - west job stream, capturing
+     - 335
+     - 10
+     - 6.9
+     - 40.4
+   * - west result stream, ``w_res_tready`` driver
+     - 1
+     - 10
+     - 5.3
+     - 21.4
+   * - west result stream, capturing
+     - 153
+     - 10
+     - 6.3
+     - 22.5
+   * - east job stream, drivers
+     - 138
+     - 10
+     - 4.9
+     - 221.3
+   * - east result stream, drivers
+     - 74
+     - 10
+     - 5.0
+     - 220.7
+   * - ``scan_out``, drivers (chain ends)
+     - 8
+     - 40
+     - 28.8
+     - 86.3
 
-The shares leave out 1,071.9 um2 of clock, hold, port and repair buffers named after no unit,
-which spread over the whole core, and the 157.5 um2 of spare cells, which stand in the regions of
-their units (integration notes, Spare cells). The back end and the egress need 178.1 um of width
-where the plan leaves them 145.1 um east of the covariance, and the ingress, interpolation and
-covariance get more than they need. The columns follow a plan made on a die 232 um wide. The first
-synthesis (run ``s1``) had a sequencer of 5,837 cells, and the present netlist has 36,933.
+Links between ingress and egress
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The flow sets no region or fence, so global placement settles the units by their connections.
-In run ``full5`` the sequencer filled the channel between the covariance and the Jacobi macros,
-the eigensolver's logic stood mostly east of its macros, and the interpolation logic stood west
-of its matrix macros, around the raw buffer. The ingress and the egress both stood in the west
-third beside the west pins, so the east stages (at 40.1 to 72.9 um for the job stream and 19.1
-to 61.6 um for the result stream) drive the east pins through buffers across the die. The links
-between instances still have the slack that the integration notes give, and the port registers
-sit within 7 ps of the mean clock arrival (Clock tree).
+With the egress at the east edge, about 206 signals between the ingress and the egress cross the
+die. Before the first floorplan was judged we estimated the wire of each group of links from its
+width and the distance between the bands of its two ends, about 245 um from the ingress and 205 um
+from the interpolation band to the egress.
+
+.. list-table:: Links and the wire they are expected to add (1.1 against 1.0)
+   :header-rows: 1
+
+   * - group
+     - signals
+     - where its registers stand
+     - expected wire
+   * - header queue (``hdr_*``, ``hdr_pop``, write side)
+     - 86
+     - with the egress, which reads it; the write side crosses in place of the read side
+     - +21,000 um
+   * - admission and credits (``admit``, ``admit_npaths``, ``res_credit``, ``resp_room``)
+     - 9
+     - admission in the ingress, credits in the egress
+     - +2,200 um
+   * - responses (``resp_push``, ``resp_addr``, ``resp_data``)
+     - 81
+     - response registers with the configuration registers, beside the matrix read data
+     - +16,600 um
+   * - configuration (``results_sent``)
+     - 32
+     - configuration registers in the interpolation band
+     - +6,600 um
+   * - job pass-through
+     - 138
+     - east output stage at the east edge; its inputs cross in place of its outputs
+     - +5,500 um
+   * - result pass-through
+     - 74
+     - west skid at the west edge, merge and output stage at the east edge
+     - +1,500 um
+   * - results from the sequencer (``path_*``)
+     - 65
+     - sequencer beside the egress
+     - -2,300 um
+   * - total
+     -
+     -
+     - +51,100 um
+
+Moving the response registers to the egress would cross their inputs instead (64 bits of matrix
+read data, 64 of register read data, the address and two controls, 146 signals, +29,900 um), and
+moving the configuration registers there would cross their write data and address (84 signals,
++16,800 um). Both groups therefore stay where their inputs meet, which saves about 13,300 and
+10,200 um. Placed without timing, the boundary change cost 35,100 um (Floorplans for release
+1.1), and the global route of run ``full6`` used 825,073 um of wire against 815,297 um in
+run ``full5``.
+
+Port paths across the die
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A few port paths cross the die by design. Each has the port budget of 731.5 ps inside the block.
+The slack is the worst setup slack at SS of any path from that port (``make port-paths``, run
+``full6``).
+
+.. list-table:: Port paths that cross the die (worst setup slack at SS, run ``full6``)
+   :header-rows: 1
+
+   * - from
+     - to
+     - pin to register (um)
+     - slack (ps)
+   * - ``e_job_tready`` (east edge)
+     - the west ready flop of the job stream
+     - 320.2
+     - +319.8
+   * - ``e_res_tready`` (east edge)
+     - the west ready flop of the result stream, and the egress credits
+     - 262.6
+     - +317.3 or more (the worst path from the pin ends at the egress credits)
+   * - ``inst_id`` (south edge at 11.4 um)
+     - the east output stage of the job stream (the instance field of forwarded beats)
+     - 340.0
+     - +261.1
+   * - ``rst_n`` (south edge at 130.6 um)
+     - the ingress and egress packet state and the east stages
+     - 194.0
+     - +241.7
+
+The forwarded job and result streams are registered in the west strip, so the pass-through
+reaches the east output stages from registers, with a whole period for the crossing. Every path
+into the job stream's east stage has at least +264.2 ps of setup slack at SS, and every path into
+the result stream's at least +172.6 ps, whose worst starts at the header queue's read pointer in
+the egress band (sign-off timing of run ``full6``).
+The least slack of any port path is +180.3 ps, from ``w_job_tlast`` to the admission gap counter
+66 um inside the west edge, which is no crossing.
 
 Pins
 ----
@@ -677,43 +877,44 @@ edges, layers and bit order below.
 A south pin must not lie under a macro. Each macro that stands on the south edge (its lower edge
 within 1 um of the core's) blocks the span from 5 um west of it to 4 um east of it. A pin planned
 inside a blocked span moves to the nearer of its two ends, past any span that adjoins it, and
-``scan_out[i]`` keeps its place beside ``scan_in[i]``. In run ``full5`` this moved four chains:
+``scan_out[i]`` keeps its place beside ``scan_in[i]``. The pins may move with the macros, but
+the macros are placed so that every pin that must move lands in a channel of at least 10 um
+between two south macros, where its blocked spans leave it room. With the 1.1 macros only chain 1
+moves:
 
-.. list-table:: South pins moved past a macro, run ``full5`` (x in um)
+.. list-table:: South pins, 1.1 floorplan (x on the track, um)
    :header-rows: 1
 
-   * - chain
-     - planned
-     - macro in the way (x span)
-     - ``scan_in``, ``scan_out``
-   * - 1
-     - 49.714
-     - interpolation matrix, lane 1 (49.714 to 66.434)
-     - 44.700, 45.708
-   * - 2
-     - 82.856
-     - virtual snapshot (75.353 to 83.713), then accumulator 1 (87.713 to 96.073)
-     - 100.092, 101.052
-   * - 3
-     - 115.999
-     - accumulator 3 (109.639 to 117.999)
-     - 121.980, 122.988
-   * - 5
-     - 182.284
-     - Jacobi macro 1 (178.675 to 187.035)
-     - 173.676, 174.684
+   * - pins
+     - x
+     - where
+   * - ``inst_id[1]``, ``inst_id[0]``
+     - 11.436, 12.444
+     - as planned, since the raw buffer stands on the north edge
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 16.572, 17.580
+     - as planned, for the same reason
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - 51.996, 53.004
+     - moved east past the south matrix (31.260 to 47.980) into the 10 um channel before the
+       virtual snapshot
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - 82.860, 83.868
+     - as planned, in the 12 um covariance channel between accumulators 1 and 3
+   * - chains 3 to 7, ``rst_n``, ``scan_en``
+     - 115.980 to 249.564
+     - as planned, east of the Jacobi column, where no macro stands on the south edge
 
-Chains 1, 3 and 5 keep their pins inside their eighth of the width. The pins of chain 2 end 0.7 um
-east of it, because the blocked spans of the virtual snapshot and accumulator 1 overlap and the
-west end of that run lies farther away. The other south pins were not in the way of a macro, and
-detailed routing reached every south pin with 0 violations (run ``full5``).
+The pin script stops when two ports get one position (the same edge, layer and track), naming
+both, and ``make check-pin-cases`` sees it stop on a case that puts two west pins on one track.
+Detailed routing reached every south pin with 0 violations (run ``full6``).
 
 Every signal port has a buffer of its own between the pin and the logic. The flow buffers the
 ports before global placement, but timing-driven placement can take such a buffer out again, and
 stitching the chains leaves the scan ports without one. After the stitch, every signal port that
 meets anything other than buffers therefore gets a new ``BUFx2``, placed first at its pin, and
-every port buffer is made ``dont_touch``, so that later repair keeps it. In run ``full5`` this
-added 18 buffers (``e_job_tready``, ``e_res_tready`` and the 16 scan pins) and kept 430. Hold
+every port buffer is made ``dont_touch``, so that later repair keeps it. In run ``full6`` this
+added 16 buffers (the scan pins) and kept 432. Hold
 repair can still put hold buffers between an input pin and its port buffer (integration notes,
 Timing).
 
@@ -734,50 +935,41 @@ before the final DEF is written.
 
    * - between
      - edges that face
-     - least in the plan
      - width
      - free of pin strips
    * - west edge and raw buffer
-     - die edge, raw buffer back
-     -
-     - 22.857
-     - 22.857
+     - die edge, raw buffer pins
+     - 12.540
+     - 9.540
    * - raw buffer and interpolation matrices
-     - raw buffer pins, matrix backs
-     - 6
-     - 10.137
-     - 7.137
+     - backs, backs
+     - 2.000
+     - none, soft blockage beside the north matrix
    * - matrices and virtual snapshot (south)
      - pins, pins
-     - 6
-     - 8.919
-     - 2.919
+     - 10.000
+     - 4.000
    * - virtual snapshot and accumulators 0, 1 (south)
      - backs, backs
-     - 2
-     - 4.000
+     - 2.000
      - none, soft blockage
    * - accumulators 0, 1 and 2, 3
      - pins, pins
-     - 6
-     - 13.566
-     - 7.566
+     - 12.000
+     - 6.000
    * - accumulators 2, 3 and Jacobi macros
-     - accumulator backs, Jacobi pins
-     - 6
-     - 60.676
-     - 57.676
+     - backs, backs
+     - 2.000
+     - none, soft blockage
    * - Jacobi macros and east edge
-     - Jacobi backs, die edge
-     -
-     - 78.105
-     - 78.105
+     - Jacobi pins, die edge
+     - 157.720
+     - 154.720
 
-The widths follow from the planned positions. The covariance channel, for example, is
-(105 - 75) x 265.14 / 232 - 2 x 8.36 - 2 x 2 = 13.566 um. Between the north and south macros of
-a column the middle band is 47.4 um at the interpolation matrices, 75.4 um at the accumulators
-and 64.2 um at the Jacobi macros, and it is open over the virtual snapshot macro and above the
-raw buffer (47.5 um).
+The widths are the fixed channels of the packing (Macros). Between the north and south macros of a
+column the middle band is 47.4 um at the interpolation matrices, 75.4 um at the accumulators and
+64.2 um at the Jacobi macros, and it is open over the virtual snapshot macro and below the raw
+buffer (47.5 um).
 
 Power grid
 ----------
@@ -851,10 +1043,13 @@ The limit is a static drop of 2.5% on each rail with ideal supplies on the M9 pi
 at TT (0.70 V), where the workload power is known:
 
 * The limit is 2.5% x 0.70 V = 17.5 mV a rail.
-* The mean supply current is 64.0 mW / 0.70 V = 91.4 mA (run ``full5``).
-* The drop is 13.8 mV (1.98%) on VDD, worst at the virtual snapshot SRAM, and 13.7 mV (1.95%) on
-  VSS, worst at the clock buffer beside accumulator 2 (run ``full5``).
-* That leaves 3.7 mV (0.52 points) on VDD and 3.8 mV (0.55 points) on VSS.
+* The mean supply current is 63.6 mW / 0.70 V = 90.9 mA (run ``full6``).
+* The drop is 15.0 mV (2.14%) on VDD, worst at the south accumulator of covariance lane 1, and
+  17.4 mV (2.48%) on VSS, worst at the clock buffer beside accumulator 0 (run ``full6``).
+* That leaves 2.5 mV (0.36 points) on VDD and 0.1 mV (0.02 points) on VSS.
+* Release 1.0 dropped 1.98% and 1.95% (run ``full5``). The packed columns bring the virtual
+  snapshot and the four accumulators within 39 um of one another, with 2 um between backs, and
+  the grid was not changed to follow them.
 
 The stacks cost about a quarter of a point on VDD and 0.3 points on VSS against the long vias of run
 ``full1`` (1.72% and 1.67%). The SRAMs' power is the fixed figure of the sign-off limits, so the
@@ -872,11 +1067,18 @@ Clock tree
    the macros a tree of their own, clocked well before the registers that talk to them.
 3. The tree is built with ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` (LVT), no inverters and a
    skew bound of 30 ps. Clock wires are estimated on M5 (19 ohm/um), where the platform's figure
-   of about 51 ohm/um would overbuild the tree.
-4. Each SRAM gets a ``BUFx12`` of its own just outside its pin edge, fed from the input net of the
-   nearest leaf driver of its unit's tree. The SRAM is then clocked one buffer after the same net
-   as the registers of that leaf, and the long wire carries only the buffer's input (each SRAM
-   clock pin loads 25 fF).
+   of about 51 ohm/um would overbuild the tree. Every leaf is a ``BUFx6f`` aimed at a slew 4/3 of
+   the libraries' pace (44 ps), so that fewer and fuller leaves drive the registers. Left to
+   itself on the 1.1 floorplan, the builder picked ``BUFx8`` and ``BUFx12`` for most leaves, and
+   the clock network took 4.45 to 4.55 mW at TT against 4.15 mW in release 1.0 (runs ``fp3`` and
+   ``fp4``).
+4. Each SRAM gets a ``BUFx12`` of its own just outside its pin edge, fed from the tree one level
+   above the nearest leaf driver of its unit's tree, or from that driver's input where the
+   level above is a clock gate. The SRAM is then clocked about one buffer delay before the
+   registers of that leaf, which pays for part of its 50 ps hold time and gives its read paths
+   as much more setup time. The long wire carries only the buffer's input (each SRAM clock pin
+   loads 25 fF). Release 1.0 fed each SRAM buffer beside its leaf driver, which clocked the SRAMs
+   9 to 20 ps after the mean at FF and put 2,257 of the 5,627 hold buffers on their inputs.
 5. The constraints are read again with the tree built, so that the port budgets count from the
    mean arrival at the registers, and setup and hold are repaired.
 
@@ -884,36 +1086,36 @@ The SRAM clock records (SRAM clocks on the register tree) give the runs behind s
 each SRAM on its nearest leaf, run ``b1`` reached 413.2 ps of insertion and 105.1 ps of skew at
 SS, and the buffer at each SRAM closed both.
 
-In run ``full5`` the tree reaches 17,570 register clock pins, the 17,420 scan flops and the 150
-spare flops, each spare flop on the clock of its own unit. The trunk starts at a ``BUFx12`` at
-(131.7, 75.3) um, and the builder reported 805 buffers in 6 levels, 731 of them leaves, and
-22,935 um of clock wire by its own estimate. The SRAM buffers are fed from 3.7 to 37.5 um
-away. The register counts below include the spare flops, 7 each of the ingress and the egress on
-the ungated clock and 12, 16, 54 and 54 on the four gates.
+In run ``full6`` the tree reaches 17,571 register clock pins, the 17,420 scan flops, the 150
+spare flops and the reset register, each spare flop on the clock of its own unit. The builder
+reported 781 buffers in 7 levels, 697 of them leaves, and 22,776 um of clock wire by its own
+estimate. The SRAM buffers are fed from 4.9 to 40.6 um away. The register counts below include the
+spare flops, 7 each of the ingress and the egress on the ungated clock and 12, 16, 54 and 54 on the
+four gates.
 
-.. list-table:: Clock gates and their registers (run ``full5``)
+.. list-table:: Clock gates and their registers (run ``full6``)
    :header-rows: 1
 
    * - clock
      - registers
      - gate placed at (um)
    * - ungated (ingress, egress, top)
-     - 2,501
+     - 2,500
      -
    * - interpolation
      - 1,318
-     - (20.3, 50.5)
+     - (29.2, 46.7)
    * - covariance
      - 2,035
-     - (97.6, 54.8)
+     - (75.6, 57.7)
    * - eigensolver
-     - 5,350
-     - (216.9, 67.5)
+     - 5,351
+     - (151.3, 91.0)
    * - sequencer
-     - 6,366
-     - (138.8, 73.2)
+     - 6,367
+     - (192.7, 38.1)
 
-Port registers are the 973 registers that capture an input or launch an output. The port budgets
+Port registers are the 972 registers that capture an input or launch an output. The port budgets
 refer to the mean arrival of all registers, so a port register clocked early or late moves its
 port's budget by as much, and we hold the port registers near the mean.
 
@@ -926,7 +1128,7 @@ Its limits are 350 ps of insertion, 80 ps of spread over all clock pins and 30 p
 register and the mean, at every corner. The sign-off command allows a port register 5% of the
 period (58.8 ps) from the mean and a clock slew of 60 ps.
 
-.. list-table:: Clock report on the routed layout, run ``full5`` (ps)
+.. list-table:: Clock report on the routed layout, run ``full6`` (ps)
    :header-rows: 1
 
    * - corner
@@ -937,43 +1139,49 @@ period (58.8 ps) from the mean and a clock slew of 60 ps.
      - spread (80)
      - port registers from the mean (30)
    * - SS
-     - 242.6
-     - 234.5 to 255.6
-     - 256.8 to 273.9
-     - 293.3
-     - 39.4
-     - 6.8
+     - 246.1
+     - 233.1 to 263.2
+     - 218.7 to 244.7
+     - 283.5
+     - 44.5
+     - 12.6
    * - TT
-     - 177.6
-     - 172.0 to 189.0
-     - 188.2 to 201.5
-     - 215.6
-     - 29.5
-     - 5.6
+     - 179.8
+     - 168.1 to 195.1
+     - 162.7 to 180.5
+     - 209.7
+     - 32.4
+     - 10.3
    * - FF
-     - 140.9
-     - 135.8 to 152.0
-     - 149.5 to 161.9
-     - 173.1
-     - 26.1
-     - 6.4
+     - 142.5
+     - 131.2 to 157.0
+     - 128.0 to 144.3
+     - 168.5
+     - 29.0
+     - 9.7
 
-The latest pin at every corner is an SRAM clock pin, whose timing view is typical only. The
-sign-off command measured 6.6 ps for the port registers at SS and a clock slew of 28.0 ps at TT
-(run ``full5``).
+The SRAM pins are now the earliest at every corner, and the latest pin is a register of the
+interpolation. The sign-off command measured 10.7 ps for the port registers at SS and a clock slew
+of 30.8 ps at TT (run ``full6``; 6.6 ps and 28.0 ps in run ``full5``).
 
 Setup and hold margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * The period is 1,176.47 ps at SS. The setup uncertainty of 35 ps takes 3.0% of it, and the
   late derate adds 5% to every cell and net delay and 10% to the SRAMs'. With both, the worst
-  setup slack is +24.8 ps at SS, +335.0 ps at TT and +426.7 ps at FF (run ``full5``).
+  setup slack is +28.8 ps at SS, +343.1 ps at TT and +427.6 ps at FF (run ``full6``).
 * A port path keeps 1,176.47 - 410 - 35 = 731.5 ps inside the block. The port registers are
-  within 6.8 ps of the mean arrival at SS, so the budget seen at any port register is off by no
-  more than that.
-* The hold uncertainty is 8 ps with the early derate (0.95, 0.90 for the SRAMs). The layout
-  repairs hold with a margin of 10 ps over that and the scripted ECO with 5 ps. The worst hold
-  slack is +9.5 ps at FF, +15.8 ps at TT and +25.6 ps at SS (run ``full5``), each on a scan
-  shift path. Hold repair added 4,129 buffers after the tree, 1,273 after global routing and 225
-  in the ECO (run ``full5``). The SRAMs are clocked after the mean of the registers, which costs
-  hold at their inputs.
+  within 12.6 ps of the mean arrival at SS, so the budget seen at any port register is off
+  by no more than that.
+* The hold uncertainty is 8 ps with the early derate (0.95, 0.90 for the SRAMs). The kit has one
+  RC corner, so the extracted wires may be slower than a fast RC corner would make them, and a
+  hold path with long wires could then arrive early. The repairs therefore take data wires 15%
+  faster than typical (an early net derate of 0.85 on data paths in the repair sessions, in
+  place of sign-off's 0.95), which gives a margin only where a path has wire. On top of that they
+  keep 3 ps after the tree and at global route, for the wires still to be routed, and 2 ps in the
+  scripted ECO on the extracted wires. Release 1.0 kept a flat 10 ps (5 ps in the ECO), which
+  mostly padded scan shift paths between neighbouring flops with almost no wire (1,332 of its
+  5,627 hold buffers, Hold buffers and power of release 1.0).
+* The worst hold slack is +6.9 ps at FF, +12.3 ps at TT and +21.1 ps at SS (run ``full6``). Hold
+  repair added 1,865 buffers after the tree, 1,043 after global routing and 21 in the ECO, 2,929
+  in all against 5,627 in release 1.0. Their classes are in the record of run ``full6``.

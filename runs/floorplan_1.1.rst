@@ -86,7 +86,7 @@ the 1.1 macros with no fence 438,067 um and B 473,212 um::
 
 where ``REL1`` is the floorplan results folder of a build of release 1.0.
 
-The boundary change therefore costs about 35,100 um of placed wire, against the 48,700 um that
+The boundary change therefore costs about 35,100 um of placed wire, against the 51,100 um that
 the specification estimates from the links (Unit regions). The packed macros save 12,500 um.
 
 Global route
