@@ -9,8 +9,8 @@ strap and scan pins are on the south edge, and the supplies come in on M9 straps
 
 These notes give what the chip needs to place, supply, clock, reset, test and time the row. The
 ports and the stream rules are in the interface specification, and the floorplan, grid and clock
-tree are derived in the specification (Floorplan to Clock tree). Measured figures are from run
-``full5`` (commit ``ff9be3d``) unless a row names another run.
+tree are derived in the specification (Floorplan to Clock tree). Measured figures are those of the
+1.1 layout, from run ``full6`` (commit ``6116ec1``), unless a row names another run.
 
 Placement in the row
 --------------------
@@ -184,8 +184,8 @@ IR budget
 
 The block's limit is a static drop of 2.5% on each rail, taken with ideal supplies on its own M9
 pins, so whatever the chip's grid drops on the way to those pins adds to it. The drop was
-computed at TT (0.70 V) with the workload power of 64.0 mW, of which 39.1 mW is in the SRAMs
-(run ``full5``).
+computed at TT (0.70 V) with the workload power of 63.6 mW, of which 39.1 mW is in the SRAMs
+(run ``full6``).
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +197,21 @@ computed at TT (0.70 V) with the workload power of 64.0 mW, of which 39.1 mW is 
      - left for the chip within 2.5%
    * - VDD
      - 17.5 mV
-     - 13.8 mV (1.98%)
-     - the virtual snapshot SRAM (``u_interp.u_vsnap.u_macro``) at (79.5, 14.5) um
-     - 3.7 mV (0.52 points)
+     - 15.0 mV (2.14%)
+     - accumulator 1 (``u_covar.g_lane[1].u_lane.u_acc.u_macro``) at (72.5, 14.5) um
+     - 2.5 mV (0.36 points)
    * - VSS
      - 17.5 mV
-     - 13.7 mV (1.95%)
-     - the clock buffer of accumulator 2 (``sram_clock_buffer_2``), beside that SRAM, at
-       (108.0, 129.6) um
-     - 3.8 mV (0.55 points)
+     - 17.4 mV (2.48%)
+     - the clock buffer of accumulator 0 (``sram_clock_buffer_0``), beside that SRAM, at
+       (78.4, 129.6) um
+     - 0.1 mV (0.02 points)
 
 If the chip holds the whole path from its bumps to the cells to 2.5% a rail, its grid may drop no
-more than the last column between its bumps and the M9 pins of each instance. A looser chip budget
-has to be set against the block's measured drop, not its limit. The worst place on VDD is an SRAM
-and the worst on VSS is beside one, and the SRAM power is an estimate (see Not signed off or not
-checked).
+more than the last column between its bumps and the M9 pins of each instance, which on VSS is only
+0.1 mV. A chip budget that allows more has to be set against the block's measured drop, not its
+limit. The worst place on VDD is an SRAM and the worst on VSS is beside one, and the SRAM power is
+an estimate (see Not signed off or not checked).
 
 Clock
 -----
@@ -224,9 +224,10 @@ the same time.
 Inside, the pin drives a tree to the ungated ingress, egress and top registers and to four unit
 clock gates (the kit's ``ICGx1``), one each for the interpolation, the covariance, the eigensolver
 and the sequencer. Their test enable is ``scan_en``, so every gate is open in scan shift. The tree
-ends at 17,570 register clock pins, the 17,420 scan flops and the 150 spare flops (see Spare
-cells), each spare flop on the clock of its own unit. The ten SRAMs are clocked from leaves of
-their unit's tree. The specification (Clock tree) gives the structure and the targets.
+ends at 17,571 register clock pins, the 17,420 scan flops and the 151 spare flops (see Spare
+cells), each spare flop on the clock of its own unit. Each of the ten SRAMs has a clock buffer of
+its own, fed from its unit's tree one level above the leaves, so the SRAMs are clocked ahead of the
+registers around them. The specification (Clock tree) gives the structure and the targets.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -235,33 +236,35 @@ The Liberty models carry the clock pin's insertion delay as ``min_clock_tree_pat
 ``max_clock_tree_path`` tables. The table gives them at an ideal rising edge (0 ps slew), beside
 the figures of the clock report on the routed layout.
 
-.. list-table:: Insertion delay (ps), run ``full5``
+.. list-table:: Insertion delay (ps), run ``full6``
    :header-rows: 1
 
    * - corner
      - Liberty, min to max
      - mean latency of the registers
-     - latest clock pin (an SRAM)
+     - latest clock pin
      - spread over all clock pins
    * - SS
-     - 208.3 to 258.9
-     - 242.6
-     - 293.3
-     - 39.4
+     - 194.2 to 248.4
+     - 246.1
+     - 283.5
+     - 44.5
    * - TT
-     - 155.3 to 192.6
-     - 177.6
-     - 215.6
-     - 29.5
+     - 147.8 to 186.7
+     - 179.8
+     - 209.7
+     - 32.4
    * - FF
-     - 125.1 to 156.9
-     - 140.9
-     - 173.1
-     - 26.1
+     - 118.3 to 152.1
+     - 142.5
+     - 168.5
+     - 29.0
 
-The Liberty figures have not been compared with the layout (see Not signed off or not checked).
-The four instances are one layout, so their trees match. What differs between them is the chip's
-own tree and on-chip variation.
+At every corner the latest clock pin is a register of the interpolation
+(``u_interp.mat_rd_data[4]``) and the earliest is an SRAM clock pin. The Liberty figures have not
+been compared with the layout (see Not signed off or not checked). The four instances are one
+layout, so their trees match. What differs between them is the chip's own tree and on-chip
+variation.
 
 Skew between neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,24 +273,24 @@ Each link between neighbours is a register-to-register path. The forwarded strea
 east stage of instance k into the input buffer of k + 1, and the readies run back from the
 ready flop of k + 1 into k. Skew moves slack from one check to the other. If the clock reaches
 instance k + 1 later than instance k, the forwarded streams lose hold and the readies lose setup,
-and the other way round. The flat row with one ideal clock (run ``full5``, 35 ps setup and 8 ps
+and the other way round. The flat row with one ideal clock (run ``full6``, 35 ps setup and 8 ps
 hold uncertainty and the 5% derates included) gives the worst links:
 
-.. list-table:: Worst link slack in the flat row (ps), run ``full5``
+.. list-table:: Worst link slack in the flat row (ps), run ``full6``
    :header-rows: 1
 
    * - link
      - setup at SS
      - hold at FF
    * - forwarded streams, k to k + 1
-     - 348.7
-     - 125.5
+     - 437.6
+     - 71.6
    * - readies, k + 1 to k
-     - 425.2
-     - 102.3
+     - 550.3
+     - 98.7
 
-So the clock may reach instance k + 1 up to 125.5 ps later than instance k (forwarded hold) and
-up to 102.3 ps earlier (ready hold), less whatever uncertainty the chip adds beyond the block's.
+So the clock may reach instance k + 1 up to 71.6 ps later than instance k (forwarded hold) and
+up to 98.7 ps earlier (ready hold), less whatever uncertainty the chip adds beyond the block's.
 Setup leaves more room in both directions. Both hold figures are the worst of the three corners,
 at FF.
 
@@ -296,24 +299,27 @@ Reset and scan
 
 ``rst_n`` is synchronous and active low. A register samples it for the units, and the ready flops
 take the pin directly, so ``rst_n`` must meet setup and hold at every instance like a data input. In
-the SS Liberty model its setup requirement at the pin is 253.8 ps for an ideal edge and reaches
-285.6 ps for the slowest input edge of the table. Counting the rising edges at which ``rst_n`` is
+the SS Liberty model its setup requirement at the pin is 245.7 ps for an ideal edge and reaches
+294.9 ps for the slowest input edge of the table. Counting the rising edges at which ``rst_n`` is
 sampled high after a reset, the first holds every ready and valid low for one more cycle, the second
 raises the readies and loads the abort beats, and the third is the first edge that can carry a
 transfer on either stream. A reset keeps the SRAM contents, so the interpolation matrix is loaded
 once after power-up. Instances can be reset one at a time while the others run.
 
-The scan flops form 8 chains. Chain i holds the i-th eighth of the scan flops counted from the west,
-and its ``scan_in`` and ``scan_out`` pins are on M5 on the south edge, ``scan_out`` about 1 um east
-of ``scan_in`` (1.008 um, or 0.960 um for chain 2, after rounding to the track grid). The pins of
-chain i stand at the centre of the i-th eighth of the die width unless a macro on the south edge is
-in the way. Then they move to the nearer side of that macro, 5 um west of it or 4 um east of it.
-This moved the pins of chains 1, 2, 3 and 5, and left those of chain 2 0.7 um east of its eighth. No
-south pin lies under a macro. Every flop drives the next through its QN output, so each flop
-inverts. The value at ``scan_out`` is the value shifted in L cycles earlier (L the chain length),
-inverted when L plus the number of inverters on the chain is odd.
+The scan flops form 8 chains. Chain i holds the i-th eighth of the scan flops counted from the west.
+Within its eighth a chain takes the flops of one clock subtree (a unit gate or the ungated clock)
+after another, so that a shift path leaves its subtree only where the chain moves on to the next,
+one to three times a chain. Each chain ends on its flop nearest the ``scan_out`` pin. The
+``scan_in`` and ``scan_out`` pins of every chain are on M5 on the south edge, ``scan_out`` 1.008 um
+east of ``scan_in``. The pins of chain i stand at the centre of the i-th eighth of the die width
+unless a macro on the south edge is in the way. Then they move to the nearer side of that macro,
+5 um west of it or 4 um east of it. Only the pins of chain 1 moved, 2.3 um east of the centre of its
+eighth, past the south interpolation matrix (31.260 to 47.980 um). No south pin lies under a macro.
+Every flop drives the next through its QN output, so each flop inverts. The value at ``scan_out`` is
+the value shifted in L cycles earlier (L the chain length), inverted when L plus the number of
+inverters on the chain is odd.
 
-.. list-table:: Scan chains (run ``full5``, final netlist)
+.. list-table:: Scan chains (run ``full6``, final netlist)
    :header-rows: 1
 
    * - chain
@@ -324,52 +330,52 @@ inverted when L plus the number of inverters on the chain is odd.
    * - 0
      - 16.572, 17.580
      - 2,178
-     - 18
+     - 14
      - same
    * - 1
-     - 44.700, 45.708
+     - 51.996, 53.004
      - 2,177
-     - 6
+     - 20
      - inverted
    * - 2
-     - 100.092, 101.052
+     - 82.860, 83.868
      - 2,178
-     - 4
+     - 32
      - same
    * - 3
-     - 121.980, 122.988
+     - 115.980, 116.988
      - 2,177
-     - 14
+     - 16
      - inverted
    * - 4
      - 149.148, 150.156
      - 2,178
-     - 46
+     - 10
      - same
    * - 5
-     - 173.676, 174.684
+     - 182.268, 183.276
      - 2,177
-     - 10
+     - 48
      - inverted
    * - 6
      - 215.436, 216.444
      - 2,178
-     - 26
+     - 4
      - same
    * - 7
      - 248.556, 249.564
      - 2,177
-     - 28
+     - 4
      - inverted
 
-The chains hold all 17,420 scan flops. The 150 spare flops are plain flops without a scan input
+The chains hold all 17,420 scan flops. The 151 spare flops are plain flops without a scan input
 and stand on no chain. The other south pins are ``inst_id[1]`` and ``inst_id[0]`` at x = 11.436
 and 12.444 um, and ``rst_n`` and ``scan_en`` at 130.572 and 131.580 um, all on M5.
 
 ``scan_en`` selects the scan input of every flop and opens the four clock gates. It is 0 in the
 functional mode and 1 in scan shift, and it is timed like the other inputs in both modes. Shift runs
-at 100 MHz (10 ns). At that period the shift mode has +8,848.4 ps of setup slack at SS, and hold is
-the same as in the functional mode, +9.5 ps at FF. How the chip joins the 32 chains of the row
+at 100 MHz (10 ns). At that period the shift mode has +8,852.3 ps of setup slack at SS, and hold is
+the same as in the functional mode, +6.9 ps at FF. How the chip joins the 32 chains of the row
 (daisy-chained or in parallel) is its own choice. The chains of one instance do not depend on its
 neighbours.
 
@@ -396,51 +402,59 @@ outputs load 5 fF. Setup uncertainty is 35 ps and hold uncertainty 8 ps.
      - 1.10
 
 Inside the block a port path has 1,176.47 - 410 - 35 = 731.5 ps at setup. The worst output has
-+401.1 ps of setup slack at SS, and the worst output hold slack is +46.9 ps at FF. Every port is
-registered at the edge, ready signals included, so no port path passes through an SRAM.
++551.4 ps of setup slack at SS (``scan_out[1]``), and the worst output hold slack is +37.5 ps at FF
+(``scan_out[5]``). Every port is registered at the edge, ready signals included, so no port path
+passes through an SRAM.
 
 Every signal port has a buffer of its own between the pin and the logic, and the flow keeps these
 buffers out of repair (``dont_touch``). An output pin is driven by its buffer alone. Hold repair
-put one to four hold buffers between 200 input pins (199 on the west edge and ``scan_in[1]``) and
-their port buffers, so an input pin meets buffers only. The buffers of the west and south pins
-mostly stand within 10 um of their pins, and those of the two east readies about 40 um from
-theirs. The buffers of the east outputs stand near the east stages, up to 219 um west of the pin
-(see the specification, Unit regions).
+put one to five hold buffers between 194 input pins (192 on the west edge, ``scan_in[1]`` and
+``scan_in[2]``) and their port buffers, so an input pin meets buffers only. The registers of the
+west and east pins stand in strips at their edges (see the specification, Unit regions). The
+floorplan check found every register that drives an east output within 5.0 um of the east edge and
+every register that captures a west input within 6.9 um of the west edge. Every port buffer of a
+west or east pin stands within 12 um of its edge. The strips are narrow, so some buffers stand
+well along the edge from their pins, up to 60 um for the west inputs, 62 um for ``e_job_tready``
+and 77 um for the east outputs. The farthest east output buffers are those of the job stream's
+``tvalid``, ``tlast`` and ``tuser``, whose pins lie at the north end. The buffers of the scan pins
+stand beside their pins (within 1.5 um in x and y), and those of ``inst_id``, ``rst_n`` and
+``scan_en`` within 5 um of their pins' x and 14 to 41 um north of them.
 
-The budgets of two neighbours fit together. By its setup slack the worst output arrives 330.4 ps
-after the mean clock arrival at SS, inside the 410 ps that the next instance's input budget allows
-for it. The four instances have the same tree, so their mean arrivals agree when the chip delivers
-the clock without skew. The flat row confirms the links with the slack given under Clock (run
-``full5``).
+The budgets of two neighbours fit together. By its setup slack of +556.2 ps the worst stream output
+(``w_job_tready``) arrives 175.3 ps after the mean clock arrival at SS, inside the 410 ps that the
+neighbour's input budget allows for it. The four instances have the same tree, so their mean
+arrivals agree when the chip delivers the clock without skew. The flat row confirms the links with
+the slack given under Clock (run ``full6``).
 
 The Liberty models (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C) keep the
 derates inside their setup and hold checks but give the clock-to-output arcs nominal, so the chip
 applies its own cell derate to those arcs. Uncertainty is not in the models. They were written
 with ideal input edges, and the chip adds its own drivers. Over the 1,788 port arcs of each corner
-the models lie within 0.95 ps of flat extracted timing. Links between neighbours timed with the
-models differ from the flat row by up to 15.2 ps, where the models are pessimistic. Two setup
-links at SS, both on ``w_job_tuser[1]``, are more than 10 ps pessimistic, the worst into the
-fourth instance. The models are never more than 1.0 ps optimistic (a setup link on
-``w_res_tdata[25]`` at SS).
+the models lie within 1.13 ps of flat extracted timing (run ``full6``). Links between neighbours
+timed with the models differ from the flat row by up to 23.5 ps, where the models are pessimistic.
+Four setup links at SS are more than 10 ps pessimistic, two on ``w_job_tuser[1]`` (23.3 and
+23.5 ps, the worst into the fourth instance) and two on ``w_job_tuser[0]`` (10.7 ps). The models
+are never more than 1.95 ps optimistic (a hold link on ``w_job_tdata[23]`` at TT).
 
-The SS model states a minimum period of 1,158.9 ps and an area of 20,973.9 um2. That area is close
+The SS model states a minimum period of 1,173.3 ps and an area of 20,844.8 um2. That area is close
 to the area of the cells and macros, not the footprint of 35,150 um2, which the chip takes from
 the LEF abstract.
 
 Several figures rest on the SRAMs' views. The SRAMs have one typical timing view, which is read at
 SS, TT and FF alike with twice the derate. Every path that starts or ends at an SRAM pin is
-therefore an estimate, and so are the clock figures that include SRAM clock pins (the latest clock
-pin and the spread in the table above), the minimum period check on the accumulators' read clock,
-and the SRAM power behind the IR drop. The port arcs and the links do not depend on the SRAM views.
+therefore an estimate, and so are the clock figures that include SRAM clock pins (the spread in the
+table above, whose earliest pin is an SRAM), the minimum period check on the accumulators' read
+clock, and the SRAM power behind the IR drop. The port arcs and the links do not depend on the SRAM
+views.
 
 Routing headroom
 ----------------
 
 The block routes signals on M2 to M6 only. M7 holds the stack plates described under Power, and
-M8 and M9 hold the grid. The table gives the global route of run ``full5`` by layer, summed over
-its 465 x 232 gcells, and the routed wire that sign-off measured (603,152 um in all).
+M8 and M9 hold the grid. The table gives the global route of run ``full6`` by layer, summed over
+its 465 x 232 gcells, and the routed wire that sign-off measured (613,426 um in all).
 
-.. list-table:: Signal layers at global route, run ``full5``
+.. list-table:: Signal layers at global route, run ``full6``
    :header-rows: 1
 
    * - layer
@@ -453,38 +467,38 @@ its 465 x 232 gcells, and the routed wire that sign-off measured (603,152 um in 
    * - M2
      - horizontal
      - 1,597,740
-     - 65.9%
-     - 15.8%
-     - 18.5%
-     - 112,007
+     - 65.6%
+     - 15.3%
+     - 18.1%
+     - 106,523
    * - M3
      - vertical
      - 1,708,680
-     - 55.8%
-     - 13.6%
-     - 29.0%
-     - 171,582
+     - 57.1%
+     - 14.3%
+     - 31.0%
+     - 183,101
    * - M4
      - horizontal
-     - 1,284,582
+     - 1,284,844
      - 57.4%
-     - 15.2%
-     - 31.5%
-     - 119,646
+     - 14.7%
+     - 31.6%
+     - 120,702
    * - M5
      - vertical
      - 1,281,568
-     - 47.6%
-     - 3.9%
-     - 22.7%
-     - 113,207
+     - 48.0%
+     - 4.4%
+     - 22.9%
+     - 113,753
    * - M6
      - horizontal
      - 963,015
-     - 61.3%
+     - 61.1%
      - 7.3%
-     - 32.0%
-     - 86,709
+     - 31.7%
+     - 89,347
    * - M7 to M9
      -
      -
@@ -496,12 +510,12 @@ its 465 x 232 gcells, and the routed wire that sign-off measured (603,152 um in 
 The used share counts every track that the router takes out of service together with the signal
 wires: the supply rails and straps, the macro obstructions, the M5 strips over the SRAM pin edges
 and the 25% that the flow holds back on each layer. Capacity less the router's resource plus its
-signal demand gives the used column within 0.6%. The signal demand column sets the wires alone
+signal demand gives the used column within 0.7%. The signal demand column sets the wires alone
 against what is left after those reductions. A gcell at 90% or more has little room for a later
-wire, so an ECO with the spare cells finds most room on M5 (52% of its tracks free, 3.9% of its
+wire, so an ECO with the spare cells finds most room on M5 (52% of its tracks free, 4.4% of its
 gcells at 90% or more) and least on M2, where the cell rails and pins take most tracks.
 
-The tightest spot, at (95.8, 96.9) um, asked for 105% of what detailed routing can fill. No gcell
+The tightest spot, at (175.6, 26.3) um, asked for 102% of what detailed routing can fill. No gcell
 was over its tracks at global route, and detailed routing finished with 0 violations. The abstract
 carries the block's wiring on M1 to M6 as obstructions, so routes of the chip that cross the block
 belong on M7 and above. On M7 only the stack plates are obstructed, on M8 the twelve straps, and on
@@ -511,9 +525,9 @@ free M9 in every 21.6 um.
 Spare cells
 -----------
 
-The layout holds 150 clusters of spare cells for a metal-only change, 1,650 cells and 157.5 um2
-in all, which is 1.0% of the standard-cell area at placement. Every cluster has the same eleven
-cells:
+The layout holds 151 clusters of spare cells for a metal-only change, 1,661 cells and 158.5 um2
+in all, which is 1.0% of the 15,811 um2 of standard cells at global placement. Every cluster has
+the same eleven cells:
 
 .. list-table:: One spare cluster
    :header-rows: 1
@@ -525,31 +539,31 @@ cells:
    * - ``tie``
      - ``TIELOx1``
      - 1
-     - 150
+     - 151
    * - ``nand1``, ``nand2``
      - ``NAND2x1``
      - 2
-     - 300
+     - 302
    * - ``nor1``, ``nor2``
      - ``NOR2x1``
      - 2
-     - 300
+     - 302
    * - ``inv1``, ``inv2``
      - ``INVx1``
      - 2
-     - 300
+     - 302
    * - ``buf1``, ``buf2``
      - ``BUFx2``
      - 2
-     - 300
+     - 302
    * - ``mux``
      - ``AO22x1``
      - 1
-     - 150
+     - 151
    * - ``flop``
      - ``DFFHQNx1``
      - 1
-     - 150
+     - 151
 
 The kit has no 2:1 multiplexer, so the ``AO22x1`` serves as one once a change wires one of the
 cluster's inverters to its second select. Each instance is named ``spare_<unit>_<n>_<kind>``, with
@@ -562,16 +576,18 @@ Every input of a cluster is tied low by its own tie cell (net ``spare_<unit>_<n>
 every output is open. The gates are ``dont_touch`` in the flow, so that repair and buffering leave
 them in place. The flops are not, because the tree builder must connect them. A spare flop takes
 the clock net of most of its unit's registers, so the tree balances it with them and a change
-needs no new clock branch. It has no scan input and stands on no chain. The spare flops are 150
-of the 17,570 register clock pins of the clock report.
+needs no new clock branch. It has no scan input and stands on no chain. The spare flops are 151
+of the 17,571 register clock pins of the clock report.
 
 The clusters are spread over the region of each unit in proportion to its cells. The core is cut
 into bins of 10 um, each bin belongs to the unit with most cells in it, and the clusters of a unit
 take its bins at equal steps, preferring bins where it holds at least 60% of the cells. The
+ingress and the egress own bins at both edges, because the east stage of the job stream and the
+header queue belong to the ingress, and the west skid of the result stream to the egress. The
 positions below are the centres of the clusters in the final layout. Detailed placement spread
-no cluster over more than 4.6 x 1.6 um.
+no cluster over more than 4.6 x 1.9 um.
 
-.. list-table:: Spare clusters by unit, run ``full5`` (um)
+.. list-table:: Spare clusters by unit, run ``full6`` (um)
    :header-rows: 1
 
    * - unit
@@ -582,47 +598,48 @@ no cluster over more than 4.6 x 1.6 um.
    * - ingress
      - 7
      - ``clk``, ungated
-     - 5.3 to 102.7
-     - 65.4 to 131.3
+     - 3.0 to 5.5 (six), 254.1 (one)
+     - 45.8 to 131.2
    * - interpolation
      - 12
      - interpolation gate
-     - 5.2 to 45.1
-     - 7.1 to 87.3
+     - 14.1 to 54.1
+     - 5.1 to 75.2
    * - covariance
      - 16
      - covariance gate
-     - 65.0 to 114.8
-     - 15.7 to 117.7
+     - 53.8 to 94.3
+     - 6.2 to 85.3
    * - eigensolver
-     - 54
+     - 55
      - eigensolver gate
-     - 184.8 to 255.2
-     - 5.5 to 131.5
+     - 55.7 to 242.5
+     - 54.8 to 131.5
    * - sequencer
-     - 54
+     - 55
      - sequencer gate
-     - 74.9 to 194.7
-     - 5.8 to 131.6
+     - 114.6 to 243.9
+     - 5.5 to 95.2
    * - egress
-     - 7
+     - 6
      - ``clk``, ungated
-     - 15.2 to 54.7
-     - 85.5 to 131.5
+     - 254.3 to 254.6 (four), 3.3 to 4.3 (two)
+     - 3.2 to 85.0
 
 The floorplan check of the final layout counts the clusters of each unit region and fails on a
 region without one, a cluster without every kind, a cluster outside its unit's region, a spare
 output that drives a load, an input that is not tied or a spare flop off the clock. It passed on
-the layout that run ``full5`` judged.
+the layout that run ``full6`` judged, with 7, 12, 16, 55, 55 and 6 clusters in the regions of the
+ingress, the interpolation, the covariance, the eigensolver, the sequencer and the egress.
 
 Not signed off or not checked
 -----------------------------
 
-Run ``full5`` signed off. The sign-off command passed all 28 of its checks in both modes at SS,
+Run ``full6`` signed off. The sign-off command passed all 28 of its checks in both modes at SS,
 TT and FF (``SIGNOFF PASS``), with lock, frozen, antenna, levels, faults and record not
 applicable, and our own checks passed after it. The layout was built in a clean clone of commit
-``ff9be3d`` with 8 flow threads, and every input that the run recorded matches that commit. The
-port buffer check, which failed in run ``full4`` on ``e_job_tready``, found no port on logic.
+``6116ec1`` with 8 flow threads, and every input that the run recorded matches that commit. The
+port buffer check found no port on logic.
 These items are outside what the run judged or what our own checks cover:
 
 .. list-table::
@@ -646,7 +663,7 @@ These items are outside what the run judged or what our own checks cover:
      - the M5 strip over pin edges that end close to a supply bar follows the LEF that is read
    * - DRC
      - sampled
-     - the deck ran on 76 of the 378 windows, and 30,857 markers in 13 rules that stock blocks
+     - the deck ran on 76 of the 378 windows, and 30,148 markers in 14 rules that stock blocks
        also break were not judged
    * - LVS
      - connectivity only
@@ -659,17 +676,17 @@ These items are outside what the run judged or what our own checks cover:
      - static, TT only
      - taken with ideal supplies on the M9 pins and the workload's average power, with no dynamic
        drop and no check at SS. The flow's own final report, at SS with its default activity
-       (292 mW, 14.41% on VDD and 18.20% on VSS), is not a sign-off figure.
+       (293 mW, 13.37% on VDD and 12.21% on VSS), is not a sign-off figure.
    * - electromigration
      - reported, not judged
-     - the largest grid current is 2.34 mA on VDD and 1.98 mA on VSS, and no limit is set
+     - the largest grid current is 2.82 mA on VDD and 3.47 mA on VSS, and no limit is set
    * - power
      - no glitch power
      - the activity comes from a simulation without cell delays
    * - equivalence
      - partial
      - compared with ``scan_en`` = 0 and without ``scan_out``. Against the RTL,
-       1,380 of 53,781 compare points rest on random simulation.
+       1,439 of 53,781 compare points rest on random simulation.
    * - bench coverage and mutants
      - not complete
      - the bench reaches 99.9% of the lines and 98.2% of the branches (2 lines and 13 branches
@@ -719,8 +736,8 @@ Hand-off files
 ``make handoff`` writes the set below into ``build/handoff/`` from the final routed database of
 the scripted ECO, the database that sign-off judges, and the views made on it. The ``MANIFEST``
 gives the SHA-256, size and name of each file, the commit, and any path of the tree that differed
-from that commit, so the set belongs to one run and one commit. The set of run ``full5`` names
-commit ``ff9be3d`` with a clean tree.
+from that commit, so the set belongs to one run and one commit. The set of run ``full6`` names
+commit ``6116ec1`` with a clean tree.
 
 .. list-table::
    :header-rows: 1
@@ -739,11 +756,11 @@ commit ``ff9be3d`` with a clean tree.
      - the port timing and the clock pin figures described under Timing and Clock
      - the views flow, one session a corner with only that corner's libraries
    * - ``aoa.v``
-     - the netlist without physical cells: the 114,062 logic, clock, repair, tie and spare cells
+     - the netlist without physical cells: the 112,270 logic, clock, repair, tie and spare cells
        and the 10 SRAMs, for timing and equivalence
-     - the routed database, written without the 122,449 tap, fill and decap cells
+     - the routed database, written without the 123,597 tap, fill and decap cells
    * - ``aoa_physical.v``
-     - the same with 61,632 decap, 55,282 filler and 5,535 tap cells, 236,521 instances in all,
+     - the same with 63,234 decap, 55,580 filler and 4,783 tap cells, 235,877 instances in all,
        each with its supply pins, for LVS and power
      - the routed database, written whole
    * - ``aoa.spef``
@@ -763,8 +780,8 @@ not checked).
 
 The mode constraints count port delays from the mean clock arrival. The written SDC carries that
 reference as a ``-reference_pin`` on the clock pin of a register near the mean arrival
-(``u_interp.g_lane[1].u_lane.t1_hi[17]$_DFF_P_/CLK`` in run ``full5``), so that the chip can read
-it without the sign-off installation. Another layout names another register. The written files
+(``u_seq.left[10][34]$_DFFE_PP_/CLK`` in run ``full6``), so that the chip can read it without
+the sign-off installation. Another layout names another register. The written files
 name no library. The session's list of library files is taken out of the header, and so is the
 library of each ``set_driving_cell``, so the driver comes from whichever corner the chip has
 loaded.

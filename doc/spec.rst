@@ -479,9 +479,9 @@ rows (0.540 um) and ten sites (0.540 um) of margin on every side:
 
 We sized the outline for a starting utilization of 54%. At the floorplan the synthesized cells take
 14,085.1 um2, and with the 4,541.2 um2 of macros they fill 53.7% of the 34,721.3 um2 core (run
-``full6``). The layout then swaps in the scan flops, adds 150 clusters of spare cells (157.5 um2)
+``full6``). The layout then swaps in the scan flops, adds 151 clusters of spare cells (158.5 um2)
 after global placement, and adds the clock tree, hold and repair buffers and tap cells. The routed
-design holds 112,270 cells, 1,650 of them spares, in 16,396 um2, which is 54.3% of the free core,
+design holds 112,270 cells, 1,661 of them spares, in 16,396 um2, which is 54.3% of the free core,
 and with the macros it fills 60.7% of the core (run ``full6``; 114,062 cells in 16,525 um2 in run
 ``full5`` of release 1.0). Global placement aims at a density of 0.62.
 
@@ -1086,11 +1086,11 @@ The SRAM clock records (SRAM clocks on the register tree) give the runs behind s
 each SRAM on its nearest leaf, run ``b1`` reached 413.2 ps of insertion and 105.1 ps of skew at
 SS, and the buffer at each SRAM closed both.
 
-In run ``full6`` the tree reaches 17,571 register clock pins, the 17,420 scan flops, the 150
-spare flops and the reset register, each spare flop on the clock of its own unit. The builder
+In run ``full6`` the tree reaches 17,571 register clock pins, the 17,420 scan flops and the 151
+spare flops, each spare flop on the clock of its own unit. The builder
 reported 781 buffers in 7 levels, 697 of them leaves, and 22,776 um of clock wire by its own
 estimate. The SRAM buffers are fed from 4.9 to 40.6 um away. The register counts below include the
-spare flops, 7 each of the ingress and the egress on the ungated clock and 12, 16, 54 and 54 on the
+spare flops, 7 of the ingress and 6 of the egress on the ungated clock and 12, 16, 55 and 55 on the
 four gates.
 
 .. list-table:: Clock gates and their registers (run ``full6``)

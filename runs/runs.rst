@@ -178,3 +178,83 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - fpA
+     - working tree before ``f110e66``
+     - placement, floorplan A (every band fenced)
+     - -112.6
+     - -11,766.5
+     - 
+     - 
+     - 
+     - 
+     - ``floorplan_1.1.rst``
+   * - fpB
+     - working tree before ``f110e66``
+     - placement, floorplan B (port strips and egress fenced)
+     - -22.7
+     - -107.7
+     - 
+     - 
+     - 
+     - 
+     - ``floorplan_1.1.rst``
+   * - fpC
+     - working tree before ``f110e66``
+     - placement, floorplan C (B and the eigensolver band)
+     - -127.9
+     - -686.5
+     - 
+     - 
+     - 
+     - 
+     - ``floorplan_1.1.rst``
+   * - fpD
+     - working tree before ``f110e66``
+     - placement, floorplan D (B and the sequencer band)
+     - -47.0
+     - -166.2
+     - 
+     - 
+     - 
+     - 
+     - ``floorplan_1.1.rst``
+   * - fp3
+     - working tree before ``530b6b7``
+     - routed B, partial sign-off (slack, electrical, power, IR): 64.14 mW, 2,737 hold buffers
+     - +32.8
+     - 0
+     - +7.4
+     - 0
+     - 
+     - 
+     - ``signoff_full6.rst``
+   * - fp4
+     - working tree before ``530b6b7``
+     - fp3 with BUFx6f clock leaves, partial sign-off: 64.02 mW, 2,600 hold buffers
+     - +32.8
+     - 0
+     - +6.9
+     - 1 track
+     - 
+     - 
+     - ``signoff_full6.rst``
+   * - fp5
+     - working tree before ``bb4bc1c``
+     - fp4 with fuller leaves and chain ends by their pins, partial sign-off: 63.64 mW
+     - +28.8
+     - 0
+     - +6.9
+     - 0
+     - 
+     - 
+     - ``signoff_full6.rst``
+   * - full6
+     - ``6116ec1``
+     - whole sign-off with record, clean clone, PASS
+     - +28.8
+     - 0
+     - +6.9
+     - 0
+     - 0 judged
+     - 16,396
+     - ``signoff_full6.rst``
