@@ -258,3 +258,13 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,396
      - ``signoff_full6.rst``
+   * - rel2
+     - ``2406a27``
+     - release run of 1.1 from a clean clone, PASS with nothing open; hand-off check passed
+     - +28.8
+     - 0
+     - +6.9
+     - 0
+     - 0 judged
+     - 16,396
+     - ``release_1.1.rst``
