@@ -92,10 +92,13 @@ the specification estimates from the links (Unit regions). The packed macros sav
 Global route
 ------------
 
-Only B beat run ``full5`` at placement, so only B was routed. Its global route (run ``fp4``,
-commit of this record's change) used 27.35% of the free tracks with 828,315 um of wire and one
-track of overflow in one gcell, against 26.75%, 815,297 um and one track in run ``full5``. The
-picture of the placement by unit is ``placement.png``.
+Only B beat run ``full5`` at placement, so only B was routed. Its first global route (run ``fp4``)
+used 27.35% of the free tracks with 828,315 um of wire and one track of overflow in one gcell,
+against 26.75%, 815,297 um and one track in run ``full5``. With the chains ended beside their pins
+and the fuller clock leaves, the global route of run ``full6`` used 27.25% with 825,073 um and no
+overflow. The pictures of the placement by unit and of the congestion (``placement.png``,
+``backend_congestion.png``) are those of run ``full6``. The placed picture of A showed every unit
+spread over its whole band from the south edge to the north, which is what cost it its wire.
 
 What was not done
 -----------------
