@@ -1,8 +1,8 @@
 # UNIT BANDS
 # Each unit gets a band of the core, west to east in data-flow order, holding its share of the
 # placeable area: the core less the macros with their halos and the soft keep-outs. Global
-# placement keeps the back end and the port registers inside their bands. The regions go again
-# after global placement (flow/scan_stitch.tcl), so that later buffers and legalization are free.
+# placement is fenced to the port strips and the egress band only. The regions go again after
+# global placement (flow/scan_stitch.tcl), so that later buffers and legalization are free.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -277,11 +277,6 @@ foreach inst [$block getInsts] {
     set jacobi_column [expr {min($jacobi_column, double([[$inst getBBox] xMin]) / $dbu - $halo)}]
   }
 }
-set unit_area [dict create]
-foreach unit $unit_order {
-  dict set unit_area $unit [dict get $group_area $unit]
-}
-
 set bands {}
 set column [expr {int(round([dict get $strips west_ports] / $column_width))}]
 set split [expr {int(round(($jacobi_column - $core_west) / $column_width))}]
@@ -290,7 +285,7 @@ foreach {half units last} [list front {ingress interp covar} $split back {jacobi
   set first $column
   set cells 0.0
   foreach unit $units {
-    set cells [expr {$cells + [dict get $unit_area $unit]}]
+    set cells [expr {$cells + [dict get $group_area $unit]}]
   }
   set room 0.0
   for {set i $first} {$i < $last} {incr i} {
@@ -303,14 +298,14 @@ foreach {half units last} [list front {ingress interp covar} $split back {jacobi
   set target 0.0
   foreach unit $units {
     set west [expr {$core_west + $column * $column_width}]
-    set target [expr {$target + [dict get $unit_area $unit] / $density}]
+    set target [expr {$target + [dict get $group_area $unit] / $density}]
     while {$column < $last && ($sum + [lindex $placeable $column] <= $target || $unit eq [lindex $units end])} {
       set sum [expr {$sum + [lindex $placeable $column]}]
       incr column
     }
     set east [expr {$core_west + $column * $column_width}]
     dict set bands $unit [list $west $east]
-    puts [format "aoa band: %-8s %8.3f to %8.3f um, cells %8.1f um2" $unit $west $east [dict get $unit_area $unit]]
+    puts [format "aoa band: %-8s %8.3f to %8.3f um, cells %8.1f um2" $unit $west $east [dict get $group_area $unit]]
   }
 }
 
