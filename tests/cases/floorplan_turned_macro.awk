@@ -1,3 +1,3 @@
-# Turns the raw snapshot buffer back to R0, so that its pins face west.
-/^ *- [^ ]*u_ingress[^ ]* fakeram_256x128 / { sub(/\) FN ;/, ") N ;") }
+# Turns the raw snapshot buffer to MY, so that its pins face east, away from the ingress.
+/^ *- [^ ]*u_ingress[^ ]* fakeram_256x128 / { sub(/\) N ;/, ") FN ;") }
 { print }
