@@ -268,3 +268,25 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,396
      - ``release_1.1.rst``
+   * - ci9
+     - ``6d0c972``
+     - CI from a clean clone with an empty HOME, failed in 694 s: the case ``floorplan_turned_macro``
+       still turned the raw buffer to the orientation that the 1.1 plan asks for, so the check
+       passed it; the case was mended in ``4f3054b``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - ci10
+     - ``4f3054b``
+     - CI from a clean clone with an empty HOME, passed in 667 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
