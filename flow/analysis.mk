@@ -117,7 +117,7 @@ analysis-cases:
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.05; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_CASES)/high_total.json
 	@$(call expect_failure,hold_truncated_def,hold-classes,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,no END DESIGN)
-	@$(call expect_failure,power_truncated_def,power-groups,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,DEF ends early)
+	@$(call expect_failure,power_truncated_def,power-groups,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,no END DESIGN)
 	@$(call expect_failure,power_no_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/no_total.json,no power figures power_mw)
 	@$(call expect_failure,power_high_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/high_total.json,^FAIL total)
 	@$(call expect_failure,ports_truncated_def,port-paths,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,Incomplete def file)

@@ -3,9 +3,13 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from hold_classes import InputError, read_components  # noqa: E402
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 FIGURES = {"Sequential": "sequential_power_mw", "Combinational": "combinational_power_mw",
@@ -13,10 +17,6 @@ FIGURES = {"Sequential": "sequential_power_mw", "Combinational": "combinational_
 LABELS = {"Sequential": "registers (sequential)", "Combinational": "combinational", "Clock": "clock network",
           "Macro": "SRAM macros", "Pad": "pads"}
 TOLERANCE = 0.01
-
-
-class InputError(Exception):
-    pass
 
 
 def signoff_figures(path):
@@ -46,27 +46,9 @@ def macro_adders(path):
 
 def macro_counts(path):
     counts = {}
-    state = "before"
-    ended = False
-    try:
-        handle = open(path, encoding="ascii", errors="replace")
-    except OSError as error:
-        raise InputError(f"cannot read {path}: {error}")
-    with handle:
-        for line in handle:
-            if state == "before" and line.startswith("COMPONENTS "):
-                state = "inside"
-            elif state == "inside":
-                if line.startswith("END COMPONENTS"):
-                    state = "after"
-                    continue
-                fields = line.split()
-                if len(fields) > 2 and fields[0] == "-" and fields[2].startswith("fake"):
-                    counts[fields[2]] = counts.get(fields[2], 0) + 1
-            elif state == "after" and line.startswith("END DESIGN"):
-                ended = True
-    if state != "after" or not ended:
-        raise InputError(f"{path}: DEF ends early (no END COMPONENTS or END DESIGN)")
+    for master in read_components(path).values():
+        if master.startswith("fake"):
+            counts[master] = counts.get(master, 0) + 1
     if not counts:
         raise InputError(f"{path}: no SRAM macros in COMPONENTS")
     return counts
