@@ -30,17 +30,23 @@ CTS_SETTINGS      = SKIP_CTS_REPAIR_TIMING=1 \
                     POST_CTS_TCL=$(FLOW_ROOT)/flow/post_cts.tcl \
                     AOA_FLOW_SDC=$(FLOW_ROOT)/constraints/aoa_flow.sdc \
                     CTS_ARGS="-buf_list {$(CTS_BUFFERS)} -sink_clustering_buffer $(CTS_LEAF_BUFFER) -load_ratio $(CTS_LOAD_RATIO) $(LAYOUT_CTS_OPTIONS)" \
-                    HOLD_SLACK_MARGIN=$(HOLD_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_MARGIN)
+                    HOLD_SLACK_MARGIN=$(HOLD_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_MARGIN) \
+                    HOLD_WIRE_DERATE=$(HOLD_WIRE_DERATE)
 HOLD_MARGIN      ?= 3
 SETUP_MARGIN     ?= 0
+# The kit has one RC corner. Every hold repair (after the tree, at global route and in the ECO)
+# takes data wires 10% faster than sign-off's early derate does, in place of a fast RC corner,
+# so the allowance grows with the wire a path has.
+HOLD_WIRE_DERATE ?= 0.85
 
 # ROUTING SETTINGS
 ROUTE_SETTINGS    = PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl \
                     POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route_reports.tcl \
-                    MAX_REPAIR_ANTENNAS_ITER_DRT=3
+                    MAX_REPAIR_ANTENNAS_ITER_DRT=3 HOLD_WIRE_DERATE=$(HOLD_WIRE_DERATE)
 
 # ECO SETTINGS
-ECO_SETTINGS      = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SETTINGS      = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+                    HOLD_WIRE_DERATE=$(HOLD_WIRE_DERATE)
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 2
 

@@ -3,9 +3,7 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 
 # HOLD ALLOWANCE FOR WIRES
-# The kit has one RC corner. Hold repair takes data wires 10% faster than sign-off's early
-# derate does, in place of a fast RC corner, so the allowance grows with the wire a path has.
-set_timing_derate -early -data -net_delay 0.85
+set_timing_derate -early -data -net_delay $::env(HOLD_WIRE_DERATE)
 
 # PARASITICS
 # The routed wires as the final report extracted them, for both corners.

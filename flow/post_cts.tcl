@@ -3,9 +3,8 @@
 # tree one level above the leaf driver, below its old clock net, that stands nearest to the pins.
 # Where the tree has that level, the SRAM is then clocked about one buffer delay before the
 # registers of that leaf, which pays for part of its 50 ps hold time and gives its read paths the
-# same time more. Each SRAM
-# clock pin loads 25 fF, so the new buffer is a BUFx12 standing just outside the pin edge, and
-# the long wire is on its input.
+# same time more. Each SRAM clock pin loads 25 fF, so the new buffer is a BUFx12 standing just
+# outside the pin edge, and the long wire is on its input.
 set block [ord::get_db_block]
 
 proc is_register_pin {iterm} {
@@ -145,9 +144,7 @@ source $::env(AOA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # HOLD ALLOWANCE FOR WIRES
-# The kit has one RC corner. Hold repair takes data wires 10% faster than sign-off's early
-# derate does, in place of a fast RC corner, so the allowance grows with the wire a path has.
-set_timing_derate -early -data -net_delay 0.85
+set_timing_derate -early -data -net_delay $::env(HOLD_WIRE_DERATE)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

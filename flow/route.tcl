@@ -66,6 +66,4 @@ foreach inst [$block getInsts] {
 puts "aoa route: $blocked macro pin edges blocked on M5"
 
 # HOLD ALLOWANCE FOR WIRES
-# The kit has one RC corner. Hold repair takes data wires 10% faster than sign-off's early
-# derate does, in place of a fast RC corner, so the allowance grows with the wire a path has.
-set_timing_derate -early -data -net_delay 0.85
+set_timing_derate -early -data -net_delay $::env(HOLD_WIRE_DERATE)
