@@ -16,7 +16,6 @@ equal to the ones that the run built, so the layout repeats exactly at eight thr
 
 Excerpt of the report::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      4 of 4 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
@@ -51,6 +50,9 @@ Excerpt of the report::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS aoa: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``lock`` did not apply because the clone had no locked limits beside it to compare with; the
+release run ``rel2`` compared them and passed.
 
 Before and after
 ----------------
