@@ -290,3 +290,13 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - ci11
+     - ``85fdc7a``
+     - CI from a clean clone with an empty HOME, passed in 733 s after the review's mends
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
