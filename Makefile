@@ -9,6 +9,7 @@ include flow/analysis.mk
 include tests/checks.mk
 include tests/scan.mk
 include tests/gate.mk
+include eco/eco.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
@@ -21,7 +22,8 @@ all: place
 # CHECKS RUN ON EVERY LANDING
 ci: check-lock model-test function ci-flow early-check equivalence flow-checks check-floorplan-cases check-pin-cases \
     reset-x-check gate-bench-fails \
-    index-checks-fail
+    index-checks-fail \
+    sr3-src sr3-cases sr3-rom-check sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function
 
 check-lock:
 	$(SIGNOFF) lock
@@ -41,25 +43,28 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 # FULL SIGN-OFF
 # The layout is rebuilt to the ECO's GDS and the hand-off views are written from it, so that the
 # committed views can be held to them. The sign-off command then judges the layout in both modes
-# at every corner, and the project's own checks follow. The command runs with four cores, since
-# it needs about 9 GB a core at this size.
+# at every corner, and the project's own checks follow. Release 1.1 is judged first, then the
+# SR-3 ECO with its own checks, one run at a time. The command runs with four cores, since it
+# needs about 9 GB a core at this size.
 SIGNOFF_FULL_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (never in CI).
 SIGNOFF_ARGS ?=
 OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floorplan-check
 
 # The scan chains are flushed through the final routed netlist.
-own-checks: SCAN_NETLIST = $(ECO_RESULTS)/6_final.v
+own-checks: SCAN_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-signoff: final handoff
+signoff: final handoff sr3-cases sr3-synth sr3-handoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa; \
-	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3 || status=1; \
+	  $(MAKE) --no-print-directory sr3-own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 # Utilization, outline, keep-outs, pin sides, macro orientation, chains and layers of the final layout.
 final-floorplan-check: final
-	$(call floorplan_check,$(ECO_RESULTS)/6_final.def)
+	$(call floorplan_check,$(FINAL_RESULTS)/6_final.def)
 
 clean:
 	rm -rf build/*

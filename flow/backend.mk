@@ -13,7 +13,13 @@ ECO_VARIANT      ?= $(BACKEND_VARIANT)_eco
 BACKEND_RESULTS  := $(BACKEND_DIR)/results/asap7/aoa/$(BACKEND_VARIANT)
 BACKEND_REPORTS  := $(BACKEND_DIR)/reports/asap7/aoa/$(BACKEND_VARIANT)
 ECO_RESULTS      := $(BACKEND_DIR)/results/asap7/aoa/$(ECO_VARIANT)
-FINAL_DIR        := $(BACKEND_DIR)/final
+
+# The layout that the final reports, the own checks and the hand-off judge, the ECO's unless
+# set. FINAL_TAG ends the names of the folders they write, so that another layout's results stand
+# beside release 1.1's and never overwrite them.
+FINAL_RESULTS    ?= $(ECO_RESULTS)
+FINAL_TAG        ?=
+FINAL_DIR        := $(BACKEND_DIR)/final$(FINAL_TAG)
 
 # CLOCK TREE SETTINGS
 # Flops and clock buffers stay LVT. The skew bound keeps the tree from spending skew on
@@ -147,10 +153,10 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # FINAL VIEWS
 # The sign-off configuration reads the DEF and GDS of the ECO.
-final: $(ECO_RESULTS)/6_final.gds
-	@$(call clock_report,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.spef,$(FINAL_DIR)/clock)
-	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
-	@echo "final layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds"
+final: $(FINAL_RESULTS)/6_final.gds
+	@$(call clock_report,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final.spef,$(FINAL_DIR)/clock)
+	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(FINAL_RESULTS)/6_final.v
+	@echo "final layout: $(FINAL_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.gds"
 
 # Pictures of the final layout, and of the global router's own demand over its free tracks per
 # gcell, which the layout tool writes out from its database (the picture tool reads only the DEF).
@@ -161,7 +167,7 @@ PICTURE_TOOL = KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
 
 backend-pictures:
 	@mkdir -p $(FINAL_DIR)/pictures/global_route
-	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_DIR=$(FINAL_DIR)/pictures $(PICTURE_TOOL) \
+	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_DIR=$(FINAL_DIR)/pictures $(PICTURE_TOOL) \
 	  > $(FINAL_DIR)/pictures/layout.log 2>&1
 	ROUTER_ODB=$(BACKEND_RESULTS)/5_1_grt.odb GCELL_FILE=$(FINAL_DIR)/pictures/global_route/gcells.txt \
 	  $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/scripts/router_gcells.tcl \
@@ -174,7 +180,7 @@ backend-pictures:
 	@ls -l $(FINAL_DIR)/pictures/*.png
 
 # Placement by unit with the macros named, from the ECO's DEF unless PLACEMENT_DEF names another.
-PLACEMENT_DEF ?= $(ECO_RESULTS)/6_final.def
+PLACEMENT_DEF ?= $(FINAL_RESULTS)/6_final.def
 
 placement-picture:
 	@mkdir -p $(FINAL_DIR)/pictures
@@ -182,7 +188,7 @@ placement-picture:
 	  --out $(FINAL_DIR)/pictures/placement.png
 
 slvt-share:
-	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(ECO_RESULTS)/6_final.v
+	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(FINAL_RESULTS)/6_final.v
 
 # The count must fail on a netlist over the limit.
 check-slvt-cases:

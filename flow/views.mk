@@ -1,5 +1,5 @@
 # PATHS
-VIEW_DIR       := $(FLOW_ROOT)/build/views
+VIEW_DIR       := $(FLOW_ROOT)/build/views$(FINAL_TAG)
 VIEW_THREADS   ?= 4
 VIEW_CORNERS   := SS TT FF
 VIEW_RUN        = $(LAYOUT_EXE) -threads $(VIEW_THREADS) -exit
@@ -7,7 +7,7 @@ VIEW_RUN        = $(LAYOUT_EXE) -threads $(VIEW_THREADS) -exit
 # SOURCE
 # The final routed layout (after the ECO) once it has been extracted, the placed one until
 # then. Placed views rest on estimated wires and ideal clocks.
-VIEW_ROUTED    ?= $(or $(ECO_RESULTS),$(FLOW_ROOT)/build/backend/results/asap7/aoa/backend_eco)
+VIEW_ROUTED    ?= $(or $(FINAL_RESULTS),$(FLOW_ROOT)/build/backend/results/asap7/aoa/backend_eco)
 VIEW_STAGE     ?= $(if $(wildcard $(VIEW_ROUTED)/6_final.spef),routed,placed)
 ifeq ($(VIEW_STAGE),routed)
 VIEW_SOURCES   := $(VIEW_ROUTED)/6_final.def $(VIEW_ROUTED)/6_final.v $(VIEW_ROUTED)/6_final.spef

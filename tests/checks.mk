@@ -1,15 +1,19 @@
 # RESET FROM UNKNOWN VALUES
 CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-RESET_X_DIR  := $(CHECKS_ROOT)/build/verif/reset_x
+RESET_X_DIR  := $(CHECKS_ROOT)/build/verif/reset_x$(FINAL_TAG)
 RESET_X      := $(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check
 RESET_X_BAD  := $(CHECKS_ROOT)/tests/cases/reset_x_unreset_valid.sed
 
+# The RTL of another design description (RESET_X_DESIGN, design.json when empty) and its netlist.
+RESET_X_DESIGN  ?=
+RESET_X_NETLIST ?= $(SYNTH_DIR)/aoa.v
+
 .PHONY: reset-x-check reset-x-check-fails
 
-reset-x-check: $(SYNTH_DIR)/aoa.v
-	$(RESET_X) prepare rtl $(RESET_X_DIR)/rtl
+reset-x-check: $(RESET_X_NETLIST)
+	$(RESET_X) prepare rtl $(RESET_X_DIR)/rtl$(if $(RESET_X_DESIGN), --design $(RESET_X_DESIGN))
 	$(call run_four_state,$(RESET_X_DIR)/rtl/files.f,reset_x_tb,$(RESET_X_DIR)/rtl/sim.log)
-	$(RESET_X) prepare netlist $(RESET_X_DIR)/netlist --netlist $(SYNTH_DIR)/aoa.v
+	$(RESET_X) prepare netlist $(RESET_X_DIR)/netlist --netlist $(RESET_X_NETLIST)$(if $(RESET_X_DESIGN), --design $(RESET_X_DESIGN))
 	$(call run_four_state,$(RESET_X_DIR)/netlist/files.f,reset_x_tb,$(RESET_X_DIR)/netlist/sim.log)
 	$(RESET_X) judge $(RESET_X_DIR)/rtl
 	$(RESET_X) judge $(RESET_X_DIR)/netlist

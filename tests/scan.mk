@@ -1,7 +1,7 @@
 # SCAN SHIFT
 SCAN_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_NETLIST ?= $(FLOW_RESULTS)/3_3_place_gp.v
-SCAN_DIR     := $(SCAN_ROOT)/build/verif/scan_shift
+SCAN_DIR     := $(SCAN_ROOT)/build/verif/scan_shift$(FINAL_TAG)
 SCAN_SHIFT   := $(PYTHON) $(SCAN_ROOT)/scripts/scan_shift
 SCAN_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_BAD     := $(SCAN_ROOT)/tests/cases/scan_broken_chain.awk
