@@ -23,7 +23,7 @@ all: place
 ci: check-lock model-test function ci-flow early-check equivalence flow-checks check-floorplan-cases check-pin-cases \
     reset-x-check gate-bench-fails \
     index-checks-fail \
-    sr3-src sr3-cases sr3-rom-check sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function
+    sr3-src sr3-cases sr3-rom-check sr3-seq-bench sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function
 
 check-lock:
 	$(SIGNOFF) lock

@@ -7,7 +7,7 @@ SR3_RESULTS   := $(BACKEND_DIR)/results/asap7/aoa/backend_sr3
 SR3_HANDOFF   := $(FLOW_ROOT)/build/handoff_sr3
 SR3_CONFIG    := signoff/aoa_sr3.toml
 
-.PHONY: sr3-src sr3-rom-check sr3-cases sr3-model-test sr3-model-test-fails sr3-synth sr3-equivalence \
+.PHONY: sr3-seq-bench sr3-src sr3-rom-check sr3-cases sr3-model-test sr3-model-test-fails sr3-synth sr3-equivalence \
         sr3-function sr3-own-checks sr3-handoff sr3-handoff-check sr3-handoff-check-fails sr3-handoff-commit-views
 
 # PATCHED COPY
@@ -84,6 +84,15 @@ sr3-model-test-fails:
 	else \
 	  echo "sr3-model-test-fails: the 1.1 model fails as it must"; grep "^failed: " $(SR3_DIR)/model_test/frozen.log; \
 	fi
+
+# SEQUENCER UNIT BENCH
+# The locked bench of tb/unit/seq, run in the patched copy, where it checks that the patched
+# generator writes the patched ROM package and compares every beat with the patched model. Its
+# makefile predates the assignment block, so the file list is given here.
+SR3_SEQ_RTL := $(addprefix $(SR3_SRC)/rtl/,aoa_seq_program_pkg.sv aoa_seq_fpu.sv aoa_seq_gram.sv aoa_seq_assign.sv aoa_seq.sv)
+
+sr3-seq-bench: $(SR3_SRC)/applied
+	$(MAKE) --no-print-directory -C $(SR3_SRC)/tb/unit/seq run RTL="$(SR3_SEQ_RTL)"
 
 # SYNTHESIS
 # The frozen settings of release 1.1 on the patched RTL.
