@@ -146,11 +146,14 @@ and rounding, and reported five faults. Each was then tried on the model and the
        the weak path's angles with the largest eigenvalue, so every path had another path's
        eigenvalue.
      - high
-     - A path beat now carries the eigenvalue of the eigenvector that entered its slot. With three
-       or four paths the sweeps can still reorder the slots, and a power per path is not built
-       (open; the specification gives a four-path case).
-     - model checks of the pairing with two and three paths; sequencer unit bench and every bench
-       run with a job (bit-exact beats)
+     - Release 1.0: a path beat carries the eigenvalue of the eigenvector that entered its slot,
+       which with three or four paths the sweeps can still reorder (the specification's four-path
+       job). Release 1.2 (ECO): each slot's eigenvector of Psi from back substitution, and a
+       one-to-one assignment of eigenvectors to path slots, largest share first.
+     - model checks of the pairing with two and three paths; the seeded set of
+       ``eco/test_assignment.py`` (240 jobs, no wrong beat outside the ambiguous ones, fails on
+       the 1.1 model); sequencer unit bench on the patched copy; bench run ``paths`` and every
+       bench run with a job on the patched copy (bit-exact beats)
    * - SR-4
      - Two paths on one line of the pencil ``Y_y + 0.61 Y_x``, (0, 20.41) and (30, 0) at equal
        amplitude without noise, come out at (23.14, 6.53) and (10.94, 14.96).
@@ -217,3 +220,74 @@ found four faults in the plan.
      - The pin script stops on two ports that share a track, and every channel where a south pin
        must land between macros is at least 10 um wide.
      - ``make check-pin-cases`` (case ``pins_shared_track``); pin checks of the floorplan check
+
+
+Review of the 1.2 ECO
+---------------------
+
+Release 1.2 fixes SR-3 by an ECO on the signed-off 1.1 layout. The review of the change found six
+faults in its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - The Schur vectors measure a path's alignment for the first slot only, since only the first
+       is an eigenvector of Psi: assignment on them gave the 8,000 path of the four-path job at
+       (5, 11, 5000), (19, 20, 3000), (-35, 9, 8000), (-36, -4, 3000), noise 20, seed 844266863,
+       the smallest eigenvalue, worse than 1.1.
+     - high
+     - Each slot's eigenvector ``x_s = Q z_s`` from back substitution on the triangular form.
+     - model check of that job in ``eco/test_assignment.py``; bench run ``paths`` on the patched
+       copy
+   * - ER-2
+     - A path's own eigenvector is not one to one: paths at (20, 10) and (27, 12) both line up
+       best with the largest eigenvector, so taking each slot's best share gives two beats the
+       same eigenvalue.
+     - high
+     - Four greedy passes, largest share first over the slots not yet assigned, with ties to the
+       first entry and zero slots left out.
+     - unit bench of ``aoa_seq_assign`` (every permutation, ties, zero keys, one to four paths)
+       and ``make assign-bench-fails``; pick checks of the model test
+   * - ER-3
+     - The changed program rewrites most of the ROM: its cone grows from 4,766 to 5,413 cells and
+       shares few gates with 1.1's, so patching it gate by gate would touch nearly every one.
+     - medium
+     - The ROM is replaced as one block in its own place, with the assignment block and the beat
+       select beside it; the frozen check lists exactly the removed cells.
+     - frozen and equivalence checks of ``signoff/aoa_sr3.toml``; ``make sr3-rom-check``
+   * - ER-4
+     - The bench's expected results come from the 1.1 model: on the patched RTL the committed
+       cases fail the workload on the eigenvalue field of five beats, so the bench would judge
+       1.2 by 1.1's answers.
+     - high
+     - The patched case generator writes every run's cases from the patched model into
+       ``build/sr3/cases``, which the patched bench reads; ``tests/cases`` stays 1.1's.
+     - ``make sr3-cases sr3-function`` in CI; the 1.2 cases fail on the 1.1 RTL (runs ``paths``
+       and ``workload``)
+   * - ER-5
+     - The hand-off and the own checks read the 1.1 ECO's results folder by name, so a 1.2
+       hand-off would have shipped the 1.1 layout and checked it twice.
+     - high
+     - The final layout is a setting (``FINAL_RESULTS``); the sr3 targets judge the ECO's layout
+       into folders of their own and hold its views in ``eco/views``.
+     - ``make sr3-own-checks sr3-handoff-check`` and the rebuilt check of
+       ``signoff/aoa_sr3.toml``
+   * - ER-6
+     - A frozen table that keeps the netlist or the clock tree fails on every new flop, one that
+       starts from a committed DEF can pass a layout that make no longer rebuilds, and new flops
+       left off the chains and the gated tree would pass the frozen check while breaking scan and
+       the clock gate's idle bound.
+     - medium
+     - The frozen table starts from the 1.1 final DEF as make rebuilds it and keeps ports, pins,
+       pin order, outline and placement, with exactly the removed cells excepted. New flops are
+       scan flops stitched into the nearest chain of their clock subtree and clocked from a leaf
+       of the sequencer's gated subtree.
+     - frozen check of ``signoff/aoa_sr3.toml``; ``make sr3-own-checks`` (scan shift through every
+       chain, clock report); gated clock bench on the patched copy

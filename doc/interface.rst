@@ -170,9 +170,11 @@ Result stream packets
 A path beat holds the azimuth in [15:0] and the elevation in [31:16] (signed fractions of a
 turn, 2^16 a turn) and an eigenvalue in [63:32] (mantissa [55:32], signed 24-bit; job exponent
 [60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). Path beat n (n < npaths) carries the
-eigenvalue of the covariance eigenvector that the sequencer placed in the slot of its angles,
-the (npaths - n)-th largest; the beats from n = npaths on carry the n-th largest eigenvalue (the
-specification gives when the eigenvalue is the path's own). Unused bits of every beat are 0.
+eigenvalue of the covariance eigenvector that lines up best with the path's own eigenvector in
+the sequencer, one eigenvector to each path (release 1.2; release 1.1 gave beat n the
+(npaths - n)-th largest, the eigenvector that entered the slot of its angles). The beats from
+n = npaths on carry the n-th largest eigenvalue. The field's format and the beat order are those
+of release 1.1, and the specification gives which jobs change. Unused bits of every beat are 0.
 
 Configuration space
 -------------------

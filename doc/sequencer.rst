@@ -8,16 +8,17 @@ each axis for ``Y = (U^T U)^-1 U^T W`` in a small floating-point format, and pai
 eigenvalues of the two axes through one real Schur form of ``Psi = Y_y + 0.61 Y_x``. The
 diagonals of ``Q^T Y_y Q`` and ``Q^T Y_x Q`` are the paired tangents of half the spatial
 frequencies, which the eigensolver's angle unit turns into direction cosines, azimuth and
-elevation as before.
+elevation as before. Each path beat then takes the eigenvalue of the eigenvector that lines up
+best with the path's own eigenvector of Psi.
 
-The float work is a straight-line program of 1,221 operations, which ``build_program`` in
+The float work is a straight-line program of 1,446 operations (1,221 in release 1.1), which ``build_program`` in
 ``model/aoa_subspace.py`` fixes operation by operation. ``scripts/gen_seq_program.py`` schedules
 that program for the RTL, places its values in two register banks and writes the ROM. The model
 runs its own schedule of the same operations, so every value, request and beat is the same bit
 for bit, while the cycles and the order of the angle requests differ. The generator runs its ROM
 cycle by cycle against the model's run on random eigenvectors and stops on any difference. The
-program has no branch, so every job takes 1,597 cycles from ``done`` to the fourth path beat,
-against a budget of 1,840.
+program has no branch, so every job takes 1,759 cycles from ``done`` to the fourth path beat
+(1,597 in release 1.1), against a budget of 1,840.
 
 Units
 -----
@@ -35,6 +36,8 @@ Units
    * - ``aoa_seq_fpu``
      - float pipeline: two products or a seed or an import, alignment, sum, normalization,
        rounding
+   * - ``aoa_seq_assign``
+     - pick count, key order, kept entry and the slots assigned in each pass (release 1.2)
    * - ``aoa_seq_program_pkg``
      - generated: the ROM, seed tables, read and share tables of the selection rows, product
        table, constants
@@ -51,11 +54,13 @@ dummy slots end with zero tangents and the real ones are those of the d x d prob
 
 Putting the dummies at the top keeps the real block where the shrinking QR window works longest.
 Beat n takes the angles of slot ``3 - n``, so the first ``npaths`` beats hold the paths and the
-rest carry azimuth and elevation 0. A path beat takes the eigenvalue of the eigenvector that
-entered its slot, and a zero slot's beat the n-th largest eigenvalue. The order of the paths
-within the first ``npaths`` beats is the order of the Schur diagonal from the bottom. Where the
-paths are well apart the sweeps leave every slot in place, so the eigenvalue is that of the
-path; with three or four paths the sweeps can reorder the slots.
+rest carry azimuth and elevation 0. The order of the paths within the first ``npaths`` beats is
+the order of the Schur diagonal from the bottom. With three or four paths the sweeps can leave a
+path in another slot than the one its eigenvector entered, so the slot alone does not say whose
+eigenvalue a beat must carry. The program therefore forms the eigenvector ``x_s = Q z_s`` of
+Psi for each slot s and its share ``x_s[j]^2 / |x_s|^2`` in each slot j, and the assignment
+gives each path slot one eigenvector, largest share first (see Assignment). A zero slot's beat
+carries the n-th largest eigenvalue as before.
 
 Float format
 ------------
@@ -127,6 +132,12 @@ Program
      - 3 sweeps on the window of rows 0 to 3, 3 on rows 0 to 2 and 1 on rows 0 and 1
    * - tangents
      - ``t_y[s] = q_s^T Y_y q_s`` and ``t_x[s] = q_s^T Y_x q_s`` for each slot s
+   * - eigenvectors
+     - Schur diagonal ``d[s] = t_y[s] + 0.61 t_x[s]``, six reciprocals ``1 / (d[i] - d[s])``,
+       back substitution on the upper triangle, ``x_s = Q z_s`` and the 16 keys
+       ``x_s[j]^2 / |x_s|^2``
+   * - assignment
+     - 64 picks, four passes over the 16 keys
    * - angles
      - per slot: requests of ``t_y`` and ``t_x``, ``rem = 2^44 - ux^2 - uy^2``,
        ``z = rem / sqrt(rem)``, the requests ``(z, ux)`` and ``(m, uy)``
@@ -158,6 +169,31 @@ shifts with 6, 4 and 2 sweeps left errors up to 0.5.
 
 Every operation and its operands are fixed by ``build_program`` in the model, which the
 specification refers to. Operations whose result is never read are dropped before scheduling.
+Release 1.1 dropped most of the upper triangle of the last sweeps this way; the back substitution
+now reads it, which keeps 225 more operations than 1.1 (1,446 against 1,221), 64 of them picks.
+
+Assignment
+----------
+
+The diagonal of the kept matrix cannot give the eigenvalue gaps: once the QR window shrinks, the
+converged entries no longer take the shifts of the later sweeps. The gaps come from
+``d[s] = t_y[s] + 0.61 t_x[s]`` instead. A gap of zero (two paths on one line of the pencil) gives
+a reciprocal of 0 from ``qseed``, so the eigenvector falls back to the Schur vector there.
+
+A pick is an angle request of kind 3. It reads its key through the register ports like a tangent
+request, and the cycle after, ``pick_valid`` hands ``request_value`` to ``aoa_seq_assign``
+instead of the angle unit, so a pick gets no tag and no answer. The block counts the picks of a
+job. Pick k of a pass is entry ``s = k / 4``, ``j = k % 4``, and an entry takes part when neither
+slot is a zero slot or already assigned. The first such entry of a pass is kept, a later one
+replaces it only with a strictly larger key (zero lowest, then exponent, then mantissa), and the
+16th pick assigns the kept entry. Keys are squares, so they are never negative. After four
+passes every path slot holds one eigenvector, and ``complete`` rises. The first elevation request
+follows the last pick in the program, and an assertion fails a beat that comes before
+``complete``.
+
+The block holds the kept key (35 bits), its entry, the pick and pass counts, the two masks of
+assigned slots and the four 2-bit assignments. Synthesis leaves 60 flops, since the pass count
+and ``complete`` feed only assertions.
 
 Schedule
 --------
@@ -166,10 +202,10 @@ The list scheduler issues one operation a cycle. A result can be read by an oper
 ``LATENCY = 6`` cycles later (the model's own run assumes 7), an angle result by an import issued
 18 cycles after its request. The 52 Gram imports are fixed to the cycles in which their sums pass
 the ring heads (see Gram sums). In every other cycle the scheduler takes, among the ready
-operations within 60 cycles of the longest path to the end, the one whose path plus 30 for every
-value it reads for the last time is longest. This frees registers early: 77 values are live at
-the peak, against 90 with the longest path alone, for 68 more cycles. The angle requests keep
-the model's chain of elevation requests, which fixes the beat order, but are otherwise free, so
+operations within 200 cycles of the longest path to the end, the one whose path plus 100 for
+every value it reads for the last time is longest. This frees registers early. Release 1.1 took
+60 and 30, which with the eigenvectors of 1.2 left 83 values live at the peak, above the 77
+registers of the banks. The angle requests keep the model's chain of elevation requests, which fixes the beat order, but are otherwise free, so
 they are issued in another order than in the model's run.
 
 .. list-table::
@@ -189,24 +225,28 @@ they are issued in another order than in the model's run.
      - products of the 15 rows of the 6-point axis
    * - 401 to 426
      - imports of its 26 sums
-   * - 267, 475
+   * - 266, 474
      - reciprocal of each determinant
-   * - 494
+   * - 493
      - pencil, then the Hessenberg form
-   * - 663, 785, 907
-     - shifts of the sweeps on four rows
-   * - 1032, 1139, 1246
-     - shifts of the sweeps on three rows
-   * - 1354
-     - shift of the sweep on two rows
-   * - 1248, 1376, 1466
+   * - 672, 802, 932
+     - signed roots of the shifts of the sweeps on four rows
+   * - 1059, 1164, 1272
+     - signed roots of the shifts of the sweeps on three rows
+   * - 1386
+     - signed root of the shift of the sweep on two rows
+   * - 1278, 1428, 1525 to 1539
      - tangents of slot 3, slot 2, slots 1 and 0 go to the angle unit
-   * - 1579
-     - last elevation request
-   * - 1512, 1597
+   * - 1295 to 1536
+     - Schur diagonal, reciprocal gaps (qseed at 1517 to 1633), eigenvectors and keys
+   * - 1571 to 1737
+     - 64 picks
+   * - 1738 to 1741
+     - elevation requests of slots 3 to 0
+   * - 1756, 1759
      - first and fourth path beat
 
-The program uses 77% of its issue cycles. The sweeps are bound by latency: a rotation needs
+The program uses 83% of its issue cycles (77% in release 1.1). The sweeps are bound by latency: a rotation needs
 the product of its pivot, one ``rseed``, two Newton operations and the coefficient, and a sweep
 ends with the two column turns and the six operations of the next shift.
 
@@ -240,7 +280,8 @@ two banks, then a seeded local search that flips the banks of values of operatio
 be placed. A few operations of the adjugate solve still cannot, because their exact two-and-two
 splits contradict each other, so one of their values is written into both banks at the same
 index. Registers are then given by interval in each bank. The current program uses 39 registers
-in L and 38 in R, with 5 values in both. Each read port then selects among 39 or 38 words,
+in L and 38 in R, every register of both banks, with 8 values in both (5 in release 1.1). A
+second pass of the generator moves values between the banks until the program fits. Each read port then selects among 39 or 38 words,
 where a single file of 77 words with four ports would need four 77-word multiplexers.
 
 Micro-instructions
@@ -254,7 +295,7 @@ Micro-instructions
      - use
    * - ``op``
      - 3
-     - nop, dot, csign, rseed, qseed, iszero, import, vec
+     - nop, dot, csign, rseed, qseed, iszero, import, vec (an angle request or a pick)
    * - ``dst``
      - 6
      - register index of the result
@@ -266,8 +307,8 @@ Micro-instructions
      - ports to operands
    * - ``l0``, ``l1``, ``r0``, ``r1``
      - 24
-     - port codes; an import takes its source in ``l0``, an angle request its kind and index in
-       ``r1``
+     - port codes; an import takes its source in ``l0``, an angle request its kind (tan, z, m
+       or pick) and index in ``r1``
    * - ``n1``, ``n2``
      - 2
      - negation of each product
@@ -341,9 +382,9 @@ The port list is that of the unit list with one input added.
    * - ``seq_vec_done``, ``seq_vec_mag``, ``seq_vec_angle``
      - answers exactly 15 cycles after their requests
    * - ``path_valid``, ``path_data``
-     - four beats, the first at cycle 1,512 and the last at 1,597
+     - four beats, the first at cycle 1,756 and the last at 1,759
    * - ``busy``
-     - high from the cycle after ``done`` until the program counter stops at cycle 1,598, and
+     - high from the cycle after ``done`` until the program counter stops at cycle 1,760, and
        while a request or a beat is pending
 
 Timing and size
@@ -373,6 +414,11 @@ The flops are the register banks (2,695), the Gram rings (1,404), the row former
 banks kept as modules of their own gave 11,314 cells for the banks, 5,040 for the ROM, 9,275
 for the Gram unit, 7,219 for the float pipeline and 4,246 for the rest. Synthesis trades spare
 time for area, so the worst stage of every run ends within a few ps of the period.
+
+In the synthesis of the whole design (``make synth`` and ``make sr3-synth``, the same settings
+and 8 threads), the cone of the 39 flops of the micro-instruction word, which is the ROM, has
+4,766 cells in release 1.1 and 5,413 in 1.2, and the assignment block has 60 flops and a cone of
+286 cells. The sequencer grows from 36,933 to 37,909 cells and from 6,312 to 6,373 flops.
 
 Each step was measured by the same synthesis:
 

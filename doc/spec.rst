@@ -292,18 +292,99 @@ in ``doc/sequencer.rst``.
    ``z = rem * rsqrt(rem)`` in floats (0 for rem <= 0), ``Z`` is z rounded half up and clamped to
    [0, 2^25 - 1]; vectoring ``(Z, ux)`` gives the azimuth and ``m``, and vectoring ``(m, uy)`` the
    elevation, both narrowed as ``sat_16(rhu(angle, 8))``.
-7. Beat n carries the angles of slot ``3 - n`` and the eigenvalue field ``{s[4:0], a_cc[23:0]}``
-   of the eigenvector that entered that slot: ``c_m`` with ``m = npaths - 1 - n`` for
-   n < npaths. Beats n >= npaths come from zero slots, carry azimuth and elevation 0 and the
-   eigenvalue of ``c_n``.
+7. Eigenvectors of Psi (release 1.2): the diagonal of the Schur form is taken as
+   ``d[s] = t_y[s] + 0.61 t_x[s]``, because the kept matrix's converged entries miss the shifts of
+   the later sweeps. For each pair i < s, ``r[i][s] = 1 / (d[i] - d[s])`` from ``qseed`` and one
+   Newton step, which is 0 where the two entries are equal. Back substitution on the kept upper
+   triangle gives ``z_s[s] = 1`` and ``z_s[i] = -(sum of a[i][j] z_s[j], j = i+1..s) r[i][s]``,
+   and ``x_s = Q z_s`` is the eigenvector of Psi that belongs to slot s. The key of slot s and
+   slot j is ``key[s][j] = x_s[j]^2 / |x_s|^2`` (the reciprocal again from ``qseed`` and one
+   Newton step).
+8. Assignment: four passes read the 16 keys in the order s = 0 to 3, j = 0 to 3. An entry takes
+   part when neither slot is a zero slot and neither is assigned yet. In each pass the first
+   such entry is kept and a later one replaces it only with a strictly larger key, where zero is
+   the lowest key, then the larger exponent wins, then the larger mantissa. At the end of the
+   pass the kept entry (s, j) gives path slot s the eigenvector ``c_m`` that entered slot j. So
+   equal keys go to the first entry in that order, and equal diagonal entries (a zero
+   reciprocal) leave the Schur vector as the eigenvector.
+9. Beat n carries the angles of slot ``3 - n`` and the eigenvalue field ``{s[4:0], a_cc[23:0]}``
+   of the eigenvector that the assignment gave slot ``3 - n``. Beats n >= npaths come from zero
+   slots, carry azimuth and elevation 0 and the eigenvalue of ``c_n``.
 
-Where the paths are well apart, the Schur form keeps every eigenvector in its slot, so each beat
-carries the eigenvalue of its own path. With three or four paths the sweeps can reorder the
-slots, and the eigenvalue then belongs to another path. The four-path job with paths at
-(azimuth, elevation, amplitude) (20, 10, 8000), (-30, -15, 500), (40, 20, 3000) and
-(-10, 30, 1500) degrees, noise 20 and seed 3 of the model's ``plane_wave_field`` is such a case.
-A power per path would need ``q_s^T diag(lambda) q_s`` in floats and a conversion back to the
-beat's fixed-point field, which is not built.
+Release 1.1 gave a path beat the eigenvalue of the eigenvector that entered its slot (SR-3 in the
+design review). With three or four paths the sweeps can leave a path in another slot, and the
+eigenvalue then belonged to another path. The Schur vectors alone do not fix this, since only the
+first is an eigenvector of Psi: assignment on them gave the 8,000 path the smallest eigenvalue in
+the four-path job (5, 11, 5000), (19, 20, 3000), (-35, 9, 8000), (-36, -4, 3000), noise 20, seed
+844266863. The beats of the four-path job at (azimuth, elevation, amplitude) (20, 10, 8000),
+(-30, -15, 500), (40, 20, 3000) and (-10, 30, 1500) degrees, noise 20 and seed 3 of the model's
+``plane_wave_field``, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - azimuth, elevation
+     - eigenvalue field, 1.1
+     - eigenvalue field, 1.2
+   * - 0
+     - -9.987, 29.976
+     - 0xd0032de (13,022)
+     - 0xd01b3b0 (111,536)
+   * - 1
+     - 20.001, 10.003
+     - 0xd01b3b0 (111,536)
+     - 0xd352aa2 (3,484,322)
+   * - 2
+     - 40.001, 19.995
+     - 0xd06a38d (435,085)
+     - 0xd06a38d (435,085)
+   * - 3
+     - -29.982, -14.991
+     - 0xd352aa2 (3,484,322)
+     - 0xd0032de (13,022)
+
+The eigenvalues of 1.2 follow the amplitudes 1,500, 8,000, 3,000 and 500.
+
+With one or two paths the result is that of 1.1 bit for bit in every job we ran (the committed
+cases, 120 seeded jobs of the ECO's model test and 800 more two-path jobs at noise up to 1,000).
+A job changes only where the sweeps moved a path. In the committed bench cases every job asked
+for three or four paths changes, except the all-zero job of ``levels``. Where a job asks for more
+paths than it has, the pencil can hold a complex pair of noise values. The back substitution
+then treats the pair's 2x2 block as triangular, both slots of the pair get nearly equal keys, and
+a noise beat can take the largest eigenvalue. This happens in three committed jobs (``config``
+0x0301, ``backpressure`` 0x0201 and ``reset`` 0x0002), and in 2 of 180 seeded jobs that ask for
+more paths than they have, against 39 of the same 180 under the 1.1 rule.
+
+The check set of the model (``eco/test_assignment.py``) holds 240 seeded jobs of three and four
+paths, alternating, at noise 20, azimuth -50 to 50 degrees, elevation -40 to 40 degrees, paths at
+least 0.15 apart in direction cosines, amplitudes log-uniform from 500 to 9,000 and at most
+24,000 a job. Its reference assigns paths one to one to the eigenvectors that entered the slots,
+largest first, on the alignment ``|a_p . e_n| / (|a_p| |e_n|)`` of each path's true steering
+vector with each eigenvector, and matches beats to paths by nearest true angle. A job is
+ambiguous when a path's own alignment exceeds its next best by 0.1 or less, or when two paths'
+values of ``tan(mu/2) + 0.61 tan(nu/2)`` differ by less than 0.05. The counts over the 138 jobs
+that are not ambiguous:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - wrong beats
+     - jobs with a wrong beat
+     - strongest path without the largest eigenvalue
+   * - 1.1 (eigenvector that entered the slot)
+     - 199
+     - 84
+     - 45
+   * - 1.2 (assignment by the eigenvectors of Psi)
+     - 0
+     - 0
+     - 0
+
+102 jobs are ambiguous (88 by the alignment margin, 23 by the pencil gap, 9 by both). Over all
+240 jobs the 1.2 rule leaves no wrong beat against the reference, and in 5 ambiguous jobs the
+reference itself gives the strongest path a smaller eigenvector.
 
 The pencil ``Y_y + 0.61 Y_x`` separates two paths only where their values of
 ``tan(mu/2) + 0.61 tan(nu/2)`` differ; paths close to such a line lose accuracy (see Accuracy).
