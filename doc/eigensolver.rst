@@ -230,8 +230,9 @@ it is ``busy``, ``load_valid``, the sequencer's ``busy`` (high while any of its 
 pending) and the reset, so that a reset while the unit is idle still clocks its control flops.
 
 The next job's first load beat comes only after the sequencer has finished: admissions are
-``JOB_INTERVAL`` (17,700) cycles apart, the back end of a job ends 26,223 cycles after its
-admission, and the next load starts 8,778 cycles after the next admission, 255 cycles later.
+``JOB_INTERVAL`` (17,700) cycles apart, the back end of a job ends 26,385 cycles after its
+admission (26,223 in release 1.1), and the next load starts 8,778 cycles after the next
+admission, 93 cycles later (255 in release 1.1).
 
 Three lanes
 -----------

@@ -38,7 +38,7 @@ in two stages that overlap across jobs.
      - 8,778
    * - back end
      - load, eigensolver, sequencer
-     - 17,445 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
+     - 17,607 (admissions are ``JOB_INTERVAL`` = 17,700 apart)
 
 A job is admitted when its last beat is accepted. The front end starts at admission. Admission
 waits until ``JOB_INTERVAL`` cycles have passed since the previous admission, so the back end of
@@ -483,8 +483,8 @@ RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the accept
      - 24,626
      - 15,674 (round-0 angles, then 102 x 153)
    * - sequencer, ``done`` to the fourth path beat
-     - 26,223
-     - 1,597
+     - 26,385
+     - 1,759 (1,597 in release 1.1)
    * - reserved result header at the east pins (``RESULT_LATENCY``)
      - 26,600
      -
@@ -493,9 +493,9 @@ RTL and its unit benches measure them. ``RESULT_LATENCY`` counts from the accept
      -
 
 ``JOB_INTERVAL`` and ``RESULT_LATENCY`` are constants of the RTL. The back end of a job is busy
-from cycle 8,778 to 26,223, 17,445 cycles, so it is free before the next job's front end ends
-(17,700 + 8,778), with 255 cycles of margin. The last path beat is in the result queue 377
-cycles before the reserved header cycle. The bench checks the interval and the latency on every
+from cycle 8,778 to 26,385, 17,607 cycles, so it is free before the next job's front end ends
+(17,700 + 8,778), with 93 cycles of margin (255 in release 1.1). The last path beat is in the
+result queue 215 cycles before the reserved header cycle. The bench checks the interval and the latency on every
 job. At three lanes a round is bound by the ports of the 128x64 macros (117 accesses a round on
 each) and the next round's angles, about 126 cycles, about 13,700 a job; that variant is not
 built (see the eigensolver design notes).
@@ -527,17 +527,17 @@ long as the sequencer's, because its angle unit and its V reads answer the seque
      - 8,952, the last load beat
    * - eigensolver
      - 8,778, the end of the front end
-     - 26,223, the fourth path beat
+     - 26,385, the fourth path beat
    * - sequencer
      - 24,626, ``done``
-     - 26,223, the fourth path beat
+     - 26,385, the fourth path beat
 
 A gated clock gives no edge later than 4 cycles after the end of its unit's part of a job until
 its unit's part of the next job starts. The enables follow the units' busy flags, so the last
 edge of a part is the one at which the flag falls, at most 2 cycles after the end of the part (the
 sequencer's program counter returns to 0 two cycles after the fourth path beat). The bound leaves
 2 cycles of margin. Parts of one unit never overlap, because the longest part, the eigensolver's
-at 17,445 cycles, is shorter than ``JOB_INTERVAL``.
+at 17,607 cycles, is shorter than ``JOB_INTERVAL``.
 
 Two exceptions apply. The interpolation clock also runs for configuration accesses to the matrix
 macros, and a matrix write taken during an interpolation waits for the end of its part. Every

@@ -390,8 +390,8 @@ The macro is idle
        then, no later than a forwarded beat taken with it leaves east (pass-through latency 2)
    * - after a result
      - 0
-     - the last path beat is in the result queue 377 cycles before the reserved header cycle, so
-       the back end has finished when a result leaves
+     - the last path beat is in the result queue 215 cycles before the reserved header cycle (377
+       in release 1.1), so the back end has finished when a result leaves
 
 Both bounds were tried lower on every run of the main bench and on four scratch programs that
 end with a local matrix write (alone, behind a stalled ``e_job``, behind four forwarded beats, and
@@ -441,8 +441,8 @@ configuration bound at 3, ``reset`` and ``config`` fail at the fourth edge of a 
    * - work
      - after n results have left east, a unit's clock has given fewer than n times a job's edges
        outside reset: 8,192 for the interpolation (16 snapshots of 512 cycles), 8,256 for the
-       covariance (16 of 516), 15,606 for the eigensolver (102 rounds of 153) and 1,597 for the
-       sequencer
+       covariance (16 of 516), 15,606 for the eigensolver (102 rounds of 153) and 1,759 for the
+       sequencer (1,597 in the 1.1 bench, which the ECO's bench patch moves with the program)
    * - probes
      - a gate has no probe or several, or a probe finds no unit
    * - end of run
