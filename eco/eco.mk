@@ -149,3 +149,6 @@ sr3-own-checks sr3-handoff sr3-handoff-check sr3-handoff-check-fails sr3-handoff
 
 # UNIT BENCH OF THE ASSIGNMENT BLOCK
 -include $(FLOW_ROOT)/eco/tb/assign.mk
+
+# MUTANTS CAUGHT BY THE MAIN BENCH
+-include $(FLOW_ROOT)/eco/mutants/mutants.mk

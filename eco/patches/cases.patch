@@ -1,5 +1,5 @@
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 8c5c080..08c4543 100755
+index 8c5c080..ab233b3 100755
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -1,9 +1,9 @@
@@ -23,7 +23,7 @@ index 8c5c080..08c4543 100755
  import sys
  from pathlib import Path
  
-@@ -79,6 +81,14 @@ ENDFIRE = [(0.0, 89.0), (89.0, 0.0), (-60.0, -89.0), (90.0, 0.0)]
+@@ -79,6 +81,22 @@ ENDFIRE = [(0.0, 89.0), (89.0, 0.0), (-60.0, -89.0), (90.0, 0.0)]
  SMALL_ANGLE_SCENES = [(-33.0, -0.35, 10.0, 1200), (-0.55, 40.0, 10.0, 1200), (-0.4, -35.0, 0.0, 1202)]
  LAST_ENTRY_SCENE = [(-45.0, -69.0, 5200.0), (50.0, -42.0, 8900.0), (49.0, -37.0, 3000.0), (-33.0, -11.0, 4100.0)]
  
@@ -35,10 +35,18 @@ index 8c5c080..08c4543 100755
 +    ([(-43.0, 22.0, 8000.0), (14.0, -21.0, 3000.0), (9.0, 28.0, 1000.0)], 20.0, 859),
 +]
 +
++# Jobs whose keys reach the corners of the pick rule, each with the properties it was chosen for:
++# (paths, noise, seed, coherent, path count, properties)
++PICK_SCENES = [
++    ([(-28.0, 1.0, 3000.0), (31.0, -2.0, 3000.0)], 5.0, 397358988, False, 2, ("last entry",)),
++    ([(0.0, 0.0, 10000.0)], 0.0, 7, False, 3, ("zero keys",)),
++    ([(30.0, 30.0, 10000.0), (-30.0, -30.0, 10000.0)], 0.0, 9, True, 2, ("shared key", "taken path slot")),
++]
++
  UNUSED_ADDRESSES = [0x205, 0x3FF, 0x1000, 0xFFFF]
  REGISTERS = [model.ADDR_ID, model.ADDR_JOBS_ACCEPTED, model.ADDR_JOBS_DROPPED, model.ADDR_RESULTS_SENT,
               model.ADDR_SCRATCH]
-@@ -250,8 +260,8 @@ class Case:
+@@ -250,8 +268,8 @@ class Case:
          return int(self.rng.choice([i for i in range(4) if i != self.instance]))
  
      # FILES
@@ -49,8 +57,14 @@ index 8c5c080..08c4543 100755
          folder.mkdir(parents=True, exist_ok=True)
          self.lines.append(program_line(OP_END))
          if len(self.lines) > PROGRAM_DEPTH:
-@@ -295,12 +305,36 @@ def scene(paths, noise, seed):
-     return model.quantize(model.plane_wave_field(paths, noise=noise, seed=seed))
+@@ -291,16 +309,132 @@ def physical_samples(field, permutation):
+     return model.quantize(field[:, permutation])
+ 
+ 
+-def scene(paths, noise, seed):
+-    return model.quantize(model.plane_wave_field(paths, noise=noise, seed=seed))
++def scene(paths, noise, seed, coherent=False):
++    return model.quantize(model.plane_wave_field(paths, noise=noise, seed=seed, coherent=coherent))
  
  
 -def check_scene(matrix, samples, purpose, condition):
@@ -85,10 +99,102 @@ index 8c5c080..08c4543 100755
 +    return model.to_signed(nearest >> 32 & 0xFFFFFF, 24) == trace.diag[trace.sequencer["order"][0]]
 +
 +
++# PICK RULE
++class KeyedMachine(model.subspace.Machine):
++    """The model's sequencer machine, keeping the key of every pick."""
++
++    def __init__(self, *arguments):
++        super().__init__(*arguments)
++        self.keys = []
++
++    def pick(self, key, entry=None):
++        self.keys.append(key)
++        super().pick(key, entry)
++
++
++def pick_keys(trace, npaths):
++    """key[s][j] of a job, as the first pass reads them."""
++    machine = KeyedMachine(trace.sequencer["sums"], npaths, model.angle_unit)
++    model.subspace.run_rom(machine)
++    return [machine.keys[4 * s:4 * s + 4] for s in range(4)]
++
++
++def pick_passes(keys, npaths, skip_last=False):
++    """The free entries of each pass in scan order, and the entry that the pass keeps. With
++    skip_last a pass leaves out entry (3, 3) unless it is the only free one."""
++    dummies = 4 - npaths
++    paths_taken, vectors_taken, passes = set(), set(), []
++    for _ in range(npaths):
++        free = [(s, j) for s in range(dummies, 4) for j in range(dummies, 4)
++                if s not in paths_taken and j not in vectors_taken]
++        if skip_last and len(free) > 1:
++            free = [entry for entry in free if entry != (3, 3)]
++        kept = free[0]
++        for s, j in free[1:]:
++            if model.subspace.key_order(keys[s][j]) > model.subspace.key_order(keys[kept[0]][kept[1]]):
++                kept = (s, j)
++        passes.append((free, kept))
++        paths_taken.add(kept[0])
++        vectors_taken.add(kept[1])
++    return passes
++
++
++def needs_last_entry(keys, npaths):
++    """The pairing changes when a pass leaves out its last entry (3, 3)."""
++    return ({kept for _, kept in pick_passes(keys, npaths)}
++            != {kept for _, kept in pick_passes(keys, npaths, skip_last=True)})
++
++
++def zero_keys_around_nonzero(keys, npaths):
++    """Zero keys are scanned both ahead of and after a nonzero key of their pass."""
++    ahead = after = False
++    for free, _ in pick_passes(keys, npaths):
++        zero = [keys[s][j][0] == 0 for s, j in free]
++        nonzero = [k for k, flag in enumerate(zero) if not flag]
++        if nonzero:
++            ahead |= any(zero[:nonzero[-1]])
++            after |= any(zero[nonzero[0] + 1:])
++    return ahead and after
++
++
++def shared_largest_key(keys, npaths):
++    """Two free entries of a pass hold its largest key, which is not zero."""
++    for free, (s, j) in pick_passes(keys, npaths):
++        if keys[s][j][0] != 0 and sum(keys[r][c] == keys[s][j] for r, c in free) > 1:
++            return True
++    return False
++
++
++def taken_path_outbids(keys, npaths):
++    """A path slot given its eigenvector in an earlier pass holds a larger key for a free
++    eigenvector than the entry that a later pass keeps."""
++    taken = set()
++    for free, (s, j) in pick_passes(keys, npaths):
++        vectors = {c for _, c in free}
++        if any(model.subspace.key_order(keys[r][c]) > model.subspace.key_order(keys[s][j])
++               for r in taken for c in vectors):
++            return True
++        taken.add(s)
++    return False
++
++
++PICK_PROPERTIES = {
++    "last entry": needs_last_entry,
++    "zero keys": zero_keys_around_nonzero,
++    "shared key": shared_largest_key,
++    "taken path slot": taken_path_outbids,
++}
++
++
++def has_pick_property(name, npaths):
++    """A condition of check_scene: the job's keys have the named property."""
++    return lambda trace: PICK_PROPERTIES[name](pick_keys(trace, npaths), npaths)
++
++
  def read_registers(case, addresses=REGISTERS):
      for address in addresses:
          case.read(address)
-@@ -656,6 +690,26 @@ def run_headroom():
+@@ -656,6 +790,31 @@ def run_headroom():
      return case
  
  
@@ -106,6 +212,11 @@ index 8c5c080..08c4543 100755
 +                    lambda trace: strongest_has_largest(trace, paths), len(paths))
 +        case.job(samples, len(paths))
 +        case.foreign_job(case.other())
++    for paths, noise, seed, coherent, npaths, properties in PICK_SCENES:
++        samples = scene(paths, noise, seed, coherent)
++        for name in properties:
++            check_scene(matrix, samples, f"pick rule's {name}", has_pick_property(name, npaths), npaths)
++        case.job(samples, npaths)
 +    case.drain()
 +    read_registers(case)
 +    case.drain()
@@ -115,7 +226,7 @@ index 8c5c080..08c4543 100755
  RUNS = {
      "workload": run_workload,
      "passthrough": run_passthrough,
-@@ -666,15 +720,20 @@ RUNS = {
+@@ -666,15 +825,20 @@ RUNS = {
      "malformed": run_malformed,
      "levels": run_levels,
      "headroom": run_headroom,

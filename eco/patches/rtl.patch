@@ -82,10 +82,10 @@ index d06c4a5..b00e230 100644
  
 diff --git a/rtl/aoa_seq_assign.sv b/rtl/aoa_seq_assign.sv
 new file mode 100644
-index 0000000..2f71a5e
+index 0000000..9160f0e
 --- /dev/null
 +++ b/rtl/aoa_seq_assign.sv
-@@ -0,0 +1,113 @@
+@@ -0,0 +1,119 @@
 +// Greedy pairing of path slots with the eigenvectors that entered the slots, from the picks' keys.
 +module aoa_seq_assign (
 +  input  logic        clk,
@@ -184,7 +184,13 @@ index 0000000..2f71a5e
 +    end else if (pass_end && chosen_valid) begin
 +      path_taken[chosen_entry[3:2]]      <= 1'b1;
 +      source_taken[chosen_entry[1:0]]    <= 1'b1;
-+      assigned[2*chosen_entry[3:2] +: 2] <= chosen_entry[1:0];
++      // One constant select a slot: the sign-off's RTL reader turns a part-select indexed by
++      // 2 * s into one with a negative offset, which its bench simulator then drops.
++      for (int s = 0; s < 4; s++) begin
++        if (chosen_entry[3:2] == 2'(s)) begin
++          assigned[2*s +: 2] <= chosen_entry[1:0];
++        end
++      end
 +    end
 +  end
 +
