@@ -129,3 +129,10 @@ define run_four_state
 	  echo $$? > $(3).status
 endef
 SIM_THREADS  ?= 4
+
+# CONE PROOF
+# The netlist difference of an ECO proves the cones that changed only in structure with this
+# script, which it runs in its proof folder.
+CONE_PROOF     := $(TOOLS_DIR)/cone_proof.sh
+CONE_PROOF_ENV  = CONE_PROOF_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" CONE_PROOF_THREADS=$(EQUIV_THREADS) \
+                  CONE_PROOF_WALL_S=$(EQ_WALL_S) EQUIV_EXE=$(EQUIV_EXE)
