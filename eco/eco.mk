@@ -7,7 +7,7 @@ SR3_RESULTS   := $(BACKEND_DIR)/results/asap7/aoa/backend_sr3
 SR3_HANDOFF   := $(FLOW_ROOT)/build/handoff_sr3
 SR3_CONFIG    := signoff/aoa_sr3.toml
 
-.PHONY: sr3-seq-bench sr3-src sr3-rom-check sr3-cases sr3-model-test sr3-model-test-fails sr3-synth sr3-equivalence \
+.PHONY: sr3-frozen-except sr3-frozen-except-check sr3-seq-bench sr3-src sr3-rom-check sr3-cases sr3-model-test sr3-model-test-fails sr3-synth sr3-equivalence \
         sr3-function sr3-own-checks sr3-handoff sr3-handoff-check sr3-handoff-check-fails sr3-handoff-commit-views
 
 # PATCHED COPY
@@ -152,3 +152,13 @@ sr3-own-checks sr3-handoff sr3-handoff-check sr3-handoff-check-fails sr3-handoff
 
 # MUTANTS CAUGHT BY THE MAIN BENCH
 -include $(FLOW_ROOT)/eco/mutants/mutants.mk
+
+# FROZEN EXCEPTIONS
+# The committed list of removed cells must be the stage's.
+SR3_REMOVED := $(BACKEND_DIR)/reports/asap7/aoa/backend_sr3/6_0_sr3_removed.txt
+
+sr3-frozen-except: $(SR3_RESULTS)/6_final.gds
+	$(PYTHON) eco/frozen_except.py $(SR3_REMOVED) eco/frozen_except.toml
+
+sr3-frozen-except-check: $(SR3_RESULTS)/6_final.gds
+	$(PYTHON) eco/frozen_except.py $(SR3_REMOVED) eco/frozen_except.toml --check

@@ -1,4 +1,4 @@
-include = "signoff/aoa.limits.toml"
+include = ["signoff/aoa.limits.toml", "eco/frozen_except.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -60,3 +60,26 @@ built = "build/handoff_sr3/aoa_*.lib"
 start = "build/backend/results/asap7/aoa/backend_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO rewires the sequencer on the signed-off 1.1 layout, so the ports, pin shapes and order, the outline and every cell that it keeps must stay where they are"
+
+# ECO TARGETS
+# From the netlist difference: 6,189 new cells for 416 registers whose input cones are replaced
+# (39 of the ROM, 61 new flops, and the program counter, the answer registers and the beat
+# select, which follow the new program and the assignment), with
+# 5% on top for the buffers that repair adds. The old cones are about as large as the new ones,
+# the stage moves no cell of the start, and the rerouted nets are those of the new cells and of
+# the old cones' leaves.
+[[goal]]
+figure = "cells_added"
+max = 6500
+
+[[goal]]
+figure = "cells_removed"
+max = 6200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7500
