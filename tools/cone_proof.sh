@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Proves in/old_cones.v against in/new_cones.v (logic alone, top "cones") for the netlist
-# difference of eco/netlist_diff.py, which runs it in its proof folder. Writes verdict.txt
-# (equal, differ or undecided) and differ.txt, the points that differ.
-# Environment: CONE_PROOF_LIBS (Liberty files), CONE_PROOF_WALL_S, CONE_PROOF_THREADS.
 set -u
 cd "$(pwd -P)" || exit 1
 
