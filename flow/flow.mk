@@ -148,10 +148,12 @@ define flow_checks
 	$(call floorplan_check,$(1))
 endef
 
-# $(call floorplan_check,DEF) holds one layout to the floorplan and scan targets.
+# $(call floorplan_check,DEF) holds one layout to the floorplan and scan targets. An ECO names
+# the spare cells it used in FLOORPLAN_USED_SPARES, since those drive nets.
+FLOORPLAN_USED_SPARES ?=
 floorplan_check = $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(1) \
   --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
-  --lef $(KIT_LEFS) $(MACRO_LEFS)
+  --lef $(KIT_LEFS) $(MACRO_LEFS) $(if $(FLOORPLAN_USED_SPARES),--used-spares $(FLOORPLAN_USED_SPARES))
 
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call flow_checks,$(FLOW_RESULTS)/3_3_place_gp.def,0,0)

@@ -450,7 +450,7 @@ def unit_regions(placed, sizes):
     return {key: counter.most_common(1)[0][0] for key, counter in votes.items()}
 
 
-def check_spares(placed, sizes):
+def check_spares(placed, sizes, used_spares=()):
     components = placed["components"]
     clusters = defaultdict(lambda: defaultdict(list))
     for name in components:
@@ -507,16 +507,26 @@ def check_spares(placed, sizes):
     used = []
     untied = []
     unclocked = []
+    taken = set(used_spares)
+    unknown = sorted(taken - set(components))
+    check(not unknown, f"every spare that an ECO used is in the layout ({len(taken)} listed)"
+          + (f": {' '.join(unknown[:4])} are not" if unknown else ""))
+    idle = []
     for cluster in clusters.values():
         for kind, names in cluster.items():
             for name in names:
+                if name in taken:
+                    if (name, SPARE_OUTPUTS.get(kind)) not in pin_net:
+                        idle.append(name)
+                    continue
                 if (name, SPARE_OUTPUTS.get(kind)) in pin_net:
                     used.append(name)
                 untied += [f"{name}/{pin}" for pin in SPARE_INPUTS.get(kind, [])
                            if pin_net.get((name, pin)) not in tie_nets]
                 if kind == "flop" and (name, "CLK") not in pin_net:
                     unclocked.append(name)
-    check(not used, "every spare output is open" + (f": {' '.join(used[:4])} drive a net" if used else ""))
+    check(not idle, "every spare that an ECO used drives a net" + (f": {' '.join(idle[:4])} do not" if idle else ""))
+    check(not used, "every spare output is open, but those an ECO used" + (f": {' '.join(used[:4])} drive a net" if used else ""))
     check(not untied, "every spare input is tied" + (f": {' '.join(untied[:4])} are not" if untied else ""))
     check(not unclocked, "every spare flop is on a clock net"
           + (f": {' '.join(unclocked[:4])} are not" if unclocked else ""))
@@ -718,7 +728,17 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan before the scan swap")
     parser.add_argument("--config", required=True, help="layout settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--used-spares", help="an ECO's list of the spare cells it used (new cell, spare)")
     args = parser.parse_args()
+    used_spares = []
+    if args.used_spares:
+        with open(args.used_spares) as listing:
+            for line in listing:
+                fields = line.split()
+                if fields:
+                    if len(fields) != 2:
+                        sys.exit(f"{args.used_spares}: a line is not a new cell and a spare: {line.strip()}")
+                    used_spares.append(fields[1])
     sizes = lef_sizes(args.lef)
     directions, blocks = lef_pins(args.lef)
     floorplan = read_def(args.floorplan_def)
@@ -728,7 +748,7 @@ def main():
     check_keepouts(placed, sizes)
     check_pins(placed)
     check_scan(placed)
-    check_spares(placed, sizes)
+    check_spares(placed, sizes, used_spares)
     port_stage = check_port_registers(placed, sizes, directions, blocks)
     check_bands(placed, sizes, port_stage)
     check_settings(args.config, placed)
