@@ -139,7 +139,8 @@ sr3-function: $(SR3_CASES)/cases.done
 SR3_SETTINGS = FINAL_RESULTS=$(SR3_RESULTS) FINAL_TAG=_sr3 HANDOFF_DIR=$(SR3_HANDOFF) \
                COMMITTED_VIEW_DIR=$(FLOW_ROOT)/eco/views RESET_X_DESIGN=eco/design.json \
                RESET_X_NETLIST=$(SR3_SYNTH_DIR)/aoa.v \
-               FLOORPLAN_USED_SPARES=$(BACKEND_DIR)/reports/asap7/aoa/backend_sr3/6_0_sr3_spares.txt
+               FLOORPLAN_USED_SPARES=$(BACKEND_DIR)/reports/asap7/aoa/backend_sr3/6_0_sr3_spares.txt \
+               FLOORPLAN_REGIONS_DEF=$(ECO_RESULTS)/6_final.def
 
 # The layout and the netlist are made here first, so that no two of these makes build them at once.
 sr3-own-checks: $(SR3_RESULTS)/6_final.gds $(SR3_SYNTH_DIR)/aoa.v

@@ -1,5 +1,5 @@
-# Layout of release 1.2: the netlist difference and its ECO on the 1.1 layout. Included after
-# flow/backend.mk; it also runs alone (make -f eco/layout.mk TARGET).
+# The layout of release 1.2 is an ECO on the 1.1 layout. Included after flow/backend.mk, and it
+# also runs alone (make -f eco/layout.mk TARGET).
 ifndef ECO_RESULTS
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/backend.mk
 endif

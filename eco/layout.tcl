@@ -716,6 +716,62 @@ proc next_flop {inst} {
   return ""
 }
 
+# CHAIN LENGTHS
+# The chains must stay within 40 flops of each other (the floorplan check allows 2%, 43 at this
+# size), so a new flop goes only into a chain with room. Each chain is traced from its scan_in
+# through the flops' SI pins and any buffers or inverters on the way.
+proc next_scan_flop {net depth} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  if {$depth >= 20} {
+    return ""
+  }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] || [string match INVx* [[$inst getMaster] getName]]} {
+      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set chain_of {}
+set chain_length {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] - chain]} {
+    continue
+  }
+  set length 0
+  set flop [next_scan_flop [$bterm getNet] 0]
+  while {$flop ne "" && ![dict exists $chain_of [$flop getName]]} {
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set flop [next_scan_flop [[$flop findITerm QN] getNet] 0]
+  }
+  dict set chain_length $chain $length
+}
+if {[dict size $chain_length] == 0} {
+  error "no scan chain found from the scan_in ports"
+}
+set chain_room 40
+puts "aoa sr3: chains of [join [lsort -integer [dict values $chain_length]] {, }] flops before the ECO"
+
+proc chain_has_room {flop} {
+  set name [$flop getName]
+  if {![dict exists $::chain_of $name]} {
+    return 0
+  }
+  set shortest [tcl::mathfunc::min {*}[dict values $::chain_length]]
+  return [expr {[dict get $::chain_length [dict get $::chain_of $name]] < $shortest + $::chain_room}]
+}
+
 set clocked {}
 foreach entry $new_registers {
   lappend clocked [list {*}$entry CLK 1]
@@ -780,6 +836,9 @@ foreach entry $clocked {
 
   set before_flop ""
   foreach flop $flops {
+    if {![chain_has_room $flop]} {
+      continue
+    }
     lassign [$flop getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$before_flop eq "" || $distance < $before_distance} {
@@ -787,6 +846,12 @@ foreach entry $clocked {
       set before_distance $distance
     }
   }
+  if {$before_flop eq ""} {
+    error "no chain of the subtree of [$inst getName] has room for another flop"
+  }
+  set chain [dict get $chain_of [$before_flop getName]]
+  dict set chain_of [$inst getName] $chain
+  dict incr chain_length $chain
   set successor [next_flop $before_flop]
   set link [[$before_flop findITerm QN] getNet]
   $successor disconnect
@@ -796,8 +861,10 @@ foreach entry $clocked {
   touch $link
   touch [[$inst findITerm SE] getNet]
   dict set leaves_by_root $root_name [list $leaf_places [concat $flops [list $inst]]]
-  puts [format "aoa sr3: %s on %s, chained after %s" [$inst getName] [$best getName] [$before_flop getName]]
+  puts [format "aoa sr3: %s on %s, chained after %s in chain %d" [$inst getName] [$best getName] \
+    [$before_flop getName] $chain]
 }
+puts "aoa sr3: chains of [join [lsort -integer [dict values $chain_length]] {, }] flops after the ECO"
 
 # LEGALIZATION
 # Every cell of the start stays locked, so only new cells move.

@@ -409,7 +409,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--block", action="append", default=[],
                         help="register name pattern whose whole cone is replaced as one block")
-    parser.add_argument("--prove", help="command run in OUT/proof that proves in/old_cones.v against "
+    parser.add_argument("--prove", required=True, help="command run in OUT/proof that proves in/old_cones.v against "
                         "in/new_cones.v and writes verdict.txt (equal, differ or undecided) and differ.txt")
     parser.add_argument("--proof-rounds", type=int, default=8)
     parser.add_argument("--out", required=True)
@@ -474,13 +474,14 @@ def main():
     # PROOF
     # Cones that differ in structure but agreed on every random word go to the equivalence
     # checker as two flat modules of logic, leaves in and roots out. The points that it finds
-    # different count as changed and the rest is proved again, until one proof passes. Without a
-    # proof, or with one that ends undecided, they all count as changed.
+    # different count as changed and the rest is proved again, until one proof passes. A proof
+    # that cannot run or ends undecided stops the difference, since counting all these cones as
+    # changed would replace most of the design.
     proof_state = "not run"
     proof_rounds = 0
     proved = []
     pending = list(alike)
-    while pending and args.prove:
+    while pending:
         proof_rounds += 1
         proof_dir = out / "proof"
         (proof_dir / "in").mkdir(parents=True, exist_ok=True)
@@ -509,7 +510,8 @@ def main():
         for point in points:
             changed.append(pending[int(point.split("_")[1])])
         pending = [k for k in pending if k not in changed]
-    changed += pending
+    if pending:
+        raise SystemExit(f"{len(pending)} cones that differ only in structure are not proved equal ({proof_state})")
     unchanged_structure = len(same)
 
     # BLOCKS REPLACED WHOLE
@@ -606,7 +608,11 @@ def main():
         references[net] = f"n:eco_sr3_net_{counter['net']}"
         counter["net"] += 1
         if name not in new_cells:
-            new_cells[name] = (f"eco_sr3_{counter['cell']}", in_block)
+            # The unit leads the name, as for every cell of synthesis, so that the checks and
+            # reports that group cells by unit count the new ones with their unit.
+            unit = re.split(r"[./]", name.lstrip("\\"), maxsplit=1)[0]
+            prefix = f"{unit}." if unit.startswith("u_") else ""
+            new_cells[name] = (f"{prefix}eco_sr3_{counter['cell']}", in_block)
             counter["cell"] += 1
             for inp in cell.inputs:
                 if inp in pins:

@@ -149,11 +149,14 @@ define flow_checks
 endef
 
 # $(call floorplan_check,DEF) holds one layout to the floorplan and scan targets. An ECO names
-# the spare cells it used in FLOORPLAN_USED_SPARES, since those drive nets.
+# the spare cells it used in FLOORPLAN_USED_SPARES, since those drive nets, and its start layout
+# in FLOORPLAN_REGIONS_DEF, whose units own the regions that the unmoved spares were placed in.
 FLOORPLAN_USED_SPARES ?=
+FLOORPLAN_REGIONS_DEF ?=
 floorplan_check = $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(1) \
   --floorplan-def $(FLOW_RESULTS)/2_1_floorplan_sized.def --config $(LAYOUT_CONFIG) \
-  --lef $(KIT_LEFS) $(MACRO_LEFS) $(if $(FLOORPLAN_USED_SPARES),--used-spares $(FLOORPLAN_USED_SPARES))
+  --lef $(KIT_LEFS) $(MACRO_LEFS) $(if $(FLOORPLAN_USED_SPARES),--used-spares $(FLOORPLAN_USED_SPARES)) \
+  $(if $(FLOORPLAN_REGIONS_DEF),--regions-def $(FLOORPLAN_REGIONS_DEF))
 
 ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call flow_checks,$(FLOW_RESULTS)/3_3_place_gp.def,0,0)

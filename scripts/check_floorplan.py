@@ -450,7 +450,7 @@ def unit_regions(placed, sizes):
     return {key: counter.most_common(1)[0][0] for key, counter in votes.items()}
 
 
-def check_spares(placed, sizes, used_spares=()):
+def check_spares(placed, sizes, used_spares=(), regions_layout=None):
     components = placed["components"]
     clusters = defaultdict(lambda: defaultdict(list))
     for name in components:
@@ -463,7 +463,7 @@ def check_spares(placed, sizes, used_spares=()):
           + ", ".join(f"{kind} {kinds[kind]}" for kind in SPARE_INPUTS) + ")")
 
     short_units = {unit[2:]: unit for unit in UNITS}
-    regions = unit_regions(placed, sizes)
+    regions = unit_regions(regions_layout or placed, sizes)
     in_region = Counter()
     away = []
     incomplete = []
@@ -729,6 +729,8 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--used-spares", help="an ECO's list of the spare cells it used (new cell, spare)")
+    parser.add_argument("--regions-def", help="layout whose units own the regions of the spare clusters, "
+                        "the start of an ECO, which moves no spare")
     args = parser.parse_args()
     used_spares = []
     if args.used_spares:
@@ -748,7 +750,7 @@ def main():
     check_keepouts(placed, sizes)
     check_pins(placed)
     check_scan(placed)
-    check_spares(placed, sizes, used_spares)
+    check_spares(placed, sizes, used_spares, read_def(args.regions_def) if args.regions_def else None)
     port_stage = check_port_registers(placed, sizes, directions, blocks)
     check_bands(placed, sizes, port_stage)
     check_settings(args.config, placed)
