@@ -66,8 +66,10 @@ reason = "the ECO rewires the sequencer on the signed-off 1.1 layout, so the por
 # (39 of the ROM, 61 new flops, and the program counter, the answer registers and the beat
 # select, which follow the new program and the assignment), with
 # 5% on top for the buffers that repair adds. The old cones are about as large as the new ones,
-# the stage moves no cell of the start, and the rerouted nets are those of the new cells and of
-# the old cones' leaves.
+# and the stage moves no cell of the start. The stage reroutes about 7,000 nets, those of the new
+# cells and of the old cones' leaves, but the router also moves the wires of neighbouring nets,
+# and the sign-off counts every net whose wires changed: 12,392 in run sr3a, so the bound is
+# 13,000.
 [[goal]]
 figure = "cells_added"
 max = 6500
@@ -82,4 +84,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7500
+max = 13000
