@@ -12,6 +12,26 @@ ports and the stream rules are in the interface specification, and the floorplan
 tree are derived in the specification (Floorplan to Clock tree). Measured figures are those of the
 1.1 layout, from run ``full6`` (commit ``6116ec1``), unless a row names another run.
 
+Release 1.2
+-----------
+
+The SR-3 ECO (release 1.2, not yet released) changes no pin, outline, pin shape, grid or
+constraint, and its LEF abstract holds the same ports and shapes as 1.1's (pin match on the ECO's
+layout). For the chip it changes:
+
+- the eigenvalue field of the path beats, which now follows each path's own eigenvector
+  (interface specification, Result stream packets); jobs with one or two paths give the 1.1
+  beats;
+- the back end of a job, which ends at cycle 26,385 in place of 26,223, so the sequencer's and the
+  eigensolver's clock gates run 162 cycles longer a job; the job interval and the result latency
+  stay 17,700 and 26,600 cycles;
+- the timing views, which come from the ECO's layout (``eco/views``, hand-off in
+  ``build/handoff_sr3``), and the power on the workload, 63.95 mW at TT against 63.64 mW (run
+  ``sr3a``);
+- the scan chains, which hold 61 more flops (chains of 2,177 to 2,217 flops).
+
+The figures below are still those of 1.1 unless a row names an ECO run.
+
 Placement in the row
 --------------------
 

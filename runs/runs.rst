@@ -300,3 +300,24 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - ci12
+     - ``a75aca5``
+     - CI from a clean clone with an empty HOME, passed in 837 s, with the SR-3 ECO's checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - sr3a
+     - ``ab45065``
+     - whole sign-off of the SR-3 ECO on the working build: 29 checks passed, failed the goal on
+       rerouted nets (12,392 against 7,500); own floorplan check failed on chain balance and spares
+     - +24.9
+     - 0
+     - +6.7
+     - 35 left by the incremental global route before its reroute passes (the result after them is not printed); detailed route ended with 0 violations
+     - 0 judged
+     - 16,509
+     - ``signoff_sr3.rst``
