@@ -321,3 +321,14 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,509
      - ``signoff_sr3.rst``
+   * - sr3b
+     - ``495bb1a``
+     - whole sign-off of the SR-3 ECO on the working build, SIGNOFF PASS (30 checks), every own
+       check passed; not from an empty build, so not the release record
+     - +26.4
+     - 0
+     - +6.8
+     - 20 left by the incremental global route before its reroute passes; detailed route ended with 0 violations
+     - 0 judged
+     - 16,509
+     - ``signoff_sr3.rst``

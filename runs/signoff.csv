@@ -16,3 +16,20 @@ aoa,setup_slack_ns,0.028761
 aoa,synth_cells,101482
 aoa,timed_endpoints,71660
 aoa,wire_length_um,613426
+aoa_sr3,bench_job_interval_cycles,17700
+aoa_sr3,bench_passthrough_latency_cycles,2
+aoa_sr3,bench_result_latency_cycles,26600
+aoa_sr3,bench_result_latency_spread_cycles,0
+aoa_sr3,cell_area_um2,16509.2
+aoa_sr3,core_area_um2,34721.2
+aoa_sr3,die_area_um2,35149.6
+aoa_sr3,excepted_endpoints,0
+aoa_sr3,exceptions,2
+aoa_sr3,hold_slack_ns,0.006842
+aoa_sr3,period_ns,1.17647
+aoa_sr3,power_mw,63.9456
+aoa_sr3,result_latency_spread_cycles,0
+aoa_sr3,setup_slack_ns,0.026418
+aoa_sr3,synth_cells,102348
+aoa_sr3,timed_endpoints,71904
+aoa_sr3,wire_length_um,627679

@@ -95,3 +95,17 @@ old ROM. The drop rose by 0.01 point with the 0.3 mW of added power.
 
 Not run in sr3a or sr3b: power by group, the port-path and hold-class reports, and the pictures
 of the ECO's layout, since those targets read the 1.1 results only.
+
+Run sr3b, on commit ``495bb1a`` (2,673 s), gave **SIGNOFF PASS** with 30 checks passed (not
+applicable: antenna, levels, faults, record) and wrote the ECO's rows of ``signoff.csv``. Its
+figures: 6,266 cells added, 5,272 removed, 0 moved and 0 resized, 12,367 nets rerouted (at most
+13,000), setup +26.4 ps at SS, hold +21.1 ps at SS and +6.8 ps at FF, 63.95 mW at TT, IR drop
+2.14% VDD and 2.49% VSS at the same places, 627,680 um of wire. Every own check passed on its
+layout (``make sr3-own-checks``: clock insertion 283.5 ps and skew 44.5 ps at SS, port
+registers 12.8 ps from the mean, SLVT 9.7%, reset check, scan shift through the 8 chains of 2,177
+to 2,217 flops and all 17,481 scan flops, pin match, views against flat timing, floorplan check
+with 0 failures)::
+
+    PASS  frozen       6 of 6 items passed, 379 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS aoa_sr3: 30 passed; not applicable: antenna, levels, faults, record
