@@ -772,6 +772,21 @@ proc chain_has_room {flop} {
   return [expr {[dict get $::chain_length [dict get $::chain_of $name]] < $shortest + $::chain_room}]
 }
 
+# The item of {item x y} entries nearest to (x, y) in Manhattan distance, the first one on a tie,
+# or "" for an empty list.
+proc nearest {places x y} {
+  set best ""
+  foreach place $places {
+    lassign $place item item_x item_y
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set clocked {}
 foreach entry $new_registers {
   lappend clocked [list {*}$entry CLK 1]
@@ -818,15 +833,7 @@ foreach entry $clocked {
   lassign [dict get $leaves_by_root $root_name] leaf_places flops
   lassign [$inst getLocation] x y
 
-  set best ""
-  foreach place $leaf_places {
-    lassign $place leaf leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
+  set best [nearest $leaf_places $x $y]
   [$inst findITerm $pin] connect $best
   touch $best
   if {!$stitch} {
@@ -834,18 +841,13 @@ foreach entry $clocked {
     continue
   }
 
-  set before_flop ""
+  set flop_places {}
   foreach flop $flops {
-    if {![chain_has_room $flop]} {
-      continue
-    }
-    lassign [$flop getLocation] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$before_flop eq "" || $distance < $before_distance} {
-      set before_flop $flop
-      set before_distance $distance
+    if {[chain_has_room $flop]} {
+      lappend flop_places [list $flop {*}[$flop getLocation]]
     }
   }
+  set before_flop [nearest $flop_places $x $y]
   if {$before_flop eq ""} {
     error "no chain of the subtree of [$inst getName] has room for another flop"
   }

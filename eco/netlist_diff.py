@@ -316,31 +316,11 @@ class Simulator:
 # CONES
 
 
-def cone_cells(netlist, library, nets, stop):
-    seen = set()
-    stack = list(nets)
+def cone(netlist, library, structure, nets):
+    """Walk back from nets to the leaves of their cones. Returns the leaves met (constants left
+    out) and the logic cells passed on the way."""
+    leaves = set()
     cells = set()
-    while stack:
-        net = stack.pop()
-        if net in seen or stop(net):
-            continue
-        seen.add(net)
-        source = netlist.driver.get(net)
-        if source is None or source[0] == "port":
-            continue
-        name = source[0]
-        master, pins = netlist.cells[name]
-        if library[master].kind != "logic":
-            continue
-        cells.add(name)
-        for pin, value in pins.items():
-            if not is_output_pin(library[master], pin):
-                stack.append(value)
-    return cells
-
-
-def cone_leaves(netlist, library, structure, nets):
-    result = set()
     stack = list(nets)
     seen = set()
     while stack:
@@ -351,11 +331,13 @@ def cone_leaves(netlist, library, structure, nets):
         leaf = structure.leaf(net)
         if leaf is not None:
             if leaf[0] != "constant":
-                result.add(leaf)
+                leaves.add(leaf)
             continue
-        master, pins = netlist.cells[netlist.driver[net][0]]
+        name = netlist.driver[net][0]
+        master, pins = netlist.cells[name]
+        cells.add(name)
         stack += [value for pin, value in pins.items() if not is_output_pin(library[master], pin)]
-    return result
+    return leaves, cells
 
 
 def write_cone_netlist(path, netlist, library, structure, points, leaves):
@@ -363,7 +345,7 @@ def write_cone_netlist(path, netlist, library, structure, points, leaves):
     leaf_ports = {}
     for key in sorted(leaves, key=str):
         leaf_ports[key] = "leaf_%d" % len(leaf_ports)
-    cells = cone_cells(netlist, library, [net for _, net in points], lambda n: structure.leaf(n) is not None)
+    _, cells = cone(netlist, library, structure, [net for _, net in points])
     net_names = {}
 
     def wire(net):
@@ -487,8 +469,8 @@ def main():
         (proof_dir / "in").mkdir(parents=True, exist_ok=True)
         for stale in ("verdict.txt", "differ.txt"):
             (proof_dir / stale).unlink(missing_ok=True)
-        leaves = cone_leaves(old, library, old_structure, [old_roots[k][1] for k in pending]) | \
-            cone_leaves(new, library, new_structure, [new_roots[k][1] for k in pending])
+        leaves = cone(old, library, old_structure, [old_roots[k][1] for k in pending])[0] | \
+            cone(new, library, new_structure, [new_roots[k][1] for k in pending])[0]
         write_cone_netlist(proof_dir / "in" / "old_cones.v", old, library, old_structure,
                            [old_roots[k] for k in pending], leaves)
         write_cone_netlist(proof_dir / "in" / "new_cones.v", new, library, new_structure,
