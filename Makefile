@@ -15,7 +15,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
 CONFIG         := signoff/aoa.toml
 
-.PHONY: all ci model-test cases check-lock function early-check signoff own-checks final-floorplan-check clean
+.PHONY: all ci model-test cases check-lock function early-check signoff sr3-signoff own-checks final-floorplan-check clean
 
 all: place
 
@@ -59,6 +59,11 @@ signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3 || status=1; \
 	  $(MAKE) --no-print-directory sr3-own-checks || status=1; exit $$status
+
+# The ECO's configuration alone, as its release run needs (SIGNOFF_ARGS=--release), with its own checks.
+sr3-signoff: final sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check
+	$(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3; \
+	  status=$$?; $(MAKE) --no-print-directory sr3-own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 
