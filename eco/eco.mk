@@ -149,6 +149,26 @@ sr3-handoff: $(SR3_RESULTS)/6_final.gds
 sr3-own-checks sr3-handoff sr3-handoff-check sr3-handoff-check-fails sr3-handoff-commit-views: sr3-%:
 	@$(MAKE) --no-print-directory $* $(SR3_SETTINGS)
 
+# ANALYSIS OF THE ECO'S LAYOUT
+# Power by group and port paths of the ECO's database with the sign-off setup of its run, and
+# pictures of its layout and placement, in build/analysis_sr3. ANALYSIS_BUILD reads another
+# clone's build. The hold classes are not made for it: they count the buffers of the 1.1 hold ECO
+# against the 1.1 clock tree and global route, which this stage leaves in place.
+SR3_ANALYSIS_OUT := $(FLOW_ROOT)/build/analysis_sr3
+SR3_ANALYSIS_DEF  = $(ANALYSIS_BUILD)/backend/results/asap7/aoa/$(SR3_VARIANT)/6_final.def
+
+.PHONY: sr3-analysis
+sr3-analysis:
+	@$(MAKE) --no-print-directory power-groups port-paths ANALYSIS_OUT=$(SR3_ANALYSIS_OUT) \
+	  ANALYSIS_ECO=$(ANALYSIS_BUILD)/backend/results/asap7/aoa/$(SR3_VARIANT) \
+	  ANALYSIS_SIGNOFF=$(ANALYSIS_BUILD)/signoff/aoa_sr3
+	@mkdir -p $(SR3_ANALYSIS_OUT)/pictures
+	PICTURE_DEF=$(SR3_ANALYSIS_DEF) PICTURE_DIR=$(SR3_ANALYSIS_OUT)/pictures $(PICTURE_TOOL) \
+	  > $(SR3_ANALYSIS_OUT)/pictures/layout.log 2>&1 || { tail -5 $(SR3_ANALYSIS_OUT)/pictures/layout.log; exit 1; }
+	$(PYTHON) $(FLOW_ROOT)/scripts/placement_picture.py --def $(SR3_ANALYSIS_DEF) --lef $(KIT_LEFS) $(MACRO_LEFS) \
+	  --out $(SR3_ANALYSIS_OUT)/pictures/placement.png
+	@ls -l $(SR3_ANALYSIS_OUT)/pictures/*.png
+
 # UNIT BENCH OF THE ASSIGNMENT BLOCK
 -include $(FLOW_ROOT)/eco/tb/assign.mk
 
