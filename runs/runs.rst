@@ -332,3 +332,26 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,509
      - ``signoff_sr3.rst``
+   * - full7
+     - ``91b3765``
+     - whole sign-off of both configurations from an empty build with ``--record``: SIGNOFF PASS
+       for 1.1 (28 checks) and for the SR-3 ECO (29 checks), every own check passed on both
+       layouts; the record equals that of ``full6`` and ``sr3b``. Figures of the ECO
+     - +26.4
+     - 0
+     - +6.8
+     - not printed after the ECO's reroute passes; detailed route ended with 0 violations
+     - 0 judged
+     - 16,509
+     - ``signoff_full7.rst``
+   * - ci13
+     - ``ed4f338``
+     - CI from a clean clone with an empty HOME, passed in 1,494 s, with run ``full7`` beside it
+       on the same machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
