@@ -15,7 +15,7 @@ tree are derived in the specification (Floorplan to Clock tree). Measured figure
 Release 1.2
 -----------
 
-The SR-3 ECO (release 1.2, not yet released) changes no pin, outline, pin shape, grid or
+The SR-3 ECO (release 1.2, commit ``ed4f338``) changes no pin, outline, pin shape, grid or
 constraint, and its LEF abstract holds the same ports and shapes as 1.1's (pin match on the ECO's
 layout). For the chip it changes:
 
@@ -27,8 +27,13 @@ layout). For the chip it changes:
   stay 17,700 and 26,600 cycles;
 - the timing views, which come from the ECO's layout (``eco/views``, hand-off in
   ``build/handoff_sr3``), and the power on the workload, 63.95 mW at TT against 63.64 mW (run
-  ``sr3a``);
-- the scan chains, which hold 61 more flops (chains of 2,177 to 2,217 flops).
+  ``full7``), 0.30 mW more, of it 0.11 mW in registers, 0.08 mW in logic, 0.04 mW in the clock
+  network and 0.07 mW in the SRAMs; the static drop on VSS rises from 2.48% to 2.49% at the same
+  place, (78.4, 129.6) um, and the new cells stand at least 96.5 um from it;
+- the scan chains, which hold 61 more flops, all in chains 4 (2,199 flops) and 5 (2,217); the
+  other chains keep 2,177 or 2,178, so the longest chain grows from 2,178 to 2,217 flops;
+- the clock sinks, 61 more flops on existing leaves of the sequencer's gated subtree, with no
+  clock buffer added; insertion delay and skew at SS stay 283.5 ps and 44.5 ps (run ``full7``).
 
 The figures below are still those of 1.1 unless a row names an ECO run.
 

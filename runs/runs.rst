@@ -355,3 +355,14 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - rel3
+     - ``ed4f338``
+     - release run of ``signoff/aoa_sr3.toml`` from a clean clone beside the locked limits:
+       SIGNOFF PASS (31 checks, nothing open), own checks and ``sr3-handoff-check`` passed
+     - +26.4
+     - 0
+     - +6.8
+     - 
+     - 0 judged
+     - 16,509
+     - ``release_1.2.rst``
