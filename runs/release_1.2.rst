@@ -44,8 +44,8 @@ Hand-off check
 ``make sr3-handoff-check`` judged the files of ``build/handoff_sr3``: the manifest, pin match
 (PASS) and the views against flat timing (PASS). It printed one note: at SS the views are
 pessimistic by 23.5 ps on the link ``u_aoa3/w_job_tuser[1]`` of the flat row (setup slack 569.4
-ps with the views, 592.9 ps flat); the limit of 10 ps binds the port arcs, and this note is on a
-link with over 569 ps of slack.
+ps with the views, 592.9 ps flat). The check passed with this note; the link has over 569 ps of
+slack, and the note was not looked into further.
 
 Also run on the build of ``full7`` (commit ``91b3765``): ``make sr3-equivalence`` (the patched
 synthesis against the patched RTL, EQUIVALENT, exit 0, certificate accepted) and ``make
