@@ -10,6 +10,7 @@ include tests/checks.mk
 include tests/scan.mk
 include tests/gate.mk
 include eco/eco.mk
+include grid/grid.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
