@@ -11,6 +11,7 @@ include tests/scan.mk
 include tests/gate.mk
 include eco/eco.mk
 include grid/grid.mk
+include flow/grid_pictures.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
