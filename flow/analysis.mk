@@ -19,6 +19,9 @@ ANALYSIS_GRT_DEF  ?= $(ANALYSIS_STAGES)/5_1_grt.def
 ANALYSIS_CTS_LOG  ?= $(ANALYSIS_LOGS)/backend/4_1_cts.log
 ANALYSIS_GRT_LOG  ?= $(ANALYSIS_LOGS)/backend/5_1_grt.log
 ANALYSIS_ECO_LOG  ?= $(ANALYSIS_LOGS)/backend_eco/6_0_eco.log
+ANALYSIS_ECO_DEF  ?= $(ANALYSIS_BUILD)/backend/results/asap7/aoa/backend_eco/6_final.def
+ANALYSIS_SR3_LOG  ?= $(ANALYSIS_LOGS)/backend_sr3/6_0_sr3.log
+ANALYSIS_GRID     ?= $(ANALYSIS_BUILD)/backend/results/asap7/aoa/backend_grid
 ANALYSIS_SOURCE   ?= $(ANALYSIS_BUILD)
 ANALYSIS_OUT      ?= $(FLOW_ROOT)/build/analysis
 ANALYSIS_THREADS  ?= 4
@@ -30,15 +33,18 @@ for file in $(1); do \
 done
 endef
 
-.PHONY: hold-classes power-groups analysis-cases port-paths link-wire
+.PHONY: hold-classes grid-hold-classes power-groups analysis-cases port-paths link-wire
 
 # HOLD BUFFERS
 # The layout tool reads its own database, whose schema the open OpenROAD cannot read. Hold
 # repair saw the layout constraints, with scan_en free.
 HOLD_SDC     ?= constraints/aoa_flow.sdc
 HOLD_PATTERN ?= ^hold[0-9]+$$
+# HOLD_SR3=yes adds the SR-3 ECO as a fourth stage, told from the 1.1 ECO by the latter's final DEF.
+HOLD_SR3     ?=
 HOLD_INPUTS   = $(ANALYSIS_ODB) $(ANALYSIS_SPEF) $(ANALYSIS_DEF) $(ANALYSIS_CTS_DEF) $(ANALYSIS_GRT_DEF) \
-                $(ANALYSIS_CTS_LOG) $(ANALYSIS_GRT_LOG) $(ANALYSIS_ECO_LOG)
+                $(ANALYSIS_CTS_LOG) $(ANALYSIS_GRT_LOG) $(ANALYSIS_ECO_LOG) \
+                $(if $(HOLD_SR3),$(ANALYSIS_ECO_DEF) $(ANALYSIS_SR3_LOG))
 
 hold-classes:
 	@$(call require_files,$(HOLD_INPUTS) $(FLOW_ROOT)/$(HOLD_SDC))
@@ -55,7 +61,18 @@ hold-classes:
 	@$(PYTHON) $(FLOW_ROOT)/scripts/hold_classes.py --paths $(ANALYSIS_OUT)/hold_paths.tsv \
 	  --final-def $(ANALYSIS_DEF) --cts-def $(ANALYSIS_CTS_DEF) --grt-def $(ANALYSIS_GRT_DEF) \
 	  --cts-log $(ANALYSIS_CTS_LOG) --grt-log $(ANALYSIS_GRT_LOG) --eco-log $(ANALYSIS_ECO_LOG) \
+	  $(if $(HOLD_SR3),--eco-def $(ANALYSIS_ECO_DEF) --sr3-log $(ANALYSIS_SR3_LOG)) \
 	  --pattern '$(HOLD_PATTERN)' --source "$(ANALYSIS_SOURCE)" --out $(ANALYSIS_OUT)/hold_classes.txt
+
+# Release 1.3's layout, the grid ECO on the SR-3 ECO's cells. Its hold buffers come from the three
+# stages of 1.1 and from the SR-3 ECO, which also took some of 1.1's out; the report goes to its
+# own folder so that the 1.1 report stays. ANALYSIS_GRID=<results>/backend_sr3 reads the 1.2
+# layout, which has the same cells. A second make runs hold-classes, since a prerequisite would
+# be skipped when hold-classes is asked for in the same call.
+grid-hold-classes: ANALYSIS_OUT = $(FLOW_ROOT)/build/analysis_grid
+grid-hold-classes:
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/analysis.mk hold-classes HOLD_SR3=yes \
+	  ANALYSIS_ECO=$(ANALYSIS_GRID) ANALYSIS_OUT=$(ANALYSIS_OUT)
 
 # POWER BY GROUP
 # The sign-off's power setup as its run folder holds it: typical libraries, its SRAM views, its
@@ -92,9 +109,10 @@ power-groups:
 	  --source "$(ANALYSIS_SOURCE)" --out $(ANALYSIS_OUT)/power_groups.txt
 
 # CASES
-# Each target must stop on a final DEF cut short in its nets, power-groups on a sign-off report
-# without its total, and on one whose total is 5% above what the layout draws. The last case
-# runs the power report in full, about three and a half minutes.
+# Each target must stop on a final DEF cut short in its nets, grid-hold-classes on an SR-3 log
+# without its last line, power-groups on a sign-off report without its total, and on one whose
+# total is 5% above what the layout draws. The last case runs the power report in full, about
+# three and a half minutes.
 ANALYSIS_CASES := $(ANALYSIS_OUT)/cases
 
 # $(call expect_failure,NAME,TARGET,ARGUMENTS,MESSAGE) runs one target, which must fail and say
@@ -109,14 +127,16 @@ else echo "$(1): $(2) failed without saying '$(4)'"; tail -5 $(ANALYSIS_CASES)/$
 endef
 
 analysis-cases:
-	@$(call require_files,$(ANALYSIS_DEF) $(ANALYSIS_SIGNOFF)/report.json)
+	@$(call require_files,$(ANALYSIS_DEF) $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_SR3_LOG))
 	@mkdir -p $(ANALYSIS_CASES)
 	@head -c 60000000 $(ANALYSIS_DEF) > $(ANALYSIS_CASES)/truncated.def
+	@head -n -1 $(ANALYSIS_SR3_LOG) > $(ANALYSIS_CASES)/truncated.log
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_CASES)/no_total.json
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.05; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_CASES)/high_total.json
 	@$(call expect_failure,hold_truncated_def,hold-classes,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,no END DESIGN)
+	@$(call expect_failure,hold_truncated_log,grid-hold-classes,ANALYSIS_SR3_LOG=$(ANALYSIS_CASES)/truncated.log,no write_sdc)
 	@$(call expect_failure,power_truncated_def,power-groups,ANALYSIS_DEF=$(ANALYSIS_CASES)/truncated.def,no END DESIGN)
 	@$(call expect_failure,power_no_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/no_total.json,no power figures power_mw)
 	@$(call expect_failure,power_high_total,power-groups,POWER_REPORT=$(ANALYSIS_CASES)/high_total.json,^FAIL total)

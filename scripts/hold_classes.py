@@ -8,8 +8,8 @@ import sys
 from collections import Counter, defaultdict
 
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")
-STAGES = ("cts", "grt", "eco")
-STAGE_NAMES = {"cts": "after the clock tree", "grt": "at global route", "eco": "in the ECO"}
+STAGE_NAMES = {"cts": "after the clock tree", "grt": "at global route", "eco": "in the ECO",
+               "sr3": "in the SR-3 ECO"}
 CLASSES = (
     ("scan_same", "a1", "scan shift, one clock subtree"),
     ("scan_across", "a2", "scan shift, across clock subtrees"),
@@ -73,6 +73,11 @@ def inserted_count(path):
     counts = [int(value) for value in re.findall(r"Inserted (\d+) hold buffers", text)]
     if not counts:
         raise InputError(f"{path}: no 'Inserted N hold buffers' line")
+    # Every stage ends by writing its database and constraints. A log cut after its hold repair
+    # still gives the count, so the write of the constraints is what shows that the stage ended.
+    last_repair = list(re.finditer(r"Inserted \d+ hold buffers", text))[-1].end()
+    if not re.search(r"^write_sdc .*\.sdc\s*$", text[last_repair:], re.MULTILINE):
+        raise InputError(f"{path}: no write_sdc after its hold repair (truncated log?)")
     return sum(counts)
 
 
@@ -160,6 +165,13 @@ def bin_of(value):
     return len(SLACK_BINS)
 
 
+def family_of(name):
+    for label, regex in FAMILIES:
+        if re.match(regex, name):
+            return label
+    return "other names"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--paths", required=True, help="records written by hold_paths.tcl")
@@ -169,10 +181,14 @@ def main():
     parser.add_argument("--cts-log", required=True)
     parser.add_argument("--grt-log", required=True)
     parser.add_argument("--eco-log", required=True)
+    parser.add_argument("--eco-def", help="final DEF of the ECO; with --sr3-log")
+    parser.add_argument("--sr3-log", help="log of the SR-3 ECO, run on the ECO's layout")
     parser.add_argument("--pattern", default=r"^hold\d+$")
     parser.add_argument("--source", default="", help="run named in the report")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if bool(args.eco_def) != bool(args.sr3_log):
+        parser.error("--eco-def and --sr3-log go together")
 
     try:
         lines = report(args)
@@ -189,22 +205,36 @@ def report(args):
     pattern = re.compile(args.pattern)
 
     # STAGES
+    # A buffer belongs to the first stage whose layout holds its name, and to the last stage when
+    # no earlier layout does. The last stage's own layout is the final one.
     final = read_components(args.final_def)
-    stage_sets = {
-        "cts": {name for name in read_components(args.cts_def) if pattern.match(name)},
-        "grt": {name for name in read_components(args.grt_def) if pattern.match(name)},
-    }
-    logged = {"cts": inserted_count(args.cts_log), "grt": inserted_count(args.grt_log),
-              "eco": inserted_count(args.eco_log)}
+    stage_defs = {"cts": args.cts_def, "grt": args.grt_def}
+    stage_logs = {"cts": args.cts_log, "grt": args.grt_log, "eco": args.eco_log}
+    if args.sr3_log:
+        stage_defs["eco"] = args.eco_def
+        stage_logs["sr3"] = args.sr3_log
+    stages = tuple(stage_logs)
+    stage_components = {stage: read_components(path) for stage, path in stage_defs.items()}
+    logged = {stage: inserted_count(path) for stage, path in stage_logs.items()}
     final_hold = {name for name in final if pattern.match(name)}
     stage_of = {}
     for name in final_hold:
-        if name in stage_sets["cts"]:
-            stage_of[name] = "cts"
-        elif name in stage_sets["grt"]:
-            stage_of[name] = "grt"
+        stage_of[name] = next((stage for stage in stage_defs if name in stage_components[stage]), stages[-1])
+
+    # Buffers that a later stage took out are counted at the stage that inserted them. Each
+    # stage's log must then match the names that first appear in its layout.
+    removed = {}
+    seen = set()
+    for stage in stages:
+        if stage in stage_defs:
+            named = {name for name in stage_components[stage] if pattern.match(name)} - seen
         else:
-            stage_of[name] = "eco"
+            named = {name for name in final_hold if stage_of[name] == stage}
+        seen |= named
+        removed[stage] = sorted(named - final_hold)
+        if len(named) != logged[stage]:
+            raise InputError(f"{STAGE_NAMES[stage]}: the log inserted {logged[stage]} hold buffers, but "
+                             f"{len(named)} names first appear in its layout")
 
     # PATHS
     sections = read_paths(args.paths)
@@ -251,27 +281,39 @@ def report(args):
     lines += [title, "=" * len(title), ""]
 
     # STAGE COUNTS
-    lines.append("Hold buffers by stage (inserted, by the stage log; still in the final layout, by name)")
+    removed_names = [name for stage in stages for name in removed[stage]]
     rows = []
-    for stage in STAGES:
+    for stage in stages:
         kept = sum(1 for name in final_hold if stage_of[name] == stage)
-        rows.append((STAGE_NAMES[stage], logged[stage], kept))
-    rows.append(("total", sum(logged.values()), len(final_hold)))
-    lines += table(("stage", "inserted", "in layout"), rows) + [""]
+        rows.append((STAGE_NAMES[stage], logged[stage], len(removed[stage]), kept))
+    rows.append(("total", sum(logged.values()), len(removed_names), len(final_hold)))
+    if removed_names:
+        lines.append("Hold buffers by stage (inserted, by the stage log; removed by a later stage and still in "
+                     "the final layout, by name)")
+        lines += table(("stage", "inserted", "removed later", "in layout"), rows)
+        more = len(removed_names) - 20
+        lines.append(f"removed later: {', '.join(removed_names[:20])}" + (f" and {more} more" if more > 0 else ""))
+        lines.append("")
+    else:
+        lines.append("Hold buffers by stage (inserted, by the stage log; still in the final layout, by name)")
+        lines += table(("stage", "inserted", "in layout"), [(label, count, kept) for label, count, _, kept in rows])
+        lines.append("")
 
     # OTHER BUFFERS
     lines.append("Buffers of the final layout by name family")
-    family_counts = Counter()
-    for name, master in final.items():
-        if not master.startswith(("BUF", "HB")):
-            continue
-        family = "other names"
-        for label, regex in FAMILIES:
-            if re.match(regex, name):
-                family = label
-                break
-        family_counts[family] += 1
-    lines += table(("family", "buffers"), sorted(family_counts.items(), key=lambda item: -item[1])) + [""]
+    family_counts = Counter(family_of(name) for name, master in final.items() if master.startswith(("BUF", "HB")))
+    family_rows = sorted(family_counts.items(), key=lambda item: -item[1])
+    if args.sr3_log:
+        before = stage_components["eco"]
+        added = Counter(family_of(name) for name, master in final.items()
+                        if master.startswith(("BUF", "HB")) and name not in before)
+        dropped = Counter(family_of(name) for name, master in before.items()
+                          if master.startswith(("BUF", "HB")) and name not in final)
+        family_rows = [(family, count, added[family], dropped[family]) for family, count in family_rows]
+        family_rows += [(family, 0, 0, count) for family, count in dropped.items() if family not in family_counts]
+        lines += table(("family", "buffers", "added after the ECO", "removed after the ECO"), family_rows) + [""]
+    else:
+        lines += table(("family", "buffers"), family_rows) + [""]
 
     # CLASSES
     total_buffers = len(buffers)
@@ -289,13 +331,13 @@ def report(args):
         meeting = {chain["first"] for chain in members if chain["slack"] - chain["buffer_delay"] >= 0.0}
         rows.append((f"{label} {description}", len(members), len(names), f"{area:.2f}",
                      f"{100.0 * len(names) / total_buffers:.1f}",
-                     "/".join(str(by_stage[stage]) for stage in STAGES), len(meeting),
+                     "/".join(str(by_stage[stage]) for stage in stages), len(meeting),
                      sum(1 for name in names if buffers[name]["chain"] in meeting)))
     meeting = {chain["first"] for chain in chains.values() if chain["slack"] - chain["buffer_delay"] >= 0.0}
     rows.append(("total", len(chains) + len(unconstrained), total_buffers, f"{total_area:.2f}", "100.0",
-                 "/".join(str(sum(1 for n in final_hold if stage_of[n] == stage)) for stage in STAGES),
+                 "/".join(str(sum(1 for n in final_hold if stage_of[n] == stage)) for stage in stages),
                  len(meeting), sum(1 for buffer in buffers.values() if buffer["chain"] in meeting)))
-    lines += table(("class", "chains", "buffers", "area um2", "share %", "cts/grt/eco", "chains met without",
+    lines += table(("class", "chains", "buffers", "area um2", "share %", "/".join(stages), "chains met without",
                     "their buffers"), rows)
     lines.append("met without: estimated hold slack at the fast corner of at least 0 ps without the chain's buffers")
     lines.append("")
@@ -362,7 +404,7 @@ def report(args):
     lines.append(f"fast corner: worst {min(slacks):.1f} ps, median {median(slacks):.1f} ps; slow corner: "
                  f"worst {min(slow):.1f} ps, median {median(slow):.1f} ps")
     rows = []
-    for stage in STAGES:
+    for stage in stages:
         members = [chain for chain in chains.values() if stage_of[chain["first"]] == stage]
         names = [name for name in buffers if stage_of[buffers[name]["chain"]] == stage]
         rows.append((STAGE_NAMES[stage], len(members), len(names),
