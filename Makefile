@@ -17,7 +17,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CORES  ?= 8
 CONFIG         := signoff/aoa.toml
 
-.PHONY: all ci model-test cases check-lock function early-check signoff sr3-signoff own-checks final-floorplan-check clean
+.PHONY: all ci model-test cases check-lock function early-check signoff sr3-signoff grid-signoff own-checks final-floorplan-check clean
 
 all: place
 
@@ -25,7 +25,8 @@ all: place
 ci: check-lock model-test function ci-flow early-check equivalence flow-checks check-floorplan-cases check-pin-cases \
     reset-x-check gate-bench-fails \
     index-checks-fail \
-    sr3-src sr3-cases sr3-rom-check sr3-seq-bench sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function
+    sr3-src sr3-cases sr3-rom-check sr3-seq-bench sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function \
+    grid-function
 
 check-lock:
 	$(SIGNOFF) lock
@@ -46,8 +47,8 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 # The layout is rebuilt to the ECO's GDS and the hand-off views are written from it, so that the
 # committed views can be held to them. The sign-off command then judges the layout in both modes
 # at every corner, and the project's own checks follow. Release 1.1 is judged first, then the
-# SR-3 ECO with its own checks, one run at a time. The command runs with four cores, since it
-# needs about 9 GB a core at this size.
+# SR-3 ECO and the grid ECO with their own checks, one run at a time. The command runs with four
+# cores, since it needs about 9 GB a core at this size.
 SIGNOFF_FULL_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (never in CI).
 SIGNOFF_ARGS ?=
@@ -56,16 +57,22 @@ OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floor
 # The scan chains are flushed through the final routed netlist.
 own-checks: SCAN_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check
+signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check grid-handoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3 || status=1; \
-	  $(MAKE) --no-print-directory sr3-own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory sr3-own-checks || status=1; \
+	  $(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_grid || status=1; \
+	  $(MAKE) --no-print-directory grid-own-checks || status=1; exit $$status
 
-# The ECO's configuration alone, as its release run needs (SIGNOFF_ARGS=--release), with its own checks.
+# One ECO's configuration alone, as its release run needs (SIGNOFF_ARGS=--release), with its own checks.
 sr3-signoff: final sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check
 	$(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3; \
 	  status=$$?; $(MAKE) --no-print-directory sr3-own-checks || status=1; exit $$status
+
+grid-signoff: final sr3-cases sr3-synth grid-handoff
+	$(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_grid; \
+	  status=$$?; $(MAKE) --no-print-directory grid-own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
 

@@ -8,8 +8,13 @@ GRID_REPORTS  := $(BACKEND_DIR)/reports/asap7/aoa/$(GRID_VARIANT)
 GRID_HANDOFF  := $(FLOW_ROOT)/build/handoff_grid
 GRID_CONFIG   := signoff/aoa_grid.toml
 
-.PHONY: grid-layout grid-own-checks grid-handoff grid-handoff-check grid-handoff-check-fails grid-handoff-commit-views \
+.PHONY: grid-function grid-layout grid-own-checks grid-handoff grid-handoff-check grid-handoff-check-fails grid-handoff-commit-views \
         grid-supply-pins grid-supply-pins-fails
+
+# FUNCTION
+# The lock and the design of the grid ECO's configuration, on every landing.
+grid-function: $(SR3_SRC)/applied
+	$(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/grid_function
 
 # GRID SETTINGS
 # The north VSS strap of M6 at 130.653 um has no M8 strap over it: the last VSS M8 strap is at
