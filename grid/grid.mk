@@ -125,3 +125,23 @@ grid-drop:
 	  sed -n '1,2p' $(GRID_DROP_OUT)/$$net.txt; \
 	done
 	@rm -f $(GRID_DROP_OUT)/*.sp $(GRID_DROP_OUT)/*.current.csv
+
+# NET CHANGES
+# Which nets a stage changed, against its own list: the SR-3 stage on the 1.1 layout, and the grid
+# ECO on the 1.2 layout, which may change the VSS net alone.
+SR3_ANALYSIS_DIR := $(FLOW_ROOT)/build/analysis_sr3
+
+.PHONY: sr3-net-changes grid-net-changes
+sr3-net-changes: $(SR3_RESULTS)/6_final.gds
+	@mkdir -p $(SR3_ANALYSIS_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/net_changes.py $(ECO_RESULTS)/6_final.def $(SR3_RESULTS)/6_final.def \
+	  --nets $(SR3_REPORTS)/6_0_sr3_nets.txt --added $(SR3_REPORTS)/6_0_sr3_added.txt \
+	  --log $(BACKEND_DIR)/logs/asap7/aoa/$(SR3_VARIANT)/6_0_sr3.log \
+	  --out $(SR3_ANALYSIS_DIR)/net_changes.txt --table $(SR3_ANALYSIS_DIR)/net_changes.tsv
+	@sed -n '/^CHANGED NETS/,/^WIRE KEPT/p' $(SR3_ANALYSIS_DIR)/net_changes.txt
+
+grid-net-changes: $(GRID_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_ROOT)/build/analysis_grid
+	$(PYTHON) $(FLOW_ROOT)/scripts/net_changes.py $(SR3_RESULTS)/6_final.def $(GRID_RESULTS)/6_final.def \
+	  --out $(FLOW_ROOT)/build/analysis_grid/net_changes.txt
+	@sed -n '/^CHANGED NETS/,/^STAGE LIST/p' $(FLOW_ROOT)/build/analysis_grid/net_changes.txt
