@@ -67,9 +67,9 @@ reason = "the ECO rewires the sequencer on the signed-off 1.1 layout, so the por
 # select, which follow the new program and the assignment), with
 # 5% on top for the buffers that repair adds. The old cones are about as large as the new ones,
 # and the stage moves no cell of the start. The stage reroutes about 7,000 nets, those of the new
-# cells and of the old cones' leaves, but the router also moves the wires of neighbouring nets,
-# and the sign-off counts every net whose wires changed: 12,392 in run sr3a, so the bound is
-# 13,000.
+# cells and of the old cones' leaves, and the sign-off counts every net whose wires changed, the
+# nets deleted with the removed cells too (5,276 in run full7), besides about a hundred
+# neighbours that detailed routing moves: 12,392 in run sr3a, so the bound is 13,000.
 [[goal]]
 figure = "cells_added"
 max = 6500
