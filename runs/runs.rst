@@ -366,3 +366,49 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,509
      - ``release_1.2.rst``
+   * - ir12
+     - ``a85d990``
+     - ir check of ``signoff/aoa_sr3.toml`` alone on the 1.2 layout as make rebuilt it (views equal
+       to ``eco/views``), then ``make grid-drop``: VDD 2.14%, VSS 2.49% at (78.4, 129.6) um, 65%
+       of it on the M5 straps south of the north cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_grid3.rst``
+   * - grid1
+     - ``be0b9bf``
+     - first grid ECO run and ``signoff/aoa_grid.toml`` with ``--only
+       frozen,grid,routing,ir,goals``: all passed, VSS 1.54%, VDD 2.14%, 1 net rerouted
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 
+     - ``signoff_grid3.rst``
+   * - grid2
+     - ``be0b9bf``
+     - ``make grid-signoff SIGNOFF_ARGS=--record`` in a clean clone: failed the rebuilt check, since
+       ``grid/views`` was written but not committed; stopped once that was known
+     - +26.4
+     - 
+     - +6.8
+     - 
+     - 
+     - 
+     - ``signoff_grid3.rst``
+   * - grid3
+     - ``0a068c1``
+     - ``make grid-signoff SIGNOFF_ARGS=--record`` in a clean clone beside the locked limits, empty
+       build, empty HOME: SIGNOFF PASS aoa_grid (30 checks), every own check passed, 54 minutes;
+       VDD 2.14%, VSS 1.54%, 0 cells changed, 1 net rerouted
+     - +26.4
+     - 0
+     - +6.8
+     - 
+     - 0 judged
+     - 16,509
+     - ``signoff_grid3.rst``

@@ -16,6 +16,23 @@ aoa,setup_slack_ns,0.028761
 aoa,synth_cells,101482
 aoa,timed_endpoints,71660
 aoa,wire_length_um,613426
+aoa_grid,bench_job_interval_cycles,17700
+aoa_grid,bench_passthrough_latency_cycles,2
+aoa_grid,bench_result_latency_cycles,26600
+aoa_grid,bench_result_latency_spread_cycles,0
+aoa_grid,cell_area_um2,16509.2
+aoa_grid,core_area_um2,34721.2
+aoa_grid,die_area_um2,35149.6
+aoa_grid,excepted_endpoints,0
+aoa_grid,exceptions,2
+aoa_grid,hold_slack_ns,0.006842
+aoa_grid,period_ns,1.17647
+aoa_grid,power_mw,63.9457
+aoa_grid,result_latency_spread_cycles,0
+aoa_grid,setup_slack_ns,0.02642
+aoa_grid,synth_cells,102348
+aoa_grid,timed_endpoints,71904
+aoa_grid,wire_length_um,627679
 aoa_sr3,bench_job_interval_cycles,17700
 aoa_sr3,bench_passthrough_latency_cycles,2
 aoa_sr3,bench_result_latency_cycles,26600
