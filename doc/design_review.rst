@@ -291,3 +291,55 @@ faults in its plan.
        of the sequencer's gated subtree.
      - frozen check of ``signoff/aoa_sr3.toml``; ``make sr3-own-checks`` (scan shift through every
        chain, clock report); gated clock bench on the patched copy
+
+Review of the 1.3 grid ECO
+--------------------------
+
+Release 1.3 adds supply metal to the 1.2 layout to bring each rail's static drop to 2.25%. The
+review of the change found five faults in its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - The only change that reaches the target puts new V6 cuts on the M6 straps, and the frozen
+       check files a via under every layer it joins, so a keep list of the untouched layers that
+       names M6 fails on the fix itself.
+     - high
+     - The frozen table keeps M1 to M5 and V1 to V5, the layers under the M6 straps that the new
+       stacks land on, besides base layers, netlist, clock tree, ports, pins, pin order and outline.
+     - frozen check of ``signoff/aoa_grid.toml`` (runs ``grid1``, ``grid3``)
+   * - GR-2
+     - A goal of no rerouted nets fails on the supply net, since the frozen check counts every net
+       whose wires changed, VSS included.
+     - medium
+     - The goal on ``nets_rerouted`` is 1, the supply net that the change touches, so any signal
+       net changed anywhere fails it.
+     - goals of ``signoff/aoa_grid.toml``, 1 net rerouted (run ``grid3``)
+   * - GR-3
+     - Three sign-off runs side by side do not fit in memory: the command needs about 9 GB a core at
+       this size, and the machine has 48 GB.
+     - medium
+     - ``make signoff`` runs the configurations of 1.1, 1.2 and 1.3 one after another at four
+       cores, and ``make grid-signoff`` runs 1.3 alone for its release.
+     - ``Makefile``, targets ``signoff`` and ``grid-signoff``
+   * - GR-4
+     - The 2.25% target stood in the plan but not in a configuration, so the sign-off would have
+       passed any drop up to the 2.5% limit.
+     - high
+     - ``signoff/aoa_grid.toml`` has a goal ``ir_drop_pct`` at most 2.25 on the worse rail,
+       written before the first ECO run.
+     - goals of ``signoff/aoa_grid.toml``, 2.14% (run ``grid3``)
+   * - GR-5
+     - A picture of the whole routed die at 1,600 pixels has 0.17 um pixels, wider than a signal
+       wire, so it shows no wire and cannot show what the change did.
+     - low
+     - The grid layers and the drop maps are drawn over the whole die, and the routed layout as a
+       20 x 10 um window around the old worst VSS place at 1,600 pixels.
+     - ``make grid-pictures``; pictures in ``runs/`` (record of run ``grid3``)

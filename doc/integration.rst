@@ -12,6 +12,22 @@ ports and the stream rules are in the interface specification, and the floorplan
 tree are derived in the specification (Floorplan to Clock tree). Measured figures are those of the
 1.1 layout, from run ``full6`` (commit ``6116ec1``), unless a row names another run.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of the supply grid on the 1.2 layout. It adds one VSS strap on
+M8 over the north M6 VSS strap, with its stacks through M7 and its V8 arrays under the VSS pins
+(Power). Cells, signal wires, pins, pin order, outline, constraints and function are those of
+1.2. For the chip it changes:
+
+- the static drop on VSS inside the block, 1.54% against 2.49% in 1.2, which leaves 6.7 mV of the
+  limit to the chip's grid in place of 0.1 mV (IR budget); VDD stays at 2.14%;
+- M7 and M8 of the abstract, which hold 95 more stack plates at y = 130.653 um and a thirteenth
+  M8 strap, both as obstructions; no pin shape changes;
+- the timing views, rebuilt from the 1.3 layout (``grid/views``, hand-off in
+  ``build/handoff_grid``), because the new strap adds a little capacitance to the signal wires
+  under it; 1,344 nets of the extracted netlist change their capacitance.
+
 Release 1.2
 -----------
 
@@ -192,51 +208,58 @@ origin. The last VSS strap of one instance and the first of the next are 5.940 u
 
 Under the M9 straps the block carries horizontal M8 straps, 1.600 um wide at a pitch of 21.600 um
 from x = 0.540 to 264.600 um. VSS straps are centred at y = 5.797 + 21.600 i um and VDD straps at
-11.581 + 21.600 i um (i = 0 to 5), 4.184 um apart edge to edge. Every crossing of an M8 and an M9
-strap of the same net has a V8 array of 14 x 14 cuts. The M8 straps are internal and appear in
-the abstract as obstructions.
+11.581 + 21.600 i um (i = 0 to 5), 4.184 um apart edge to edge. Release 1.3 adds a seventh VSS
+strap at y = 129.997 um (129.197 to 130.797), so the north edge of the instance has M8 VSS
+1.773 um inside it. Every crossing of an M8 and an M9 strap of the same net has a V8 array of
+14 x 14 cuts. The M8 straps are internal and appear in the abstract as obstructions.
 
 M7 carries no strap. The M6 to M8 connection is made by one-column via stacks through M7 at a
-pitch of 2.720 um along each M8 strap, 97 on each of the 12 straps. Their M7 plates are
-0.288 x 0.272 um, centred at x = 132.570 + 2.720 j um (j = -48 to 48) and at y = 6.453 + 21.600 i
-um (VSS) and 12.237 + 21.600 i um (VDD). All rows of plates share the same x, so a vertical M7
-route of the chip passes between them in the 2.432 um gaps. With the M7 pitch of 0.064 um a plate
-and its spacing take six of the 42.5 tracks in each 2.720 um, so about 86% of the vertical M7
-tracks cross the block unobstructed. The rest of M7 is free.
+pitch of 2.720 um along each M8 strap, 97 on each of the 12 straps of 1.2 and 95 on the VSS strap
+of 1.3, whose M6 strap ends 5.04 um short of the east edge. Their M7 plates are 0.288 x 0.272 um,
+centred at x = 132.570 + 2.720 j um (j = -48 to 48, and -48 to 46 on the strap of 1.3) and at
+y = 6.453 + 21.600 i um (VSS), 12.237 + 21.600 i um (VDD) and 130.653 um (VSS, 1.3). All rows of
+plates share the same x, so a vertical M7 route of the chip passes between them in the 2.432 um
+gaps. With the M7 pitch of 0.064 um a plate and its spacing take six of the 42.5 tracks in each
+2.720 um, so about 86% of the vertical M7 tracks cross the block unobstructed. The rest of M7 is
+free.
 
 IR budget
 ~~~~~~~~~
 
 The block's limit is a static drop of 2.5% on each rail, taken with ideal supplies on its own M9
 pins, so whatever the chip's grid drops on the way to those pins adds to it. The drop was
-computed at TT (0.70 V) with the workload power of 63.6 mW, of which 39.1 mW is in the SRAMs
-(run ``full6``).
+computed at TT (0.70 V) with the workload power of 63.95 mW, of which 39.2 mW is in the SRAMs.
+Release 1.3 holds each rail to 2.25% inside the block, so that at least a tenth of the limit,
+1.75 mV, is left for the chip's grid.
 
-.. list-table::
+.. list-table:: Static drop of release 1.3 (run ``grid3``), with 1.2 (run ``full7``)
    :header-rows: 1
 
    * - rail
      - limit
-     - drop inside the block
-     - worst place
+     - drop inside the block, 1.3
+     - worst place, 1.3
      - left for the chip within 2.5%
+     - 1.2
    * - VDD
      - 17.5 mV
      - 15.0 mV (2.14%)
      - accumulator 1 (``u_covar.g_lane[1].u_lane.u_acc.u_macro``) at (72.5, 14.5) um
      - 2.5 mV (0.36 points)
+     - the same
    * - VSS
      - 17.5 mV
-     - 17.4 mV (2.48%)
-     - the clock buffer of accumulator 0 (``sram_clock_buffer_0``), beside that SRAM, at
-       (78.4, 129.6) um
-     - 0.1 mV (0.02 points)
+     - 10.8 mV (1.54%)
+     - Jacobi macro 0 (``u_jacobi.g_macro[0].u_rf.u_macro``) at (103.2, 115.0) um
+     - 6.7 mV (0.96 points)
+     - 17.4 mV (2.49%) at the clock buffer of accumulator 0, (78.4, 129.6) um
 
 If the chip holds the whole path from its bumps to the cells to 2.5% a rail, its grid may drop no
-more than the last column between its bumps and the M9 pins of each instance, which on VSS is only
-0.1 mV. A chip budget that allows more has to be set against the block's measured drop, not its
-limit. The worst place on VDD is an SRAM and the worst on VSS is beside one, and the SRAM power is
-an estimate (see Not signed off or not checked).
+more than 2.5 mV on VDD and 6.7 mV on VSS between its bumps and the M9 pins of each instance. A
+chip budget that allows more has to be set against the block's measured drop, not its limit. The
+worst places of both rails are SRAMs, and the SRAM power is an estimate (see Not signed off or not
+checked). Most of the drop at an SRAM lies in its own M4 supply bars and the V4 cuts above them
+(about 60% on VDD at accumulator 1), which a change above M6 cannot reach.
 
 Clock
 -----
@@ -543,7 +566,7 @@ gcells at 90% or more) and least on M2, where the cell rails and pins take most 
 The tightest spot, at (175.6, 26.3) um, asked for 102% of what detailed routing can fill. No gcell
 was over its tracks at global route, and detailed routing finished with 0 violations. The abstract
 carries the block's wiring on M1 to M6 as obstructions, so routes of the chip that cross the block
-belong on M7 and above. On M7 only the stack plates are obstructed, on M8 the twelve straps, and on
+belong on M7 and above. On M7 only the stack plates are obstructed, on M8 the thirteen straps, and on
 M9 the supply pins with the 1.6 um between the two straps of each pair, which leaves 16.8 um of
 free M9 in every 21.6 um.
 

@@ -1094,7 +1094,7 @@ the centre of the first VSS and VDD strap of each layer.
    * - M8
      - horizontal
      - 1.600, 4.184 apart
-     - 21.600
+     - 21.600, and one more VSS strap at 129.997
      - 5.797, 11.581
      - M9 by V8 arrays of 14 x 14 cuts
    * - M9 (pins)
@@ -1107,7 +1107,8 @@ the centre of the first VSS and VDD strap of each layer.
 The pitches are whole numbers of rows. The M5 and M6 pitch of 5.4 um is 20 rows, and the M8 and M9
 pitch of 21.6 um is 4 x 5.4 um, so every M8 strap lies over an M6 strap of its own net. VSS lies
 over the second M6 pair of every four (counted from the south) and VDD over the third. That gives 6
-M8 straps and 12 or 13 M9 straps a net.
+M8 straps and 12 or 13 M9 straps a net. Release 1.3 adds a seventh VSS strap on M8 over the last
+M6 VSS strap, at 130.653 um, because the north 18 um of the die had none (IR budget).
 
 M6 and M8 both run east to west. The grid generator joins such a pair by one via as long as the
 strap, and its M7 plate, 264 um long, broke the M7 width limit (0.64 um) and closed M7 to the
@@ -1120,22 +1121,29 @@ the deck's spacing, which the default arrays break.
 IR budget
 ~~~~~~~~~
 
-The limit is a static drop of 2.5% on each rail with ideal supplies on the M9 pins. We check it
-at TT (0.70 V), where the workload power is known:
+The limit is a static drop of 2.5% on each rail with ideal supplies on the M9 pins. We hold each
+rail to 2.25% inside the block, so that a tenth of the limit is left for the chip's grid above the
+pins, and check it at TT (0.70 V), where the workload power is known:
 
-* The limit is 2.5% x 0.70 V = 17.5 mV a rail.
-* The mean supply current is 63.6 mW / 0.70 V = 90.9 mA (run ``full6``).
-* The drop is 15.0 mV (2.14%) on VDD, worst at the south accumulator of covariance lane 1, and
-  17.4 mV (2.48%) on VSS, worst at the clock buffer beside accumulator 0 (run ``full6``).
-* That leaves 2.5 mV (0.36 points) on VDD and 0.1 mV (0.02 points) on VSS.
-* Release 1.0 dropped 1.98% and 1.95% (run ``full5``). The packed columns bring the virtual
-  snapshot and the four accumulators within 39 um of one another, with 2 um between backs, and
-  the grid was not changed to follow them.
+* The limit is 2.5% x 0.70 V = 17.5 mV a rail, and the block's own target 15.75 mV.
+* The mean supply current is 63.95 mW / 0.70 V = 91.4 mA (run ``full7``).
+* Release 1.2 dropped 15.0 mV (2.14%) on VDD, worst at accumulator 1 in the south, and 17.4 mV
+  (2.49%) on VSS, worst at the clock buffer beside accumulator 0, at (78.4, 129.6) um (run
+  ``full7``). Release 1.0 dropped 1.98% and 1.95% (run ``full5``), before the packed columns
+  brought the virtual snapshot and the four accumulators within 39 um of one another.
+* The last VSS strap on M8 stood at 113.797 um, so the north 18 um of the die had none. The
+  current of the cells there ran south on the M5 straps, 0.12 um wide, to the M6 strap at
+  114.453 um under that M8 strap. At the worst VSS place the M5 run carried 11.4 of the 17.4 mV
+  (65%), M2 and M8 1.6 mV each, and the stacks and M6 the rest (run ``ir12``).
+* Release 1.3 adds a VSS strap on M8 over the M6 VSS strap at 130.653 um, with 95 stacks and 13
+  V8 arrays. VSS then drops 10.8 mV (1.54%), worst at Jacobi macro 0, and VDD stays at 15.0 mV
+  (2.14%), which leaves 2.5 mV on VDD and 6.7 mV on VSS for the chip (run ``grid3``).
 
-The stacks cost about a quarter of a point on VDD and 0.3 points on VSS against the long vias of run
-``full1`` (1.72% and 1.67%). The SRAMs' power is the fixed figure of the sign-off limits, so the
-drop near them is an estimate. The chip's grid adds its own drop at the M9 pins, and the integration
-notes give what is left for it.
+At the SRAMs most of the drop lies in their own M4 supply bars and the V4 cuts above them, 60% at
+accumulator 1 on VDD, which only a change of the macro grid on M5 could reduce. The stacks cost
+about a quarter of a point on VDD and 0.3 points on VSS against the long vias of run ``full1``
+(1.72% and 1.67%). The SRAMs' power is the fixed figure of the sign-off limits, so the drop near
+them is an estimate.
 
 Clock tree
 ----------
