@@ -643,6 +643,45 @@ Merge state in reset
   cleared. The difference lasts one cycle, until the abort beat is loaded, and concerns data with
   ``e_res_tvalid`` low, which the interface leaves free.
 
+Mutants of the SR-3 logic
+-------------------------
+
+``make sr3-main-mutants`` runs 21 mutants of the pick decode, the beat's rank and the assignment
+block (``eco/mutants``) on the patched main bench, run ``paths``. 16 are caught, 3 are equivalent
+with their reason in the mutant file, and two are missed and listed in ``signoff/pending``:
+
+* ``assign-dummy-path``: a zero slot can take an eigenvector;
+* ``assign-dummy-source``: the eigenvector of a zero slot can go to a path.
+
+The unit bench of the assignment block catches both. On the main bench they change a beat only
+in a pass in which every free key is exactly zero, because a zero slot's keys are exactly zero and
+come first in scan order. ``assign-dummy-path`` also needs the zero entry that the pass then takes
+to lie off the diagonal, or the slot keeps its own index, which is the right answer.
+
+Which passes can have every free key at zero:
+
+* One path: the only key is about 1. Four paths: there is no zero slot.
+* Two paths: the key of the second pass is zero only if the two eigenvectors of Psi are parallel
+  within 2^-245, which needs a tangent of at least 2^245. The Gram sums stay under 2^53, so Psi's
+  entries lie within about 2^-106 to 2^106 and the tangent reaches only about 2^212.
+* Three paths: such a pass exists for legal eigenvectors at the sequencer's input. With a
+  rotation on elements 8 and 15 in slot 1, its exact partner on 11 and 12 in slot 3 and any
+  eigenvector on 1 and 3 in slot 2, row 3 of Psi is exactly zero in columns 1 and 2, and the passes
+  take (1, 2), then (3, 1), and leave (2, 3) with every free key zero. Both mutants then change a
+  beat. The mutants are therefore not equivalent at the sequencer's ports.
+
+No job at the block's ports has been found that gives the eigensolver such eigenvectors. The
+covariance would have to be block diagonal on {8, 15}, {11, 12} and {1, 3}, with the first two
+blocks rotated by the same direction word and their eigenvalues the three largest in that order.
+Elements 8 and 11 lie in the grid row that is scaled by 1/(2 sqrt 2) in place of 1/4, and every
+snapshot that couples 8 with 15 without touching the protected elements puts at least twice as
+much on 12 and 15 as on 8 and 11. A search over all snapshot column types that keep the needed
+zeros exact settled with the largest other eigenvalue at 0.09 to 0.10 of the trace, above every
+protected one. This is a search result and not a proof, since it leaves out exact cancellations
+between snapshots, so the two stay listed as misses and not as equivalent. A case of the
+sequencer's unit bench with the eigenvector set above would catch both outside the assignment's
+own bench, but it is not written.
+
 Limits
 ------
 
