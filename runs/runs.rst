@@ -412,3 +412,25 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,509
      - ``signoff_grid3.rst``
+   * - ci14
+     - ``11523d4``
+     - CI from a clean clone with an empty HOME, passed in 1,070 s, with run ``rel4`` beside it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - rel4
+     - ``11523d4``
+     - release run of ``signoff/aoa_grid.toml`` from a clean clone beside the locked limits:
+       SIGNOFF PASS (31 checks, nothing open), own checks and ``grid-handoff-check`` passed; VDD
+       2.14%, VSS 1.54%
+     - +26.4
+     - 0
+     - +6.8
+     - 
+     - 0 judged
+     - 16,509
+     - ``release_1.3.rst``
