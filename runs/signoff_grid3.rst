@@ -220,8 +220,9 @@ the reset check, scan shift through the 8 chains and all 17,481 scan flops, pin 
 against flat timing, the floorplan check with 0 failures, and the supply pins against 1.2 (13
 new V8 arrays on VSS, no strap or pin shape changed).
 
-Pictures of the grid and of both rails before and after, on one scale of 0 to 2.5%:
-``grid_m5_m6_1.3.png``, ``grid_m7_m8_1.3.png``, ``grid_m9_1.3.png``, ``drop_vdd_1.2.png``,
+Pictures of the grid and of both rails before and after, the drop on one scale of 0 to 2.5%:
+``grid_m5_m6_1.2.png``, ``grid_m7_m8_1.2.png``, ``grid_m9_1.2.png``, ``grid_m5_m6_1.3.png``,
+``grid_m7_m8_1.3.png``, ``grid_m9_1.3.png``, ``drop_vdd_1.2.png``,
 ``drop_vss_1.2.png``, ``drop_vdd_1.3.png``, ``drop_vss_1.3.png``, and the routed layout as a
 20 x 10 um window around the old worst VSS place before and after, ``window_1.2.png`` and
 ``window_1.3.png`` (``make grid-pictures``).
@@ -235,9 +236,22 @@ Also in this release
   122 um on M2 to M5 within 0.1 um of the stage's own new wiring. The router's log gives no count
   of the nets it ripped up, but its first detailed route started with 1,219 violations, 922 of
   them M2 spacing, and only repair iterations move wires that little (``make sr3-net-changes``).
-- The hold-class report of the 1.3 layout (``make grid-hold-classes``): 2,932 hold buffers, 1,865
-  after the clock tree, 1,041 at global route, 21 in the 1.1 ECO and 5 in the SR-3 ECO, which
-  removed two of global route's. Fast-corner hold slack of their chains is at worst 12.4 ps.
+- The hold-class report of the 1.3 layout (``make grid-hold-classes``, on the layout of run
+  ``grid1``, which ``grid3`` rebuilt byte for byte): 2,932 hold buffers, 1,865 after the clock
+  tree, 1,041 at global route, 21 in the 1.1 ECO and 5 in the SR-3 ECO, which also removed two of
+  global route's. The hold slack of their chains is at worst 12.4 ps at FF (median 23.6 ps) and
+  37.0 ps at SS. By class::
+
+      class                                              chains  buffers  cts/grt/eco/sr3
+      a1 scan shift, one clock subtree                      734      763     269/476/14/4
+      a2 scan shift, across clock subtrees                    5        5          0/3/2/0
+      b between clock gate subtrees                          25       30         3/26/0/1
+      c1 SRAM input, SRAM clock after the flop mean         158      257       233/23/1/0
+      c2 SRAM input, SRAM clock not after the flop mean     365      543       530/11/2/0
+      d1 from an input port                                 546     1236      819/415/2/0
+      d2 to an output port                                    0        0          0/0/0/0
+      e others                                               87       98        11/87/0/0
+      total                                                1920     2932   1865/1041/21/5
 - The hand-off check's note of 23.5 ps on ``u_aoa3/w_job_tuser[1]`` at SS: the input is compared
   with ``inst_id[1]`` by an XNOR inside the block, so the view keeps the slower rising path that
   exists with the strap at 0, while flat timing with the strap tied to 1 in that instance has
