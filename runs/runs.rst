@@ -434,3 +434,14 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 16,509
      - ``release_1.3.rst``
+   * - ci15
+     - ``c9899cf``
+     - CI from a clean clone with an empty HOME, with ``grid-function``, passed in 865 s alone on
+       the machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
