@@ -9,13 +9,8 @@ set net_name $::env(DROP_NET)
 set out $::env(DROP_OUT)
 
 # LAYER RESISTANCES
-# The kit's figures in ohms a square or a cut. DROP_IDEAL names layers that are made almost
-# ideal, to measure their share of the drop.
-set ideal [expr {[info exists ::env(DROP_IDEAL)] ? $::env(DROP_IDEAL) : ""}]
+# The kit's figures in ohms a square or a cut.
 foreach {layer ohms} $::env(DROP_OHMS) {
-  if {[lsearch -exact $ideal $layer] >= 0} {
-    set ohms [expr {$ohms * 1e-4}]
-  }
   [$tech findLayer $layer] setResistance $ohms
 }
 
@@ -73,7 +68,7 @@ if {[info exists ::env(DROP_STRAPS)] && $::env(DROP_STRAPS) ne ""} {
 
 # SOLVE
 # The M9 pins feed the net.
-analyze_power_grid -net $net_name {*}[expr {[info exists ::env(DROP_SOURCE)] ? [list -source_type $::env(DROP_SOURCE)] : ""}] -voltage_file $out/$net_name.voltage.csv -enable_em -em_outfile $out/$net_name.current.csv
+analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv -enable_em -em_outfile $out/$net_name.current.csv
 if {[info exists ::env(DROP_SPICE)] && $::env(DROP_SPICE)} {
   write_pg_spice -net $net_name $out/$net_name.sp
 }

@@ -140,9 +140,9 @@ def describe(path, drop, names_by_index):
         part = drop[here] - drop[there]
         if runs and runs[-1][0] == name:
             runs[-1][1] += part
-            runs[-1][3] = lower[1:]
+            runs[-1][2] = lower[1:]
         else:
-            runs.append([name, part, upper[1:], lower[1:]])
+            runs.append([name, part, lower[1:]])
     return runs
 
 
@@ -209,7 +209,7 @@ def main():
         print(f"\npath {rank}: {instance} at ({x:g}, {y:g}), {value * 1e3:.2f} mV, {len(path)} nodes to the M9 pin")
         print("  (the solver joins every pin shape of an instance at one node, so a path starts on the shape it leaves by)")
         by_layer = defaultdict(float)
-        for name, part, _, end_place in runs:
+        for name, part, end_place in runs:
             by_layer[name] += part
             print(f"  {name:<3} to ({end_place[0]:7.2f}, {end_place[1]:7.2f})  {part * 1e3:6.2f} mV")
         print("  by layer: " + ", ".join(f"{name} {part * 1e3:.2f} mV ({100 * part / value:.0f}%)"

@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
-set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
 set net_name $::env(GRID_NET)
 source $::env(AOA_ROOT)/grid/add_straps.tcl

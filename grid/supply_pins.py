@@ -12,6 +12,13 @@ def fail(message):
     sys.exit(1)
 
 
+def read_text(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
 def section(text, name, path):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}\b", text, re.M | re.S)
     if not match:
@@ -20,7 +27,7 @@ def section(text, name, path):
 
 
 def nets(body):
-    """Each net's statement, from its '- NAME' to its closing semicolon."""
+    """Each statement of a section, from its '- NAME' to its closing semicolon."""
     found = {}
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", body, re.M | re.S):
         found[match.group(1)] = match.group(2)
@@ -29,15 +36,10 @@ def nets(body):
 
 # DEF
 def read_def(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+    text = read_text(path)
     if not re.search(r"^END DESIGN", text, re.M):
         fail(f"{path} has no END DESIGN")
-    vias = {}
-    for name, rule in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", section(text, "VIAS", path), re.M | re.S):
-        vias[name] = set(re.findall(r"\b(M\d)\b", rule))
+    vias = {name: set(re.findall(r"\b(M\d)\b", rule)) for name, rule in nets(section(text, "VIAS", path)).items()}
     pins = nets(section(text, "PINS", path))
     special = nets(section(text, "SPECIALNETS", path))
     result = {}
@@ -67,10 +69,7 @@ def read_def(path):
 
 # ABSTRACT
 def read_lef(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
+    text = read_text(path)
     result = {}
     for net in SUPPLIES:
         match = re.search(rf"^\s*PIN {net}\b(.*?)^\s*END {net}\b", text, re.M | re.S)
