@@ -10,6 +10,7 @@ include tests/checks.mk
 include tests/scan.mk
 include tests/gate.mk
 include eco/eco.mk
+include l3/l3.mk
 include grid/grid.mk
 include flow/grid_pictures.mk
 
