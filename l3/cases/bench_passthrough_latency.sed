@@ -1,0 +1,2 @@
+# tb/aoa_tb.sv
+s/PASSTHROUGH_LATENCY = 2;/PASSTHROUGH_LATENCY = 3;/

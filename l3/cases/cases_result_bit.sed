@@ -1,0 +1,2 @@
+# merge/results.hex
+3{s/0$/1/;t;s/.$/0/}

@@ -1,0 +1,2 @@
+# config/responses.hex
+s/3301$/3201/

@@ -1,0 +1,48 @@
+include = ["signoff/aoa_l3.limits.toml"]
+design = "l3/design.json"
+patience = 3
+
+[files]
+synth = "build/l3/synth/aoa_l3.v"
+def = "build/l3/flow/results/asap7/aoa_l3/base/6_final.def"
+gds = "build/l3/flow/results/asap7/aoa_l3/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aoa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aoa_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+
+# The gated clock bench on the derivative's copy, with the part table and edges a job of three
+# lanes.
+[[extra_bench]]
+top = "aoa_gate_tb"
+files = ["build/l3/src/tb/aoa_tb.sv", "build/l3/src/tb/aoa_gate_tb.sv"]
+plusargs = ["+test=reset", "+test=merge", "+test=config"]
