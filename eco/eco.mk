@@ -171,6 +171,7 @@ sr3-analysis:
 
 # UNIT BENCH OF THE ASSIGNMENT BLOCK
 -include $(FLOW_ROOT)/eco/tb/assign.mk
+-include $(FLOW_ROOT)/eco/tb/seq_case.mk
 
 # MUTANTS CAUGHT BY THE MAIN BENCH
 -include $(FLOW_ROOT)/eco/mutants/mutants.mk
