@@ -1,12 +1,12 @@
 # DERIVATIVE FIGURES
 # Cycles from the derivative's latency table. The bench patch holds them as well: after a change
 # here, make l3-bench-patch rewrites it, and make l3-bench-diff fails until that is done.
-L3_JOB_INTERVAL   := 12800
-L3_RESULT_LATENCY := 24000
+L3_JOB_INTERVAL   := 12400
+L3_RESULT_LATENCY := 22900
 L3_INTERVAL_LIMIT := 13000
-L3_JOB_EDGES      := 8192,8256,14200,1759
-L3_PART_START     := 0,0,8778,21300
-L3_PART_END       := 8773,8952,23059,23059
+L3_JOB_EDGES      := 8192,8256,11934,1759
+L3_PART_START     := 0,0,8778,20976
+L3_PART_END       := 8773,8952,22735,22735
 L3_LANES          := 3
 L3_TOP            ?= aoa_l3
 

@@ -38,3 +38,6 @@ $(L3_SRC)/applied: $(L3_DIR)/src.sha256
 	@touch $@
 
 l3-src: $(L3_SRC)/applied
+-include $(FLOW_ROOT)/l3/jacobi.mk
+-include $(FLOW_ROOT)/l3/function.mk
+-include $(FLOW_ROOT)/l3/backend.mk
