@@ -678,9 +678,32 @@ snapshot that couples 8 with 15 without touching the protected elements puts at 
 much on 12 and 15 as on 8 and 11. A search over all snapshot column types that keep the needed
 zeros exact settled with the largest other eigenvalue at 0.09 to 0.10 of the trace, above every
 protected one. This is a search result and not a proof, since it leaves out exact cancellations
-between snapshots, so the two stay listed as misses and not as equivalent. A case of the
-sequencer's unit bench with the eigenvector set above would catch both outside the assignment's
-own bench, but it is not written.
+between snapshots, so the two stay listed as misses of the main bench and not as equivalent.
+
+``make sr3-seq-zero-keys`` runs the sequencer and the eigensolver stand-in on three sets of three
+paths. Each set is what the eigensolver model writes for a block-diagonal covariance: a rotated
+block B on elements 8 and 15, the block 4,000,000 - B on 11 and 12, which takes the same
+direction word, and a block on 1 and 3. The strongest eigenvector then lies on 8 and 15 in slot
+1, its partner on 11 and 12 in slot 3 and the middle one on 1 and 3 in slot 2, so row 3 of Psi is
+zero in columns 1 and 2. Two sets take (1, 2), then (3, 1), and leave (2, 3) with a zero key; the
+third takes (2, 2), then (3, 1), and leaves (1, 3). The expected beats come from the patched
+model, the script checks the zero pass in the model, and the bench checks in the RTL that one
+pass had every eligible key zero. Both missed mutants fail a beat in every set (``make
+sr3-seq-zero-keys-mutants``): with ``assign-dummy-path`` the path's beat takes the second
+eigenvalue in place of the third, and with ``assign-dummy-source`` its rank wraps to the fourth.
+
+The set must be exact. The zero needs a p + b q = 0, where (a, b) is the first eigenvector and
+(p, q) its partner, and that sum is a Gram sum of exact integers. A partner one LSB off leaves
+keys between 2^-53 and 2^-37, no pass then has every free key zero, and both mutants pass the
+case. The partner is exact when the rotation lane turns (1, 0) and (0, 1) into exactly
+perpendicular words, which held for 30 of 39 angles scanned, so the sets use 0.3, 0.4 and
+-0.6 rad. Every run also moves the partner by one LSB and requires the script and the bench to
+report that no zero pass is left.
+
+The case has a small bench of its own around the locked stand-in, because the four-state
+simulator stops the locked sequencer bench in its first cycles: the stand-in samples the
+sequencer's unknown request before the first reset edge. The locked bench itself runs in two-state
+simulation through its own makefile (``make sr3-seq-bench``), where this does not arise.
 
 Limits
 ------
