@@ -69,7 +69,8 @@
       "+test=malformed",
       "+test=levels",
       "+test=headroom",
-      "+test=paths"
+      "+test=paths",
+      "+test=phases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,20 +70,26 @@ l3-bench-diff-fails: l3-bench-diff
 # The SR-3 generator in the derivative's copy, with its lanes and timing. The cases may differ
 # from the SR-3 ones only in ID reads and in the wait steps that the latency moves.
 L3_RUNS := $(shell grep -o '+test=[A-Za-z0-9_]*' $(L3_DESIGN) | cut -d= -f2 | LC_ALL=C sort -u)
+
+# Runs of the derivative alone have no SR-3 counterpart. The generator writes them by name after
+# the comparison, which needs the same runs on both sides.
+L3_SR3_RUNS   := $(shell grep -o '+test=[A-Za-z0-9_]*' $(FLOW_ROOT)/eco/design.json | cut -d= -f2 | LC_ALL=C sort -u)
+L3_EXTRA_RUNS := $(filter-out $(L3_SR3_RUNS),$(L3_RUNS))
 L3_CASES_SETTINGS = --lanes $(L3_LANES) --interval $(L3_JOB_INTERVAL) --latency $(L3_RESULT_LATENCY)
 L3_CASES_CHECK    = $(PYTHON) l3/tb/cases_diff.py --sr3 $(SR3_CASES) --lanes $(L3_LANES) \
                       --sr3-latency $(L3_SR3_RESULT_LATENCY) --latency $(L3_RESULT_LATENCY)
 
 $(L3_VERIF)/cases.sha256: $(L3_SRC)/applied FORCE
-	$(call stamp,$(L3_DIR)/src.sha256,$(L3_CASES_SETTINGS))
+	$(call stamp,$(L3_DIR)/src.sha256,$(L3_CASES_SETTINGS) $(L3_EXTRA_RUNS))
 
 $(L3_CASES)/cases.done: $(L3_VERIF)/cases.sha256 $(SR3_CASES)/cases.done
 	rm -rf $(L3_CASES) && mkdir -p $(L3_CASES)
 	cd $(L3_SRC) && $(PYTHON) tests/gen_cases.py --out $(L3_CASES) $(L3_CASES_SETTINGS)
+	$(L3_CASES_CHECK) --l3 $(L3_CASES)
+	$(if $(L3_EXTRA_RUNS),cd $(L3_SRC) && $(PYTHON) tests/gen_cases.py --out $(L3_CASES) $(L3_CASES_SETTINGS) $(L3_EXTRA_RUNS))
 	@for run in $(L3_RUNS); do for name in program results responses; do \
 	  test -s $(L3_CASES)/$$run/$$name.hex || { echo "l3-cases: no $$run/$$name.hex"; exit 1; }; \
 	done; done
-	$(L3_CASES_CHECK) --l3 $(L3_CASES)
 	@touch $@
 	@echo "l3-cases: $(words $(L3_RUNS)) runs in $(L3_CASES)"
 
@@ -96,7 +102,7 @@ l3-cases-fails: $(L3_CASES)/cases.done
 	@status=0; for name in $(L3_CASES_CASES); do \
 	  out=$(L3_VERIF)/cases_diff/$$name; case=l3/cases/$$name.sed; \
 	  target=$$(head -n 1 $$case | sed 's/^# *//'); \
-	  rm -rf $$out && mkdir -p $$out && cp -r $(L3_CASES)/. $$out/ && rm -f $$out/cases.done; \
+	  rm -rf $$out && mkdir -p $$out && cp -r $(L3_CASES)/. $$out/ && rm -rf $$out/cases.done $(addprefix $$out/,$(L3_EXTRA_RUNS)); \
 	  sed -f $$case $(L3_CASES)/$$target > $$out/$$target; \
 	  if cmp -s $(L3_CASES)/$$target $$out/$$target; then \
 	    echo "l3-cases-fails: $$name leaves $$target unchanged"; status=1; continue; \
