@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/l3/synth/aoa_l3.v"
-def = "build/l3/flow/results/asap7/aoa_l3/base/6_final.def"
-gds = "build/l3/flow/results/asap7/aoa_l3/base/6_final.gds"
+def = "build/l3/backend/results/asap7/aoa_l3/backend/6_final.def"
+gds = "build/l3/backend/results/asap7/aoa_l3/backend/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +46,9 @@ workload = "test=workload"
 top = "aoa_gate_tb"
 files = ["build/l3/src/tb/aoa_tb.sv", "build/l3/src/tb/aoa_gate_tb.sv"]
 plusargs = ["+test=reset", "+test=merge", "+test=config"]
+
+# DERIVATIVE TARGETS
+# A tenth of the static drop limit is left for the chip's own grid.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.25
