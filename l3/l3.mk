@@ -41,4 +41,3 @@ l3-src: $(L3_SRC)/applied
 -include $(FLOW_ROOT)/l3/jacobi.mk
 -include $(FLOW_ROOT)/l3/function.mk
 -include $(FLOW_ROOT)/l3/backend.mk
--include $(FLOW_ROOT)/l3/layout.mk
