@@ -27,7 +27,9 @@ ci: check-lock model-test function ci-flow early-check equivalence flow-checks c
     reset-x-check gate-bench-fails \
     index-checks-fail \
     sr3-src sr3-cases sr3-rom-check sr3-seq-bench sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function \
-    grid-function
+    grid-function \
+    sr3-seq-zero-keys sr3-seq-zero-keys-mutants \
+    l3-src l3-jacobi-table-check l3-jacobi-table-check-fails l3-bench-diff l3-bench-diff-fails l3-cases l3-cases-fails l3-function
 
 check-lock:
 	$(SIGNOFF) lock
