@@ -343,3 +343,91 @@ review of the change found five faults in its plan.
      - The grid layers and the drop maps are drawn over the whole die, and the routed layout as a
        20 x 10 um window around the old worst VSS place at 1,600 pixels.
      - ``make grid-pictures``; pictures in ``runs/`` (record of run ``grid3``)
+
+Review of the aoa_l3 plan
+-------------------------
+
+The derivative ``aoa_l3`` is the block at three rotation lanes with its own outline, for a job
+about every 13,000 cycles. The review of its plan found five faults and two lower ones before the
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L3-1
+     - The SR-3 bench patch points the bench at the SR-3 cases, which the model wrote for two
+       lanes. Every run ends with an ID read, which the derivative answers with three lanes
+       (0x1301 against 0x1201 for instance 1), and a results counter read in mid-traffic follows
+       the new timing, so every run fails. The plan also claimed every configuration read bit for
+       bit.
+     - high
+     - Result beats are bit for bit those of 1.3. Configuration reads differ in the ID's lane
+       field and in counters read in mid-traffic. The SR-3 case generator writes the derivative's
+       cases for three lanes into ``build/l3/cases``, and the derivative's bench patch changes the
+       case folder line besides the specification constants.
+     - ``make l3-cases l3-function``; ``make l3-bench-diff l3-bench-diff-fails``; ``make
+       l3-compare``
+   * - L3-2
+     - At a job every 12,900 cycles the SRAMs and the gated logic do a job's work 37% more often.
+       1.3's worst VDD place (2.14%) is 61% in accumulator 1's own M4 bars and V4 cuts, so a hand
+       estimate puts it at 2.4 to 2.6%, over the 2.25% goal. M8 straps over the whole height fix
+       only the VSS cause of 1.2.
+     - high
+     - The derivative's grid has VDD and VSS straps on M8 over the whole height and more VDD metal
+       over the south SRAM bars, judged by the drop analysis on the first placement with the
+       derivative's own workload power, before RTL freeze. ``signoff/aoa_l3.toml`` holds
+       ``ir_drop_pct`` to 2.25 as a goal.
+     - ``make l3-drop``; ir check of ``signoff/aoa_l3.toml``
+   * - L3-3
+     - The gated-clock bench was left out of the derivative, and its SR-3 part table starts the
+       sequencer at cycle 24,626 and expects 15,606 eigensolver edges a job. At three lanes
+       ``done`` comes near 21,300 and the eigensolver gets about 14,200 edges, so its reset, merge
+       and config runs fail. The rule that the parts of one unit never overlap is false once the
+       eigensolver's part is longer than the interval.
+     - medium
+     - The derivative's bench patch sets the gated-clock bench's part table and edges a job from
+       the three-lane latency table. That bench runs in the derivative's configuration, and its
+       failing case is shown once on the derivative's copy. The part rule is rewritten in the
+       derivative's specification.
+     - ``[[extra_bench]]`` of ``signoff/aoa_l3.toml``; ``make l3-gate-bench l3-gate-bench-fails``
+   * - L3-4
+     - The plan bounded the interval by 102 rounds, the load and 363 cycles of V reads, which gives
+       12,981 at a 122-cycle round. With the round-0 angles, the drain before ``done`` and the reads
+       ending at cycle 383 it is 13,065, over the locked 13,000.
+     - medium
+     - The bound is about 621 + 102 x round with the load after the V reads, or about
+       407 + 102 x round with the reads under the load, since the load writes only A and round 0
+       takes V from the table. The table aims at 121 cycles, or 123 with the reads under the load.
+     - the derivative's specification (Job interval); bench figure ``job_interval_cycles``
+       against the goal of ``signoff/aoa_l3.limits.toml``
+   * - L3-5
+     - The plan forbade every stall that depends on the phase of two jobs. That leaves an
+       eigensolver that gives way inside its angle loop, or a second angle unit of about 9,400
+       cells that is in neither the size, the outline nor the power. The egress starts a result
+       only at its reserved header cycle, and 1.3 queues the fourth beat 215 cycles before it.
+     - medium
+     - A sequencer request may wait for a slot of the angle unit when the wait is bounded,
+       asserted and absorbed before the reserved header cycle, so the result latency stays the
+       same for every job.
+     - the wait-bound assertions of the derivative's sequencer; the bench's latency check;
+       ``make l3-compare``
+   * - L3-6
+     - CI that runs only the derivative's bench would let its synthesis, placement, equivalence
+       and constraints break unseen.
+     - low
+     - CI runs the derivative's lock, design and bench checks, its synthesis and flow through
+       global placement with the equivalence proof, its early sign-off and its floorplan and scan
+       check, beside those of ``aoa``.
+     - ``make ci``
+   * - L3-7
+     - The 1.3 layout repeats byte for byte only at the thread counts it was built with (flow 8,
+       views 4), so a rebuild at other counts cannot show that the derivative left it unchanged.
+     - low
+     - The rebuild that compares the 1.3 DEF and netlist runs at those counts.
+     - record of the derivative's first full pass
