@@ -99,8 +99,9 @@ l3-place: $(L3_PLACE_REPORT)/timing_func.txt
 # Static drop of both rails with the release's drop analysis (grid/drop.tcl, grid/drop_paths.py).
 # Until a sign-off run of the derivative gives its own workload power (L3_DROP_POWER), the power
 # of each instance comes from a release sign-off table by unit and kind, its dynamic part raised
-# by the job rate (power_table.py), at the bench's job interval where the function checks set one. The SRAMs' fixed figures of the limits come on top. The run
-# fails when the worse rail drops more than the goal.
+# by the job rate (power_table.py), at the bench's job interval where the function checks set
+# one. The SRAMs' fixed figures of the limits come on top. The run fails when the worse rail drops
+# more than the goal.
 L3_DROP_DEF         ?= $(L3_FLOW_RESULTS)/3_5_place_dp.def
 L3_DROP_RELEASE     ?= $(GRID_DROP_SIGNOFF)/power/instances.tsv
 L3_DROP_POWER       ?=
@@ -186,77 +187,30 @@ l3-check-floorplan-cases: l3-place
 	  fi; \
 	done
 
-# CLOCK TREE, ROUTING AND GDS
-# The release's back-end settings and hooks, in a work folder of the derivative's own. The
-# finished layout is copied to the placement's results, where the sign-off configuration reads it.
+# ROUTE GATE
+# The clock tree, routing and GDS stages stand in l3/layout.mk. This check reads the global route
+# reports of that work folder, and fails unless global route left no overflow and setup lies within
+# 5% of the period, the condition for starting detailed routing.
 L3_BACKEND_RESULTS := $(L3_BACKEND_DIR)/results/asap7/aoa_l3/backend
 L3_BACKEND_REPORTS := $(L3_BACKEND_DIR)/reports/asap7/aoa_l3/backend
 L3_BACKEND_LOGS    := $(L3_BACKEND_DIR)/logs/asap7/aoa_l3/backend
-l3_backend          = $(call l3_layout,$(L3_BACKEND_DIR),FLOW_VARIANT=backend $(BACKEND_SETTINGS) $(1))
-
-# Detailed routing starts only when global route left no overflow and setup lies within 5% of the
-# period.
+L3_FINAL_DEF       := $(L3_BACKEND_RESULTS)/6_final.def
 L3_ROUTE_SETUP_LIMIT ?= 59
 
-.PHONY: l3-cts l3-global-route l3-final l3-floorplan-check l3-placement-picture l3-layout-picture
-
-$(L3_BACKEND_RESULTS)/3_place.odb: $(L3_FLOW_RESULTS)/3_place.odb
-	@mkdir -p $(L3_BACKEND_RESULTS)
-	cp $(L3_FLOW_RESULTS)/3_place.odb $(L3_FLOW_RESULTS)/3_place.sdc $(L3_FLOW_RESULTS)/1_2_yosys.v \
-	  $(L3_FLOW_RESULTS)/1_2_yosys.sdc $(L3_BACKEND_RESULTS)/
-
-$(L3_BACKEND_RESULTS)/cts_settings.sha256: FORCE
-	$(call stamp,$(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/tools/layout_options.mk \
-	  $(L3_LAYOUT_CONFIG) $(FLOW_ROOT)/constraints/aoa_flow.sdc,$(CTS_SETTINGS))
-
-$(L3_BACKEND_RESULTS)/4_cts.odb: $(L3_BACKEND_RESULTS)/3_place.odb $(L3_BACKEND_RESULTS)/cts_settings.sha256
-	@date +%s > $(L3_BACKEND_RESULTS)/cts.start
-	$(call l3_backend,do-cts)
-	@echo "clock tree: $$(( $$(date +%s) - $$(cat $(L3_BACKEND_RESULTS)/cts.start) )) s" | tee $(L3_BACKEND_RESULTS)/cts.runtime
-
-l3-cts: $(L3_BACKEND_RESULTS)/4_cts.odb
-	@$(call clock_report,$(L3_BACKEND_RESULTS)/4_cts.def,,$(L3_BACKEND_REPORTS)/clock)
-
-$(L3_BACKEND_RESULTS)/route_settings.sha256: FORCE
-	$(call stamp,$(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/route_reports.tcl,$(ROUTE_SETTINGS))
-
-$(L3_BACKEND_RESULTS)/5_1_grt.odb: $(L3_BACKEND_RESULTS)/4_cts.odb $(L3_BACKEND_RESULTS)/route_settings.sha256
-	@date +%s > $(L3_BACKEND_RESULTS)/grt.start
-	$(call l3_backend,do-5_1_grt)
-	@echo "global route: $$(( $$(date +%s) - $$(cat $(L3_BACKEND_RESULTS)/grt.start) )) s" | tee $(L3_BACKEND_RESULTS)/grt.runtime
-
-l3-global-route: $(L3_BACKEND_RESULTS)/5_1_grt.odb
+.PHONY: l3-route-ready l3-floorplan-check l3-placement-picture l3-layout-picture
+l3-route-ready:
 	$(PYTHON) $(L3_FLOW_SCRIPTS)/route_ready.py --layers $(L3_BACKEND_REPORTS)/5_1_grt_layers.txt \
 	  --log $(L3_BACKEND_LOGS)/5_1_grt.log --setup-limit $(L3_ROUTE_SETUP_LIMIT)
 
-$(L3_BACKEND_RESULTS)/5_route.odb: $(L3_BACKEND_RESULTS)/5_1_grt.odb
-	$(PYTHON) $(L3_FLOW_SCRIPTS)/route_ready.py --layers $(L3_BACKEND_REPORTS)/5_1_grt_layers.txt \
-	  --log $(L3_BACKEND_LOGS)/5_1_grt.log --setup-limit $(L3_ROUTE_SETUP_LIMIT)
-	@date +%s > $(L3_BACKEND_RESULTS)/route.start
-	$(call l3_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	@echo "detailed route: $$(( $$(date +%s) - $$(cat $(L3_BACKEND_RESULTS)/route.start) )) s" | tee $(L3_BACKEND_RESULTS)/route.runtime
-
-$(L3_BACKEND_RESULTS)/6_final.gds: $(L3_BACKEND_RESULTS)/5_route.odb
-	$(call l3_backend,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-
-L3_FINAL_FILES := 6_final.def 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.odb
-
-$(L3_FLOW_RESULTS)/6_final.gds: $(L3_BACKEND_RESULTS)/6_final.gds
-	cd $(L3_BACKEND_RESULTS) && cp $(L3_FINAL_FILES) $(L3_FLOW_RESULTS)/
-
-l3-final: $(L3_FLOW_RESULTS)/6_final.gds
-	@$(call clock_report,$(L3_FLOW_RESULTS)/6_final.def,$(L3_FLOW_RESULTS)/6_final.spef,$(L3_BACKEND_DIR)/final/clock)
-	$(PYTHON) $(FLOW_ROOT)/scripts/slvt_share.py $(L3_FLOW_RESULTS)/6_final.v
-	@echo "final layout: $(L3_FLOW_RESULTS)/6_final.def $(L3_FLOW_RESULTS)/6_final.gds"
-
-l3-floorplan-check: $(L3_FLOW_RESULTS)/6_final.gds
-	$(call l3_floorplan_check,$(L3_FLOW_RESULTS)/6_final.def)
+l3-floorplan-check:
+	@test -s $(L3_FINAL_DEF) || { echo "l3-floorplan-check: no final layout $(L3_FINAL_DEF)"; exit 1; }
+	$(call l3_floorplan_check,$(L3_FINAL_DEF))
 
 # PICTURES
 # Placement by unit with the macros named, from the final DEF unless L3_PICTURE_DEF names another,
 # and the layout and the global router's congestion.
 L3_PICTURE_DIR ?= $(L3_BACKEND_DIR)/pictures
-L3_PICTURE_DEF ?= $(L3_FLOW_RESULTS)/6_final.def
+L3_PICTURE_DEF ?= $(L3_FINAL_DEF)
 
 l3-placement-picture:
 	@test -s $(L3_PICTURE_DEF) || { echo "l3-placement-picture: no layout $(L3_PICTURE_DEF)"; exit 1; }
@@ -264,9 +218,10 @@ l3-placement-picture:
 	$(PYTHON) $(FLOW_ROOT)/scripts/placement_picture.py --def $(L3_PICTURE_DEF) --lef $(KIT_LEFS) $(MACRO_LEFS) \
 	  --out $(L3_PICTURE_DIR)/placement.png
 
-l3-layout-picture: $(L3_FLOW_RESULTS)/6_final.gds
+l3-layout-picture:
+	@test -s $(L3_FINAL_DEF) || { echo "l3-layout-picture: no final layout $(L3_FINAL_DEF)"; exit 1; }
 	@mkdir -p $(L3_PICTURE_DIR)/global_route
-	PICTURE_DEF=$(L3_FLOW_RESULTS)/6_final.def PICTURE_DIR=$(L3_PICTURE_DIR) $(PICTURE_TOOL) > $(L3_PICTURE_DIR)/layout.log 2>&1
+	PICTURE_DEF=$(L3_FINAL_DEF) PICTURE_DIR=$(L3_PICTURE_DIR) $(PICTURE_TOOL) > $(L3_PICTURE_DIR)/layout.log 2>&1
 	ROUTER_ODB=$(L3_BACKEND_RESULTS)/5_1_grt.odb GCELL_FILE=$(L3_PICTURE_DIR)/global_route/gcells.txt \
 	  $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/scripts/router_gcells.tcl \
 	  > $(L3_PICTURE_DIR)/global_route/gcells.log 2>&1
@@ -274,3 +229,106 @@ l3-layout-picture: $(L3_FLOW_RESULTS)/6_final.gds
 	  PICTURE_GCELLS=$(L3_PICTURE_DIR)/global_route/gcells.txt $(PICTURE_TOOL) > $(L3_PICTURE_DIR)/congestion.log 2>&1
 	cp $(L3_PICTURE_DIR)/global_route/congestion.png $(L3_PICTURE_DIR)/congestion.png
 	@ls -l $(L3_PICTURE_DIR)/*.png
+
+# ROUTED TIMING
+# Setup and hold of the final layout on its extracted wires, with the tree built, one corner a session.
+L3_TIMING_DIR := $(L3_BACKEND_DIR)/timing
+
+.PHONY: l3-routed-timing
+l3-routed-timing:
+	@test -s $(L3_FINAL_DEF) || { echo "l3-routed-timing: no final layout $(L3_FINAL_DEF)"; exit 1; }
+	@mkdir -p $(L3_TIMING_DIR)
+	@for corner in SS FF; do for mode in func shift; do \
+	  TIMING_DEF=$(L3_FINAL_DEF) TIMING_SPEF=$(L3_BACKEND_RESULTS)/6_final.spef TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    TIMING_DIR=$(L3_TIMING_DIR) KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" KIT_LIBS="$(call corner_libs,$${corner})" \
+	    openroad -threads $(GRID_DROP_THREADS) -exit -no_splash $(L3_FLOW_SCRIPTS)/routed_timing.tcl \
+	    > $(L3_TIMING_DIR)/$${mode}_$${corner}.log 2>&1 || { tail -5 $(L3_TIMING_DIR)/$${mode}_$${corner}.log; exit 1; }; \
+	  cat $(L3_TIMING_DIR)/timing_$${mode}_$${corner}.txt; \
+	done; done
+
+# SCAN SHIFT, RESET FROM UNKNOWN VALUES AND PIN MATCH
+# The release's checks run on the derivative's netlists. Their benches instantiate the release's
+# top, so the instance line of each written bench is renamed to aoa_l3 before it runs.
+L3_SCAN_NETLIST ?= $(L3_BACKEND_RESULTS)/6_final.v
+L3_SCAN_DIR     := $(L3_BACKEND_DIR)/scan_shift
+L3_RESET_X_DIR  := $(L3_BACKEND_DIR)/reset_x
+L3_DESIGN       := l3/design.json
+
+define l3_bench_top
+	sed -i 's/^  aoa dut (/  aoa_l3 dut (/' $(1)
+	@grep -q "^  aoa_l3 dut (" $(1) || { echo "$(1): no instance of the top to rename"; exit 1; }
+endef
+
+.PHONY: l3-scan-shift l3-scan-shift-fails l3-reset-x-check l3-reset-x-check-fails l3-pin-match l3-pin-match-fails
+l3-scan-shift l3-scan-shift-fails l3-reset-x-check l3-reset-x-check-fails: SIM_THREADS = 2
+
+l3-scan-shift:
+	@test -s $(L3_SCAN_NETLIST) || { echo "l3-scan-shift: no netlist $(L3_SCAN_NETLIST)"; exit 1; }
+	$(SCAN_SHIFT) prepare $(L3_SCAN_DIR)/netlist --netlist $(L3_SCAN_NETLIST) --kit $(SCAN_KIT)
+	$(call l3_bench_top,$(L3_SCAN_DIR)/netlist/scan_shift_tb.sv)
+	$(call run_four_state,$(L3_SCAN_DIR)/netlist/files.f,scan_shift_tb,$(L3_SCAN_DIR)/netlist/sim.log)
+	$(SCAN_SHIFT) judge $(L3_SCAN_DIR)/netlist
+
+l3-scan-shift-fails:
+	@test -s $(L3_SCAN_NETLIST) || { echo "l3-scan-shift-fails: no netlist $(L3_SCAN_NETLIST)"; exit 1; }
+	$(SCAN_SHIFT) prepare $(L3_SCAN_DIR)/broken_chain --netlist $(L3_SCAN_NETLIST) --kit $(SCAN_KIT) --patch $(SCAN_BAD)
+	$(call l3_bench_top,$(L3_SCAN_DIR)/broken_chain/scan_shift_tb.sv)
+	$(call run_four_state,$(L3_SCAN_DIR)/broken_chain/files.f,scan_shift_tb,$(L3_SCAN_DIR)/broken_chain/sim.log)
+	$(SCAN_SHIFT) judge $(L3_SCAN_DIR)/broken_chain --expect-fail
+
+l3-reset-x-check: $(L3_NETLIST)
+	$(RESET_X) prepare rtl $(L3_RESET_X_DIR)/rtl --design $(L3_DESIGN)
+	$(call l3_bench_top,$(L3_RESET_X_DIR)/rtl/reset_x_tb.sv)
+	$(call run_four_state,$(L3_RESET_X_DIR)/rtl/files.f,reset_x_tb,$(L3_RESET_X_DIR)/rtl/sim.log)
+	$(RESET_X) prepare netlist $(L3_RESET_X_DIR)/netlist --netlist $(L3_NETLIST) --design $(L3_DESIGN)
+	$(call l3_bench_top,$(L3_RESET_X_DIR)/netlist/reset_x_tb.sv)
+	$(call run_four_state,$(L3_RESET_X_DIR)/netlist/files.f,reset_x_tb,$(L3_RESET_X_DIR)/netlist/sim.log)
+	$(RESET_X) judge $(L3_RESET_X_DIR)/rtl
+	$(RESET_X) judge $(L3_RESET_X_DIR)/netlist
+
+l3-reset-x-check-fails:
+	$(RESET_X) prepare rtl $(L3_RESET_X_DIR)/unreset_valid --design $(L3_DESIGN) --patch $(RESET_X_BAD)
+	$(call l3_bench_top,$(L3_RESET_X_DIR)/unreset_valid/reset_x_tb.sv)
+	$(call run_four_state,$(L3_RESET_X_DIR)/unreset_valid/files.f,reset_x_tb,$(L3_RESET_X_DIR)/unreset_valid/sim.log)
+	$(RESET_X) judge $(L3_RESET_X_DIR)/unreset_valid --expect-unknown
+
+# The pins of the final DEF, and a copy with one east pin moved, which must fail.
+l3-pin-match:
+	@test -s $(L3_FINAL_DEF) || { echo "l3-pin-match: no final layout $(L3_FINAL_DEF)"; exit 1; }
+	$(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(L3_FINAL_DEF)
+
+l3-pin-match-fails:
+	@test -s $(L3_FINAL_DEF) || { echo "l3-pin-match-fails: no final layout $(L3_FINAL_DEF)"; exit 1; }
+	@mkdir -p $(L3_BACKEND_DIR)/pin_cases
+	awk -f $(FLOW_ROOT)/tests/cases/floorplan_moved_pin.awk $(L3_FINAL_DEF) > $(L3_BACKEND_DIR)/pin_cases/moved_pin.def
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(L3_BACKEND_DIR)/pin_cases/moved_pin.def > $(L3_BACKEND_DIR)/pin_cases/moved_pin.log 2>&1; then \
+	  echo "moved_pin: the pin check passed a moved pin"; exit 1; \
+	else echo "moved_pin: rejected as expected"; grep "^FAIL" $(L3_BACKEND_DIR)/pin_cases/moved_pin.log | head -3; fi
+
+# EQUIVALENCE
+# As for the release: the netlist of synthesis against the RTL, then the placed netlist against the
+# netlist of synthesis, with scan_en held at 0 and the scan outputs taken off every side. The
+# checker refuses links, so it runs in the real build folder with its inputs one level down.
+L3_EQ_STAGE ?= 3_3_place_gp
+L3_EQ_DIR   := $(L3_BACKEND_DIR)/eq
+
+export L3_EQ_SYNTH_JOB = $(call equivalence_job,in/reference.v,in/synthesis.v,in/reference.v.boxes,aoa_l3,$(EQ_LIBS),clk,scan_en: 0,rst_n: 0,in/stages,$(EQ_WALL_S))
+export L3_EQ_LAYOUT_JOB = $(call netlist_job,in/synthesis.v,in/layout.v,aoa_l3,$(EQ_LIBS),clk,scan_en: 0,$(EQ_WALL_S))
+
+.PHONY: l3-equivalence l3-early
+l3-equivalence: $(L3_FLOW_RESULTS)/$(L3_EQ_STAGE).odb
+	@rm -rf $(L3_EQ_DIR) && mkdir -p $(L3_EQ_DIR)/in/libs
+	cp -r $(L3_SYNTH_DIR)/stages $(L3_EQ_DIR)/in/stages
+	cp $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(L3_EQ_DIR)/in/libs/
+	$(call write_reference,$(L3_EQ_DIR)/in/reference.v,aoa_l3,$(L3_RTL),scan_out)
+	$(PYTHON) scripts/remove_ports.py $(L3_NETLIST) $(L3_EQ_DIR)/in/synthesis.v scan_out
+	$(PYTHON) scripts/remove_ports.py $(L3_FLOW_RESULTS)/$(L3_EQ_STAGE).v $(L3_EQ_DIR)/in/layout.v scan_out
+	@printf '%s\n' "$$L3_EQ_SYNTH_JOB" > $(L3_EQ_DIR)/synthesis.yaml
+	@printf '%s\n' "$$L3_EQ_LAYOUT_JOB" > $(L3_EQ_DIR)/layout.yaml
+	$(call run_equivalence,$$(realpath $(L3_EQ_DIR)),synthesis.yaml)
+	$(call run_equivalence,$$(realpath $(L3_EQ_DIR)),layout.yaml)
+
+# EARLY CONSTRAINT CHECK
+# Constraints and taps of the derivative on its globally placed layout, with the chains stitched.
+l3-early: $(L3_FLOW_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/aoa_l3.toml -j $(SIGNOFF_CORES) --early $(L3_FLOW_DIR)/placed_gp.def --out build/signoff/l3_early

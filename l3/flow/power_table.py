@@ -110,6 +110,9 @@ def main():
     table = []
     unmatched = 0
     lost = []
+    unknown = [f"{unit} {kind}" for unit, kind in members if kind != "empty" and not counts[(unit, kind)]]
+    if unknown:
+        sys.exit("power table: the release table has no cells of " + "; ".join(sorted(unknown)))
     for key in sorted(set(dynamic) | set(members)):
         cells = members.get(key, [])
         if key[1] == "empty":

@@ -26,7 +26,8 @@ def main():
             print(f"route ready: FAIL, cannot read the line '{line}' of {args.layers}")
             return 1
         over[words[0]] = int(words[6])
-    overflow = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", log)
+    # The final congestion report's total row ends with the overflow: horizontal, vertical, total.
+    overflow = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$", log, re.M)
     setup = re.findall(r"^wns max (-?[\d.]+)", log, re.M)
     hold = re.findall(r"^worst slack min (-?[\d.]+)", log, re.M)
     if not over or not overflow or not setup or not hold:
