@@ -445,3 +445,25 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - rb13
+     - ``0858390``
+     - ``make grid-layout`` of release 1.3 from an empty build in a clean clone at flow 8 and views 4
+       threads; final DEF, netlist and SPEF equal byte for byte to a build of ``11523d4``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_l3a.rst``
+   * - l3a
+     - ``d033419``
+     - first full pass of ``aoa_l3``: sign-off in both modes at every corner, SIGNOFF FAIL on
+       coverage and mutants (the gated-clock bench's config run), 26 checks passed
+     - +25.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 19,239
+     - ``signoff_l3a.rst``

@@ -33,6 +33,23 @@ aoa_grid,setup_slack_ns,0.02642
 aoa_grid,synth_cells,102348
 aoa_grid,timed_endpoints,71904
 aoa_grid,wire_length_um,627679
+aoa_l3,bench_job_interval_cycles,12400
+aoa_l3,bench_passthrough_latency_cycles,2
+aoa_l3,bench_result_latency_cycles,22900
+aoa_l3,bench_result_latency_spread_cycles,0
+aoa_l3,cell_area_um2,19239
+aoa_l3,core_area_um2,39121.5
+aoa_l3,die_area_um2,39576.1
+aoa_l3,excepted_endpoints,0
+aoa_l3,exceptions,2
+aoa_l3,hold_slack_ns,0.007127
+aoa_l3,period_ns,1.17647
+aoa_l3,power_mw,75.8294
+aoa_l3,result_latency_spread_cycles,0
+aoa_l3,setup_slack_ns,0.025382
+aoa_l3,synth_cells,119301
+aoa_l3,timed_endpoints,83388
+aoa_l3,wire_length_um,702816
 aoa_sr3,bench_job_interval_cycles,17700
 aoa_sr3,bench_passthrough_latency_cycles,2
 aoa_sr3,bench_result_latency_cycles,26600
