@@ -467,3 +467,14 @@ reached. Overflow is the global router's final congestion report.
      - 0
      - 19,239
      - ``signoff_l3a.rst``
+   * - ci16
+     - ``739f043``
+     - CI from a clean clone with an empty HOME, with the derivative's function checks and the
+       SR-3 sequencer case, passed in 951 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
