@@ -1,10 +1,8 @@
 # CLOCK TREE, ROUTING AND GDS
 # The release's back-end stages and settings on the derivative's placement, in a folder of its
-# own. The sign-off configuration reads the final DEF and GDS of this variant.
-L3_BACKEND_VARIANT := backend
-L3_BACKEND_RESULTS := $(L3_BACKEND_DIR)/results/asap7/aoa_l3/$(L3_BACKEND_VARIANT)
-L3_BACKEND_REPORTS := $(L3_BACKEND_DIR)/reports/asap7/aoa_l3/$(L3_BACKEND_VARIANT)
-l3_backend          = $(call l3_layout,$(L3_BACKEND_DIR),FLOW_VARIANT=$(L3_BACKEND_VARIANT) $(BACKEND_SETTINGS) $(1))
+# own, whose paths l3/backend.mk sets. The sign-off configuration reads the final DEF and GDS of
+# this variant.
+l3_backend = $(call l3_layout,$(L3_BACKEND_DIR),FLOW_VARIANT=backend $(BACKEND_SETTINGS) $(1))
 
 .PHONY: l3-cts l3-route l3-gds l3-final
 
