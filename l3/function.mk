@@ -1,12 +1,17 @@
 # DERIVATIVE FIGURES
 # Cycles from the derivative's latency table. The bench patch holds them as well: after a change
 # here, make l3-bench-patch rewrites it, and make l3-bench-diff fails until that is done.
+# The sequencer's part ends at the fourth path beat, 22,735 + W with W the job's stall for the
+# angle unit. The bench's table holds one end a unit, so it holds the latest, 22,735 + 144 (the
+# stall limit, asserted in the top). The eigensolver keeps 22,735: its clock runs through a stall
+# of one job only while the next job's rounds hold the angle unit, inside that job's own part.
+# Specification, Clocking and reset (overlap note).
 L3_JOB_INTERVAL   := 12400
 L3_RESULT_LATENCY := 22900
 L3_INTERVAL_LIMIT := 13000
 L3_JOB_EDGES      := 8192,8256,11934,1759
 L3_PART_START     := 0,0,8778,20976
-L3_PART_END       := 8773,8952,22735,22735
+L3_PART_END       := 8773,8952,22735,22879
 L3_LANES          := 3
 L3_TOP            ?= aoa_l3
 
