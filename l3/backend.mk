@@ -190,7 +190,8 @@ l3-check-floorplan-cases: l3-place
 # ROUTE GATE
 # The clock tree, routing and GDS stages stand in l3/layout.mk. This check reads the global route
 # reports of that work folder, and fails unless global route left no overflow and setup lies within
-# 5% of the period, the condition for starting detailed routing.
+# 5% of the period, the condition for starting detailed routing. The routing stage runs it
+# between global and detailed routing.
 L3_BACKEND_RESULTS := $(L3_BACKEND_DIR)/results/asap7/aoa_l3/backend
 L3_BACKEND_REPORTS := $(L3_BACKEND_DIR)/reports/asap7/aoa_l3/backend
 L3_BACKEND_LOGS    := $(L3_BACKEND_DIR)/logs/asap7/aoa_l3/backend
@@ -198,9 +199,11 @@ L3_FINAL_DEF       := $(L3_BACKEND_RESULTS)/6_final.def
 L3_ROUTE_SETUP_LIMIT ?= 59
 
 .PHONY: l3-route-ready l3-floorplan-check l3-placement-picture l3-layout-picture
+l3_route_ready = $(PYTHON) $(L3_FLOW_SCRIPTS)/route_ready.py --layers $(L3_BACKEND_REPORTS)/5_1_grt_layers.txt \
+                   --log $(L3_BACKEND_LOGS)/5_1_grt.log --setup-limit $(L3_ROUTE_SETUP_LIMIT)
+
 l3-route-ready:
-	$(PYTHON) $(L3_FLOW_SCRIPTS)/route_ready.py --layers $(L3_BACKEND_REPORTS)/5_1_grt_layers.txt \
-	  --log $(L3_BACKEND_LOGS)/5_1_grt.log --setup-limit $(L3_ROUTE_SETUP_LIMIT)
+	$(l3_route_ready)
 
 l3-floorplan-check:
 	@test -s $(L3_FINAL_DEF) || { echo "l3-floorplan-check: no final layout $(L3_FINAL_DEF)"; exit 1; }

@@ -73,7 +73,7 @@
       "+test=phases"
     ]
   },
-  "spec": "doc/spec.rst",
+  "spec": "doc/aoa_l3.rst",
   "model": "build/l3/src/model/aoa_model.py",
   "macros": [
     "fakeram_256x128",

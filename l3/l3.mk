@@ -42,3 +42,4 @@ l3-src: $(L3_SRC)/applied
 -include $(FLOW_ROOT)/l3/function.mk
 -include $(FLOW_ROOT)/l3/backend.mk
 -include $(FLOW_ROOT)/l3/layout.mk
+-include $(FLOW_ROOT)/l3/mutants/mutants.mk

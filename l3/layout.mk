@@ -26,7 +26,9 @@ $(L3_BACKEND_RESULTS)/route_settings.sha256: FORCE
 
 $(L3_BACKEND_RESULTS)/5_route.odb: $(L3_BACKEND_RESULTS)/4_cts.odb $(L3_BACKEND_RESULTS)/route_settings.sha256
 	@date +%s > $(L3_BACKEND_RESULTS)/route.start
-	$(call l3_backend,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call l3_backend,do-5_1_grt)
+	$(l3_route_ready)
+	$(call l3_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@echo "routing: $$(( $$(date +%s) - $$(cat $(L3_BACKEND_RESULTS)/route.start) )) s" | tee $(L3_BACKEND_RESULTS)/route.runtime
 
 l3-route: $(L3_BACKEND_RESULTS)/5_route.odb
