@@ -23,13 +23,15 @@ CONFIG         := signoff/aoa.toml
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: check-lock model-test function ci-flow early-check equivalence flow-checks check-floorplan-cases check-pin-cases \
+ci: check-lock model-test ci-flow l3-ci-flow function early-check l3-early equivalence l3-equivalence \
+    flow-checks l3-flow-checks check-floorplan-cases l3-check-floorplan-cases check-pin-cases \
     reset-x-check gate-bench-fails \
     index-checks-fail \
     sr3-src sr3-cases sr3-rom-check sr3-seq-bench sr3-model-test sr3-model-test-fails assign-bench assign-bench-fails sr3-function \
     grid-function \
     sr3-seq-zero-keys sr3-seq-zero-keys-mutants \
-    l3-src l3-jacobi-table-check l3-jacobi-table-check-fails l3-bench-diff l3-bench-diff-fails l3-cases l3-cases-fails l3-function
+    l3-src l3-jacobi-table-check l3-jacobi-table-check-fails l3-bench-diff l3-bench-diff-fails l3-cases l3-cases-fails l3-function \
+    l3-mutants
 
 check-lock:
 	$(SIGNOFF) lock
