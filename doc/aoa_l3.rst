@@ -135,3 +135,5 @@ derivative need a reason from a report, a review or a failing test.
 .. include:: ../l3/notes/eigensolver.rst
 
 .. include:: ../l3/notes/overlap.rst
+
+.. include:: ../l3/notes/verification.rst

@@ -416,7 +416,7 @@ work began.
        asserted and absorbed before the reserved header cycle, so the result latency stays the
        same for every job.
      - the wait-bound assertions of the derivative's sequencer; the bench's latency check;
-       ``make l3-compare``
+       ``make l3-compare``; the stalls run of ``make l3-mutants``
    * - L3-6
      - CI that runs only the derivative's bench would let its synthesis, placement, equivalence
        and constraints break unseen.

@@ -478,3 +478,25 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - l3b
+     - ``36514a6``
+     - ``aoa_l3`` in both modes at every corner on the layout of ``l3a``, with the gated-clock
+       bench's sequencer part ending at the stall bound: SIGNOFF PASS, 28 checks passed
+     - +25.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 19,239
+     - ``signoff_l3b.rst``
+   * - rbl3
+     - ``36514a6``
+     - ``make l3-final`` from an empty build in a clean clone at flow 8 threads, 3.7 minutes; final
+       DEF, netlist and SPEF equal byte for byte to those of ``l3b``, GDS equal but for its dates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_l3b.rst``
