@@ -29,8 +29,11 @@ clock runs through a stall only while the next job's rounds hold the angle unit,
 own part. This is a bench constant and no RTL change, so the RTL freeze at ``aa5bd1b`` stands.
 
 The bound leaves a gap: a job with no stall could keep the sequencer's clock running for up to
-144 edges after its fourth beat and pass the bench. The gap is stated in the specification (overlap
-note, Clock gates), and no check of ours closes it.
+144 edges after its fourth beat and pass the bench. A mutant that runs that clock 100 cycles past
+the end of its program passed every main and gated-clock run. A check bound into the top
+(``l3/tb/seq_clock_end.sv``) follows each job's own stall and catches it on the ``stalls`` run
+(latest edge 101 cycles after the fourth beat, against 1 on the unbroken RTL). It was added
+to ``make l3-mutants`` after this run and reads no layout, so the sign-off result stands.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +113,8 @@ benches):
    * - ``l3-gate-bench``, ``-fails``
      - pass on reset, merge and config; the five cases of 1.3 fail
    * - ``l3-mutants`` (at ``79a6ef6``)
-     - 26 cases, 22 caught, 4 listed as equivalent, none missed, 52 s at two jobs
+     - 26 cases, 22 caught, 4 listed as equivalent, none missed, 52 s at two jobs; with the
+       sequencer clock check, 27 cases and 23 caught, 56 s
 
 Rebuild
 -------

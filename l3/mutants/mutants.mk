@@ -26,9 +26,12 @@ L3_MUTANT_MAIN_FIRST := workload phases stalls
 L3_MUTANT_DESIGN_RUNS = $(shell $(PYTHON) -c 'import json, re, sys; \
   print(" ".join(re.sub(r"^\+test=(\w+)( \+seed=(\d+))?$$", lambda m: m.group(1) + ("-" + m.group(3) if m.group(3) else ""), p) \
   .replace(" ", "_") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(L3_DESIGN))
+# end:RUN is a main bench run with the check of l3/tb/seq_clock_end.sv bound in, which holds the
+# sequencer's clock to each job's own part end. The gated-clock bench holds only the latest.
+L3_MUTANT_END_RUNS ?= stalls phases workload
 L3_MUTANT_RUNS ?= unit share:job4 share:special \
                   $(addprefix main:,$(L3_MUTANT_MAIN_FIRST) $(filter-out $(L3_MUTANT_MAIN_FIRST),$(L3_MUTANT_DESIGN_RUNS))) \
-                  $(addprefix gate:,$(GATE_RUNS))
+                  $(addprefix gate:,$(GATE_RUNS)) $(addprefix end:,$(L3_MUTANT_END_RUNS))
 
 .PHONY: l3-mutants l3-mutant-baseline $(L3_MUTANTS)
 
@@ -41,6 +44,8 @@ define l3_mutant_copy
 	    $(L3_MUTANT_SOURCE)/tb/aoa_tb.sv > $(1)/main.f && \
 	  printf '%s\n' $(patsubst $(L3_SRC)/rtl/%,$(1)/rtl/%,$(L3_BENCH_RTL)) $(L3_MACRO_MODELS) \
 	    $(L3_MUTANT_SOURCE)/tb/aoa_tb.sv $(L3_MUTANT_SOURCE)/tb/aoa_gate_tb.sv > $(1)/gate.f && \
+	  printf '%s\n' $(patsubst $(L3_SRC)/rtl/%,$(1)/rtl/%,$(L3_BENCH_RTL)) $(L3_MACRO_MODELS) \
+	    $(L3_MUTANT_SOURCE)/tb/aoa_tb.sv $(L3_MUTANT_SOURCE)/tb/seq_clock_end.sv > $(1)/end.f && \
 	  printf '%s\n' $(call L3_JACOBI_RTL,$(1)) $(L3_MUTANT_SOURCE)/tb/unit/jacobi_tb.sv > $(1)/unit.f && \
 	  printf '%s\n' $(call L3_JACOBI_RTL,$(1)) $(L3_MUTANT_SOURCE)/tb/unit/jacobi_share_tb.sv > $(1)/share.f
 endef
@@ -55,6 +60,8 @@ define l3_mutant_run
 	  share:*) files=$(1)/share.f; top=jacobi_share_tb; args="+vectors=$(L3_MUTANT_VECTORS) +case=$$name"; \
 	    start='^ERROR\|^jacobi_share_tb: '; pass='^jacobi_share_tb: [0-9]* checks passed$$'; \
 	    fail='^jacobi_share_tb: [0-9]* errors$$';; \
+	  end:*) files=$(1)/end.f; top=aoa_tb; args="+test=$$test"; \
+	    start="^run $$test seed"; pass='^seq clock end: PASS$$'; fail='^BENCH FAIL$$\|^seq clock end: FAIL$$';; \
 	  main:*|gate:*) files=$(1)/$${run%%:*}.f; top=aoa_$${run%%:*}_tb; args="+test=$$test"; \
 	    [ "$$name" = "$$test" ] || args="$$args +seed=$${name#*-}"; \
 	    [ $$top = aoa_main_tb ] && top=aoa_tb || args="$$args +period_ns=$(GATE_PERIOD)"; \
@@ -88,11 +95,11 @@ endef
 # stalls run must reach its corners on it, and the same check must fail on the phases run, which
 # holds no more than two answers.
 $(L3_MUTANT_DIR)/baseline/passed: $(L3_SRC)/applied $(L3_CASES)/cases.done $(FLOW_ROOT)/l3/tb/stall_run.py \
-                                  $(FLOW_ROOT)/l3/tb/stall_cover.sv
+                                  $(FLOW_ROOT)/l3/tb/stall_cover.sv $(FLOW_ROOT)/l3/tb/seq_clock_end.sv
 	rm -rf $(L3_MUTANT_SOURCE) $(L3_MUTANT_ROOT) $(L3_MUTANT_VECTORS) $(L3_MUTANT_DIR)/baseline
 	mkdir -p $(L3_MUTANT_SOURCE)/tb/unit $(L3_MUTANT_ROOT)/build/l3/cases
 	cp -r $(L3_SRC)/rtl $(L3_MUTANT_SOURCE)/
-	cp $(L3_SRC)/tb/aoa_tb.sv $(L3_SRC)/tb/aoa_gate_tb.sv $(L3_MUTANT_SOURCE)/tb/
+	cp $(L3_SRC)/tb/aoa_tb.sv $(L3_SRC)/tb/aoa_gate_tb.sv $(FLOW_ROOT)/l3/tb/seq_clock_end.sv $(L3_MUTANT_SOURCE)/tb/
 	cp $(L3_SRC)/tb/unit/jacobi/jacobi_tb.sv $(L3_SRC)/tb/unit/jacobi/jacobi_share_tb.sv $(L3_MUTANT_SOURCE)/tb/unit/
 	$(PYTHON) $(L3_SRC)/tb/unit/jacobi/gen_vectors.py $(L3_MUTANT_VECTORS) > $(L3_MUTANT_DIR)/vectors.log
 	for run in $(L3_RUNS); do ln -s $(L3_CASES)/$$run $(L3_MUTANT_ROOT)/build/l3/cases/$$run; done
