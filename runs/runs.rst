@@ -500,3 +500,15 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - ``signoff_l3b.rst``
+   * - ci17
+     - ``3033f48``
+     - CI from a clean clone with an empty HOME, with the derivative's flow through detailed
+       placement, its checks, equivalence, early sign-off and mutants, at three jobs: passed in
+       1,291 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
