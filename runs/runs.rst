@@ -512,3 +512,14 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - ci18
+     - ``703f68d``
+     - CI from a clean clone with an empty HOME, as ci17 with the sequencer clock check in the
+       derivative's mutant set (27 cases, 23 caught): passed in 1,271 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
