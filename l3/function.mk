@@ -74,11 +74,12 @@ l3-bench-diff-fails: l3-bench-diff
 # CASES
 # The SR-3 generator in the derivative's copy, with its lanes and timing. The cases may differ
 # from the SR-3 ones only in ID reads and in the wait steps that the latency moves.
-L3_RUNS := $(shell grep -o '+test=[A-Za-z0-9_]*' $(L3_DESIGN) | cut -d= -f2 | LC_ALL=C sort -u)
+design_runs = $(shell grep -o '+test=[A-Za-z0-9_]*' $(1) | cut -d= -f2 | LC_ALL=C sort -u)
+L3_RUNS := $(call design_runs,$(L3_DESIGN))
 
 # Runs of the derivative alone have no SR-3 counterpart. The generator writes them by name after
 # the comparison, which needs the same runs on both sides.
-L3_SR3_RUNS   := $(shell grep -o '+test=[A-Za-z0-9_]*' $(FLOW_ROOT)/eco/design.json | cut -d= -f2 | LC_ALL=C sort -u)
+L3_SR3_RUNS   := $(call design_runs,$(FLOW_ROOT)/eco/design.json)
 L3_EXTRA_RUNS := $(filter-out $(L3_SR3_RUNS),$(L3_RUNS))
 L3_CASES_SETTINGS = --lanes $(L3_LANES) --interval $(L3_JOB_INTERVAL) --latency $(L3_RESULT_LATENCY)
 L3_CASES_CHECK    = $(PYTHON) l3/tb/cases_diff.py --sr3 $(SR3_CASES) --lanes $(L3_LANES) \
