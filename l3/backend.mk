@@ -149,9 +149,10 @@ l3-drop:
 
 # CHECKS
 # The release's flow checks, and its floorplan and scan check held to the derivative's outline and
-# to the bands that its floorplan derived. L3_DIE gives the outline once it is frozen.
+# to the bands that its floorplan derived. L3_DIE is the outline frozen in l3/flow/die.tcl, so the
+# check holds a layout to it rather than to its own floorplan.
 L3_BANDS_LOG = $(L3_FLOW_DIR)/logs/asap7/aoa_l3/base/2_2_floorplan_macro.log
-L3_DIE      ?=
+L3_DIE      ?= 281.340 140.670
 l3_floorplan_check = $(PYTHON) $(L3_FLOW_SCRIPTS)/check_floorplan.py --bands-log $(L3_BANDS_LOG) \
   $(if $(L3_DIE),--die $(L3_DIE)) --def $(1) --floorplan-def $(L3_FLOW_RESULTS)/2_1_floorplan_sized.def \
   --config $(L3_LAYOUT_CONFIG) --lef $(KIT_LEFS) $(MACRO_LEFS)

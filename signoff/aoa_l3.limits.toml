@@ -59,3 +59,9 @@ max = 0
 [[goal]]
 figure = "bench_max_passthrough_latency_cycles"
 max = 3
+
+# Outline at the RTL freeze: 281.340 x 140.670 um
+[[goal]]
+figure = "die_area_um2"
+min = 39576
+max = 39577
