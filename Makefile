@@ -52,8 +52,9 @@ early-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 # The layout is rebuilt to the ECO's GDS and the hand-off views are written from it, so that the
 # committed views can be held to them. The sign-off command then judges the layout in both modes
 # at every corner, and the project's own checks follow. Release 1.1 is judged first, then the
-# SR-3 ECO and the grid ECO with their own checks, one run at a time. The command runs with four
-# cores, since it needs about 9 GB a core at this size.
+# SR-3 ECO and the grid ECO with their own checks, then the derivative aoa_l3 with its own,
+# one run at a time. The command runs with four cores, since it needs about 9 GB a core at this
+# size.
 SIGNOFF_FULL_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (never in CI).
 SIGNOFF_ARGS ?=
@@ -62,13 +63,15 @@ OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floor
 # The scan chains are flushed through the final routed netlist.
 own-checks: SCAN_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check grid-handoff
+signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check grid-handoff l3-final l3-handoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3 || status=1; \
 	  $(MAKE) --no-print-directory sr3-own-checks || status=1; \
 	  $(SIGNOFF) run $(GRID_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_grid || status=1; \
-	  $(MAKE) --no-print-directory grid-own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory grid-own-checks || status=1; \
+	  $(SIGNOFF) run $(L3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_l3 || status=1; \
+	  $(MAKE) --no-print-directory l3-own-checks || status=1; exit $$status
 
 # One ECO's configuration alone, as its release run needs (SIGNOFF_ARGS=--release), with its own checks.
 sr3-signoff: final sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check

@@ -27,8 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr placed
   }
 }
-puts "aoa handoff: $placed physical cells of [llength $physical] masters left out of aoa.v"
+set block $::env(HANDOFF_BLOCK)
+puts "$block handoff: $placed physical cells of [llength $physical] masters left out of $block.v"
 
 # NETLISTS
-write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/aoa.v
-write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/aoa_physical.v
+write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/$block.v
+write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/${block}_physical.v

@@ -1,4 +1,6 @@
 # PATHS
+# BLOCK_NAME names the top of the views, their files and the netlist's module.
+BLOCK_NAME     ?= aoa
 VIEW_DIR       := $(FLOW_ROOT)/build/views$(FINAL_TAG)
 VIEW_THREADS   ?= 4
 VIEW_CORNERS   := SS TT FF
@@ -15,7 +17,7 @@ else
 VIEW_SOURCES   := $(FLOW_RESULTS)/3_5_place_dp.def $(FLOW_RESULTS)/3_5_place_dp.v
 endif
 VIEW_INPUT     := $(VIEW_DIR)/input
-VIEW_SPEF       = $(if $(filter routed,$(VIEW_STAGE)),$(VIEW_INPUT)/aoa.spef,$(VIEW_DIR)/aoa_estimate.spef)
+VIEW_SPEF       = $(if $(filter routed,$(VIEW_STAGE)),$(VIEW_INPUT)/aoa.spef,$(VIEW_DIR)/$(BLOCK_NAME)_estimate.spef)
 VIEW_LIBS       = $(call cell_libs,$(1)) $(SYNTH_MACRO_LIBS)
 
 .PHONY: views array-timing compare-views compare-views-fails pin-match pin-match-fails
@@ -39,13 +41,13 @@ VIEW_SCRIPTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/port_timing.tcl \
                 $(FLOW_ROOT)/constraints/aoa_west.sdc $(FLOW_ROOT)/constraints/aoa_east.sdc \
                 $(FLOW_ROOT)/constraints/aoa_south.sdc
 
-$(VIEW_DIR)/aoa_%.lib: $(VIEW_INPUT)/stage.txt $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK_NAME)_%.lib: $(VIEW_INPUT)/stage.txt $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEW_DIR)/logs
 	@start=$$(date +%s); \
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_INPUT)/aoa.def \
 	  VIEW_SPEF=$(if $(filter routed,$(VIEW_STAGE)),$(VIEW_INPUT)/aoa.spef) \
-	  VIEW_ESTIMATE_SPEF=$(if $(filter placed-SS,$(VIEW_STAGE)-$*),$(VIEW_DIR)/aoa_estimate.spef) \
-	  VIEW_ABSTRACT=$(if $(filter SS,$*),1,0) VIEW_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
+	  VIEW_ESTIMATE_SPEF=$(if $(filter placed-SS,$(VIEW_STAGE)-$*),$(VIEW_DIR)/$(BLOCK_NAME)_estimate.spef) \
+	  VIEW_ABSTRACT=$(if $(filter SS,$*),1,0) VIEW_BLOCK=$(BLOCK_NAME) VIEW_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
 	  VIEW_LIBS="$(call VIEW_LIBS,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEW_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEW_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(VIEW_DIR)/logs/views_$*.log; exit 1; }; \
@@ -53,10 +55,10 @@ $(VIEW_DIR)/aoa_%.lib: $(VIEW_INPUT)/stage.txt $(VIEW_SCRIPTS)
 	echo "views $* ($$(cat $(VIEW_INPUT)/stage.txt)): $$(( $$(date +%s) - start )) s" | tee $(VIEW_DIR)/views_$*.runtime
 
 # The slow corner's session also writes the abstract and, when placed, the estimated wires.
-$(VIEW_DIR)/aoa.lef $(VIEW_DIR)/aoa_estimate.spef: $(VIEW_DIR)/aoa_SS.lib
+$(VIEW_DIR)/$(BLOCK_NAME).lef $(VIEW_DIR)/$(BLOCK_NAME)_estimate.spef: $(VIEW_DIR)/$(BLOCK_NAME)_SS.lib
 	@test -s $@ || { echo "$@ is missing"; exit 1; }
 
-$(VIEW_DIR)/views.done: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/aoa_$(corner).lib) $(VIEW_DIR)/aoa.lef
+$(VIEW_DIR)/views.done: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK_NAME)_$(corner).lib) $(VIEW_DIR)/$(BLOCK_NAME).lef
 	@touch $@
 
 views: $(VIEW_DIR)/views.done
@@ -68,7 +70,7 @@ ARRAY_DIR := $(VIEW_DIR)/array
 
 $(ARRAY_DIR)/aoa_array.v: $(VIEW_INPUT)/stage.txt $(FLOW_ROOT)/scripts/gen_array.py
 	@mkdir -p $(ARRAY_DIR)
-	$(PYTHON) $(FLOW_ROOT)/scripts/gen_array.py $(VIEW_INPUT)/aoa.v $@ --spef $(ARRAY_DIR)/links.spef
+	$(PYTHON) $(FLOW_ROOT)/scripts/gen_array.py $(VIEW_INPUT)/aoa.v $@ --spef $(ARRAY_DIR)/links.spef --block $(BLOCK_NAME)
 
 # Stem MODE_CORNER, such as flat_SS.
 array_mode   = $(word 1,$(subst _, ,$(1)))
@@ -79,7 +81,7 @@ $(ARRAY_DIR)/links_%.tsv: $(VIEW_DIR)/views.done $(VIEW_SPEF) $(ARRAY_DIR)/aoa_a
 	@start=$$(date +%s); \
 	ARRAY_MODE=$(call array_mode,$*) ARRAY_LIBS="$(call VIEW_LIBS,$(call array_corner,$*))" \
 	  ARRAY_NETLIST=$(ARRAY_DIR)/aoa_array.v ARRAY_BLOCK_NETLIST=$(VIEW_INPUT)/aoa.v \
-	  ARRAY_BLOCK_SPEF=$(VIEW_SPEF) ARRAY_BLOCK_VIEW=$(VIEW_DIR)/aoa_$(call array_corner,$*).lib \
+	  ARRAY_BLOCK_SPEF=$(VIEW_SPEF) ARRAY_BLOCK_VIEW=$(VIEW_DIR)/$(BLOCK_NAME)_$(call array_corner,$*).lib \
 	  ARRAY_LINK_SPEF=$(ARRAY_DIR)/links.spef ARRAY_PROPAGATED=$(if $(filter routed,$(VIEW_STAGE)),1,0) \
 	  ARRAY_OUT=$@ ARRAY_REPORT=$(ARRAY_DIR)/paths_$*.txt \
 	  $(VIEW_RUN) $(FLOW_ROOT)/scripts/array_timing.tcl > $(VIEW_DIR)/logs/array_$*.log 2>&1 \
@@ -96,7 +98,7 @@ array-timing: $(ARRAY_DIR)/array.done
 # VIEWS AGAINST FLAT TIMING
 # Every port arc of every view against the flat design's port timing, and every link's worst
 # slack with views against flat; more than 10 ps apart fails.
-COMPARE_ARGS = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(2)/aoa_$(corner).lib \
+COMPARE_ARGS = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(2)/$(BLOCK_NAME)_$(corner).lib \
                  $(VIEW_DIR)/ports_$(corner).tsv $(ARRAY_DIR)/links_flat_$(corner).tsv \
                  $(ARRAY_DIR)/links_views_$(corner).tsv) --limit 10 --report $(1) \
                --derates $(FLOW_ROOT)/constraints/aoa_environment.sdc
@@ -111,7 +113,7 @@ VIEW_CASE := $(FLOW_ROOT)/tests/cases/views_shifted_arc.awk
 # into CASE_DIR, and must see the comparison (compare_views.py ARGS, which read CASE_DIR) refuse it.
 define reject_shifted_arc
 for corner in $(VIEW_CORNERS); do \
-  awk -f $(VIEW_CASE) $(1)/aoa_$$corner.lib > $(2)/aoa_$$corner.lib || exit 1; \
+  awk -f $(VIEW_CASE) $(1)/$(BLOCK_NAME)_$$corner.lib > $(2)/$(BLOCK_NAME)_$$corner.lib || exit 1; \
 done; \
 if $(PYTHON) $(FLOW_ROOT)/scripts/compare_views.py $(3) > $(2)/compare.log 2>&1; then \
   echo "views_shifted_arc: the comparison passed a shifted arc"; exit 1; \
@@ -128,7 +130,7 @@ compare-views-fails: $(ARRAY_DIR)/array.done
 
 # WEST AND EAST PINS
 pin-match: $(VIEW_DIR)/views.done
-	$(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(VIEW_DIR)/aoa.lef
+	$(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(VIEW_DIR)/$(BLOCK_NAME).lef
 
 # An abstract with one east pin moved must be refused.
 PIN_CASE := $(FLOW_ROOT)/tests/cases/pin_match_moved_pin.awk
@@ -145,4 +147,4 @@ endef
 
 pin-match-fails: $(VIEW_DIR)/views.done
 	@mkdir -p $(VIEW_DIR)/cases
-	@$(call reject_moved_pin,$(VIEW_DIR)/aoa.lef,$(VIEW_DIR)/cases)
+	@$(call reject_moved_pin,$(VIEW_DIR)/$(BLOCK_NAME).lef,$(VIEW_DIR)/cases)

@@ -26,11 +26,12 @@ if {$::env(VIEW_SPEF) ne ""} {
 read_sdc constraints/aoa_views.sdc
 
 # TIMING MODEL
-write_timing_model -library_name aoa_$corner -cell_name aoa $out/aoa_$corner.lib
+set block $::env(VIEW_BLOCK)
+write_timing_model -library_name ${block}_$corner -cell_name $block $out/${block}_$corner.lib
 
 # ABSTRACT
 if {$::env(VIEW_ABSTRACT)} {
-  write_abstract_lef $out/aoa.lef
+  write_abstract_lef $out/$block.lef
 }
 
 # PORT TIMING

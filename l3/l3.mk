@@ -42,4 +42,5 @@ l3-src: $(L3_SRC)/applied
 -include $(FLOW_ROOT)/l3/function.mk
 -include $(FLOW_ROOT)/l3/backend.mk
 -include $(FLOW_ROOT)/l3/layout.mk
+-include $(FLOW_ROOT)/l3/handoff.mk
 -include $(FLOW_ROOT)/l3/mutants/mutants.mk

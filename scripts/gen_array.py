@@ -59,13 +59,14 @@ def main():
     parser.add_argument("--spef", help="parasitics of the links between neighbours")
     parser.add_argument("--block", default="aoa")
     parser.add_argument("--top", default="aoa_array")
+    parser.add_argument("--instance", default="u_aoa", help="instance name stem, which the timing script matches")
     parser.add_argument("--count", type=int, default=4)
     parser.add_argument("--strap", default="inst_id", help="input tied to the instance number")
     args = parser.parse_args()
 
     ports = read_ports(args.netlist, args.block)
     by_name = {name: (direction, width) for name, direction, width in ports}
-    instance = ["u_%s%d" % (args.block, k) for k in range(args.count)]
+    instance = ["%s%d" % (args.instance, k) for k in range(args.count)]
 
     # ABUTTED PAIRS
     edge_ports = [(name, direction, width) for name, direction, width in ports if name.startswith("e_")]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes and checks the manifest of the hand-off folder, and checks that its SDC stand alone."""
+"""Writes and checks the manifest of the hand-off folder, and checks that its SDC stand alone and
+that its abstract, models and netlist have the same ports."""
 import argparse
 import hashlib
 import os
@@ -32,10 +33,10 @@ def git(*args):
     return subprocess.run(["git"] + list(args), capture_output=True, text=True, check=True).stdout
 
 
-def write_manifest(folder, names):
+def write_manifest(folder, names, block):
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
-    lines = ["# Rainfall-AOA hand-off of block aoa", "# commit %s" % commit]
+    lines = ["# Rainfall-AOA hand-off of block %s" % block, "# commit %s" % commit]
     if changed:
         lines.append("# tree dirty: %d paths differ from the commit" % len(changed))
         lines.extend("#   %s" % line for line in changed)
@@ -133,8 +134,126 @@ def check_sdc(paths):
     return 1 if failures else 0
 
 
+# PORT LISTS
+# Signal ports as {name: direction}, one entry a bit, from each kind of file.
+def lef_ports(path, block):
+    ports = {}
+    inside = False
+    pin = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == block
+        elif not inside:
+            continue
+        elif words[0] == "PIN":
+            pin, direction, use = words[1], None, "SIGNAL"
+        elif pin and words[0] == "DIRECTION":
+            direction = words[1].lower()
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif pin and words[0] == "END" and words[1:2] == [pin]:
+            if use not in ("POWER", "GROUND"):
+                ports[pin] = direction
+            pin = None
+        elif words[0] == "END" and words[1:2] == [block]:
+            break
+    return ports
+
+
+LIB_GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+LIB_ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
+
+
+def lib_ports(path, block):
+    """Bits of the cell's pins and buses; a bus takes its width from its bus_type."""
+    types = {}
+    ports = {}
+    stack = []
+    current = {}
+    for line in open(path):
+        group = LIB_GROUP.match(line)
+        if group:
+            stack.append((group.group(1), group.group(2)))
+            current = {}
+            if line.count("}") >= line.count("{"):
+                stack.pop()
+            continue
+        attribute = LIB_ATTRIBUTE.match(line)
+        if attribute and stack:
+            kind, name = stack[-1]
+            key, value = attribute.groups()
+            if kind == "type" and key in ("bit_from", "bit_to"):
+                types.setdefault(name, {})[key] = int(value)
+            in_cell = len(stack) >= 3 and stack[1] == ("cell", block)
+            if in_cell and len(stack) == 3 and key in ("bus_type", "direction"):
+                current[key] = value
+                if kind == "pin" and key == "direction":
+                    ports[name] = value
+                if kind == "bus" and "direction" in current and "bus_type" in current:
+                    bounds = types.get(current["bus_type"])
+                    if not bounds or len(bounds) != 2:
+                        sys.exit("FAIL: bus %s of %s has an unknown type %s" % (name, path, current["bus_type"]))
+                    low, high = sorted((bounds["bit_from"], bounds["bit_to"]))
+                    for bit in range(low, high + 1):
+                        ports["%s[%d]" % (name, bit)] = current["direction"]
+        for _ in range(line.count("}")):
+            if stack:
+                stack.pop()
+    return ports
+
+
+def netlist_ports(path, block):
+    ports = {}
+    inside = False
+    for line in open(path):
+        if not inside:
+            inside = re.match(r"\s*module\s+%s\b" % re.escape(block), line) is not None
+            continue
+        declaration = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+        if declaration:
+            direction, msb, lsb, name = declaration.groups()
+            if msb is None:
+                ports[name] = direction
+            else:
+                for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                    ports["%s[%d]" % (name, bit)] = direction
+        elif re.match(r"\s*endmodule\b", line):
+            break
+    return ports
+
+
+def check_ports(block, lef, libs, netlist):
+    lists = [("netlist", netlist_ports(netlist, block)), ("abstract", lef_ports(lef, block))]
+    lists += [(os.path.basename(lib), lib_ports(lib, block)) for lib in libs]
+    failures = []
+    reference_name, reference = lists[0]
+    if not reference:
+        failures.append("the netlist has no module %s or no ports" % block)
+    for name, ports in lists[1:]:
+        if not ports:
+            failures.append("%s has no ports of %s" % (name, block))
+            continue
+        for port in sorted(set(reference) - set(ports)):
+            failures.append("%s lacks %s" % (name, port))
+        for port in sorted(set(ports) - set(reference)):
+            failures.append("%s has %s, which the netlist lacks" % (name, port))
+        for port in sorted(set(ports) & set(reference)):
+            if ports[port] != reference[port]:
+                failures.append("%s gives %s as %s, the netlist as %s" % (name, port, ports[port], reference[port]))
+        print("%s: %d port bits" % (name, len(ports)))
+    for failure in failures[:20]:
+        print("FAIL: %s" % failure)
+    print("port lists of %s: %d bits in the netlist: %s" % (
+        block, len(reference), "FAIL, %d problems" % len(failures) if failures else "PASS"))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--block", default="aoa", help="the hand-off's top")
     commands = parser.add_subparsers(dest="command", required=True)
     manifest = commands.add_parser("manifest", help="write FOLDER/MANIFEST of the named files")
     manifest.add_argument("folder")
@@ -145,12 +264,18 @@ def main():
     check.add_argument("--files", help="folder that holds the files, if not the manifest's")
     sdc = commands.add_parser("check-sdc", help="no file, path, variable or sourced script in the SDC")
     sdc.add_argument("paths", nargs="+")
+    ports = commands.add_parser("check-ports", help="same signal ports in the netlist, the abstract and the models")
+    ports.add_argument("--lef", required=True)
+    ports.add_argument("--netlist", required=True)
+    ports.add_argument("libs", nargs="+")
     args = parser.parse_args()
 
     if args.command == "manifest":
-        return write_manifest(args.folder, args.names)
+        return write_manifest(args.folder, args.names, args.block)
     if args.command == "check-manifest":
         return check_manifest(args.folder, args.names, args.files)
+    if args.command == "check-ports":
+        return check_ports(args.block, args.lef, args.libs, args.netlist)
     return check_sdc(args.paths)
 
 

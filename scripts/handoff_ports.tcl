@@ -4,7 +4,7 @@ foreach lib $::env(PORT_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(PORT_NETLIST)
-link_design aoa
+link_design $::env(PORT_BLOCK)
 set corner $::env(PORT_CORNER)
 set out $::env(PORT_DIR)
 

@@ -47,6 +47,16 @@ top = "aoa_gate_tb"
 files = ["build/l3/src/tb/aoa_tb.sv", "build/l3/src/tb/aoa_gate_tb.sv"]
 plusargs = ["+test=reset", "+test=merge", "+test=config"]
 
+# The derivative's hand-off views, written by make l3-handoff and copied in by
+# make l3-handoff-commit-views.
+[[rebuilt]]
+committed = "l3/views/aoa_l3.lef"
+built = "build/handoff_l3/aoa_l3.lef"
+
+[[rebuilt]]
+committed = "l3/views/aoa_l3_*.lib"
+built = "build/handoff_l3/aoa_l3_*.lib"
+
 # DERIVATIVE TARGETS
 # A tenth of the static drop limit is left for the chip's own grid.
 [[goal]]
