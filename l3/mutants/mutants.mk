@@ -5,6 +5,9 @@
 # first that fails by its own check or by an assertion catches the case. A build that stops before
 # the bench starts is no catch. A case whose third line starts with "equivalent:" can change no
 # beat of any job, so it must survive every run, and a catch means that its reason is wrong.
+# A case whose third line starts with "assertion:" is there to show that assertion firing. The
+# first failure in the log of the run that catches it must be that message, from a run that ended
+# with the simulator's failure status, so a catch by another check or a timed-out run fails it.
 # Run it as make -j4 l3-mutants, one simulator thread a case.
 L3_MUTANT_CASES   ?= $(FLOW_ROOT)/l3/mutants
 L3_MUTANT_DIR     := $(L3_DIR)/mutants
@@ -89,6 +92,24 @@ define l3_mutant_verdict
 	fi
 endef
 
+# For an assertion case, the first line of the catching run's log, from the bench's start on, that
+# reports an error or a failure must be that assertion's message with its file and line.
+define l3_mutant_first_failure
+	case "$$verdict" in \
+	  caught*) \
+	    line=$$(sed -n "/$$start/,\$$p" $$log | grep -m 1 -i -e error -e fail -e fatal); \
+	    message=$$(printf '%s\n' "$$line" | sed -n 's/^ERROR: [^ ]*\.sv:[0-9]*: //p'); \
+	    if ! grep -q '^exit status 1$$' $$log; then \
+	      verdict="caught by $$run, which ended with $$(grep '^exit status' $$log || echo 'no exit status')"; \
+	    elif [ "$$message" != "$$named" ]; then \
+	      verdict="caught by $$run, whose first failure is $$(printf '%s\n' "$$line" | sed 's/^ERROR: [^ ]*\/\([a-z0-9_]*\.sv:\)/\1/' | cut -c1-110)"; \
+	    else \
+	      verdict="$$verdict, the named assertion first"; \
+	    fi;; \
+	  survived) verdict="not caught, it passes$$passed";; \
+	esac
+endef
+
 # BASELINE
 # A frozen copy of the RTL and benches, so that a new derivative copy cannot change a case's
 # sources halfway. The unbroken RTL must pass every run first, or a catch would mean nothing. The
@@ -156,11 +177,20 @@ $(L3_MUTANTS): l3-mutant-%: $(L3_MUTANT_DIR)/baseline/passed
 	    passed="$$passed $$run"; verdict=survived; \
 	  done; \
 	  seconds=$$(( $$(date +%s) - began )); \
+	  named=$$(sed -n '3s/^# *assertion: *//p' $$case); \
+	  if [ -n "$$named" ]; then \
+	    $(call l3_mutant_first_failure); \
+	  fi; \
 	  echo "$*: $$verdict" > $(L3_MUTANT_DIR)/$*/verdict; \
 	  if sed -n 3p $$case | grep -q '^# *equivalent:'; then \
 	    case "$$verdict" in \
 	      survived) echo "l3-mutants: $* ($$broken) is equivalent and passes every run, $$seconds s";; \
 	      *) echo "l3-mutants: $* ($$broken) is listed as equivalent but is $$verdict"; exit 1;; \
+	    esac; \
+	  elif [ -n "$$named" ]; then \
+	    case "$$verdict" in \
+	      *"the named assertion first") echo "l3-mutants: $* ($$broken) is $$verdict, $$seconds s";; \
+	      *) echo "l3-mutants: $* ($$broken) does NOT fire \"$$named\" first: $$verdict, see $(L3_MUTANT_DIR)/$*"; exit 1;; \
 	    esac; \
 	  else \
 	    case "$$verdict" in \
@@ -175,5 +205,7 @@ l3-mutants: $(L3_MUTANT_DIR)/baseline/passed
 	@status=0; $(MAKE) --no-print-directory -k $(L3_MUTANTS) || status=1; \
 	  echo "l3-mutants: $(words $(L3_MUTANTS)) cases," \
 	    "$$(cat $(L3_MUTANTS:l3-mutant-%=$(L3_MUTANT_DIR)/%/verdict) 2> /dev/null | grep -c ': caught by') caught," \
+	    "$$(cat $(L3_MUTANTS:l3-mutant-%=$(L3_MUTANT_DIR)/%/verdict) 2> /dev/null | grep -c 'the named assertion first')" \
+	    "of $$(grep -l '^# *assertion:' $(L3_MUTANT_CASES)/*.sed | wc -l) by their named assertion first," \
 	    "$$(grep -l '^# *equivalent:' $(L3_MUTANT_CASES)/*.sed | wc -l) listed as equivalent"; \
 	  exit $$status
