@@ -222,3 +222,34 @@ l3-compare-fails:
 	    cat $$out/compare.log; echo "l3-compare-fails: $$name is NOT caught (exit status $$code)"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# OVERLAP SWEEPS
+# Late arrivals against the sequencer of the job before, at the derivative's own lanes: the
+# phases run of the generator, one late arrival for every phase of a round, and one for every
+# lateness up to L3_SWEEP_LATEST cycles. Each run has 13 late jobs. The main bench runs them with
+# l3/tb/stall_jobs.sv bound in, which gives each sequencer program's stall cycles and held answers,
+# and a run passes only with every line of its log read. Not part of CI (about two minutes).
+L3_SWEEP_DIR     := $(L3_VERIF)/overlap_sweep
+L3_SWEEP_ROOT    := $(L3_SWEEP_DIR)/root
+L3_SWEEP_LATEST  ?= 1809
+L3_SWEEP_CORES   ?= 4
+L3_SWEEP_TIMEOUT ?= 300
+
+.PHONY: l3-overlap-sweep
+
+# One simulator thread a run, but its build runs beside it, so a run takes about two cores.
+l3-overlap-sweep: private SIM_THREADS := 1
+l3-overlap-sweep: $(L3_SRC)/applied
+	rm -rf $(L3_SWEEP_DIR) && mkdir -p $(L3_SWEEP_ROOT)/build/l3/cases $(L3_SWEEP_DIR)/logs
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) l3/tb/sweep_run.py write --source $(L3_SRC) \
+	  --out $(L3_SWEEP_ROOT)/build/l3/cases --plan $(L3_SWEEP_DIR)/plan.json $(L3_CASES_SETTINGS) \
+	  --latest $(L3_SWEEP_LATEST) --processes $(L3_SWEEP_CORES) > $(L3_SWEEP_DIR)/write.log
+	@printf '%s\n' $(L3_BENCH_RTL) $(L3_MACRO_MODELS) $(L3_SRC)/tb/aoa_tb.sv $(FLOW_ROOT)/l3/tb/stall_jobs.sv \
+	  > $(L3_SWEEP_DIR)/main.f
+	@began=$$(date +%s); runs=$$(( $(L3_SWEEP_CORES) / 2 )); \
+	  cd $(L3_SWEEP_ROOT) && ls build/l3/cases | xargs -P $$(( runs > 0 ? runs : 1 )) -I {} sh -c \
+	  'timeout $(L3_SWEEP_TIMEOUT) $(call run_simulation,$(L3_SWEEP_DIR)/main.f,aoa_tb,1) +test={} \
+	     > $(L3_SWEEP_DIR)/logs/{}.log 2>&1; echo "exit status $$?" >> $(L3_SWEEP_DIR)/logs/{}.log'; \
+	  echo "l3-overlap-sweep: $$(ls build/l3/cases | wc -l) runs simulated in $$(( $$(date +%s) - began )) s"
+	@$(PYTHON) l3/tb/sweep_run.py report --plan $(L3_SWEEP_DIR)/plan.json --logs $(L3_SWEEP_DIR)/logs \
+	  > $(L3_SWEEP_DIR)/report.txt; status=$$?; cat $(L3_SWEEP_DIR)/report.txt; exit $$status

@@ -5,7 +5,7 @@ from pathlib import Path
 
 # Late arrivals after the job interval, taken from a sweep of every late arrival from 0 to 1,809
 # cycles, in which none past 1,362 stalled the sequencer. 917, 916, 915, 914, 913 and 901 give
-# the longest stalls (22 to 26 cycles a job), and 1,131, 1,125, 873, 1,224, 990 and 1,347 each
+# long stalls (26 cycles a job at 917, the most of the sweep), and 1,131, 1,125, 873, 1,224, 990 and 1,347 each
 # leave three answers in the answer queue at once, more than the phases run ever holds. Together
 # the jobs stall about 200 cycles, more than the stall limit of one job.
 LATES = [917, 1131, 916, 1125, 915, 873, 914, 1224, 901, 990, 913, 1347]
