@@ -44,3 +44,4 @@ l3-src: $(L3_SRC)/applied
 -include $(FLOW_ROOT)/l3/layout.mk
 -include $(FLOW_ROOT)/l3/handoff.mk
 -include $(FLOW_ROOT)/l3/mutants/mutants.mk
+-include $(FLOW_ROOT)/l3/figures.mk
