@@ -63,7 +63,7 @@ OWN_CHECKS := final reset-x-check scan-shift pin-match compare-views final-floor
 # The scan chains are flushed through the final routed netlist.
 own-checks: SCAN_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check grid-handoff l3-final l3-handoff
+signoff: final handoff sr3-cases sr3-synth sr3-handoff sr3-frozen-except-check grid-handoff l3-final l3-cases l3-handoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(SIGNOFF) run $(SR3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_sr3 || status=1; \

@@ -29,7 +29,7 @@ l3-own-checks: l3-final
 
 # SIGN-OFF
 # The derivative's configuration alone, as its release run needs (SIGNOFF_ARGS=--release), with
-# its own checks.
-l3-signoff: l3-final l3-handoff
+# its own checks. Its benches read the cases of l3-cases.
+l3-signoff: l3-final l3-cases l3-handoff
 	$(SIGNOFF) run $(L3_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) --out build/signoff/aoa_l3; \
 	  status=$$?; $(MAKE) --no-print-directory l3-own-checks || status=1; exit $$status
