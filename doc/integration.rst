@@ -12,6 +12,402 @@ ports and the stream rules are in the interface specification, and the floorplan
 tree are derived in the specification (Floorplan to Clock tree). Measured figures are those of the
 1.1 layout, from run ``full6`` (commit ``6116ec1``), unless a row names another run.
 
+Release 2.0: the derivative aoa_l3
+----------------------------------
+
+Release 2.0 adds ``aoa_l3``, a hard macro of its own with three rotation lanes in place of two
+(aoa_l3 specification). A chip places four ``aoa_l3`` in one row in the same way as four ``aoa``.
+The two blocks have the same interface protocol, pin names and bit order, ``inst_id`` straps,
+reset and abort behaviour, functional and scan shift modes, scan ports and constraint files, so
+the rules of the sections below hold for ``aoa_l3`` as well. Its result beats equal those of
+release 1.3 bit for bit on every job. What changes for the chip is the outline, and with it the
+pin offsets and the supply grid, and the figures below. Each figure names the run or file it was
+measured from. The final DEF is that of ``make l3-final`` (``6_final.def`` in
+``build/l3/backend/results/asap7/aoa_l3/backend``), which rebuilds the layout of run ``l3b`` byte
+for byte.
+
+.. list-table:: aoa_l3 against aoa (release 1.3)
+   :header-rows: 1
+
+   * - item
+     - ``aoa``
+     - ``aoa_l3``
+     - ``aoa_l3`` figure from
+   * - rotation lanes
+     - 2
+     - 3
+     - aoa_l3 specification
+   * - lane field of the ``ID`` register (0x200, bits [11:8])
+     - 2 (``ID`` = 0x1201 at instance 1)
+     - 3 (``ID`` = 0x1301 at instance 1)
+     - the derivative's RTL, ``CFG_ID`` in ``aoa_config_regs`` with ``ROT_LANES`` = 3 from the
+       top
+   * - job interval (``JOB_INTERVAL``)
+     - 17,700 cycles
+     - 12,400 cycles (goal at most 13,000)
+     - run ``l3b``, bench
+   * - result latency, the same for every job
+     - 26,600 cycles
+     - 22,900 cycles
+     - run ``l3b``, bench
+   * - pass-through latency
+     - 2 cycles
+     - 2 cycles
+     - run ``l3b``, bench
+   * - outline
+     - 265.140 x 132.570 um
+     - 281.340 x 140.670 um (39,576 um2)
+     - LEF abstract ``l3/views/aoa_l3.lef``
+   * - die in rows and sites
+     - 491 rows, 4,910 sites
+     - 521 rows, 5,210 sites
+     - final DEF
+   * - power at TT on the workload
+     - 63.95 mW (run ``grid3``)
+     - 75.83 mW
+     - run ``l3b``
+   * - scan chains and scan flops
+     - 8 and 17,481
+     - 8 and 20,358
+     - run ``l3b``, scan shift check
+   * - spare clusters
+     - 151 (1,661 cells)
+     - 177 (1,947 cells)
+     - final DEF
+   * - SRAMs
+     - ten macros
+     - the same ten macros, with the same instance names and kinds
+     - final DEF
+   * - static drop inside the block, VDD and VSS
+     - 2.14% and 1.54%
+     - 1.30% and 0.90%
+     - run ``l3b``
+
+The ``ID`` register holds the version in [7:0], the lane count in [11:8] and ``inst_id`` in
+[13:12] (interface specification, Configuration space), so a driver that reads it can tell the
+two blocks apart. The counters read in mid-traffic follow the derivative's job timing. The other
+configuration reads are those of ``aoa``.
+
+Power at TT on the workload, by group, is 5.18 mW in the clock network, 16.29 mW in registers,
+11.58 mW in logic and 42.77 mW in the SRAMs (sign-off report in ``build/signoff/aoa_l3``, on the
+layout of run ``l3b``), against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
+
+aoa_l3 in the row
+~~~~~~~~~~~~~~~~~
+
+Instance k (0 to 3, from the west) stands at x = 281.340 k um, all four at the same y and in
+R0, so a row of four is 1,125.360 um long. The die is 5,210 placement sites of 0.054 um and 521
+rows of 0.270 um, and the core holds 517 rows of 5,190 sites from (0.540, 0.540) um (final DEF).
+A row holds one kind of block only. An ``aoa`` and an ``aoa_l3`` cannot abut, since their heights
+differ (132.570 against 140.670 um) and so do their stream pin offsets (``w_job_tvalid`` at
+129.564 against 137.676 um). As for ``aoa``, 281.340 um is not a whole number of M5, M7 or M9
+pitches, so the clock pins and the M9 straps of neighbouring instances are not on one chip-wide
+track grid.
+
+aoa_l3 stream pins
+~~~~~~~~~~~~~~~~~~
+
+The derivative's pin script (``l3/flow/pins.tcl``) runs the release's, which spreads the 214
+stream pins over the die height less 3 um at each end. At 140.670 um the step is
+(140.670 - 6)/213 = 0.632254 um, so pin n (0 for ``w_job_tvalid``) sits on the track of its layer
+nearest y = 137.670 - 0.632254 n um, on M4 for even n and on M6 for odd n. The M4 and M6 tracks,
+the pin order, the alternation of layers and the pin sizes are those of ``aoa``. Pins of one layer
+are at least 1.216 um apart on M6 and 1.248 um on M4. Each east pin has the offset, layer, size
+and bit order of the west pin of the same name, and all 214 pairs match in the abstract
+(``scripts/pin_match.py l3/views/aoa_l3.lef``) and in the final DEF (``make l3-pin-match``, run
+``l3b``). The table gives the offsets of the abstract.
+
+.. list-table:: Stream pins of aoa_l3, west edge (x = 0) and east edge (x = 281.340), offsets in um
+   :header-rows: 1
+
+   * - pins (west name, east name)
+     - bits, north to south
+     - layer
+     - offset of the first and last pin
+   * - ``w_job_tvalid``, ``e_job_tvalid``
+     - 1
+     - M4
+     - 137.676
+   * - ``w_job_tready``, ``e_job_tready``
+     - 1
+     - M6
+     - 137.040
+   * - ``w_job_tlast``, ``e_job_tlast``
+     - 1
+     - M4
+     - 136.428
+   * - ``w_job_tuser``, ``e_job_tuser``
+     - 7 down to 0
+     - odd bits M6, even bits M4
+     - 135.760 to 131.340
+   * - ``w_job_tdata``, ``e_job_tdata``
+     - 127 down to 0
+     - odd bits M6, even bits M4
+     - 130.704 to 50.412
+   * - ``w_res_tvalid``, ``e_res_tvalid``
+     - 1
+     - M6
+     - 49.808
+   * - ``w_res_tready``, ``e_res_tready``
+     - 1
+     - M4
+     - 49.164
+   * - ``w_res_tlast``, ``e_res_tlast``
+     - 1
+     - M6
+     - 48.528
+   * - ``w_res_tuser``, ``e_res_tuser``
+     - 7 down to 0
+     - odd bits M4, even bits M6
+     - 47.868 to 43.472
+   * - ``w_res_tdata``, ``e_res_tdata``
+     - 63 down to 0
+     - odd bits M4, even bits M6
+     - 42.828 to 3.024
+
+The clock pin is on M5 at x = 140.652 um on the north edge. On the south edge ``inst_id[1]`` and
+``inst_id[0]`` stand at x = 12.108 and 13.116 um and ``rst_n`` and ``scan_en`` at 138.684 and
+139.692 um, all on M5 with the pin size of ``aoa``. The scan pins are listed under aoa_l3 clock,
+reset and scan.
+
+aoa_l3 supply grid
+~~~~~~~~~~~~~~~~~~
+
+The figures of this part are measured from the abstract and the final DEF. VDD and VSS are block
+pins on M9, vertical straps 1.600 um wide over the core height (y = 0.531 to 140.139 um) at a
+pitch of 21.600 um, 13 of each net where ``aoa`` has 12 VDD straps.
+
+.. list-table:: M9 supply pins of aoa_l3 (x of the strap centre, um, from the instance origin)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centres
+   * - VSS
+     - 13
+     - 2.540 + 21.600 i, i = 0 to 12 (last at 261.740)
+   * - VDD
+     - 13
+     - 5.740 + 21.600 i, i = 0 to 12 (last at 264.940)
+
+The VSS strap of each pair stands 3.200 um west of its VDD strap, with 1.600 um between them, as
+in ``aoa``. Because 281.340 um is 13 pitches and 0.540 um, the pattern of the next instance starts
+0.540 um east of where the pattern would continue, and the last strap of one instance and the
+first of the same net in the next are 22.140 um apart.
+
+Under the M9 straps the block carries horizontal M8 straps, 1.600 um wide from x = 0.540 to
+280.800 um, at a pitch of 10.800 um for each net (``L3_M8_PITCH`` of the derivative's back end),
+half the pitch of ``aoa``. The 13 VSS straps are centred at y = 5.797 + 10.800 i um (i = 0 to 12,
+last at 135.397) and the 12 VDD straps at 11.581 + 10.800 i um (i = 0 to 11, last at 130.381), so
+edge to edge a VDD strap is 4.184 um above its VSS strap and 3.416 um below the next one. The
+northmost strap is VSS and ends 4.473 um inside the north edge. Every crossing of an M8 and an M9
+strap of the same net has a V8 array of 14 x 14 cuts, 325 arrays in all. The M8 straps are
+internal and appear in the abstract as obstructions.
+
+M7 carries no strap. The M6 to M8 connection is made by one-column via stacks through M7 at a
+pitch of 2.720 um along each M8 strap, 103 on each of the 25 straps and 2,575 in all. Their M7
+plates are 0.288 x 0.272 um, centred at x = 140.670 + 2.720 j um (j = -51 to 51, first at 1.950
+and last at 279.390) and at y = 6.453 + 10.800 i um (VSS, i = 0 to 12) and 12.237 + 10.800 i um
+(VDD, i = 0 to 11). The abstract holds the same 2,575 plates as M7 obstructions. All rows of
+plates share the same x, so a vertical M7 route of the chip passes between them in the 2.432 um
+gaps, and across the shared edge of two instances the plates are 3.900 um apart. With the M7 pitch
+of 0.064 um and the minimum spacing of 0.032 um a plate takes six of the 42.5 tracks in each
+2.720 um, which leaves 3,778 of the block's 4,396 vertical M7 tracks (86%) unobstructed. The kit's
+spacing table asks 0.072 um next to a shape as wide as a plate, which takes seven tracks and
+leaves 3,675 (84%). The rest of M7 is free.
+
+aoa_l3 IR budget
+~~~~~~~~~~~~~~~~
+
+The limit is that of ``aoa``, a static drop of 2.5% (17.5 mV at 0.70 V) on each rail with ideal
+supplies on the block's M9 pins. Sign-off run ``l3b`` measured the drop at TT with the
+derivative's workload power of 75.83 mW. The worst places come from the sign-off's voltage files
+(``VDD.voltage.csv`` and ``VSS.voltage.csv`` in ``build/signoff/aoa_l3/ir``, on the same layout).
+
+.. list-table:: Static drop of aoa_l3 (run ``l3b``)
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - drop inside the block
+     - worst place
+     - left for the chip within 2.5%
+   * - VDD
+     - 17.5 mV
+     - 9.1 mV (1.30%)
+     - clock buffer of accumulator 0 (``sram_clock_buffer_0``, which clocks
+       ``u_covar.g_lane[0].u_lane.u_acc.u_macro``) at (78.4, 138.0) um
+     - 8.4 mV (1.20 points)
+   * - VSS
+     - 17.5 mV
+     - 6.3 mV (0.90%)
+     - accumulator 2 (``u_covar.g_lane[2].u_lane.u_acc.u_macro``) at (92.9, 126.0) um, with
+       accumulator 3 at (92.9, 14.5) um within 1 uV of it
+     - 11.2 mV (1.60 points)
+
+If the chip holds the whole path from its bumps to the cells to 2.5% a rail, its grid may drop no
+more than 8.4 mV on VDD and 11.2 mV on VSS between its bumps and the M9 pins of each
+``aoa_l3``, against 2.5 and 6.7 mV for ``aoa``. Both rails meet the block's own goal of 2.25%.
+The largest grid current is 1.97 mA on VDD and 1.60 mA on VSS (sign-off logs in the same
+folder), and no limit is set for it. The worst place is an SRAM on VSS and the clock buffer of
+an SRAM on VDD, so the SRAM power estimate applies to these figures as it does for ``aoa``.
+
+aoa_l3 clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree has the structure of ``aoa``: four unit clock gates (``ICGx1``) opened by
+``scan_en``, a clock buffer for each of the ten SRAMs, and 20,535 register clock pins, the 20,358
+scan flops and the 177 spare flops (final DEF). The Liberty models give the insertion delay at an
+ideal rising edge:
+
+.. list-table:: Insertion delay of aoa_l3 (ps), Liberty models in ``l3/views``
+   :header-rows: 1
+
+   * - corner
+     - Liberty, min to max
+     - ``aoa`` (1.1), min to max
+   * - SS
+     - 219.6 to 277.0
+     - 194.2 to 248.4
+   * - TT
+     - 161.0 to 208.3
+     - 147.8 to 186.7
+   * - FF
+     - 127.7 to 169.5
+     - 118.3 to 152.1
+
+In the flat row of four in the hand-off check (see aoa_l3 timing views) the worst hold links at FF
+are 79.45 ps on the forwarded streams and 94.70 ps on the readies. The clock may therefore reach
+instance k + 1 up to 79.4 ps later than instance k and up to 94.7 ps earlier, less whatever
+uncertainty the chip adds beyond the block's.
+
+``rst_n`` behaves as in ``aoa``. The derivative's patches change the eigensolver and the
+overlap of the sequencer with the next job, and add one assertion to the egress. The ingress, the
+reset register and the stream stages are those of ``aoa``, so the readies, the valids and the
+abort beats follow a reset as described under After a reset. The four-state reset check of run
+``l3b`` found every control output known over the 600 cycles after reset. In the SS model the
+setup requirement of ``rst_n`` is 219.1 ps for an ideal edge and reaches 251.9 ps for the slowest
+input edge of the table.
+
+The scan flops form 8 chains by the rules of ``aoa``, and the shift check passes on all 20,358
+(run ``l3b``). The pins of chain 2 move past accumulator 3 (``u_covar.g_lane[3]``, from
+x = 88.700 um), 5 um west of it and 4.2 um west of the centre of their eighth, so its
+``scan_out`` is 0.960 um east of ``scan_in``. The other chains keep 1.008 um. Shift runs at
+100 MHz with +8,848.9 ps of setup slack at SS and +7.1 ps of hold slack at FF (sign-off report
+in ``build/signoff/aoa_l3``). The row has 32 chains, as for ``aoa``.
+
+.. list-table:: Scan chains of aoa_l3 (scan shift check on the final netlist, pins of the abstract)
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in``, ``scan_out`` x (um)
+     - flops
+     - inverters
+     - ``scan_out`` against the bit shifted in
+   * - 0
+     - 17.580, 18.588
+     - 2,545
+     - 18
+     - inverted
+   * - 1
+     - 52.764, 53.772
+     - 2,545
+     - 24
+     - inverted
+   * - 2
+     - 83.724, 84.684
+     - 2,544
+     - 34
+     - same
+   * - 3
+     - 123.084, 124.092
+     - 2,545
+     - 42
+     - inverted
+   * - 4
+     - 158.268, 159.276
+     - 2,545
+     - 10
+     - inverted
+   * - 5
+     - 193.404, 194.412
+     - 2,545
+     - 14
+     - inverted
+   * - 6
+     - 228.588, 229.596
+     - 2,544
+     - 30
+     - same
+   * - 7
+     - 263.772, 264.780
+     - 2,545
+     - 4
+     - inverted
+
+aoa_l3 timing views
+~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed with the constraint files of ``aoa``, so the port budgets, derates,
+uncertainties and the 850 MHz clock are those under Timing. Run ``l3b`` signed it off with
++25.4 ps of setup slack at SS and +7.1 ps of hold slack at FF.
+
+``make l3-handoff`` writes the views from the routed block into ``l3/views`` (``aoa_l3.lef``,
+``aoa_l3_SS.lib``, ``aoa_l3_TT.lib`` and ``aoa_l3_FF.lib``), where they are committed, and the
+whole hand-off set into ``build/handoff_l3``: the same files as for ``aoa`` under the names
+``aoa_l3.gds``, ``aoa_l3.lef``, ``aoa_l3_SS.lib``, ``aoa_l3_TT.lib``, ``aoa_l3_FF.lib``,
+``aoa_l3.v``, ``aoa_l3_physical.v``, ``aoa_l3.spef``, ``aoa_l3_func.sdc``, ``aoa_l3_shift.sdc`` and
+the ``MANIFEST``. The written SDC carries the reference pin
+``u_seq.left[36][23]$_DFFE_PP_/CLK``. ``make l3-handoff-check`` makes the checks of
+``make handoff-check`` on this set: the ports of abstract, models and netlist, the 214 pin pairs,
+every port arc within 10 ps of flat timing, and a row of four timed flat and with the views at
+every corner. The SS model states a minimum period of 1,158.4 ps and an area of 23,687.9 um2,
+close to the area of the cells and macros. The chip takes the footprint of 39,576 um2 from the
+abstract.
+
+The figures of the check below are those of the working build at ``ac5d016``. Every port arc of
+the models lies within 0.5 ps of flat timing at every corner (0.45 ps at most, over 1,788 arcs a
+corner).
+
+.. list-table:: Worst link slack in the row of four of aoa_l3 (ps), flat / with the views
+   :header-rows: 1
+
+   * - corner
+     - forwarded setup
+     - forwarded hold
+     - ready setup
+     - ready hold
+   * - SS
+     - 421.79 / 421.90
+     - 167.20 / 167.17
+     - 484.02 / 483.82
+     - 195.60 / 195.80
+   * - TT
+     - 625.31 / 624.98
+     - 111.78 / 111.79
+     - 679.38 / 679.07
+     - 130.58 / 130.75
+   * - FF
+     - 740.07 / 739.76
+     - 79.45 / 79.46
+     - 786.11 / 785.79
+     - 94.70 / 94.84
+
+One link is more than 10 ps pessimistic with the views. At SS the setup slack into
+``u_aoa2/w_job_tuser[0]`` is 509.54 ps with the views against 520.32 ps flat, 10.78 ps less. Inside
+the block ``w_job_tuser`` is compared with the ``inst_id`` strap, and a tied strap removes paths
+in the flat row, while the model keeps the slower path over both strap values. The model gives
+509.54 ps into every instance, and the flat row gives 509.53 ps into instances 1 and 3, where
+``inst_id[0]`` is 1, and 520.32 ps into instance 2, where it is 0. The pessimistic links on
+``w_job_tuser`` that Timing gives for ``aoa`` have the same cause. The views are at most 2.20 ps
+optimistic (hold links on ``w_job_tdata[30]`` at TT).
+
+The limits of the kit and the sign-off listed under Not signed off or not checked (the SRAM views
+and power, LVS, antenna, static IR at TT only, one RC corner) hold for ``aoa_l3`` as well. These
+notes give no ``aoa_l3`` figures yet for the clock report on the routed layout (mean latency,
+latest clock pin, spread), the global route by layer, the distances of the port buffers or the
+positions of the spare clusters.
+
 Release 1.3
 -----------
 
