@@ -431,3 +431,44 @@ work began.
      - low
      - The rebuild that compares the 1.3 DEF and netlist runs at those counts.
      - record of the derivative's first full pass
+
+Review of the derivative's first layout
+---------------------------------------
+
+The review of the first signed-off layout of ``aoa_l3`` (run ``l3b``) found four more items
+before release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L3-8
+     - The die script took the row count from each synthesis's cell area, so a netlist change
+       after the freeze would move the outline, the pins and the grid.
+     - medium
+     - ``l3/flow/die.tcl`` states 521 rows, the floorplan check holds every layout to 281.340 x
+       140.670 um, and the limits hold ``die_area_um2``.
+     - rebuild equal to ``l3b`` byte for byte (runs ``rel5``, ``6e488a1``); goals of run ``rel5``
+   * - L3-9
+     - The no-stall-before-the-reads and no-beat-during-a-stall assertions had never been seen
+       to fail.
+     - medium
+     - Two broken sequencer programs, each of which must fire its assertion first.
+     - ``make l3-mutants`` (29 cases)
+   * - L3-10
+     - The overlap note's sweep figures came from an uncommitted copy of the case generator.
+     - low
+     - The sweeps are a make target outside CI on the committed generator; the two-lane figures
+       are marked as not repeated.
+     - ``make l3-overlap-sweep``; overlap note
+   * - L3-11
+     - The derivative's config, die and grid scripts repeat about 20 lines each of ``flow/``.
+     - low
+     - Kept as copies, since a merge touches stamped inputs of the 1.3 layout; the reason stands
+       in the floorplan note.
+     - floorplan note, Outline

@@ -201,3 +201,53 @@ Not checked
 * The ports are compared at ideal input edges and one output load. Other edges and loads are
   only covered where the row exercises them.
 * Setup and hold are compared on the rising clock edge, the only edge the block uses.
+
+Derivative aoa_l3 (release 2.0)
+-------------------------------
+
+The derivative's views and row of four are made by the same scripts with the block's name
+(``BLOCK_NAME=aoa_l3``), as part of its hand-off check. Release run ``rel5`` (commit
+``7b3c67c``, ``make l3-handoff l3-handoff-check``) wrote the views from the routed layout with
+its extracted parasitics, and timed a row of four abutted ``aoa_l3`` flat from each instance's
+netlist and SPEF and again with the views in their place, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest port arc difference
+     - forward setup, flat and views
+     - forward hold, flat and views
+     - ready setup, flat and views
+     - ready hold, flat and views
+   * - SS
+     - -0.43 ps (clock to ``e_job_tuser[0]``)
+     - 421.79, 421.90 ps
+     - 167.20, 167.17 ps
+     - 484.02, 483.82 ps
+     - 195.60, 195.80 ps
+   * - TT
+     - +0.45 ps
+     - 625.31, 624.98 ps
+     - 111.78, 111.79 ps
+     - 679.38, 679.07 ps
+     - 130.58, 130.75 ps
+   * - FF
+     - +0.44 ps
+     - 740.07, 739.76 ps
+     - 79.45, 79.46 ps
+     - 786.11, 785.79 ps
+     - 94.70, 94.84 ps
+
+Every port arc lies within 0.5 ps of flat timing at every corner, and the worst links of the row
+agree within 0.4 ps. Over single links the views show at most 2.2 ps more slack than the flat row
+(forward hold at TT). One setup link at SS is pessimistic by more than 10 ps, as in 1.2 and 1.3:
+into ``u_aoa2/w_job_tuser[0]`` the views give 509.54 ps and the flat row 520.32 ps. Inside the
+block that bit is compared with the ``inst_id`` strap, so the view keeps the slower path over both
+strap values, while the flat row of instance 2 (``inst_id[0]`` tied to 0) has lost it. Instances 1
+and 3 read 509.53 ps flat. The check reports it as a note.
+
+The abstract has 214 west and 214 east pins, all matched in offset, layer, width and bit order on
+the east edge at x = 281.340 um, and its port list, those of the three models and the netlist's
+agree (449 bits). The whole hand-off check, with the port timing of each corner and the row at
+every corner in both forms, took 158 s on 4 threads.

@@ -523,3 +523,26 @@ reached. Overflow is the global router's final congestion report.
      - 
      - 
      - this table
+   * - ci20
+     - ``7b3c67c``
+     - CI from a clean clone with an empty HOME, with the derivative's assertion cases (29
+       mutants), beside the release run ``rel5``: passed in 1,368 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - rel5
+     - ``7b3c67c``
+     - release run of ``signoff/aoa_l3.toml`` from a clean clone beside the locked limits: SIGNOFF
+       PASS (30 checks, nothing open), own checks and ``l3-handoff-check`` passed; VDD 1.30%, VSS
+       0.90%; DEF, netlist and SPEF equal to ``l3b``
+     - +25.4
+     - 0
+     - +7.1
+     - 0
+     - 0 judged
+     - 19,239
+     - ``release_2.0.rst``
