@@ -89,8 +89,7 @@ two blocks apart. The counters read in mid-traffic follow the derivative's job t
 configuration reads are those of ``aoa``.
 
 Power at TT on the workload, by group, is 5.18 mW in the clock network, 16.29 mW in registers,
-11.58 mW in logic and 42.77 mW in the SRAMs (sign-off report in ``build/signoff/aoa_l3``, on the
-layout of run ``l3b``), against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
+11.58 mW in logic and 42.77 mW in the SRAMs (release run ``rel5``, the same in run ``l3b``), against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
 
 aoa_l3 in the row
 ~~~~~~~~~~~~~~~~~
@@ -365,9 +364,9 @@ every corner. The SS model states a minimum period of 1,158.4 ps and an area of 
 close to the area of the cells and macros. The chip takes the footprint of 39,576 um2 from the
 abstract.
 
-The figures of the check below are those of the working build at ``ac5d016``. Every port arc of
-the models lies within 0.5 ps of flat timing at every corner (0.45 ps at most, over 1,788 arcs a
-corner).
+The figures of the check below are those of release run ``rel5`` (commit ``7b3c67c``). Every port
+arc of the models lies within 0.5 ps of flat timing at every corner (0.45 ps at most, over 1,788
+arcs a corner).
 
 .. list-table:: Worst link slack in the row of four of aoa_l3 (ps), flat / with the views
    :header-rows: 1
