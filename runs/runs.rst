@@ -546,3 +546,26 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 19,239
      - ``release_2.0.rst``
+   * - ci21
+     - ``12b2cda``
+     - CI from a clean clone with an empty HOME, beside run ``full8``: passed in 1,291 s (a first
+       start stopped when the disk filled)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - full8
+     - ``7b3c67c``
+     - whole ``make signoff --record`` from a clean clone: 1.1, 1.2, 1.3 and ``aoa_l3`` SIGNOFF PASS
+       with all own checks, about 3 h 56 min at four cores; stopped once by a full disk and
+       finished at the same commit
+     - +25.4
+     - 0
+     - +6.8
+     - 
+     - 0 judged
+     - 
+     - ``signoff_full8.rst``
