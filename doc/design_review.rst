@@ -453,7 +453,8 @@ before release 2.0.
      - medium
      - ``l3/flow/die.tcl`` states 521 rows, the floorplan check holds every layout to 281.340 x
        140.670 um, and the limits hold ``die_area_um2``.
-     - rebuild equal to ``l3b`` byte for byte (runs ``rel5``, ``6e488a1``); goals of run ``rel5``
+     - rebuild equal to ``l3b`` byte for byte (working build at ``6e488a1`` and run ``rel5``);
+       goals of run ``rel5``
    * - L3-9
      - The no-stall-before-the-reads and no-beat-during-a-stall assertions had never been seen
        to fail.

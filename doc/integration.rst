@@ -89,7 +89,8 @@ two blocks apart. The counters read in mid-traffic follow the derivative's job t
 configuration reads are those of ``aoa``.
 
 Power at TT on the workload, by group, is 5.18 mW in the clock network, 16.29 mW in registers,
-11.58 mW in logic and 42.77 mW in the SRAMs (release run ``rel5``, the same in run ``l3b``), against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
+11.58 mW in logic and 42.77 mW in the SRAMs (release run ``rel5``, the same in run ``l3b``),
+against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
 
 aoa_l3 in the row
 ~~~~~~~~~~~~~~~~~

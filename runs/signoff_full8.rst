@@ -7,8 +7,9 @@ rebuilds the layouts of 1.1, 1.2 and 1.3 and of ``aoa_l3`` with their hand-offs,
 four configurations one after another on four cores, each followed by its own checks. It is the
 first run of the whole target with the derivative in it.
 
-It started at 21:35 UTC, 25 minutes after the release run ``rel5``, whose sign-off ran beside
-its first 35 minutes, as did CI run ``ci20`` for 23 minutes.
+It started at 21:35 UTC, 25 minutes after the release run ``rel5``, whose sign-off, own checks
+and hand-off check ran beside its first hour (to 22:37), followed by the figures of ``rel5`` (to
+about 22:47). CI run ``ci20`` had ended two minutes before it started.
 
 Disk full
 ---------
