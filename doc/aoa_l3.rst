@@ -27,8 +27,8 @@ counters read in mid-traffic follow the new timing.
      - 26,600 cycles
      - 22,900 cycles
    * - pass-through latency
-     - 2 cycles
-     - 2 cycles
+     - 3 cycles at most (the bench measures 2 on beats that cut no packet)
+     - 3 cycles at most (the bench measures 2 on beats that cut no packet)
    * - cells at synthesis
      - 102,348
      - 119,301

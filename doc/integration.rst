@@ -51,9 +51,9 @@ for byte.
      - 22,900 cycles
      - run ``l3b``, bench
    * - pass-through latency
-     - 2 cycles
-     - 2 cycles
-     - run ``l3b``, bench
+     - 3 cycles at most (the bench measures 2 on beats that cut no packet)
+     - 3 cycles at most (the bench measures 2 on beats that cut no packet)
+     - interface specification (3), run ``l3b``, bench (2)
    * - outline
      - 265.140 x 132.570 um
      - 281.340 x 140.670 um (39,576 um2)
@@ -746,9 +746,10 @@ take the pin directly, so ``rst_n`` must meet setup and hold at every instance l
 the SS Liberty model its setup requirement at the pin is 245.7 ps for an ideal edge and reaches
 294.9 ps for the slowest input edge of the table. Counting the rising edges at which ``rst_n`` is
 sampled high after a reset, the first holds every ready and valid low for one more cycle, the second
-raises the readies and loads the abort beats, and the third is the first edge that can carry a
-transfer on either stream. A reset keeps the SRAM contents, so the interpolation matrix is loaded
-once after power-up. Instances can be reset one at a time while the others run.
+raises ``w_job_tready`` and loads both abort beats, and the third raises ``w_res_tready``. The
+third is the first edge that can carry a transfer, the fourth on ``w_res``. A reset keeps the SRAM
+contents, so the interpolation matrix is loaded once after power-up. Instances can be reset one at
+a time while the others run.
 
 The scan flops form 8 chains. Chain i holds the i-th eighth of the scan flops counted from the west.
 Within its eighth a chain takes the flops of one clock subtree (a unit gate or the ungated clock)

@@ -135,10 +135,10 @@ Job stream packets
      - header, then 128 data beats
    * - configuration write
      - 1
-     - address [15:0], data [127:64]
+     - address [15:0], data [127:64], other bits are ignored
    * - configuration read
      - 1
-     - address [15:0]
+     - address [15:0], other bits are ignored
 
 Job header: ``tdata[15:0]`` job ID, ``tdata[79:16]`` time stamp, ``tdata[82:80]`` path count
 (1 to 4), all other bits 0.
@@ -169,12 +169,12 @@ Result stream packets
 
 A path beat holds the azimuth in [15:0] and the elevation in [31:16] (signed fractions of a
 turn, 2^16 a turn) and an eigenvalue in [63:32] (mantissa [55:32], signed 24-bit; job exponent
-[60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). Path beat n (n < npaths) carries the
-eigenvalue of the covariance eigenvector that lines up best with the path's own eigenvector in
-the sequencer, one eigenvector to each path (release 1.2; release 1.1 gave beat n the
-(npaths - n)-th largest, the eigenvector that entered the slot of its angles). The beats from
-n = npaths on carry the n-th largest eigenvalue. The field's format and the beat order are those
-of release 1.1, and the specification gives which jobs change. Unused bits of every beat are 0.
+[60:56]; value = mantissa x 2^exponent; bits [63:61] are 0). Path beat n carries the eigenvalue
+of the covariance eigenvector that lines up best with the path's own eigenvector in the
+sequencer, one eigenvector to each path (release 1.2; release 1.1 gave beat n the
+(npaths - n)-th largest, the eigenvector that entered the slot of its angles). Only the first
+npaths path beats are sent. The field's format and the beat order are those of release 1.1, and
+the specification gives which jobs change. Unused bits of every beat are 0.
 
 Configuration space
 -------------------
@@ -252,9 +252,12 @@ Outcomes where requests meet
      - interpolation has priority; the read waits for a free cycle. The response order of reads
        is the order of their acceptance.
    * - configuration read against reserved result slots
-     - a read is accepted only when the response queue (two responses) has room. A response is
-       started only if its two beats end before the next reserved header cycle. Responses and
-       results have separate queues, so a waiting response never stands in front of a result.
+     - a read is accepted only when the response queue (two responses) has room. A started
+       response can wait in the east stage, so up to three reads are taken while
+       ``e_res_tready`` is low. A response is started only if its two beats end before the next
+       reserved header cycle with ``e_res_tready`` high. A response that has started goes ahead
+       of a due header. Responses and results have separate queues, so a waiting response never
+       stands in front of a result.
    * - local packets against upstream packets at the merge
      - a local packet is sent only at a boundary of the upstream result stream. When a local
        packet waits, ``w_res_tready`` falls at the edge that accepts an upstream ``tlast`` and
@@ -264,14 +267,16 @@ Outcomes where requests meet
      - interpolation reads have priority; while a local job is written during interpolation,
        the ingress takes fewer than one beat a cycle. The order of beats is kept.
    * - beats for other instances
-     - forwarded east two cycles after acceptance whenever the east side is ready, in order. A
-       beat held behind a local beat (a held last beat or a held matrix write) waits outside the
-       macro, because ``w_job_tready`` falls at the edge that accepts the holding beat.
+     - forwarded east in order, with the pass-through latency given below. A beat held behind
+       a local beat (a held last beat or a held matrix write) waits outside the macro, because
+       ``w_job_tready`` falls at the edge that accepts the holding beat.
    * - two beats in flight when ``e_*_tready`` falls
      - the output stage holds two beats, so no beat is dropped or repeated.
 
 Pass-through latency: a beat accepted at the west edge at cycle t leaves the east edge at t + 2
-whenever the east side is ready.
+whenever the east side is ready, and at t + 3 if it cuts a forwarded packet or closes a local job
+packet while a data beat of that job waits for the raw snapshot buffer. The abort beat that the
+macro places in front of a cutting beat leaves at t + 2.
 
 Reset
 -----
@@ -281,6 +286,7 @@ next state, so every ready falls at the edge that first samples ``rst_n`` low. A
 that edge is dropped with everything else in flight. While reset is asserted and in the first
 cycle after it, every ready and valid output is low. A reset clears the header queue, the result
 and response queues, the credits, the counters and every unit's state; it keeps the SRAM contents.
+A matrix write that waits for an interpolation is lost if a reset comes before it takes effect.
 
 After reset, each east stream sends one abort beat. The west side of each stream then drops beats
 until the next beat with the first-beat flag. An abort beat arriving from the west is always

@@ -38,9 +38,9 @@ Pass-through
 A beat taken at edge t is at the head of the input buffer in cycle t, enters the east stage at
 t + 1 and leaves at t + 2. The west ready is high only if both the input buffer and the east
 stage will have their second entry free after the edge. The east stage term follows
-``e_*_tready`` at the same edge, so the west stops as soon as a backlog starts, and every beat
-taken while the east side is ready leaves in two cycles. This makes ``e_*_tready`` to
-``w_*_tready`` a combinational path across the die into one flop.
+``e_*_tready`` at the same edge, so the west stops as soon as a backlog starts, and a beat taken
+while the east side is ready leaves in two cycles, except in the two cases below. This makes
+``e_*_tready`` to ``w_*_tready`` a combinational path across the die into one flop.
 
 Every beat is classified as it is taken, from the pins and a small packet tracker that sits
 beside the ready flop. The class (forward, drop, header, data beat, configuration write or read)
@@ -49,6 +49,12 @@ the framing rules: a beat without the first-beat flag outside a packet is droppe
 always forwarded, and a first beat that cuts a forwarded packet is sent behind an abort beat made
 by the macro. That beat leaves in three cycles, so the ready drops for one cycle to keep the
 beats behind it at two.
+
+A beat that closes an open local job packet (an abort, or the first beat of a packet for another
+instance) can also leave in three cycles. This happens when the edge that takes it finds the
+job's latest data beat still at the head of the input buffer, waiting for the raw snapshot
+buffer because the write buffer is full and the interpolation reads the buffer in that cycle.
+While an earlier job is in interpolation, about one cut position in eight does this.
 
 Job flow
 --------
@@ -138,8 +144,13 @@ Reset
      - ``rst`` from the reset register clears every unit
    * - first edge that samples ``rst_n`` high
      - ``rst`` is still high for this edge, so every ready and valid stays low one more cycle
-   * - next edge
-     - readies rise and each east stage takes its abort beat (instance field ``inst_id``)
+   * - second edge
+     - ``w_job_tready`` rises and each east stage takes its abort beat (instance field
+       ``inst_id``). ``w_res_tready`` stays low, because the result stream holds its west ready
+       while its own abort beat is pending
+   * - third edge
+     - ``w_res_tready`` rises. This is the first edge that can carry a transfer, the fourth on
+       ``w_res``
 
 The matrix and raw buffer contents are kept. ``SCRATCH`` clears with the counters.
 
@@ -186,8 +197,8 @@ units. The build takes about 20 seconds and the tests together under two. The in
 stand-in stays busy for 8,785 cycles after each start, reads a raw beat every fourth cycle and
 checks it against the job, and answers matrix reads after three to seven cycles. The sequencer stand-in sends four path beats
 26,000 cycles after each admission. A reference model follows the framing rules at the west pins
-and lists the expected east beats, results and responses. Every forwarded beat with the east side
-ready at its edge and the two after must leave in exactly two cycles.
+and lists the expected east beats, results and responses. Every forwarded beat that cuts no
+packet, with the east side ready at its edge and the two after, must leave in exactly two cycles.
 
 .. list-table::
    :header-rows: 1

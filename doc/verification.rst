@@ -387,7 +387,8 @@ The macro is idle
    * - after a request
      - 2
      - a local beat is in the input register one edge after it is taken and reaches its unit
-       then, no later than a forwarded beat taken with it leaves east (pass-through latency 2)
+       then, no later than a forwarded beat taken with it leaves east (t + 2 for a beat that
+       cuts no packet)
    * - after a result
      - 0
      - the last path beat is in the result queue 215 cycles before the reserved header cycle (377
