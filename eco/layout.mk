@@ -43,8 +43,8 @@ $(SR3_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(SR3_DIFF_DIR)/patch.tcl
 	cp $(ECO_RESULTS)/6_final.sdc $(SR3_RESULTS)/6_0_routed.sdc
 	cp $(ECO_RESULTS)/5_route.sdc $(SR3_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(SR3_RESULTS)/6_0_routed.spef
-	$(call run_backend,$(SR3_VARIANT),run RUN_SCRIPT=$(FLOW_ROOT)/eco/layout.tcl RUN_LOG_NAME_STEM=6_0_sr3 \
-	  SR3_PATCH=$(SR3_DIFF_DIR)/patch.tcl)
+	$(call run_backend,$(SR3_VARIANT),run RUN_SCRIPT=$(FLOW_ROOT)/eco/layout.tcl RUN_LOG_NAME_STEM=6_0_sr3 ECO_STAGE=sr3 \
+	  ECO_PATCH=$(SR3_DIFF_DIR)/patch.tcl)
 	@echo "layout ECO: $$(( $$(date +%s) - $$(cat $(SR3_RESULTS)/eco.start) )) s" | tee $(SR3_RESULTS)/eco.runtime
 	$(call run_backend,$(SR3_VARIANT),do-6_final.sdc do-6_report do-gds)
 	@echo "layout ECO to GDS: $$(( $$(date +%s) - $$(cat $(SR3_RESULTS)/eco.start) )) s" | tee -a $(SR3_RESULTS)/eco.runtime

@@ -14,7 +14,8 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set prefix eco_sr3
+set stage $::env(ECO_STAGE)
+set prefix eco_$::stage
 
 # START STATE
 set before {}
@@ -36,14 +37,14 @@ global_route -start_incremental
 
 # PATCH
 set patch {}
-set handle [open $::env(SR3_PATCH)]
+set handle [open $::env(ECO_PATCH)]
 while {[gets $handle line] >= 0} {
   if {[string trim $line] ne ""} {
     lappend patch $line
   }
 }
 close $handle
-puts "aoa sr3: [llength $patch] patch lines from $::env(SR3_PATCH)"
+puts "aoa $::stage: [llength $patch] patch lines from $::env(ECO_PATCH)"
 
 # NET REFERENCES
 # n: a net of the patch, q: an output pin of a cell that stays, p: an input port, e: a net that
@@ -341,7 +342,7 @@ foreach kind {block logic} {
     }
   }
 }
-puts "aoa sr3: [llength $new_insts] cells added, [llength $removed] removed"
+puts "aoa $::stage: [llength $new_insts] cells added, [llength $removed] removed"
 
 # PLACES OF THE NEW CELLS
 # The old cone of a block had its place for a reason, so the new one starts from the middle of
@@ -579,7 +580,7 @@ foreach kind {block logic} {
     set half_x [expr {$half_x * 1.1}]
     set half_y [expr {$half_y * 1.1}]
   }
-  puts [format "aoa sr3: %d %s cells spread over %.1f x %.1f um around (%.1f, %.1f), %.0f%% of the free room" \
+  puts [format "aoa $::stage: %d %s cells spread over %.1f x %.1f um around (%.1f, %.1f), %.0f%% of the free room" \
     [llength $cells] $kind [expr {2.0 * $half_x / $dbu}] [expr {2.0 * $half_y / $dbu}] [expr {$centre_x / $dbu}] \
     [expr {$centre_y / $dbu}] [expr {100.0 * $width / max(1, [llength $pieces] * $piece)}]]
   foreach spot [lay $cells $pieces] {
@@ -665,7 +666,7 @@ foreach inst $new_insts {
   odb::dbInst_destroy $inst
 }
 set new_insts $kept_insts
-puts "aoa sr3: [llength $spares_used] new gates built from spares"
+puts "aoa $::stage: [llength $spares_used] new gates built from spares"
 
 # CLOCK AND SCAN OF THE NEW REGISTERS
 # Each new flop takes the leaf of its own gated subtree nearest to it, and goes into the chain
@@ -761,7 +762,7 @@ if {[dict size $chain_length] == 0} {
   error "no scan chain found from the scan_in ports"
 }
 set chain_room 40
-puts "aoa sr3: chains of [join [lsort -integer [dict values $chain_length]] {, }] flops before the ECO"
+puts "aoa $::stage: chains of [join [lsort -integer [dict values $chain_length]] {, }] flops before the ECO"
 
 proc chain_has_room {flop} {
   set name [$flop getName]
@@ -837,7 +838,7 @@ foreach entry $clocked {
   [$inst findITerm $pin] connect $best
   touch $best
   if {!$stitch} {
-    puts [format "aoa sr3: %s/%s now on %s" [$inst getName] $pin [$best getName]]
+    puts [format "aoa $::stage: %s/%s now on %s" [$inst getName] $pin [$best getName]]
     continue
   }
 
@@ -863,10 +864,10 @@ foreach entry $clocked {
   touch $link
   touch [[$inst findITerm SE] getNet]
   dict set leaves_by_root $root_name [list $leaf_places [concat $flops [list $inst]]]
-  puts [format "aoa sr3: %s on %s, chained after %s in chain %d" [$inst getName] [$best getName] \
+  puts [format "aoa $::stage: %s on %s, chained after %s in chain %d" [$inst getName] [$best getName] \
     [$before_flop getName] $chain]
 }
-puts "aoa sr3: chains of [join [lsort -integer [dict values $chain_length]] {, }] flops after the ECO"
+puts "aoa $::stage: chains of [join [lsort -integer [dict values $chain_length]] {, }] flops after the ECO"
 
 # LEGALIZATION
 # Every cell of the start stays locked, so only new cells move.
@@ -946,17 +947,17 @@ proc reroute {state} {
 
   # A route that ends with faults goes on from its wires, twice at most.
   for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $::report_dir/6_0_sr3_drc.rpt -verbose 1
-    set handle [open $::report_dir/6_0_sr3_drc.rpt]
+    detailed_route -output_drc $::report_dir/6_0_${::stage}_drc.rpt -verbose 1
+    set handle [open $::report_dir/6_0_${::stage}_drc.rpt]
     set faults [regexp -all -line {^violation type:} [read $handle]]
     close $handle
-    puts "aoa sr3: detailed route call $call left $faults faults"
+    puts "aoa $::stage: detailed route call $call left $faults faults"
     if {$faults == 0} {
       break
     }
   }
   if {$faults > 0} {
-    error "the route of the changed nets ends with $faults faults, see $::report_dir/6_0_sr3_drc.rpt"
+    error "the route of the changed nets ends with $faults faults, see $::report_dir/6_0_${::stage}_drc.rpt"
   }
   return $count
 }
@@ -965,7 +966,7 @@ set start_state {}
 dict for {name entry} $before {
   dict set start_state $name [lrange $entry 0 1]
 }
-puts "aoa sr3: [reroute $start_state] nets routed again"
+puts "aoa $::stage: [reroute $start_state] nets routed again"
 
 # REPAIR
 # On wires extracted from the new route. Extraction reaches the timer only through a SPEF file.
@@ -982,7 +983,7 @@ proc extract {name} {
   report_checks -path_delay max -digits 1 -format full_clock_expanded
 }
 define_process_corner -ext_model_index 0 X
-extract 6_0_sr3_routed
+extract 6_0_${::stage}_routed
 
 # Nets that the change did not reach are kept as they are too, so that repair stays on the
 # changed paths. Without that, hold repair padded narrow but met ends in the covariance and
@@ -1013,8 +1014,8 @@ foreach inst $locked {
     $inst setDoNotTouch 0
   }
 }
-puts "aoa sr3: [reroute $placed_state] nets routed again after repair, [dict size $all_touched] in all"
-extract 6_0_sr3_repaired
+puts "aoa $::stage: [reroute $placed_state] nets routed again after repair, [dict size $all_touched] in all"
+extract 6_0_${::stage}_repaired
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -1043,22 +1044,22 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
-set handle [open $report_dir/6_0_sr3_removed.txt w]
+set handle [open $report_dir/6_0_${::stage}_removed.txt w]
 foreach entry $removed {
   puts $handle [lindex $entry 0]
 }
 close $handle
 foreach {file names} [list added $added moved $moved resized $resized] {
-  set handle [open $report_dir/6_0_sr3_$file.txt w]
+  set handle [open $report_dir/6_0_${::stage}_$file.txt w]
   puts $handle [join $names \n]
   close $handle
 }
-set handle [open $report_dir/6_0_sr3_spares.txt w]
+set handle [open $report_dir/6_0_${::stage}_spares.txt w]
 foreach entry $spares_used {
   puts $handle [join $entry \t]
 }
 close $handle
-set handle [open $report_dir/6_0_sr3_nets.txt w]
+set handle [open $report_dir/6_0_${::stage}_nets.txt w]
 puts $handle [join [dict keys $all_touched] \n]
 close $handle
 
@@ -1084,7 +1085,7 @@ foreach name $added {
   set y_max [expr {max($y_max, $y)}]
 }
 
-set summary [open $report_dir/6_0_sr3_summary.txt w]
+set summary [open $report_dir/6_0_${::stage}_summary.txt w]
 foreach {label value} [list \
   "cells added" [llength $added] \
   "cells removed" [llength $removed] \
@@ -1100,14 +1101,14 @@ if {$nearest ne ""} {
     [expr {double($y_max) / $dbu}] $nearest]
 }
 close $summary
-puts [exec cat $report_dir/6_0_sr3_summary.txt]
+puts [exec cat $report_dir/6_0_${::stage}_summary.txt]
 
 # TOUCHED PATHS
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set new_cells [get_cells -quiet [lmap name $added {string map {\\ ""} $name}]]
-report_checks -path_delay max -through $new_cells -digits 1 -format full_clock_expanded > $report_dir/6_0_sr3_setup.txt
-report_checks -path_delay min -through $new_cells -digits 1 -format full_clock_expanded > $report_dir/6_0_sr3_hold.txt
+report_checks -path_delay max -through $new_cells -digits 1 -format full_clock_expanded > $report_dir/6_0_${::stage}_setup.txt
+report_checks -path_delay min -through $new_cells -digits 1 -format full_clock_expanded > $report_dir/6_0_${::stage}_hold.txt
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
