@@ -3,6 +3,8 @@ HANDOFF_DIR    := $(FLOW_ROOT)/build/handoff$(FINAL_TAG)
 HANDOFF_WORK   := $(FLOW_ROOT)/build/handoff_work$(FINAL_TAG)
 HANDOFF_CHECK  := $(HANDOFF_WORK)/check
 HANDOFF_MODES  := func shift
+HANDOFF_SDC_func  ?= constraints/aoa_func.sdc
+HANDOFF_SDC_shift ?= constraints/aoa_shift.sdc
 HANDOFF_VIEWS  := $(BLOCK_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_NAME)_$(corner).lib)
 HANDOFF_FILES  := $(BLOCK_NAME).gds $(HANDOFF_VIEWS) $(BLOCK_NAME).v $(BLOCK_NAME)_physical.v $(BLOCK_NAME).spef \
                   $(foreach mode,$(HANDOFF_MODES),$(BLOCK_NAME)_$(mode).sdc)
@@ -64,7 +66,7 @@ $(HANDOFF_DIR)/$(BLOCK_NAME)_%.sdc: $(FINAL_RESULTS)/6_final.gds $(FLOW_ROOT)/fl
                           $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ROOT)/scripts/handoff_files.py
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
 	HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_SPEF=$(FINAL_RESULTS)/6_final.spef \
-	  HANDOFF_MODE_SDC=constraints/aoa_$*.sdc HANDOFF_SDC=$@ HANDOFF_CORNERS="$(VIEW_CORNERS)" \
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_$*) HANDOFF_SDC=$@ HANDOFF_CORNERS="$(VIEW_CORNERS)" \
 	  $(foreach corner,$(VIEW_CORNERS),HANDOFF_LIBS_$(corner)="$(call VIEW_LIBS,$(corner))") \
 	  $(HANDOFF_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/logs/sdc_$*.log; exit 1; }
@@ -113,7 +115,7 @@ handoff-check:
 	$(HANDOFF_PORT_CHECK) || exit 1; \
 	$(PYTHON) $(FLOW_ROOT)/scripts/pin_match.py $(HANDOFF_DIR)/$(BLOCK_NAME).lef || exit 1; \
 	for corner in $(VIEW_CORNERS); do \
-	  PORT_CORNER=$$corner PORT_DIR=$(HANDOFF_CHECK) PORT_LIBS="$(call VIEW_LIBS,$${corner})" \
+	  PORT_CORNER=$$corner PORT_DIR=$(HANDOFF_CHECK) PORT_LIBS="$(call VIEW_LIBS,$${corner})" PORT_SDC=$(VIEW_SDC) \
 	    PORT_NETLIST=$(HANDOFF_DIR)/$(BLOCK_NAME).v PORT_BLOCK=$(BLOCK_NAME) PORT_SPEF=$(HANDOFF_DIR)/$(BLOCK_NAME).spef \
 	    $(VIEW_RUN) $(FLOW_ROOT)/scripts/handoff_ports.tcl > $(HANDOFF_CHECK)/logs/ports_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK)/logs/ports_$$corner.log; exit 1; }; \

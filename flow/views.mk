@@ -36,8 +36,9 @@ $(VIEW_INPUT)/aoa.def $(VIEW_INPUT)/aoa.v $(VIEW_INPUT)/aoa.spef: $(VIEW_INPUT)/
 
 # LIBERTY AND LEF
 # One session a corner, with only that corner's libraries loaded.
+VIEW_SDC     ?= constraints/aoa_views.sdc
 VIEW_SCRIPTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/port_timing.tcl \
-                $(FLOW_ROOT)/constraints/aoa_views.sdc $(FLOW_ROOT)/constraints/aoa_environment.sdc \
+                $(FLOW_ROOT)/$(VIEW_SDC) $(FLOW_ROOT)/constraints/aoa_environment.sdc \
                 $(FLOW_ROOT)/constraints/aoa_west.sdc $(FLOW_ROOT)/constraints/aoa_east.sdc \
                 $(FLOW_ROOT)/constraints/aoa_south.sdc
 
@@ -47,7 +48,7 @@ $(VIEW_DIR)/$(BLOCK_NAME)_%.lib: $(VIEW_INPUT)/stage.txt $(VIEW_SCRIPTS)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_INPUT)/aoa.def \
 	  VIEW_SPEF=$(if $(filter routed,$(VIEW_STAGE)),$(VIEW_INPUT)/aoa.spef) \
 	  VIEW_ESTIMATE_SPEF=$(if $(filter placed-SS,$(VIEW_STAGE)-$*),$(VIEW_DIR)/$(BLOCK_NAME)_estimate.spef) \
-	  VIEW_ABSTRACT=$(if $(filter SS,$*),1,0) VIEW_BLOCK=$(BLOCK_NAME) VIEW_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
+	  VIEW_ABSTRACT=$(if $(filter SS,$*),1,0) VIEW_BLOCK=$(BLOCK_NAME) VIEW_SDC=$(VIEW_SDC) VIEW_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" \
 	  VIEW_LIBS="$(call VIEW_LIBS,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEW_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEW_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(VIEW_DIR)/logs/views_$*.log; exit 1; }; \

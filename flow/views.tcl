@@ -23,7 +23,7 @@ if {$::env(VIEW_SPEF) ne ""} {
     estimate_parasitics -placement
   }
 }
-read_sdc constraints/aoa_views.sdc
+read_sdc $::env(VIEW_SDC)
 
 # TIMING MODEL
 set block $::env(VIEW_BLOCK)

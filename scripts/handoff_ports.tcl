@@ -10,7 +10,7 @@ set out $::env(PORT_DIR)
 
 set ::clock_tree_built 1
 read_spef $::env(PORT_SPEF)
-read_sdc constraints/aoa_views.sdc
+read_sdc $::env(PORT_SDC)
 
 # PORT TIMING
 source flow/port_timing.tcl
