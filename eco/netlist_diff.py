@@ -396,6 +396,7 @@ def main():
     parser.add_argument("--proof-rounds", type=int, default=8)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", default="eco_sr3", help="start of the names of new cells and nets")
     args = parser.parse_args()
     random.seed(args.seed)
     out = Path(args.out)
@@ -587,14 +588,14 @@ def main():
             ref = reference(pins[cell.inputs[0]], in_block)
             references[net] = ref
             return ref
-        references[net] = f"n:eco_sr3_net_{counter['net']}"
+        references[net] = f"n:{args.prefix}_net_{counter['net']}"
         counter["net"] += 1
         if name not in new_cells:
             # The unit leads the name, as for every cell of synthesis, so that the checks and
             # reports that group cells by unit count the new ones with their unit.
             unit = re.split(r"[./]", name.lstrip("\\"), maxsplit=1)[0]
             prefix = f"{unit}." if unit.startswith("u_") else ""
-            new_cells[name] = (f"{prefix}eco_sr3_{counter['cell']}", in_block)
+            new_cells[name] = (f"{prefix}{args.prefix}_{counter['cell']}", in_block)
             counter["cell"] += 1
             for inp in cell.inputs:
                 if inp in pins:
