@@ -137,7 +137,7 @@ handoff-check:
 	echo "hand-off check: $$(( $$(date +%s) - start )) s"
 
 # Every check of the hand-off must refuse a bad copy of its input: a moved east pin, a setup arc
-# 20 ps late, a file changed after the manifest, a sourced script, a port that the block does not
+# 20 ps late, an input without arcs, a file changed after the manifest, a sourced script, a port that the block does not
 # have, and an abstract whose port list differs from the netlist's.
 HANDOFF_CASES  := $(FLOW_ROOT)/tests/cases
 HANDOFF_CASE_DIR = $(HANDOFF_CHECK)/cases
@@ -146,6 +146,7 @@ handoff-check-fails: handoff-check
 	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)/files
 	@$(call reject_moved_pin,$(HANDOFF_DIR)/$(BLOCK_NAME).lef,$(HANDOFF_CASE_DIR))
 	@$(call reject_shifted_arc,$(HANDOFF_DIR),$(HANDOFF_CASE_DIR),$(call HANDOFF_COMPARE_ARGS,$(HANDOFF_CASE_DIR)/compare.txt,$(HANDOFF_CASE_DIR)))
+	@$(call reject_missing_arc,$(HANDOFF_DIR),$(HANDOFF_CASE_DIR),$(call HANDOFF_COMPARE_ARGS,$(HANDOFF_CASE_DIR)/compare.txt,$(HANDOFF_CASE_DIR)))
 	@for name in $(HANDOFF_FILES); do ln -s $(HANDOFF_DIR)/$$name $(HANDOFF_CASE_DIR)/files/$$name; done
 	@rm $(HANDOFF_CASE_DIR)/files/$(BLOCK_NAME)_shift.sdc
 	@awk -f $(HANDOFF_CASES)/handoff_edited_sdc.awk $(HANDOFF_DIR)/$(BLOCK_NAME)_shift.sdc > $(HANDOFF_CASE_DIR)/files/$(BLOCK_NAME)_shift.sdc

@@ -125,9 +125,29 @@ else \
 fi
 endef
 
+# A view in which the input scan_en has no setup or hold arc must be refused too.
+MISSING_ARC_CASE := $(FLOW_ROOT)/tests/cases/views_missing_arc.awk
+
+# $(call reject_missing_arc,VIEWS,CASE_DIR,ARGS) drops the arcs of scan_en from the views in folder
+# VIEWS into CASE_DIR, and must see the comparison (compare_views.py ARGS, which read CASE_DIR)
+# refuse each corner's view for it.
+define reject_missing_arc
+for corner in $(VIEW_CORNERS); do \
+  awk -f $(MISSING_ARC_CASE) $(1)/$(BLOCK_NAME)_$$corner.lib > $(2)/$(BLOCK_NAME)_$$corner.lib || exit 1; \
+done; \
+if $(PYTHON) $(FLOW_ROOT)/scripts/compare_views.py $(3) > $(2)/compare.log 2>&1; then \
+  echo "views_missing_arc: the comparison passed an input without arcs"; exit 1; \
+elif [ $$(grep -c "^FAIL: [A-Z]*: scan_en setup rise has no arc in the view$$" $(2)/compare.log) -ne $(words $(VIEW_CORNERS)) ]; then \
+  echo "views_missing_arc: the comparison failed, but not on the missing arc at every corner"; exit 1; \
+else \
+  echo "views_missing_arc: rejected as expected"; grep "^FAIL: .*scan_en setup rise" $(2)/compare.log; \
+fi
+endef
+
 compare-views-fails: $(ARRAY_DIR)/array.done
 	@mkdir -p $(VIEW_DIR)/cases
 	@$(call reject_shifted_arc,$(VIEW_DIR),$(VIEW_DIR)/cases,$(call COMPARE_ARGS,$(VIEW_DIR)/cases/compare.txt,$(VIEW_DIR)/cases))
+	@$(call reject_missing_arc,$(VIEW_DIR),$(VIEW_DIR)/cases,$(call COMPARE_ARGS,$(VIEW_DIR)/cases/compare.txt,$(VIEW_DIR)/cases))
 
 # WEST AND EAST PINS
 pin-match: $(VIEW_DIR)/views.done
@@ -149,3 +169,40 @@ endef
 pin-match-fails: $(VIEW_DIR)/views.done
 	@mkdir -p $(VIEW_DIR)/cases
 	@$(call reject_moved_pin,$(VIEW_DIR)/$(BLOCK_NAME).lef,$(VIEW_DIR)/cases)
+
+# COMMITTED VIEW ARCS
+# Every input of the current releases' committed views must have setup and hold arcs and every
+# output both clock-to-output arcs, at each corner, and a copy without the arcs of scan_en must be
+# refused.
+CURRENT_VIEWS := eco/rs/views/aoa l3/views/aoa_l3
+VIEW_ARC_DIR  := $(FLOW_ROOT)/build/view_arcs
+
+.PHONY: view-arcs view-arcs-fails
+
+view-arcs:
+	@mkdir -p $(VIEW_ARC_DIR)
+	@for stem in $(CURRENT_VIEWS); do \
+	  log=$(VIEW_ARC_DIR)/$$(basename $$stem)_committed.log; \
+	  if $(PYTHON) scripts/compare_views.py $(foreach corner,$(VIEW_CORNERS),--arcs $(corner) $${stem}_$(corner).lib) > $$log 2>&1; then \
+	    echo "$$stem: $$(tail -1 $$log)"; \
+	  else \
+	    cat $$log; echo "view-arcs: $$stem misses arcs"; exit 1; \
+	  fi; \
+	done
+
+view-arcs-fails:
+	@mkdir -p $(VIEW_ARC_DIR)
+	@for stem in $(CURRENT_VIEWS); do \
+	  name=$$(basename $$stem); \
+	  for corner in $(VIEW_CORNERS); do \
+	    awk -f $(MISSING_ARC_CASE) $${stem}_$$corner.lib > $(VIEW_ARC_DIR)/$${name}_$$corner.lib || exit 1; \
+	  done; \
+	  if $(PYTHON) scripts/compare_views.py $(foreach corner,$(VIEW_CORNERS),--arcs $(corner) $(VIEW_ARC_DIR)/$${name}_$(corner).lib) \
+	      > $(VIEW_ARC_DIR)/$$name.log 2>&1; then \
+	    echo "view-arcs-fails: $$stem without the arcs of scan_en passed"; exit 1; \
+	  elif [ $$(grep -c "^FAIL: [A-Z]*: scan_en hold fall has no arc in the view$$" $(VIEW_ARC_DIR)/$$name.log) -ne $(words $(VIEW_CORNERS)) ]; then \
+	    echo "view-arcs-fails: $$stem failed, but not on scan_en at every corner"; exit 1; \
+	  else \
+	    echo "view-arcs-fails: $$stem without the arcs of scan_en rejected as expected"; \
+	  fi; \
+	done

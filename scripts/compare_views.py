@@ -96,7 +96,7 @@ def interpolate(axis, values, x):
 
 
 def read_view(path):
-    """{(port, check, edge): Table} and {port: capacitance} of the view's single cell."""
+    """{(port, check, edge): Table}, {port: capacitance} and {port: direction} of the view's single cell."""
     library = parse_liberty(path).groups[0]
     templates = {group.args[0]: group for group in library.children("lu_table_template")}
     cells = library.children("cell")
@@ -110,9 +110,11 @@ def read_view(path):
             pins.extend(group.children("pin"))
     arcs = {}
     capacitance = {}
+    directions = {}
     for pin in pins:
         name = pin.args[0]
         capacitance[name] = float(pin.attributes.get("capacitance", 0))
+        directions[name] = "clock" if pin.attributes.get("clock") == "true" else pin.attributes.get("direction")
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             if kind in ("setup_rising", "hold_rising"):
@@ -126,7 +128,39 @@ def read_view(path):
                 for edge in ("rise", "fall"):
                     for table in timing.children("cell_%s" % edge):
                         arcs[(name, "clock_to_out_%s" % side, edge)] = Table(table, templates)
-    return arcs, capacitance
+    return arcs, capacitance, directions
+
+
+# Every data input must carry setup and hold, and every output both clock-to-output arcs, at both
+# edges. The comparison below covers only arcs that exist, so a port that a case analysis or a
+# missing path leaves without an arc would pass unseen.
+EXPECTED_ARCS = {
+    "input": [(check, edge) for check in ("setup", "hold") for edge in ("rise", "fall")],
+    "output": [(check, edge) for check in ("clock_to_out_max", "clock_to_out_min") for edge in ("rise", "fall")],
+}
+
+
+def missing_arcs(arcs, directions):
+    missing = []
+    for port, direction in sorted(directions.items()):
+        for check, edge in EXPECTED_ARCS.get(direction, []):
+            if (port, check, edge) not in arcs:
+                missing.append("%s %s %s" % (port, check, edge))
+    return missing
+
+
+def check_arcs(views):
+    failures = []
+    for corner, path in views:
+        arcs, _, directions = read_view(path)
+        if "clock" not in directions.values():
+            failures.append("%s: the view has no clock pin" % corner)
+        failures.extend("%s: %s has no arc in the view" % (corner, arc) for arc in missing_arcs(arcs, directions))
+        print("%s: %d ports, %d arcs" % (corner, len(directions), len(arcs)))
+    for failure in failures:
+        print("FAIL: %s" % failure)
+    print("view arcs: %s" % ("FAIL, %d missing" % len(failures) if failures else "PASS"))
+    return 1 if failures else 0
 
 
 def read_derates(path):
@@ -169,12 +203,18 @@ def read_links(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", nargs=5, action="append", required=True,
+    parser.add_argument("--corner", nargs=5, action="append",
                         metavar=("NAME", "VIEW", "PORTS", "FLAT_LINKS", "VIEW_LINKS"))
+    parser.add_argument("--arcs", nargs=2, action="append", metavar=("NAME", "VIEW"),
+                        help="only hold the view to the arcs that every port needs")
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference in ps")
-    parser.add_argument("--derates", required=True, help="SDC whose cell derates the integrating design applies")
+    parser.add_argument("--derates", help="SDC whose cell derates the integrating design applies")
     parser.add_argument("--report", help="table of every comparison")
     args = parser.parse_args()
+    if args.arcs:
+        return check_arcs(args.arcs)
+    if not args.corner or not args.derates:
+        parser.error("--corner and --derates are needed unless --arcs is given")
 
     derates = read_derates(args.derates)
     failures = []
@@ -182,11 +222,15 @@ def main():
     lines = ["corner\tkind\tname\tcheck\tedge\tview_ps\tflat_ps\tdifference_ps"]
     summary = []
     for corner, view_path, ports_path, flat_path, views_path in args.corner:
-        arcs, capacitance = read_view(view_path)
+        arcs, capacitance, directions = read_view(view_path)
         ports = read_ports(ports_path)
         if not arcs or not ports:
             failures.append("%s: no arcs in the view or no flat port timing" % corner)
             continue
+        if "clock" not in directions.values():
+            failures.append("%s: the view has no clock pin" % corner)
+        for arc in missing_arcs(arcs, directions):
+            failures.append("%s: %s has no arc in the view" % (corner, arc))
 
         # PORT ARCS
         worst = defaultdict(lambda: (0.0, None))
