@@ -173,3 +173,30 @@ link-wire:
 	  > $(ANALYSIS_OUT)/link_wire.log 2>&1 || { tail -5 $(ANALYSIS_OUT)/link_wire.log; exit 1; }
 	@test -s $(ANALYSIS_OUT)/link_wire.tsv || { echo "analysis: no link wire written"; exit 1; }
 	@head -16 $(ANALYSIS_OUT)/link_wire.tsv; tail -1 $(ANALYSIS_OUT)/link_wire.tsv
+
+# SCAN ENABLE
+# The worst setup and hold slack of the paths from scan_en at each corner of a sign-off run, in
+# the mode that leaves scan_en free, on that run's own parasitics. SCAN_SLACK_SDC names the
+# mode's constraints; under a case analysis on scan_en the script finds no path and fails.
+SCAN_SLACK_SDC     ?= constraints/aoa_scan.sdc
+SCAN_SLACK_CORNERS ?= SS TT FF
+
+.PHONY: scan-en-slack scan-en-slack-fails
+
+scan-en-slack:
+	@$(call require_files,$(ANALYSIS_DEF) $(foreach corner,$(SCAN_SLACK_CORNERS),$(ANALYSIS_SIGNOFF)/parasitics/$(corner).spef))
+	@mkdir -p $(ANALYSIS_OUT)/scan_en
+	@$(foreach corner,$(SCAN_SLACK_CORNERS),\
+	  cd $(FLOW_ROOT) && KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" KIT_LIBS="$(call cell_libs,$(corner)) $(SYNTH_MACRO_LIBS)" \
+	    SCAN_DEF=$(ANALYSIS_DEF) SCAN_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$(corner).spef SCAN_SDC=$(SCAN_SLACK_SDC) \
+	    SCAN_CORNER=$(corner) SCAN_OUT=$(ANALYSIS_OUT)/scan_en/$(corner).tsv \
+	    openroad -threads $(ANALYSIS_THREADS) -exit -no_splash scripts/scan_en_slack.tcl \
+	    > $(ANALYSIS_OUT)/scan_en/$(corner).log 2>&1 || { tail -3 $(ANALYSIS_OUT)/scan_en/$(corner).log; exit 1; }; \
+	  test -s $(ANALYSIS_OUT)/scan_en/$(corner).tsv || { echo "analysis: no scan_en slack at $(corner)"; exit 1; };)
+	@{ head -n 1 $(ANALYSIS_OUT)/scan_en/$(firstword $(SCAN_SLACK_CORNERS)).tsv; \
+	  for corner in $(SCAN_SLACK_CORNERS); do tail -n +2 $(ANALYSIS_OUT)/scan_en/$$corner.tsv; done; } \
+	  | tee $(ANALYSIS_OUT)/scan_en.tsv
+
+scan-en-slack-fails:
+	@mkdir -p $(ANALYSIS_CASES)
+	@$(call expect_failure,scan_en_case_analysis,scan-en-slack,SCAN_SLACK_SDC=constraints/aoa_shift.sdc SCAN_SLACK_CORNERS=SS,scan_en has no setup path)
