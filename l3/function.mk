@@ -15,8 +15,8 @@ L3_PART_END       := 8773,8952,22735,22879
 L3_LANES          := 3
 L3_TOP            ?= aoa_l3
 
-# Release 1.3, for the comparison
-L3_SR3_RESULT_LATENCY := 26600
+# Release 1.4, for the comparison
+L3_BASE_RESULT_LATENCY := 26600
 
 # PATHS
 L3_CASES   := $(L3_DIR)/cases
@@ -30,7 +30,7 @@ L3_MACRO_MODELS    := $(sort $(wildcard $(FLOW_ROOT)/macros/*.v)) $(FLOW_ROOT)/t
 # The RTL of each copy in the order of its design file
 design_rtl = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 L3_BENCH_RTL  = $(call design_rtl,$(L3_DESIGN))
-SR3_BENCH_RTL = $(call design_rtl,$(FLOW_ROOT)/eco/design.json)
+L3_BASE_BENCH_RTL = $(call design_rtl,$(L3_BASE_DESIGN))
 
 .PHONY: l3-bench-patch l3-cases l3-cases-fails l3-bench-diff l3-bench-diff-fails l3-function l3-gate-bench \
         l3-gate-bench-fails l3-compare l3-compare-fails
@@ -41,16 +41,16 @@ L3_BENCH_SETTINGS = --set RESULT_LATENCY=$(L3_RESULT_LATENCY) --set JOB_INTERVAL
                     --set TOP=$(L3_TOP) --set JOB_EDGES=$(L3_JOB_EDGES) --set PART_START=$(L3_PART_START) \
                     --set PART_END=$(L3_PART_END)
 
-l3-bench-patch: $(SR3_SRC)/applied
-	$(PYTHON) l3/bench_diff.py write --sr3 $(SR3_SRC) --patch l3/patches/bench.patch $(L3_BENCH_SETTINGS)
+l3-bench-patch: $(L3_BASE_SRC)/applied
+	$(PYTHON) l3/bench_diff.py write --sr3 $(L3_BASE_SRC) --patch l3/patches/bench.patch $(L3_BENCH_SETTINGS)
 
-# The benches of the copy may differ from the SR-3 ones in the allowed lines alone. Each case
+# The benches of the copy may differ from those of release 1.4 in the allowed lines alone. Each case
 # changes one more line of a copy of the derivative's benches, or gives an allowed line a value
 # other than make's, and must fail the check.
 L3_BENCH_CASES := $(basename $(notdir $(wildcard $(FLOW_ROOT)/l3/cases/bench_*.sed)))
 
 l3-bench-diff: $(L3_SRC)/applied
-	$(PYTHON) l3/bench_diff.py check --sr3 $(SR3_SRC) --l3 $(L3_SRC) $(L3_BENCH_SETTINGS)
+	$(PYTHON) l3/bench_diff.py check --sr3 $(L3_BASE_SRC) --l3 $(L3_SRC) $(L3_BENCH_SETTINGS)
 
 l3-bench-diff-fails: l3-bench-diff
 	@test -n "$(L3_BENCH_CASES)" || { echo "l3-bench-diff-fails: no case in l3/cases"; exit 1; }
@@ -62,7 +62,7 @@ l3-bench-diff-fails: l3-bench-diff
 	  if cmp -s $(L3_SRC)/$$target $$out/$$target; then \
 	    echo "l3-bench-diff-fails: $$name leaves $$target unchanged"; status=1; continue; \
 	  fi; \
-	  $(PYTHON) l3/bench_diff.py check --sr3 $(SR3_SRC) --l3 $$out $(L3_BENCH_SETTINGS) > $$out/check.log 2>&1; \
+	  $(PYTHON) l3/bench_diff.py check --sr3 $(L3_BASE_SRC) --l3 $$out $(L3_BENCH_SETTINGS) > $$out/check.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 1 ] && grep -q "^bench_diff: FAIL" $$out/check.log; then \
 	    echo "l3-bench-diff-fails: $$name fails as it must, $$(grep -v 'FAIL' $$out/check.log | grep -m 1 '^bench_diff: .*:')"; \
@@ -72,23 +72,23 @@ l3-bench-diff-fails: l3-bench-diff
 	done; exit $$status
 
 # CASES
-# The SR-3 generator in the derivative's copy, with its lanes and timing. The cases may differ
-# from the SR-3 ones only in ID reads and in the wait steps that the latency moves.
+# The generator of release 1.4 in the derivative's copy, with its lanes and timing. The cases may
+# differ from those of 1.4 only in ID reads and in the wait steps that the latency moves.
 design_runs = $(shell grep -o '+test=[A-Za-z0-9_]*' $(1) | cut -d= -f2 | LC_ALL=C sort -u)
 L3_RUNS := $(call design_runs,$(L3_DESIGN))
 
-# Runs of the derivative alone have no SR-3 counterpart. The generator writes them by name after
+# Runs of the derivative alone have no counterpart in 1.4. The generator writes them by name after
 # the comparison, which needs the same runs on both sides.
-L3_SR3_RUNS   := $(call design_runs,$(FLOW_ROOT)/eco/design.json)
-L3_EXTRA_RUNS := $(filter-out $(L3_SR3_RUNS),$(L3_RUNS))
+L3_BASE_RUNS   := $(call design_runs,$(L3_BASE_DESIGN))
+L3_EXTRA_RUNS := $(filter-out $(L3_BASE_RUNS),$(L3_RUNS))
 L3_CASES_SETTINGS = --lanes $(L3_LANES) --interval $(L3_JOB_INTERVAL) --latency $(L3_RESULT_LATENCY)
-L3_CASES_CHECK    = $(PYTHON) l3/tb/cases_diff.py --sr3 $(SR3_CASES) --lanes $(L3_LANES) \
-                      --sr3-latency $(L3_SR3_RESULT_LATENCY) --latency $(L3_RESULT_LATENCY)
+L3_CASES_CHECK    = $(PYTHON) l3/tb/cases_diff.py --sr3 $(L3_BASE_CASES) --lanes $(L3_LANES) \
+                      --sr3-latency $(L3_BASE_RESULT_LATENCY) --latency $(L3_RESULT_LATENCY)
 
 $(L3_VERIF)/cases.sha256: $(L3_SRC)/applied FORCE
 	$(call stamp,$(L3_DIR)/src.sha256,$(L3_CASES_SETTINGS) $(L3_EXTRA_RUNS))
 
-$(L3_CASES)/cases.done: $(L3_VERIF)/cases.sha256 $(SR3_CASES)/cases.done
+$(L3_CASES)/cases.done: $(L3_VERIF)/cases.sha256 $(L3_BASE_CASES)/cases.done
 	rm -rf $(L3_CASES) && mkdir -p $(L3_CASES)
 	cd $(L3_SRC) && $(PYTHON) tests/gen_cases.py --out $(L3_CASES) $(L3_CASES_SETTINGS)
 	$(L3_CASES_CHECK) --l3 $(L3_CASES)
@@ -115,7 +115,7 @@ l3-cases-fails: $(L3_CASES)/cases.done
 	  fi; \
 	  $(L3_CASES_CHECK) --l3 $$out > $(L3_VERIF)/cases_diff/$$name.log 2>&1; code=$$?; \
 	  if [ $$code -eq 1 ] && grep -q "^cases_diff: FAIL" $(L3_VERIF)/cases_diff/$$name.log; then \
-	    echo "l3-cases-fails: $$name fails as it must, $$(grep -m 1 '^cases_diff: [a-z]*: ' $(L3_VERIF)/cases_diff/$$name.log)"; \
+	    echo "l3-cases-fails: $$name fails as it must, $$(grep -m 1 '^cases_diff: [a-z_]*: ' $(L3_VERIF)/cases_diff/$$name.log)"; \
 	  else \
 	    cat $(L3_VERIF)/cases_diff/$$name.log; echo "l3-cases-fails: $$name is NOT caught (exit status $$code)"; status=1; \
 	  fi; \
@@ -175,23 +175,23 @@ $(addprefix l3-,$(L3_GATE_MUTANTS)): l3-gate-%: l3-gate-bench
 	  fi; \
 	done; exit $$status
 
-# COMPARISON WITH RELEASE 1.3
-# One seeded job set through aoa (the SR-3 copy) and through the derivative, each in a simulation
+# COMPARISON WITH RELEASE 1.4
+# One seeded job set through aoa (release 1.4) and through the derivative, each in a simulation
 # of its own because both hold modules of the same names. Every result beat must be equal in
 # both and to the model, and each offset from admission must differ by the change of latency.
 L3_COMPARE_DIR  := $(L3_VERIF)/compare
 L3_COMPARE_SEED ?= 5
 L3_COMPARE_JOBS ?= 12
 L3_COMPARE_RUN   = $(PYTHON) l3/tb/compare_jobs.py compare --expected $(L3_COMPARE_DIR)/compare/results.hex \
-                     --reference $(L3_COMPARE_DIR)/aoa.log --reference-latency $(L3_SR3_RESULT_LATENCY) \
+                     --reference $(L3_COMPARE_DIR)/aoa.log --reference-latency $(L3_BASE_RESULT_LATENCY) \
                      --latency $(L3_RESULT_LATENCY)
 
 l3-compare: private SIM_THREADS := $(L3_SIM_THREADS)
-l3-compare: $(L3_SRC)/applied $(SR3_SRC)/applied
+l3-compare: $(L3_SRC)/applied $(L3_BASE_SRC)/applied
 	rm -rf $(L3_COMPARE_DIR) && mkdir -p $(L3_COMPARE_DIR)
-	$(PYTHON) l3/tb/compare_jobs.py write --source $(SR3_SRC) --seed $(L3_COMPARE_SEED) --jobs $(L3_COMPARE_JOBS) \
+	$(PYTHON) l3/tb/compare_jobs.py write --source $(L3_BASE_SRC) --seed $(L3_COMPARE_SEED) --jobs $(L3_COMPARE_JOBS) \
 	  --out $(L3_COMPARE_DIR)
-	@printf '%s\n' $(SR3_BENCH_RTL) $(L3_MACRO_MODELS) $(FLOW_ROOT)/l3/tb/aoa_compare_tb.sv > $(L3_COMPARE_DIR)/aoa.f
+	@printf '%s\n' $(L3_BASE_BENCH_RTL) $(L3_MACRO_MODELS) $(FLOW_ROOT)/l3/tb/aoa_compare_tb.sv > $(L3_COMPARE_DIR)/aoa.f
 	@printf '%s\n' $(L3_BENCH_RTL) $(L3_MACRO_MODELS) $(FLOW_ROOT)/l3/tb/aoa_compare_tb.sv > $(L3_COMPARE_DIR)/$(L3_TOP).f
 	cd $(FLOW_ROOT) && for top in aoa $(L3_TOP); do \
 	  $(call run_simulation,$(L3_COMPARE_DIR)/$$top.f,aoa_compare_tb,1) +define+AOA_TOP=$$top \
@@ -253,3 +253,42 @@ l3-overlap-sweep: $(L3_SRC)/applied
 	  echo "l3-overlap-sweep: $$(ls build/l3/cases | wc -l) runs simulated in $$(( $$(date +%s) - began )) s"
 	@$(PYTHON) l3/tb/sweep_run.py report --plan $(L3_SWEEP_DIR)/plan.json --logs $(L3_SWEEP_DIR)/logs \
 	  > $(L3_SWEEP_DIR)/report.txt; status=$$?; cat $(L3_SWEEP_DIR)/report.txt; exit $$status
+
+# RESET INSIDE A ROUND
+# The design file holds the twelve runs that the sign-off allows a bench, so the run reset_round
+# of the main bench is run here: it must pass on the derivative's RTL, and stop on the
+# eigensolver's assertion once the reset mend of release 1.4 is taken out again.
+L3_UNMENDED := $(L3_VERIF)/unmended
+L3_MENDED   := $(L3_VERIF)/reset_round
+
+.PHONY: l3-reset-round l3-reset-round-fails
+l3-reset-round: $(L3_CASES)/cases.done
+	@rm -rf $(L3_MENDED) && mkdir -p $(L3_MENDED)
+	@printf '%s\n' $(L3_BENCH_RTL) $(L3_MACRO_MODELS) $(L3_SRC)/tb/aoa_tb.sv > $(L3_MENDED)/files.f
+	@cd $(FLOW_ROOT) && $(call run_simulation,$(L3_MENDED)/files.f,aoa_tb,1) +test=reset_round \
+	  > $(L3_MENDED)/reset_round.log 2>&1; echo "exit status $$?" >> $(L3_MENDED)/reset_round.log
+	@if grep -q '^exit status 0$$' $(L3_MENDED)/reset_round.log && grep -q '^BENCH PASS$$' $(L3_MENDED)/reset_round.log \
+	    && ! grep -q 'BENCH FAIL\|^ERROR' $(L3_MENDED)/reset_round.log; then \
+	  echo "l3-reset-round: the derivative passes reset_round"; \
+	else \
+	  tail -5 $(L3_MENDED)/reset_round.log; echo "l3-reset-round: the derivative FAILS reset_round"; exit 1; \
+	fi
+
+l3-reset-round-fails: $(L3_CASES)/cases.done
+	@rm -rf $(L3_UNMENDED) && mkdir -p $(L3_UNMENDED)/rtl
+	@cp $(L3_BENCH_RTL) $(L3_UNMENDED)/rtl/
+	@cd $(L3_UNMENDED) && patch -R -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -i $(FLOW_ROOT)/eco/rs/patches/rtl.patch > patch.log 2>&1 \
+	  || { cat patch.log; echo "l3-reset-round-fails: the mend does not come out of the derivative's RTL"; exit 1; }
+	@printf '%s\n' $(patsubst $(L3_SRC)/rtl/%,$(L3_UNMENDED)/rtl/%,$(L3_BENCH_RTL)) $(L3_MACRO_MODELS) \
+	  $(L3_SRC)/tb/aoa_tb.sv > $(L3_UNMENDED)/files.f
+	@cd $(FLOW_ROOT) && $(call run_simulation,$(L3_UNMENDED)/files.f,aoa_tb,1) +test=reset_round \
+	  > $(L3_UNMENDED)/reset_round.log 2>&1; echo "exit status $$?" >> $(L3_UNMENDED)/reset_round.log
+	@if grep -q '^exit status 0$$' $(L3_UNMENDED)/reset_round.log; then \
+	  tail -5 $(L3_UNMENDED)/reset_round.log; echo "l3-reset-round-fails: the unmended RTL passes reset_round"; exit 1; \
+	elif grep -q 'second pass of slot [0-9]* without its first-pass magnitude' $(L3_UNMENDED)/reset_round.log; then \
+	  echo "l3-reset-round-fails: the unmended RTL fails reset_round as it must"; \
+	  grep -m 1 'second pass of slot' $(L3_UNMENDED)/reset_round.log; \
+	else \
+	  tail -5 $(L3_UNMENDED)/reset_round.log; echo "l3-reset-round-fails: the unmended RTL fails reset_round, but not on the assertion"; exit 1; \
+	fi

@@ -60,18 +60,18 @@ $(L3_JACOBI_ROOT)/linked: $(L3_SRC)/applied
 	ln -s $(FLOW_ROOT)/macros $(L3_JACOBI_ROOT)/macros
 	@touch $@
 
-# The locked bench at three lanes, the same vectors through the two-lane SR-3 unit, and a job
-# with sequencer vectoring requests offered in every cycle.
+# The locked bench at three lanes, the same vectors through the two-lane unit of release 1.4, and
+# a job with sequencer vectoring requests offered in every cycle.
 l3-jacobi-bench: $(L3_JACOBI_ROOT)/linked
 	$(MAKE) --no-print-directory -C $(L3_SRC)/tb/unit/jacobi run ROOT=$(L3_JACOBI_ROOT) \
 	  BUILD=$(L3_JACOBI)/bench THREADS=$(L3_JACOBI_SIM) > $(L3_JACOBI)/bench.log 2>&1 || \
 	  (grep -v '^%Warning\|^ ' $(L3_JACOBI)/bench.log | tail -30; exit 1)
 	@grep -v '^-\|^%\|^ \|^c++\|^make\|^verilator\|^python3\|^mkdir\|^diff\|^rm \|self-test\|Vjacobi_tb\|^\s' \
 	  $(L3_JACOBI)/bench.log
-	diff -r -q $(SR3_SRC)/model $(L3_SRC)/model
+	diff -r -q $(L3_BASE_SRC)/model $(L3_SRC)/model
 	@mkdir -p $(L3_JACOBI)/two_lanes
-	$(call l3_verilate,$(L3_JACOBI)/two_lanes/sim,jacobi_tb,$(call L3_JACOBI_RTL,$(SR3_SRC)) \
-	  $(SR3_SRC)/tb/unit/jacobi/jacobi_tb.sv)
+	$(call l3_verilate,$(L3_JACOBI)/two_lanes/sim,jacobi_tb,$(call L3_JACOBI_RTL,$(L3_BASE_SRC)) \
+	  $(L3_BASE_SRC)/tb/unit/jacobi/jacobi_tb.sv)
 	$(L3_JACOBI)/two_lanes/sim/Vjacobi_tb +vectors=$(L3_JACOBI)/bench/vectors > $(L3_JACOBI)/two_lanes/run.log 2>&1 || \
 	  (tail -20 $(L3_JACOBI)/two_lanes/run.log; exit 1)
 	@grep -v '^-' $(L3_JACOBI)/two_lanes/run.log | sed 's/^/two lanes: /'

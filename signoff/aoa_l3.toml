@@ -11,9 +11,11 @@ gds = "build/l3/backend/results/asap7/aoa_l3/backend/6_final.gds"
 name = "func"
 sdc = ["constraints/aoa_func.sdc"]
 
+# scan_en is free in shift, so that its paths to the scan multiplexers and the clock gates' test
+# enables are timed against the port budget like every other input.
 [[mode]]
 name = "shift"
-sdc = ["constraints/aoa_shift.sdc"]
+sdc = ["constraints/aoa_scan.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -46,6 +48,14 @@ workload = "test=workload"
 top = "aoa_gate_tb"
 files = ["build/l3/src/tb/aoa_tb.sv", "build/l3/src/tb/aoa_gate_tb.sv"]
 plusargs = ["+test=reset", "+test=merge", "+test=config"]
+
+# The main bench's run with a reset inside an eigensolver round, for coverage and mutants. The
+# design file already holds the twelve runs that the sign-off allows a bench, so the bench check
+# does not run it, and make l3-reset-round does.
+[[extra_bench]]
+top = "aoa_tb"
+files = ["build/l3/src/tb/aoa_tb.sv"]
+plusargs = ["+test=reset_round"]
 
 # The derivative's hand-off views, written by make l3-handoff and copied in by
 # make l3-handoff-commit-views.

@@ -4,7 +4,8 @@
     cases_diff.py --sr3 SR3_CASES --l3 L3_CASES --lanes N --sr3-latency N --latency N
 
 Expected results must be equal, a response may differ only as an ID read with the derivative's
-lane count, and a program line only as a wait step moved by the change of latency.
+lane count, and a program line only as a wait step moved by the change of latency or as a timed
+reset moved to the same point of the derivative's eigensolver rounds.
 """
 
 import argparse
@@ -13,7 +14,13 @@ from pathlib import Path
 
 ADDR_ID = 0x200
 OP_WAIT_DUE = 0x11
+OP_TIMED = 0x23
 SR3_LANES = 2
+
+# First low edges of the timed resets of reset_round by rotation lanes, as tests/gen_cases.py
+# writes them. Each must lie at the same point of a round in every design, so the generator and
+# this table change together.
+ROUND_RESET_EDGES = {2: (10650, 12336), 3: (10150, 11788)}
 
 
 def values(path):
@@ -59,8 +66,13 @@ def check_run(sr3, l3, run, arguments, problems, counts):
             continue
         offsets = signed32(before >> 32 & 0xFFFFFFFF), signed32(after >> 32 & 0xFFFFFFFF)
         same_rest = before & ~(0xFFFFFFFF << 32) == after & ~(0xFFFFFFFF << 32)
+        delays = before & 0xFFFFFFFF, after & 0xFFFFFFFF
+        same_reset = before & ~0xFFFFFFFF == after & ~0xFFFFFFFF
         if before >> 152 == OP_WAIT_DUE and same_rest and offsets[1] - offsets[0] == shift:
             counts["wait steps"] += 1
+        elif before >> 152 == OP_TIMED and same_reset \
+                and delays in zip(ROUND_RESET_EDGES[SR3_LANES], ROUND_RESET_EDGES.get(arguments.lanes, ())):
+            counts["timed resets"] += 1
         else:
             problems.append(f"{run}: program line {index + 2} is {after:040x}, SR-3 has {before:040x}")
 
@@ -79,12 +91,12 @@ def main():
     if not runs or runs != l3_runs:
         sys.exit(f"cases_diff: runs {' '.join(l3_runs)} against SR-3 runs {' '.join(runs)}")
     problems = []
-    counts = {"results": 0, "id reads": 0, "wait steps": 0}
+    counts = {"results": 0, "id reads": 0, "wait steps": 0, "timed resets": 0}
     for run in runs:
         check_run(arguments.sr3, arguments.l3, run, arguments, problems, counts)
     print(f"cases_diff: {len(runs)} runs, {counts['results']} result beats equal, {counts['id reads']} ID reads "
           f"with {arguments.lanes} lanes, {counts['wait steps']} wait steps moved by "
-          f"{arguments.sr3_latency - arguments.latency} cycles")
+          f"{arguments.sr3_latency - arguments.latency} cycles, {counts['timed resets']} timed resets moved")
     if counts["id reads"] == 0:
         problems.append("no ID read in any run")
     for problem in problems[:40]:
