@@ -70,9 +70,11 @@ l3-figures-cells:
 # The release's hold path records, with the release's constraints and name pattern, on the final
 # database. The release's classifier knows the stages of release 1.1 and its ECOs only, so the
 # derivative's stages are counted by l3/analysis/hold_stages.py with the classifier's own readers
-# and classes. Each stage is its layout and every log that could have inserted a hold buffer.
+# and classes. Each stage is its layouts and every log that could have inserted a hold buffer.
+# The floorplan's setup repair can insert a hold buffer that placement removes again, so the
+# placement stage reads the floorplan's layout too.
 L3_HOLD_STAGES = \
-  --stage place $(L3_FLOW_RESULTS)/3_5_place_dp.def $(addprefix $(L3_FLOW_LOGS)/,2_1_floorplan.log \
+  --stage place $(L3_FLOW_RESULTS)/2_floorplan.def,$(L3_FLOW_RESULTS)/3_5_place_dp.def $(addprefix $(L3_FLOW_LOGS)/,2_1_floorplan.log \
     2_2_floorplan_macro.log 2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log 3_1_place_gp_skip_io.log \
     3_2_place_iop.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log) \
   --stage cts $(L3_BACKEND_RESULTS)/4_cts.def $(L3_BACKEND_LOGS)/4_1_cts.log \

@@ -282,13 +282,4 @@ l3-reset-round-fails: $(L3_CASES)/cases.done
 	  || { cat patch.log; echo "l3-reset-round-fails: the mend does not come out of the derivative's RTL"; exit 1; }
 	@printf '%s\n' $(patsubst $(L3_SRC)/rtl/%,$(L3_UNMENDED)/rtl/%,$(L3_BENCH_RTL)) $(L3_MACRO_MODELS) \
 	  $(L3_SRC)/tb/aoa_tb.sv > $(L3_UNMENDED)/files.f
-	@cd $(FLOW_ROOT) && $(call run_simulation,$(L3_UNMENDED)/files.f,aoa_tb,1) +test=reset_round \
-	  > $(L3_UNMENDED)/reset_round.log 2>&1; echo "exit status $$?" >> $(L3_UNMENDED)/reset_round.log
-	@if grep -q '^exit status 0$$' $(L3_UNMENDED)/reset_round.log; then \
-	  tail -5 $(L3_UNMENDED)/reset_round.log; echo "l3-reset-round-fails: the unmended RTL passes reset_round"; exit 1; \
-	elif grep -q 'second pass of slot [0-9]* without its first-pass magnitude' $(L3_UNMENDED)/reset_round.log; then \
-	  echo "l3-reset-round-fails: the unmended RTL fails reset_round as it must"; \
-	  grep -m 1 'second pass of slot' $(L3_UNMENDED)/reset_round.log; \
-	else \
-	  tail -5 $(L3_UNMENDED)/reset_round.log; echo "l3-reset-round-fails: the unmended RTL fails reset_round, but not on the assertion"; exit 1; \
-	fi
+	@$(call reset_round_fails,l3-reset-round-fails,$(L3_UNMENDED),the unmended RTL)

@@ -198,18 +198,23 @@ rs-scan-en-slack:
 # RTL of 1.3, which lacks the mend, and rs-function must see it pass on the patched RTL.
 RS_UNMENDED := $(RS_DIR)/unmended
 
+# $(call reset_round_fails,TARGET,FOLDER,WHAT) runs reset_round from the file list FOLDER/files.f
+# and passes only if the run stops on that assertion.
+define reset_round_fails
+cd $(FLOW_ROOT) && $(call run_simulation,$(2)/files.f,aoa_tb,1) +test=reset_round \
+  > $(2)/reset_round.log 2>&1; echo "exit status $$?" >> $(2)/reset_round.log; \
+if grep -q '^exit status 0$$' $(2)/reset_round.log; then \
+  tail -5 $(2)/reset_round.log; echo "$(1): $(3) passes reset_round"; exit 1; \
+elif grep -q 'second pass of slot [0-9]* without its first-pass magnitude' $(2)/reset_round.log; then \
+  echo "$(1): $(3) fails reset_round as it must"; grep -m 1 'second pass of slot' $(2)/reset_round.log; \
+else \
+  tail -5 $(2)/reset_round.log; echo "$(1): $(3) fails reset_round, but not on the assertion"; exit 1; \
+fi
+endef
+
 .PHONY: rs-reset-round-fails
 rs-reset-round-fails: $(RS_CASES)/cases.done
 	@rm -rf $(RS_UNMENDED) && mkdir -p $(RS_UNMENDED)
 	@printf '%s\n' $(SR3_RTL) $(wildcard $(FLOW_ROOT)/macros/*.v) $(RS_SRC)/tb/models/ICGx1_ASAP7_75t_L.v \
 	  $(RS_SRC)/tb/aoa_tb.sv > $(RS_UNMENDED)/files.f
-	@cd $(FLOW_ROOT) && $(call run_simulation,$(RS_UNMENDED)/files.f,aoa_tb,1) +test=reset_round \
-	  > $(RS_UNMENDED)/reset_round.log 2>&1; echo "exit status $$?" >> $(RS_UNMENDED)/reset_round.log
-	@if grep -q '^exit status 0$$' $(RS_UNMENDED)/reset_round.log; then \
-	  tail -5 $(RS_UNMENDED)/reset_round.log; echo "rs-reset-round-fails: the RTL of 1.3 passes reset_round"; exit 1; \
-	elif grep -q 'second pass of slot [0-9]* without its first-pass magnitude' $(RS_UNMENDED)/reset_round.log; then \
-	  echo "rs-reset-round-fails: the RTL of 1.3 fails reset_round as it must"; \
-	  grep -m 1 'second pass of slot' $(RS_UNMENDED)/reset_round.log; \
-	else \
-	  tail -5 $(RS_UNMENDED)/reset_round.log; echo "rs-reset-round-fails: the RTL of 1.3 fails reset_round, but not on the assertion"; exit 1; \
-	fi
+	@$(call reset_round_fails,rs-reset-round-fails,$(RS_UNMENDED),the RTL of 1.3)

@@ -44,9 +44,14 @@ def read_stages(arguments, final_def, final, pattern):
             raise InputError(f"stage {key} has no log")
         if any(key == stage["key"] for stage in stages):
             raise InputError(f"stage {key} given twice")
-        same = os.path.exists(def_path) and os.path.samefile(def_path, final_def)
-        components = final if same else read_components(def_path)
-        named = {name for name in components if pattern.match(name)} - seen
+        # A stage may give several layouts, comma-separated, so that a buffer that one step of
+        # it inserted and a later step removed is still named.
+        named = set()
+        for path in def_path.split(","):
+            same = os.path.exists(path) and os.path.samefile(path, final_def)
+            components = final if same else read_components(path)
+            named |= {name for name in components if pattern.match(name)}
+        named -= seen
         seen |= named
         counts = {log: logged_count(log) for log in logs}
         inserted = sum(counts.values())
