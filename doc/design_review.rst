@@ -473,3 +473,46 @@ before release 2.0.
      - Kept as copies, since a merge touches stamped inputs of the 1.3 layout; the reason stands
        in the floorplan note.
      - floorplan note, Outline
+
+Review of releases 1.3 and 2.0 after release
+--------------------------------------------
+
+Three faults were found in the signed-off releases 1.3 and 2.0. They are fixed in release 1.4,
+by a functional ECO on the 1.3 layout, and in release 2.1, by a new layout run of ``aoa_l3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS-1
+     - A reset whose first low edge falls 99 to 108 cycles into a 153-cycle eigensolver round (24
+       to 32 into a 117-cycle round of ``aoa_l3``) stops simulation on the eigensolver's assertion
+       "second pass of slot N without its first-pass magnitude". ``sel_valid_q`` and
+       ``cmp_valid_q`` had no reset, so a step in flight left the compare stage after the release,
+       started the angle unit and wrote the diagonal.
+     - high
+     - Both flags are cleared by the reset. Every other flop without a reset in both blocks was
+       examined, and none carries work across a reset.
+     - bench run ``reset_round``, which fails on the RTL of 1.3 and 2.0 (``make
+       rs-reset-round-fails l3-reset-round-fails``)
+   * - RS-2
+     - Both sign-off modes held ``scan_en`` by case analysis, so its paths to the scan
+       multiplexers and the clock gates' test enables were timed in no sign-off mode, and every
+       model lacked arcs for it.
+     - high
+     - The shift mode leaves ``scan_en`` free (``constraints/aoa_scan.sdc``) and the models are
+       written without the case analysis (``constraints/aoa_models.sdc``).
+     - slack check of the shift mode; ``make rs-scan-en-slack l3-scan-en-slack``
+   * - RS-3
+     - The view comparison checked only arcs that exist, so models without any arc for an input
+       passed.
+     - medium
+     - Every input must have setup and hold arcs, and every output both clock-to-output arcs, at
+       both edges.
+     - ``make view-arcs view-arcs-fails``; the missing-arc copies of ``make compare-views-fails``
+       and ``make handoff-check-fails``

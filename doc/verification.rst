@@ -706,6 +706,47 @@ simulator stops the locked sequencer bench in its first cycles: the stand-in sam
 sequencer's unknown request before the first reset edge. The locked bench itself runs in two-state
 simulation through its own makefile (``make sr3-seq-bench``), where this does not arise.
 
+Reset inside an eigensolver round
+---------------------------------
+
+Release 1.4 adds a timed reset step to the main bench and the run ``reset_round``. The step
+counts from the edge that accepted the last job-stream beat and samples ``rst_n`` low at a given
+later edge for a given number of edges, so a reset can be placed at one cycle of an eigensolver
+round. ``reset_round`` loads the identity matrix, keeps both east readies high and runs two
+rounds of a four-path job, a timed reset and a checked four-path job. The first reset is one low
+edge 10,650 cycles after the last beat, 99 cycles into a 153-cycle round, and the second is two
+low edges at 12,336. At three lanes (``aoa_l3``) the generator takes 10,150 and 11,788, the same
+points of its 117-cycle rounds, and the derivative's case check allows exactly these two moves.
+
+With the RTL of 1.3 and 2.0 the run stops on the eigensolver's assertion "second pass of slot N
+without its first-pass magnitude" three cycles after the first reset (``make
+rs-reset-round-fails l3-reset-round-fails``, which take the mend out again for the
+derivative), and it passes with the mend. The failing windows measured on the 1.3 RTL were first
+low edges 10,649 to 10,658 cycles after the last beat for one low edge and 10,649 to 10,657 and
+12,332 to 12,340 for two. A reset of three or more edges did not fail there, because the stale
+step has left the compare stage before the release.
+
+The bench's own result and register checks pass on the unmended RTL, because the next job's load
+overwrites what the stale step wrote, so the run catches the fault through the assertion alone. A
+gate-level run does not catch it. The reset times are fixed for each lane count, so a change of
+the round schedule must move them too.
+
+Every flop without a reset in ``aoa`` and in ``aoa_l3`` was examined for state that carries work
+across a reset, with a monitor of our own that flags any unit action between a reset and the
+start of that unit's part of the next job (macro and diagonal writes, direction banks,
+angle-unit starts, program and float steps, Gram words and lanes, path beats, reserved header
+cycles, and in ``aoa_l3`` the held answers and the stall). Resets of one to three cycles swept
+over every cycle of rounds 0 to 2 and of the sort, around a sequencer stall and over the
+derivative's overlap of one job's sequencer with the next job's rounds gave 3,160 passing runs
+with the mend. Without it, the monitor failed 18 of 322 runs. No other flop needs a reset. Those
+that needed an argument are ``product_clear`` of the Gram unit (one ring entry may be written in
+the cycle after a one-cycle reset, and the next job's first row rewrites the ring before any
+sum is read), ``top_valid`` of the sort (cleared by ``done``), ``trace`` of the block floating
+point load (cleared at the job's start), ``reserve_time`` of the egress (an admission clears the
+stale flags of the entry that it reuses) and ``answer_held`` in ``aoa_l3`` (read only while the
+reset ``answer_count`` is non-zero). The sweep sampled every 5 to 389 cycles between its dense
+windows, with one job timing for each case.
+
 Limits
 ------
 
@@ -719,7 +760,8 @@ Limits
   checked beyond the result header's own timing.
 * That a valid does not wait for its ready is checked on ``e_job`` only. On ``e_res`` a forwarded
   beat may wait behind a local packet, which the bench cannot see from the pins.
-* Counter wrap at 2^32 is not reached. Scan is not exercised (``scan_en`` is 0).
+* Counter wrap at 2^32 is not reached. Scan is not exercised (``scan_en`` is 0). The paths from
+  ``scan_en`` are timed by the sign-off's shift mode, which leaves it free (release 1.4 and 2.1).
 * RESULTS_SENT is read only after a drain, because the model counts a result when it is made.
 * Checks inside the eigensolver (no read of an address whose write is in flight, one write a
   cycle on each macro) are assertions in the RTL.

@@ -569,3 +569,15 @@ reached. Overflow is the global router's final congestion report.
      - 0 judged
      - 
      - ``signoff_full8.rst``
+   * - rs1
+     - ``d067f5a``
+     - release 1.4, the reset ECO on the 1.3 layout, ``make rs-signoff --record`` in the working
+       build with the shift mode's ``scan_en`` free: SIGNOFF PASS, 30 checks passed, every own
+       check and the ``scan_en`` slack (setup +9,058.0 ps, hold +25.8 ps at FF) passed
+     - +26.4
+     - 0
+     - +6.8
+     - 
+     - 0
+     - 16,510
+     - ``signoff_rs1.rst``

@@ -50,6 +50,23 @@ aoa_l3,setup_slack_ns,0.025382
 aoa_l3,synth_cells,119301
 aoa_l3,timed_endpoints,83388
 aoa_l3,wire_length_um,702816
+aoa_rs,bench_job_interval_cycles,17700
+aoa_rs,bench_passthrough_latency_cycles,2
+aoa_rs,bench_result_latency_cycles,26600
+aoa_rs,bench_result_latency_spread_cycles,0
+aoa_rs,cell_area_um2,16509.8
+aoa_rs,core_area_um2,34721.2
+aoa_rs,die_area_um2,35149.6
+aoa_rs,excepted_endpoints,0
+aoa_rs,exceptions,1
+aoa_rs,hold_slack_ns,0.006842
+aoa_rs,period_ns,1.17647
+aoa_rs,power_mw,63.9468
+aoa_rs,result_latency_spread_cycles,0
+aoa_rs,setup_slack_ns,0.02642
+aoa_rs,synth_cells,102122
+aoa_rs,timed_endpoints,89389
+aoa_rs,wire_length_um,627991
 aoa_sr3,bench_job_interval_cycles,17700
 aoa_sr3,bench_passthrough_latency_cycles,2
 aoa_sr3,bench_result_latency_cycles,26600
