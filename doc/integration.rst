@@ -12,7 +12,28 @@ ports and the stream rules are in the interface specification, and the floorplan
 tree are derived in the specification (Floorplan to Clock tree). Measured figures are those of the
 1.1 layout, from run ``full6`` (commit ``6116ec1``), unless a row names another run.
 
-Release 2.0: the derivative aoa_l3
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO on the 1.3 layout (run ``rs1``). Pins, pin shapes, pin order,
+outline, supply grid, the result of every job and the functional constraints are those of 1.3.
+For the chip it changes:
+
+- the state after a reset: the eigensolver's step flags are cleared by it, so no unit of the
+  block acts after the release until its part of the next job, as the interface specification
+  (Reset) asks; 1.3 could finish one stale eigensolver step after a reset inside a round;
+- the scan shift constraints: ``aoa_shift.sdc`` of the hand-off leaves ``scan_en`` free, so the
+  paths from ``scan_en`` to the scan multiplexers and to the test enables of the four clock gates
+  are timed in shift like those of every other input (Reset and scan);
+- the timing views (``eco/rs/views``, hand-off in ``build/handoff_rs``), which now carry setup
+  and hold arcs for ``scan_en`` at every corner, so the chip can time its scan-enable tree into
+  the macros. At SS for ideal edges ``scan_en`` needs 243.8 ps of setup and 170.8 ps of hold at
+  the block's pin, at FF 134.4 and 95.7 ps (the later of rise and fall);
+- the layout by 10 cells added, nine of them for the two flags at x = 120.9 to 131.3 um and
+  y = 57.0 to 63.5 um and a slew buffer at (38.7, 44.0) um, and 3 removed, with 27 nets
+  rerouted. Slack, IR drop and power are those of 1.3.
+
+Release 2.1: the derivative aoa_l3
 ----------------------------------
 
 Release 2.0 adds ``aoa_l3``, a hard macro of its own with three rotation lanes in place of two
@@ -21,10 +42,14 @@ The two blocks have the same interface protocol, pin names and bit order, ``inst
 reset and abort behaviour, functional and scan shift modes, scan ports and constraint files, so
 the rules of the sections below hold for ``aoa_l3`` as well. Its result beats equal those of
 release 1.3 bit for bit on every job. What changes for the chip is the outline, and with it the
-pin offsets and the supply grid, and the figures below. Each figure names the run or file it was
-measured from. The final DEF is that of ``make l3-final`` (``6_final.def`` in
-``build/l3/backend/results/asap7/aoa_l3/backend``), which rebuilds the layout of run ``l3b`` byte
-for byte.
+pin offsets and the supply grid, and the figures below.
+
+Release 2.1 is a new layout of ``aoa_l3`` from synthesis, with the flow, outline, pins and supply
+grid of 2.0, after two mends. The eigensolver's flags ``sel_valid_q`` and ``cmp_valid_q`` are now
+cleared by reset, and ``scan_en`` is now timed in sign-off (see aoa_l3 clock, reset and scan). The
+figures below are those of the 2.1 layout, and each names the run or file it was measured from.
+The final DEF is that of ``make l3-final`` (``6_final.def`` in
+``build/l3/backend/results/asap7/aoa_l3/backend``), the layout that sign-off run ``l3c`` judged.
 
 .. list-table:: aoa_l3 against aoa (release 1.3)
    :header-rows: 1
@@ -45,15 +70,15 @@ for byte.
    * - job interval (``JOB_INTERVAL``)
      - 17,700 cycles
      - 12,400 cycles (goal at most 13,000)
-     - run ``l3b``, bench
+     - run ``l3c``, bench
    * - result latency, the same for every job
      - 26,600 cycles
      - 22,900 cycles
-     - run ``l3b``, bench
+     - run ``l3c``, bench
    * - pass-through latency
      - 3 cycles at most (the bench measures 2 on beats that cut no packet)
      - 3 cycles at most (the bench measures 2 on beats that cut no packet)
-     - interface specification (3), run ``l3b``, bench (2)
+     - interface specification (3), run ``l3c``, bench (2)
    * - outline
      - 265.140 x 132.570 um
      - 281.340 x 140.670 um (39,576 um2)
@@ -64,15 +89,15 @@ for byte.
      - final DEF
    * - power at TT on the workload
      - 63.95 mW (run ``grid3``)
-     - 75.83 mW
-     - run ``l3b``
+     - 75.84 mW
+     - run ``l3c``
    * - scan chains and scan flops
      - 8 and 17,481
      - 8 and 20,358
-     - run ``l3b``, scan shift check
+     - scan shift check (``make l3-scan-shift``)
    * - spare clusters
      - 151 (1,661 cells)
-     - 177 (1,947 cells)
+     - 178 (1,958 cells)
      - final DEF
    * - SRAMs
      - ten macros
@@ -80,17 +105,17 @@ for byte.
      - final DEF
    * - static drop inside the block, VDD and VSS
      - 2.14% and 1.54%
-     - 1.30% and 0.90%
-     - run ``l3b``
+     - 1.20% and 0.90%
+     - run ``l3c``
 
 The ``ID`` register holds the version in [7:0], the lane count in [11:8] and ``inst_id`` in
 [13:12] (interface specification, Configuration space), so a driver that reads it can tell the
 two blocks apart. The counters read in mid-traffic follow the derivative's job timing. The other
 configuration reads are those of ``aoa``.
 
-Power at TT on the workload, by group, is 5.18 mW in the clock network, 16.29 mW in registers,
-11.58 mW in logic and 42.77 mW in the SRAMs (release run ``rel5``, the same in run ``l3b``),
-against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
+Power at TT on the workload, by group, is 5.32 mW in the clock network, 16.16 mW in registers,
+11.58 mW in logic and 42.78 mW in the SRAMs (``make l3-figures`` with the power setup of run
+``l3c``), against 4.08, 12.25, 8.44 and 39.18 mW for ``aoa`` (run ``grid3``).
 
 aoa_l3 in the row
 ~~~~~~~~~~~~~~~~~
@@ -114,8 +139,8 @@ nearest y = 137.670 - 0.632254 n um, on M4 for even n and on M6 for odd n. The M
 the pin order, the alternation of layers and the pin sizes are those of ``aoa``. Pins of one layer
 are at least 1.216 um apart on M6 and 1.248 um on M4. Each east pin has the offset, layer, size
 and bit order of the west pin of the same name, and all 214 pairs match in the abstract
-(``scripts/pin_match.py l3/views/aoa_l3.lef``) and in the final DEF (``make l3-pin-match``, run
-``l3b``). The table gives the offsets of the abstract.
+(``scripts/pin_match.py l3/views/aoa_l3.lef``) and in the final DEF (``make l3-pin-match``). The
+table gives the offsets of the abstract.
 
 .. list-table:: Stream pins of aoa_l3, west edge (x = 0) and east edge (x = 281.340), offsets in um
    :header-rows: 1
@@ -220,11 +245,11 @@ aoa_l3 IR budget
 ~~~~~~~~~~~~~~~~
 
 The limit is that of ``aoa``, a static drop of 2.5% (17.5 mV at 0.70 V) on each rail with ideal
-supplies on the block's M9 pins. Sign-off run ``l3b`` measured the drop at TT with the
-derivative's workload power of 75.83 mW. The worst places come from the sign-off's voltage files
+supplies on the block's M9 pins. Sign-off run ``l3c`` measured the drop at TT with the
+derivative's workload power of 75.84 mW. The worst places come from the sign-off's voltage files
 (``VDD.voltage.csv`` and ``VSS.voltage.csv`` in ``build/signoff/aoa_l3/ir``, on the same layout).
 
-.. list-table:: Static drop of aoa_l3 (run ``l3b``)
+.. list-table:: Static drop of aoa_l3 (run ``l3c``)
    :header-rows: 1
 
    * - rail
@@ -234,19 +259,19 @@ derivative's workload power of 75.83 mW. The worst places come from the sign-off
      - left for the chip within 2.5%
    * - VDD
      - 17.5 mV
-     - 9.1 mV (1.30%)
+     - 8.4 mV (1.20%)
      - clock buffer of accumulator 0 (``sram_clock_buffer_0``, which clocks
        ``u_covar.g_lane[0].u_lane.u_acc.u_macro``) at (78.4, 138.0) um
-     - 8.4 mV (1.20 points)
+     - 9.1 mV (1.30 points)
    * - VSS
      - 17.5 mV
      - 6.3 mV (0.90%)
-     - accumulator 2 (``u_covar.g_lane[2].u_lane.u_acc.u_macro``) at (92.9, 126.0) um, with
-       accumulator 3 at (92.9, 14.5) um within 1 uV of it
+     - accumulator 3 (``u_covar.g_lane[3].u_lane.u_acc.u_macro``) at (92.9, 14.5) um, with
+       accumulator 2 at (92.9, 126.0) um within 0.03 mV of it
      - 11.2 mV (1.60 points)
 
 If the chip holds the whole path from its bumps to the cells to 2.5% a rail, its grid may drop no
-more than 8.4 mV on VDD and 11.2 mV on VSS between its bumps and the M9 pins of each
+more than 9.1 mV on VDD and 11.2 mV on VSS between its bumps and the M9 pins of each
 ``aoa_l3``, against 2.5 and 6.7 mV for ``aoa``. Both rails meet the block's own goal of 2.25%.
 The largest grid current is 1.97 mA on VDD and 1.60 mA on VSS (sign-off logs in the same
 folder), and no limit is set for it. The worst place is an SRAM on VSS and the clock buffer of
@@ -256,8 +281,8 @@ aoa_l3 clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree has the structure of ``aoa``: four unit clock gates (``ICGx1``) opened by
-``scan_en``, a clock buffer for each of the ten SRAMs, and 20,535 register clock pins, the 20,358
-scan flops and the 177 spare flops (final DEF). The Liberty models give the insertion delay at an
+``scan_en``, a clock buffer for each of the ten SRAMs, and 20,536 register clock pins, the 20,358
+scan flops and the 178 spare flops (final DEF). The Liberty models give the insertion delay at an
 ideal rising edge:
 
 .. list-table:: Insertion delay of aoa_l3 (ps), Liberty models in ``l3/views``
@@ -267,34 +292,47 @@ ideal rising edge:
      - Liberty, min to max
      - ``aoa`` (1.1), min to max
    * - SS
-     - 219.6 to 277.0
+     - 210.4 to 260.4
      - 194.2 to 248.4
    * - TT
-     - 161.0 to 208.3
+     - 157.0 to 194.1
      - 147.8 to 186.7
    * - FF
-     - 127.7 to 169.5
+     - 125.5 to 156.5
      - 118.3 to 152.1
 
 In the flat row of four in the hand-off check (see aoa_l3 timing views) the worst hold links at FF
-are 79.45 ps on the forwarded streams and 94.70 ps on the readies. The clock may therefore reach
-instance k + 1 up to 79.4 ps later than instance k and up to 94.7 ps earlier, less whatever
+are 75.38 ps on the forwarded streams and 90.75 ps on the readies. The clock may therefore reach
+instance k + 1 up to 75.3 ps later than instance k and up to 90.7 ps earlier, less whatever
 uncertainty the chip adds beyond the block's.
 
 ``rst_n`` behaves as in ``aoa``. The derivative's patches change the eigensolver and the
 overlap of the sequencer with the next job, and add one assertion to the egress. The ingress, the
 reset register and the stream stages are those of ``aoa``, so the readies, the valids and the
-abort beats follow a reset as described under After a reset. The four-state reset check of run
-``l3b`` found every control output known over the 600 cycles after reset. In the SS model the
-setup requirement of ``rst_n`` is 219.1 ps for an ideal edge and reaches 251.9 ps for the slowest
-input edge of the table.
+abort beats follow a reset as described under After a reset. The four-state reset check
+(``make l3-reset-x-check``, on the RTL and the synthesized netlist) found every control output
+known over the 600 cycles after reset. In the SS model the setup requirement of ``rst_n`` is
+247.8 ps for an ideal edge and reaches 281.4 ps for the slowest input edge of the table.
+
+Since release 2.1 ``scan_en`` is timed in sign-off. The shift mode's constraints
+(``constraints/aoa_scan.sdc``) run the test clock at 100 MHz and leave ``scan_en`` free, with no
+case analysis, so its paths into the scan multiplexers and the test enables of the clock gates
+are timed as those of any other input. The views are written from ``constraints/aoa_models.sdc``,
+which has no case analysis on ``scan_en`` either, so the models carry setup and hold arcs for
+``scan_en`` and the chip must time its own scan-enable tree against them. In the SS model the
+setup requirement of ``scan_en`` is 312.8 ps for an ideal edge and reaches 333.8 ps for the
+slowest input edge of the table. Its hold requirement for an ideal edge is 165.8 ps in the SS
+model and 91.6 ps in the FF model, and falls to 129.3 and 79.4 ps for the slowest input edge.
+On the parasitics of run ``l3c`` the paths from ``scan_en`` have +8,975.7 ps of setup slack at SS
+(into the test enable of the sequencer's clock gate) and +52.4 and +35.7 ps of hold slack at SS and
+FF (``make l3-scan-en-slack``).
 
 The scan flops form 8 chains by the rules of ``aoa``, and the shift check passes on all 20,358
-(run ``l3b``). The pins of chain 2 move past accumulator 3 (``u_covar.g_lane[3]``, from
+(``make l3-scan-shift``). The pins of chain 2 move past accumulator 3 (``u_covar.g_lane[3]``, from
 x = 88.700 um), 5 um west of it and 4.2 um west of the centre of their eighth, so its
 ``scan_out`` is 0.960 um east of ``scan_in``. The other chains keep 1.008 um. Shift runs at
-100 MHz with +8,848.9 ps of setup slack at SS and +7.1 ps of hold slack at FF (sign-off report
-in ``build/signoff/aoa_l3``). The row has 32 chains, as for ``aoa``.
+100 MHz with +8,854.8 ps of setup slack at SS and +6.2 ps of hold slack at FF (sign-off run
+``l3c``, report in ``build/signoff/aoa_l3``). The row has 32 chains, as for ``aoa``.
 
 .. list-table:: Scan chains of aoa_l3 (scan shift check on the final netlist, pins of the abstract)
    :header-rows: 1
@@ -307,17 +345,17 @@ in ``build/signoff/aoa_l3``). The row has 32 chains, as for ``aoa``.
    * - 0
      - 17.580, 18.588
      - 2,545
-     - 18
+     - 26
      - inverted
    * - 1
      - 52.764, 53.772
      - 2,545
-     - 24
+     - 20
      - inverted
    * - 2
      - 83.724, 84.684
      - 2,544
-     - 34
+     - 44
      - same
    * - 3
      - 123.084, 124.092
@@ -327,30 +365,30 @@ in ``build/signoff/aoa_l3``). The row has 32 chains, as for ``aoa``.
    * - 4
      - 158.268, 159.276
      - 2,545
-     - 10
+     - 44
      - inverted
    * - 5
      - 193.404, 194.412
      - 2,545
-     - 14
+     - 18
      - inverted
    * - 6
      - 228.588, 229.596
      - 2,544
-     - 30
+     - 14
      - same
    * - 7
      - 263.772, 264.780
      - 2,545
-     - 4
+     - 2
      - inverted
 
 aoa_l3 timing views
 ~~~~~~~~~~~~~~~~~~~
 
 The derivative is timed with the constraint files of ``aoa``, so the port budgets, derates,
-uncertainties and the 850 MHz clock are those under Timing. Run ``l3b`` signed it off with
-+25.4 ps of setup slack at SS and +7.1 ps of hold slack at FF.
+uncertainties and the 850 MHz clock are those under Timing. Run ``l3c`` signed it off with
++31.2 ps of setup slack at SS and +6.2 ps of hold slack at FF.
 
 ``make l3-handoff`` writes the views from the routed block into ``l3/views`` (``aoa_l3.lef``,
 ``aoa_l3_SS.lib``, ``aoa_l3_TT.lib`` and ``aoa_l3_FF.lib``), where they are committed, and the
@@ -358,16 +396,17 @@ whole hand-off set into ``build/handoff_l3``: the same files as for ``aoa`` unde
 ``aoa_l3.gds``, ``aoa_l3.lef``, ``aoa_l3_SS.lib``, ``aoa_l3_TT.lib``, ``aoa_l3_FF.lib``,
 ``aoa_l3.v``, ``aoa_l3_physical.v``, ``aoa_l3.spef``, ``aoa_l3_func.sdc``, ``aoa_l3_shift.sdc`` and
 the ``MANIFEST``. The written SDC carries the reference pin
-``u_seq.left[36][23]$_DFFE_PP_/CLK``. ``make l3-handoff-check`` makes the checks of
+``u_egress.u_results.beats[0][17]$_DFFE_PP_/CLK``. ``make l3-handoff-check`` makes the checks of
 ``make handoff-check`` on this set: the ports of abstract, models and netlist, the 214 pin pairs,
 every port arc within 10 ps of flat timing, and a row of four timed flat and with the views at
-every corner. The SS model states a minimum period of 1,158.4 ps and an area of 23,687.9 um2,
+every corner. The SS model states a minimum period of 1,151.1 ps and an area of 23,626.5 um2,
 close to the area of the cells and macros. The chip takes the footprint of 39,576 um2 from the
 abstract.
 
-The figures of the check below are those of release run ``rel5`` (commit ``7b3c67c``). Every port
-arc of the models lies within 0.5 ps of flat timing at every corner (0.45 ps at most, over 1,788
-arcs a corner).
+The figures of the check below are those of ``make l3-handoff-check`` on the 2.1 hand-off (tables
+in ``build/handoff_work_l3/check``). Every port arc of the models lies within 0.53 ps of flat
+timing at every corner, over 1,792 arcs a corner, which include the four setup and hold arcs of
+``scan_en``.
 
 .. list-table:: Worst link slack in the row of four of aoa_l3 (ps), flat / with the views
    :header-rows: 1
@@ -378,29 +417,29 @@ arcs a corner).
      - ready setup
      - ready hold
    * - SS
-     - 421.79 / 421.90
-     - 167.20 / 167.17
-     - 484.02 / 483.82
-     - 195.60 / 195.80
+     - 442.97 / 442.17
+     - 149.45 / 149.48
+     - 474.91 / 474.56
+     - 202.63 / 202.64
    * - TT
-     - 625.31 / 624.98
-     - 111.78 / 111.79
-     - 679.38 / 679.07
-     - 130.58 / 130.75
+     - 644.15 / 643.26
+     - 101.07 / 101.09
+     - 672.34 / 671.90
+     - 129.07 / 129.10
    * - FF
-     - 740.07 / 739.76
-     - 79.45 / 79.46
-     - 786.11 / 785.79
-     - 94.70 / 94.84
+     - 757.60 / 756.89
+     - 75.38 / 75.39
+     - 785.78 / 785.48
+     - 90.75 / 90.76
 
 One link is more than 10 ps pessimistic with the views. At SS the setup slack into
-``u_aoa2/w_job_tuser[0]`` is 509.54 ps with the views against 520.32 ps flat, 10.78 ps less. Inside
+``u_aoa1/w_job_tuser[1]`` is 565.69 ps with the views against 577.73 ps flat, 12.04 ps less. Inside
 the block ``w_job_tuser`` is compared with the ``inst_id`` strap, and a tied strap removes paths
 in the flat row, while the model keeps the slower path over both strap values. The model gives
-509.54 ps into every instance, and the flat row gives 509.53 ps into instances 1 and 3, where
-``inst_id[0]`` is 1, and 520.32 ps into instance 2, where it is 0. The pessimistic links on
-``w_job_tuser`` that Timing gives for ``aoa`` have the same cause. The views are at most 2.20 ps
-optimistic (hold links on ``w_job_tdata[30]`` at TT).
+565.69 ps into every instance, and the flat row gives 565.85 ps into instances 2 and 3, where
+``inst_id[1]`` is 1, and 577.73 ps into instance 1, where it is 0. The pessimistic links on
+``w_job_tuser`` that Timing gives for ``aoa`` have the same cause. The views are at most 1.00 ps
+optimistic (hold links on ``w_job_tdata[41]`` at TT and FF).
 
 The limits of the kit and the sign-off listed under Not signed off or not checked (the SRAM views
 and power, LVS, antenna, static IR at TT only, one RC corner) hold for ``aoa_l3`` as well. These
@@ -818,9 +857,12 @@ and stand on no chain. The other south pins are ``inst_id[1]`` and ``inst_id[0]`
 and 12.444 um, and ``rst_n`` and ``scan_en`` at 130.572 and 131.580 um, all on M5.
 
 ``scan_en`` selects the scan input of every flop and opens the four clock gates. It is 0 in the
-functional mode and 1 in scan shift, and it is timed like the other inputs in both modes. Shift runs
-at 100 MHz (10 ns). At that period the shift mode has +8,852.3 ps of setup slack at SS, and hold is
-the same as in the functional mode, +6.9 ps at FF. How the chip joins the 32 chains of the row
+functional mode and 1 while the chains shift. The shift mode leaves it free, so its paths are
+timed like those of the other inputs, and the models carry its setup and hold arcs (release 1.4).
+Shift runs at 100 MHz (10 ns). At that period the shift mode of release 1.4 has +8,849.9 ps of
+setup slack at SS, and hold is the same as in the functional mode, +6.8 ps at FF (run ``rs1``).
+The paths from ``scan_en`` alone have +9,058.0 ps of setup slack at SS and +37.2 ps and +25.8 ps
+of hold slack at SS and FF (``make rs-scan-en-slack``). How the chip joins the 32 chains of the row
 (daisy-chained or in parallel) is its own choice. The chains of one instance do not depend on its
 neighbours.
 
@@ -1212,7 +1254,8 @@ commit ``6116ec1`` with a clean tree.
      - the parasitics of the routed design, one RC corner
      - a copy of the flow's extraction after the ECO
    * - ``aoa_func.sdc``, ``aoa_shift.sdc``
-     - the functional mode (850 MHz, ``scan_en`` = 0) and scan shift (100 MHz, ``scan_en`` = 1),
+     - the functional mode (850 MHz, ``scan_en`` = 0) and scan shift (100 MHz, ``scan_en`` free
+       from release 1.4 on, held at 1 before),
        with the port budgets, derates and uncertainty above
      - each mode read on the routed database with its tree built and written out
    * - ``MANIFEST``

@@ -581,3 +581,25 @@ reached. Overflow is the global router's final congestion report.
      - 0
      - 16,510
      - ``signoff_rs1.rst``
+   * - ci22
+     - ``3254db1``
+     - CI from a clean clone with an empty HOME, beside run ``l3c``: passed in 2,481 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
+   * - l3c
+     - ``8435252``
+     - ``aoa_l3`` release 2.1, a new layout run on the 1.4 sources, ``make l3-signoff --record`` in
+       the working build with the shift mode's ``scan_en`` free: SIGNOFF PASS, 29 checks passed,
+       every own check and the ``scan_en`` slack (setup +8,975.7 ps, hold +35.7 ps at FF) passed
+     - +31.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,178
+     - ``signoff_l3c.rst``

@@ -37,19 +37,19 @@ aoa_l3,bench_job_interval_cycles,12400
 aoa_l3,bench_passthrough_latency_cycles,2
 aoa_l3,bench_result_latency_cycles,22900
 aoa_l3,bench_result_latency_spread_cycles,0
-aoa_l3,cell_area_um2,19239
+aoa_l3,cell_area_um2,19177.6
 aoa_l3,core_area_um2,39121.5
 aoa_l3,die_area_um2,39576.1
 aoa_l3,excepted_endpoints,0
-aoa_l3,exceptions,2
-aoa_l3,hold_slack_ns,0.007127
+aoa_l3,exceptions,1
+aoa_l3,hold_slack_ns,0.006235
 aoa_l3,period_ns,1.17647
-aoa_l3,power_mw,75.8294
+aoa_l3,power_mw,75.8385
 aoa_l3,result_latency_spread_cycles,0
-aoa_l3,setup_slack_ns,0.025382
-aoa_l3,synth_cells,119301
-aoa_l3,timed_endpoints,83388
-aoa_l3,wire_length_um,702816
+aoa_l3,setup_slack_ns,0.031241
+aoa_l3,synth_cells,119355
+aoa_l3,timed_endpoints,103750
+aoa_l3,wire_length_um,705654
 aoa_rs,bench_job_interval_cycles,17700
 aoa_rs,bench_passthrough_latency_cycles,2
 aoa_rs,bench_result_latency_cycles,26600

@@ -82,7 +82,8 @@ against 71,904 in 1.3. The views are written from ``constraints/aoa_models.sdc``
    * - arcs of ``scan_en`` in the SS model (ideal edges)
      - present at every corner
      - none
-     - setup 243.8 ps, hold 151.0 ps (FF: setup 134.4 ps, hold 91.4 ps)
+     - setup 243.8 ps, hold 170.8 ps (FF: setup 134.4 ps, hold 95.7 ps), the later of rise and
+       fall
    * - static IR drop, VDD and VSS
      - <= 2.25% a rail (goal)
      - 2.14%, 1.54%
@@ -102,7 +103,8 @@ against 71,904 in 1.3. The views are written from ``constraints/aoa_models.sdc``
    * - lines, branches, mutants, control mutants
      - 90%, 90%, 85%, 70%
      - 99.9%, 98.3%, 93.3%, 90% (1.2, run ``rel3``)
-     - 99.9%, 98.3%, 96.7%, 95.0%
+     - 99.9%, 98.3%, 93.3%, 90.0% by the main bench alone (mutants 96.7% and 95.0% with the
+       gated-clock bench)
 
 The worst setup path from ``scan_en`` ends at the test enable of the covariance unit's clock
 gate, and the worst hold path at the scan-enable pin of a flop of interpolation lane 0. The slack
