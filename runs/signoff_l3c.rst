@@ -95,8 +95,10 @@ On the same layout after the sign-off (``make l3-own-checks``, in the run):
    * - ``l3-pin-match``, ``-fails``
      - pass; the moved pin fails
    * - ``l3-routed-timing``
-     - func SS setup +27.4 ps, func FF hold +5.3 ps, shift SS setup +9,014.7 ps, shift FF hold
-       +5.3 ps (the flow's own extraction)
+     - func SS setup +27.4 ps, func FF hold +5.3 ps, shift SS setup +8,850.9 ps, shift FF hold
+       +5.3 ps (the flow's own extraction; the shift mode read ``aoa_shift.sdc`` in the run and
+       ``aoa_scan.sdc``, as the sign-off does, from the commit after it, where it gave +9,014.7 ps
+       of shift setup before)
    * - ``l3-gate-bench-fails``
      - pass on reset, merge and config; every case fails
    * - ``l3-mutants``
