@@ -603,3 +603,14 @@ reached. Overflow is the global router's final congestion report.
      - 0
      - 19,178
      - ``signoff_l3c.rst``
+   * - ci23
+     - ``48c478e``
+     - CI from a clean clone with an empty HOME, its first ten minutes beside ``make
+       l3-routed-timing``: passed in 1,927 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - this table
