@@ -247,7 +247,7 @@ l3-routed-timing:
 	@mkdir -p $(L3_TIMING_DIR)
 	@for corner in SS FF; do for mode in func shift; do \
 	  TIMING_DEF=$(L3_FINAL_DEF) TIMING_SPEF=$(L3_BACKEND_RESULTS)/6_final.spef TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-	    TIMING_SDC=$$(if [ $$mode = func ]; then echo $(L3_TIMING_SDC_func); else echo $(L3_TIMING_SDC_shift); fi) \
+	    TIMING_SDC_func=$(L3_TIMING_SDC_func) TIMING_SDC_shift=$(L3_TIMING_SDC_shift) \
 	    TIMING_DIR=$(L3_TIMING_DIR) KIT_LEFS="$(KIT_LEFS) $(MACRO_LEFS)" KIT_LIBS="$(call corner_libs,$${corner})" \
 	    openroad -threads $(GRID_DROP_THREADS) -exit -no_splash $(L3_FLOW_SCRIPTS)/routed_timing.tcl \
 	    > $(L3_TIMING_DIR)/$${mode}_$${corner}.log 2>&1 || { tail -5 $(L3_TIMING_DIR)/$${mode}_$${corner}.log; exit 1; }; \

@@ -265,8 +265,7 @@ L3_MENDED   := $(L3_VERIF)/reset_round
 l3-reset-round: $(L3_CASES)/cases.done
 	@rm -rf $(L3_MENDED) && mkdir -p $(L3_MENDED)
 	@printf '%s\n' $(L3_BENCH_RTL) $(L3_MACRO_MODELS) $(L3_SRC)/tb/aoa_tb.sv > $(L3_MENDED)/files.f
-	@cd $(FLOW_ROOT) && $(call run_simulation,$(L3_MENDED)/files.f,aoa_tb,1) +test=reset_round \
-	  > $(L3_MENDED)/reset_round.log 2>&1; echo "exit status $$?" >> $(L3_MENDED)/reset_round.log
+	@$(call run_reset_round,$(L3_MENDED))
 	@if grep -q '^exit status 0$$' $(L3_MENDED)/reset_round.log && grep -q '^BENCH PASS$$' $(L3_MENDED)/reset_round.log \
 	    && ! grep -q 'BENCH FAIL\|^ERROR' $(L3_MENDED)/reset_round.log; then \
 	  echo "l3-reset-round: the derivative passes reset_round"; \

@@ -198,11 +198,16 @@ rs-scan-en-slack:
 # RTL of 1.3, which lacks the mend, and rs-function must see it pass on the patched RTL.
 RS_UNMENDED := $(RS_DIR)/unmended
 
-# $(call reset_round_fails,TARGET,FOLDER,WHAT) runs reset_round from the file list FOLDER/files.f
-# and passes only if the run stops on that assertion.
+# $(call run_reset_round,FOLDER) runs reset_round from the file list FOLDER/files.f into
+# FOLDER/reset_round.log, which ends with the exit status.
+define run_reset_round
+cd $(FLOW_ROOT) && $(call run_simulation,$(1)/files.f,aoa_tb,1) +test=reset_round \
+  > $(1)/reset_round.log 2>&1; echo "exit status $$?" >> $(1)/reset_round.log
+endef
+
+# $(call reset_round_fails,TARGET,FOLDER,WHAT) passes only if that run stops on the assertion.
 define reset_round_fails
-cd $(FLOW_ROOT) && $(call run_simulation,$(2)/files.f,aoa_tb,1) +test=reset_round \
-  > $(2)/reset_round.log 2>&1; echo "exit status $$?" >> $(2)/reset_round.log; \
+$(call run_reset_round,$(2)); \
 if grep -q '^exit status 0$$' $(2)/reset_round.log; then \
   tail -5 $(2)/reset_round.log; echo "$(1): $(3) passes reset_round"; exit 1; \
 elif grep -q 'second pass of slot [0-9]* without its first-pass magnitude' $(2)/reset_round.log; then \

@@ -12,7 +12,7 @@ set corner $::env(TIMING_CORNER)
 # TIMING ON THE ROUTED WIRES
 # The mode's SDC with the tree built, so that the port budgets count from the mean arrival.
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+read_sdc $::env(TIMING_SDC_$mode)
 set_propagated_clock [all_clocks]
 read_spef $::env(TIMING_SPEF)
 
